@@ -1,0 +1,253 @@
+Solsona-RCU interface
+=====================
+
+The recurrent cell unit is reached through two 64-bit valid/ready packet streams on ``fab_clk``, one
+alarm output on ``core_clk`` and the scan ports. This note gives everything that is visible at those
+ports, and at the ports of the ``rcu_gemv`` partition, in enough detail to verify the unit from it.
+Arithmetic is given exactly in the specification (section "Arithmetic"). All numbers are two's
+complement unless a field is called unsigned.
+
+Top-level ports
+---------------
+
+======================  =====  ======  ==========  =====  ==============================================
+port                    dir    width   clock       edge   function
+======================  =====  ======  ==========  =====  ==============================================
+``core_clk``            in     1                   west   core clock, 120 MHz
+``fab_clk``             in     1                   west   fabric clock, 100 MHz, asynchronous to core
+``core_rst_n``          in     1                   west   core reset, asynchronous, active low
+``fab_rst_n``           in     1                   west   fabric reset, asynchronous, active low
+``pkt_in_valid``        in     1       fab_clk     west   input beat valid
+``pkt_in_data``         in     64      fab_clk     west   input beat
+``pkt_in_ready``        out    1       fab_clk     west   input beat taken when valid and ready are high
+``pkt_out_valid``       out    1       fab_clk     west   output beat valid
+``pkt_out_data``        out    64      fab_clk     west   output beat
+``pkt_out_ready``       in     1       fab_clk     west   output beat taken when valid and ready are high
+``alarm``               out    1       core_clk    south  sticky safety alarm
+``scan_en``             in     1       shift       south  scan shift enable
+``scan_mode``           in     1       shift       south  test mode: bypasses the reset synchronizers
+``scan_in[10:0]``       in     11      shift       south  scan chain inputs
+``scan_out[10:0]``      out    11      shift       south  scan chain outputs
+======================  =====  ======  ==========  =====  ==============================================
+
+A beat is transferred on a rising ``fab_clk`` edge at which valid and ready are both high. The sender
+may hold valid low between any two beats, and the unit may hold ready low at any time. Once valid is
+high it must stay high, with the data unchanged, until the beat is taken. ``pkt_out_valid`` and
+``pkt_out_data`` keep to the same rule.
+
+Scan chains: ``scan_in[2p]`` and ``scan_in[2p+1]`` feed the two chains of partition ``p`` (0 to 3),
+``scan_in[9:8]`` the top's two ``core_clk`` chains and ``scan_in[10]`` the top's ``fab_clk`` chain.
+Until the chains are stitched the scan outputs are driven low.
+
+Modes
+-----
+
+=========  ===========  =============  ===========================================
+mode       ``scan_en``  ``scan_mode``  clocks
+=========  ===========  =============  ===========================================
+func       0            0              ``core_clk`` 8.333 ns, ``fab_clk`` 10 ns
+shift      1            1              both 40 ns
+=========  ===========  =============  ===========================================
+
+Packets
+-------
+
+Every packet is a header beat followed by ``length`` payload beats. Output packets add one trailer
+beat after the payload. The header layout is common to both streams:
+
+=========  ===========================================================
+bits       field
+=========  ===========================================================
+[63:60]    opcode
+[59:48]    length: number of payload beats that follow (unsigned)
+[47:0]     opcode fields (below); bits not listed are ignored on input
+           and zero on output
+=========  ===========================================================
+
+Input packets
+~~~~~~~~~~~~~
+
+======  ==============  =======  ==============================================  ==================================
+opcode  name            length   header fields                                   payload beat
+======  ==============  =======  ==============================================  ==================================
+0x1     weight load     any      [41:40] partition, [32] bank (0 A, 1 B),        8 weights, byte k (bits 8k+7:8k)
+                                 [8:0] first address                             for lane k (A) or lane 8+k (B)
+0x2     checksum load   any      [41:40] partition, [8:0] first address          [15:0] checksum word
+0x3     scale load      any      [1:0] first entry                               [15:0] multiplier (unsigned),
+                                                                                 [20:16] shift (unsigned)
+0x4     configuration   0        [0] cell type (0 LSTM, 1 GRU),                  none
+                                 [15:8] shadow tolerance (unsigned),
+                                 [16] alarm clear
+0x5     state load      32       [4:0] track                                     [31:0] word of unit 2k,
+                                                                                 [63:32] word of unit 2k+1
+0x6     state unload    0        [4:0] track                                     none
+0x7     step            8        [4:0] track                                     x[8k+i] in bits [8i+7:8i]
+======  ==============  =======  ==============================================  ==================================
+
+In the payload tables, k is the payload beat number counted from 0. The address of a weight or
+checksum load, and the entry of a scale load, go up by one for each payload beat and wrap from 511 to
+0 (scale entries from 3 to 0). A state word is ``{h[15:0], c[15:0]}``, with h in Q0.15 and c in Q4.11.
+
+A header whose opcode is 0x0 or 0x8 to 0xF, or whose length differs from the fixed length of its
+opcode (configuration, state load, state unload, step), is a bad command. Its payload beats, as many as
+its length field gives, are taken and discarded, and an error report is sent.
+
+Output packets
+~~~~~~~~~~~~~~
+
+======  ==============  =======  ===========================================  ==========================================
+opcode  name            length   header fields                                payload beat
+======  ==============  =======  ===========================================  ==========================================
+0x7     step result     16       [4:0] track                                  h of units 4k to 4k+3, unit 4k+i in
+                                                                              bits [16i+15:16i]
+0x6     state unload    32       [4:0] track                                  as the state load payload
+0xE     error report    0        [11:8] opcode of the bad header,             none
+                                 [4:0] bits [4:0] of the bad header
+======  ==============  =======  ===========================================  ==========================================
+
+The trailer beat has 0xF in bits [63:60] and the status in bits [17:0]. All other bits are zero.
+
+=======  ===========================================================================
+bits     status
+=======  ===========================================================================
+[3:0]    checksum mismatch, bit p for partition p, in any block of the step
+[7:4]    checksum mismatch, bit b for row block b, in any partition
+[11:8]   shadow mismatch in the nonlinearity pass of row block 0 to 3
+[12]     shadow mismatch in the tanh(c') pass (LSTM)
+[13]     not configured: the step was not run (see "Configuration")
+[14]     bad command (error report)
+[15]     aborted: the packet was cut by a core reset and completed with zero beats
+[16]     committed: the step's new state was written
+[17]     ``alarm`` as it stands after this packet's step
+=======  ===========================================================================
+
+A step result carries the h values that the state holds for its track after the step, read back
+from the state memory as the packet is sent. After a failed step these are the old values. An
+unloaded or aborted packet carries zero status bits other than those listed for it.
+
+Configuration
+-------------
+
+These registers are set by packets and cleared by ``core_rst_n``. None can be read back.
+
+=====================  ======  ==========================================================
+register               reset   set by
+=====================  ======  ==========================================================
+cell type              LSTM    configuration packet
+shadow tolerance       0       configuration packet
+``alarm``              0       set by a failed check; cleared by a configuration packet
+                               with alarm clear set
+weights loaded         0       any weight load packet
+checksums loaded       0       any checksum load packet
+scales loaded          0       any scale load packet
+scale table, 4 entries 0       scale load packet
+track valid, 32 bits   0       state load or a committed step of that track
+=====================  ======  ==========================================================
+
+A step that arrives while weights, checksums or scales have not been loaded since the last core reset
+is not run: its step result has the not-configured status bit and no committed bit, and ``alarm`` does
+not change. A track whose valid bit is clear reads as h = 0 and c = 0, in a step, an unload and a
+step result. The weight, checksum and state memories keep their contents through a reset, but they are
+only trusted once loaded again. Partial loads are allowed, and words not loaded hold what was there.
+
+Scale entry b is used for row block b. Its multiplier and shift requantize the block's accumulators
+(specification, "Arithmetic").
+
+Order and collisions
+--------------------
+
+Packets are executed in the order in which they arrive, with these rules where requests meet on one
+resource.
+
+* Every packet other than a step (loads, configuration, unload, bad commands) waits until no step is in
+  flight and no output packet is waiting or being sent. A step that follows it waits for it. This
+  keeps weight, checksum and scale loads away from the single-port memories and from the blocks of a
+  running step, and stops a state load from overwriting h before a waiting result has been read out.
+* A step is in flight from the moment its last vector beat is taken until its commit decision. A step
+  is issued only while the steps in flight plus the output packets waiting or being sent number fewer
+  than two. Unstalled back-to-back steps therefore still run every 512 (LSTM) or 384 (GRU) cycles, and
+  a result is never lost to back-pressure.
+* A step waits while a step of the same track is in flight, or while an output packet of that track
+  waits or is being sent.
+* A step result is sent after its 64 state words are written. Output packets leave in the order of
+  their steps and commands.
+* The two state memory ports never read and write one word in the same cycle: the rules above keep
+  every read of a track away from a write of that track.
+* A configuration packet changes cell type and tolerance for the steps that follow it. A step in
+  flight always finishes with the values that it started with.
+
+Resets
+------
+
+``core_rst_n`` and ``fab_rst_n`` must each stay low for at least 8 cycles of the slower running clock
+(80 ns in func mode, 320 ns in shift mode). Either may be asserted at any time, alone or with the other.
+During a reset ``pkt_in_ready`` and ``pkt_out_valid`` are low for as long as the FIFO half behind them
+is in reset.
+
+Core reset alone (``core_rst_n``):
+
+* All core state is cleared: configuration, flags, scale table, track valid bits, the alarm, steps in
+  flight, waiting results and the FIFO contents. Memory contents are kept.
+* Input stream: beats already in the input FIFO are lost. If a packet was partly taken on ``pkt_in``
+  when the reset began, the rest of that packet (counted from its header's length) is accepted and
+  discarded once ``pkt_in_ready`` rises again, so that the next beat taken is a header. The whole cut
+  packet has no effect beyond the load words it had already written.
+* Output stream: if a packet was partly sent on ``pkt_out`` when the reset began, it is completed
+  with zero payload beats and a trailer with only the aborted bit set, once ``pkt_out_valid`` may rise
+  again. Output packets that had not started on ``pkt_out`` are lost.
+
+Fabric reset alone (``fab_rst_n``):
+
+* The sender and receiver on the fabric side are taken to be reset too. The next beat that the
+  sender sends is a header, and the receiver expects a header.
+* Input stream: the input FIFO is emptied, and the packet that the core was taking is discarded,
+  except for the load words it had already written. A step whose last vector beat had not been taken
+  is not run. A step already in flight finishes and commits.
+* Output stream: the output FIFO is emptied. The output packet that was being sent starts again from
+  its header once ``pkt_out_valid`` may rise again, and waiting packets follow it. No result is lost.
+
+Both resets together clear everything except the memory contents. ``scan_mode`` = 1 bypasses the
+four reset synchronizers, so that the reset ports reach the flip-flops directly.
+
+Partition ports (``rcu_gemv``)
+------------------------------
+
+Every port is registered inside the partition, and the top registers its side.
+
+=====================  =====  ======  ========================================================
+port                   dir    width   function
+=====================  =====  ======  ========================================================
+``core_clk``           in     1       core clock
+``core_rst_n``         in     1       synchronized core reset, active low
+``bcast_valid``        in     1       a column is broadcast in this cycle
+``bcast_first``        in     1       first column of a row block: the accumulators start over
+``bcast_last``         in     1       last column of a row block: the results move to the drain
+                                      registers
+``bcast_addr``         in     9       weight and checksum address, 128b + j
+``bcast_elem``         in     8       vector element v[j]
+``load_valid``         in     1       write a memory word in this cycle
+``load_select``        in     2       0 weight memory A, 1 weight memory B, 2 checksum memory
+``load_addr``          in     9       memory address
+``load_data``          in     64      word (checksum memory: bits [15:0])
+``drain_start``        in     1       start draining the 16 drain registers, lane 0 first
+``drain_valid``        out    1       a drained value is on ``drain_value``
+``drain_value``        out    24      accumulator of one lane, lanes 0 to 15 in 16 cycles
+``drain_sum``          out    27      predicted sum of the block's 16 row outputs
+``scan_en``            in     1       scan shift enable
+``scan_mode``          in     1       test mode
+``scan_in``            in     2       scan chain inputs
+``scan_out``           out    2       scan chain outputs, driven low until stitching
+=====================  =====  ======  ========================================================
+
+Timing at the partition ports, in core cycles from the port:
+
+* A column on ``bcast_*`` in cycle t reads both weight memories and the checksum memory at
+  ``bcast_addr``. ``bcast_first`` and ``bcast_last`` are never high in the same cycle, and a block is
+  exactly 128 valid columns, which may have gaps (``bcast_valid`` low) between them.
+* If the column with ``bcast_last`` is on the ports in cycle t, the drain registers and ``drain_sum``
+  hold the block's results from cycle t + 5 until the next block's results replace them, at least 128
+  cycles later. A ``drain_start`` may therefore come in cycle t + 4 at the earliest.
+* ``drain_start`` in cycle t gives lane 0 on ``drain_value`` with ``drain_valid`` in cycle t + 2, and
+  lane l in cycle t + 2 + l. A ``drain_start`` while a drain is running starts it again from lane 0.
+* ``load_valid`` and ``bcast_valid`` are never high in the same cycle. If they are, the memory word is
+  written and the column's results are undefined.

@@ -1,0 +1,276 @@
+Solsona-RCU specification
+=========================
+
+The recurrent cell unit (RCU) computes one timestep of an LSTM or GRU cell for one radar track per step
+command. The hidden state has 64 units and the input vector 64 INT8 elements. State for 32 tracks is
+resident in the unit. Every step is checked twice before its state is committed: a checksum lane in
+each GEMV partition predicts the exact sum of the partition's row outputs, and an 8-bit table shadow
+checks every nonlinearity. The unit is ported from sky130 to IHP SG13G2 at 120 MHz, and the same RTL
+is synthesized for sky130 as the reference. The ports, packets and ordering rules are given in the
+Solsona-RCU interface note, which is part of this specification.
+
+Function
+--------
+
+A step for track T with input x computes the gate pre-activations as a GEMV of the weight matrix W
+against the 128-element INT8 vector v = [x ; h8], where h8 is the track's stored h requantized to INT8.
+An LSTM has 4 x 64 = 256 rows, a GRU 3 x 64 = 192.
+
+The GEMV is streamed by column. In every core cycle one element v[j] is broadcast to all 64 MAC lanes,
+16 in each of four partitions, and each lane adds W[r][j] x v[j] to the accumulator of its row r. A
+row block is the 64 rows that the lanes hold at one time and takes 128 cycles. An LSTM step is four row
+blocks (512 cycles), a GRU step three (384 cycles). Row block b is gate b in the order i, f, g, o
+(LSTM) or r, z, n (GRU). At the end of a block each lane copies its accumulator into a drain register
+and starts the next block in the following cycle, so the lanes never idle within a step. The drained
+values go one per cycle through a single requantize and nonlinearity lane in the top, and from there
+into the cell update.
+
+Levels
+~~~~~~
+
+=========  ===========  ======  ===========================================================  ============
+level      module       copies  contents                                                     planned size
+=========  ===========  ======  ===========================================================  ============
+partition  ``rcu_gemv``  4      16 MAC lanes, checksum lane, two 512x64 weight memories,      16,000 cells
+                                one 512x16 checksum memory
+top        ``rcu_top``  1       packet FIFOs, decoder and encoder, vector buffer and          14,000 cells
+                                broadcast, drain receiver, nonlinearity lane with shadow      of its own
+                                tables, cell update, commit and alarm, four two-port
+                                512x32 state memories
+=========  ===========  ======  ===========================================================  ============
+
+The lane count is ``LANES`` in the package ``rcu_pkg``. The customer accepts 12 to 16 lanes, but a row
+block takes 128 cycles however few rows it holds, so at fewer than 16 lanes an LSTM needs five or six
+blocks: more checksum words than the 512x16 memory holds, more weight bytes than two 512x64 memories
+hold at 14 lanes, and a step latency over its bound at 12, 14 and 15 lanes. ``LANES`` is therefore 16,
+and an assertion at elaboration rejects any other value. The partitions are instantiated with no
+parameter override.
+
+Partition
+~~~~~~~~~
+
+* Row mapping. In row block b, lane l of partition p owns row r = 64b + 16p + l, which is unit
+  u = 16p + l of gate b.
+* Weights. The word pair at address 128b + j holds W[r][j] for the partition's 16 rows, lanes 0 to 7 in
+  memory A and lanes 8 to 15 in memory B, lane k's weight in byte k mod 8. Both memories are read in
+  every streaming cycle.
+* Checksums. The 16-bit word at address 128b + j holds cs[j], the sum of W[r][j] over the partition's
+  16 rows of block b. Its exact range is -2048 to 2032, so 12 bits would do; the word is read as a
+  signed 16-bit number.
+* MAC lane. A 24-bit accumulator takes the 8 x 8 product of every column (128 products of at most
+  2^14 need 23 bits). There is no saturation and no rounding in the GEMV, so the check is exact.
+* Checksum lane. A 27-bit accumulator takes cs[j] x v[j] over the block. Its result is the predicted
+  sum of the 16 row outputs. The extreme case is cs[j] = -2048 and v[j] = -128 in all 128 columns,
+  which gives +2^25 and needs 27 signed bits. Wider checksum words wrap modulo 2^27.
+* Drain. The four partitions see the same broadcast, so the top gives each its own ``drain_start``.
+  Each drain moves the 16 drain registers out, lane 0 first, one per cycle. The predicted sum is held
+  on ``drain_sum`` for the block.
+* Pipeline. Port registers, memory read, the registers at the memory outputs (with no logic in front
+  of them, placed at the memory pins), product, accumulate. The memory outputs are captured by
+  flip-flops with no logic in front of them.
+
+Top
+~~~
+
+* Input and output FIFOs, 8 beats each, cross between ``fab_clk`` and ``core_clk`` with Gray pointers
+  through two-flop synchronizers. Packet boundaries are tracked on both sides of each FIFO.
+* Packet decoder. It takes headers and payload beats from the input FIFO, executes loads and
+  configuration, hands state unloads and bad commands to the encoder, and writes the x half of the
+  vector buffer for steps.
+* Vector buffer of 128 x 8 bits. The x half is written for the next step from column 64 of the last
+  block of the step in flight, and the h half is filled from the state memory in the first 16 cycles of
+  a step's first block.
+* Drain receiver. It sums each partition's 16 drained values in 27 bits as they arrive and compares
+  the sum exactly with that partition's ``drain_sum``.
+* Nonlinearity lane. The accumulator is requantized by the block's scale entry, then goes through the
+  main sigmoid or tanh and, in parallel, through an 8-bit table shadow indexed by the top 8 input bits.
+  The check fails when the main result's top 8 bits and the shadow differ by more than the configured
+  tolerance.
+* Cell update, with two 64 x 16 buffers that hold the partial results until the commit.
+* State memory: four two-port 512x32 memories. Each (track, unit) word is {h Q0.15, c Q4.11}, in bank
+  unit[1:0] at address {track[4:0], unit[5:2]}. Port A only writes and port B only reads.
+* Commit. One cycle decides from the checksum compares of every block and all shadow results. A pass
+  writes the 64 words in 16 cycles, four a cycle, and then queues the result packet. A failure writes
+  nothing, sets the sticky ``alarm`` and queues a result packet that names the failing checks.
+* Encoder. It sends the queued output packets in order. A step result's h values are read back from
+  the state memory through port B as the output FIFO drains, so the FIFO needs only a few beats.
+
+Arithmetic
+----------
+
+All values are signed two's complement unless called unsigned. ``>>>`` is an arithmetic shift right
+(rounding towards minus infinity), and sat16 clamps to -32768 ... 32767.
+
+=========================  ======================================================================
+quantity                   definition
+=========================  ======================================================================
+h8                         h >>> 8 (Q0.15 to INT8)
+lane accumulator acc       sum over j of W[r][j] x v[j], 24 bits
+predicted sum              sum over j of cs[j] x v[j], modulo 2^27
+drained sum                sum of the partition's 16 sign-extended accumulators, modulo 2^27
+requantized value q        sat16((acc x mult) >>> shift), Q3.12, with the block's scale entry
+                           (mult unsigned 16 bits, shift 0 to 31)
+main nonlinearity y        piecewise linear over 64 segments (below), Q0.15
+shadow s                   table of 256 INT8 entries indexed by q[15:8] (below)
+shadow mismatch            abs(y[15:8] - s) > tolerance, with y[15:8] and s as signed 8-bit values
+=========================  ======================================================================
+
+Main nonlinearity. For input q, the segment is k = q[15:10] as a signed 6-bit number and the fraction
+f = q[9:0] as an unsigned number. Then y = base[k] + ((slope[k] x f) >>> 10), clamped to 0 ... 32767
+for sigmoid and sat16 for tanh. base[k] = clamp(round(F(k/4) x 32768)) and slope[k] = base'[k+1] -
+base[k], where base' is base extended to k = 32 (F(8)). F is the logistic function or tanh, and round
+goes half away from zero.
+
+Shadow. s[k] = clamp(floor(F((k + 0.5)/16) x 128), -128, 127) for the signed 8-bit index k = q[15:8].
+
+The tables are generated by ``scripts/gen_tables.py`` into ``rtl/rcu_tables_pkg.sv`` (functions
+``sigmoid_base``, ``sigmoid_slope``, ``tanh_base``, ``tanh_slope`` with a 6-bit index, and
+``sigmoid_shadow``, ``tanh_shadow`` with an 8-bit index). The reference model uses the same
+generator.
+
+LSTM cell update, for each unit with i, f, o = sigmoid and g = tanh of their blocks:
+
+==============  =================================================================
+quantity        definition
+==============  =================================================================
+fc              (f x c) >>> 15, Q4.11
+ig              (i x g) >>> 15, Q0.15
+c'              sat16(fc + (ig >>> 4)), Q4.11
+t               tanh of c' in Q3.12: 32767 if c' >= 16384, -32768 if c' < -16384,
+                else 2 c'. This pass has its own shadow check.
+h'              (o x t) >>> 15, Q0.15
+==============  =================================================================
+
+c' saturates in Q4.11, and saturates again when it is converted to Q3.12 for tanh, so that a large
+cell state gives tanh near +1 or -1 of the right sign and never wraps.
+
+GRU cell update, with the reset applied before the recurrent product. r and z are sigmoids and n is a
+tanh:
+
+==============  =================================================================
+quantity        definition
+==============  =================================================================
+rh8             (r x h8) >>> 15, INT8. Block n streams v = [x ; rh8].
+h'              sat16(n + ((z x (h - n)) >>> 15)), Q0.15
+c'              0
+==============  =================================================================
+
+Step schedule
+-------------
+
+Cycles are ``core_clk`` cycles. A step's streaming starts in cycle S, when it has been issued and the
+previous step's last column has been broadcast. Column j of block b is broadcast in cycle
+S + 128b + j, with no gaps. The end of block b, E_b, is the cycle of its last column.
+
+=========================  ================================================================
+event                      cycles
+=========================  ================================================================
+h half of the vector       port B reads 4 units a cycle in S ... S+15 (0 for an invalid
+                           track); written by S+20, first used at S+64
+drain of block b           ``drain_start`` of partition p at E_b + 4 + 16p, so that the 64
+                           values reach the lane in unit order, one a cycle
+drain of LSTM block g      partitions 0, 1, 2, 3 at E_2 + 4 + {0, 16, 48, 80}. The lane takes
+                           tanh(c') of units 0-15 in the 16 cycles after partition 1's drain,
+                           of units 16-31 after partition 2's and of 32-63 after partition 3's,
+                           so it is busy for 128 cycles without a gap before the o drain
+GRU rewrite                in S+256 ... S+319 the h half is rewritten with rh8, unit u in
+                           S+256+u, after block z's last use of h8 and before block n's first
+c and h reads              LSTM: c of unit u from port B as f[u] leaves the lane.
+                           GRU: h of unit u from port B as z[u] leaves the lane, kept in
+                           buffer 1 for the final update. The n drain reads no memory, so the
+                           next step can fill its h half in the same cycles.
+commit decision            one cycle after h'[63]
+state writes               64 words, 4 a cycle over the next 16 cycles, on port A
+result                     queued after the last write
+=========================  ================================================================
+
+Buffer use. LSTM: buffer 0 holds i, then tanh(c'), then h'; buffer 1 holds fc, then c'. GRU: buffer 1
+holds r, then h; buffer 0 holds z, then h'. A value is overwritten only after its last use, and the
+next step's first drain comes at least 128 cycles after the previous step's last drain, after its
+commit.
+
+Port B has two users. The step schedule above reads one or four units a cycle at fixed times, and
+the encoder reads four units (one output beat) in any cycle that the schedule leaves free.
+
+Latency
+~~~~~~~
+
+The step latency is counted from the cycle in which the step's header is taken on ``pkt_in`` to the
+cycle in which its result header is taken on ``pkt_out``, in ``core_clk`` cycles, for an LSTM step issued
+to an idle unit with no gaps on either stream. It must be at most 640.
+
+==============================================  ============
+item                                            core cycles
+==============================================  ============
+header and 8 vector beats at 100 MHz            11
+input FIFO crossing and decode                  4
+h half fill ahead of column 64                  0
+GEMV, four row blocks                           512
+partition pipeline to the drain registers       5
+LSTM g drain and tanh(c') ahead of the o drain  0
+o drain, 64 values through the lane             64
+lane, cell update and commit decision           12
+commit writes, 4 words a cycle                  16
+output FIFO crossing to ``pkt_out_valid``        4
+total                                           628
+==============================================  ============
+
+Sustained LSTM steps on different tracks take 512 cycles each, since a step issues while the
+previous one finishes its last block.
+
+Clocks, resets and modes
+------------------------
+
+==============  ============  ==================  ===========
+clock           source port   func                shift
+==============  ============  ==================  ===========
+``core_clk``    ``core_clk``  8.333 ns (120 MHz)  40 ns
+``fab_clk``     ``fab_clk``   10 ns (100 MHz)     40 ns
+==============  ============  ==================  ===========
+
+The two clocks are asynchronous. The only crossings are the two packet FIFOs (Gray pointers through
+two-flop synchronizers) and the resets.
+
+Each reset is synchronized into both clocks, four synchronizers in all:
+
+==================  ===========  ============================  ======================================
+reset               into         assertion                     drives
+==================  ===========  ============================  ======================================
+``core_rst_n``      core_clk     immediate, release synced     all core logic, the partitions
+``core_rst_n``      fab_clk      synced                        fabric halves of both FIFOs
+``fab_rst_n``       fab_clk      immediate, release synced     fabric halves and packet trackers
+``fab_rst_n``       core_clk     synced                        core halves of both FIFOs, decoder
+                                                               packet state, encoder packet position
+==================  ===========  ============================  ======================================
+
+A reset that reaches the other clock domain is asserted there in step with that clock, so a core reset
+never changes ``pkt_in_ready`` or ``pkt_out_valid`` between fabric edges. Each FIFO half is held in reset
+by the combination of both resets in its own clock. The minimum reset length of 8 cycles of the slower
+clock covers the two-stage synchronizer (up to 3 cycles), the Gray pointer synchronizers of the other
+side (3 cycles) and a margin of 2. With ``scan_mode`` = 1 all four synchronizers are bypassed.
+
+The packet trackers on the fabric side of each FIFO are reset by ``fab_rst_n`` alone, so that they can
+finish a packet that a core reset cut (interface note, "Resets").
+
+Memories, clock gates and synchronizers
+---------------------------------------
+
+=================  ===============================  =====  ======================================
+use                IHP macro                        count  sky130 reference
+=================  ===============================  =====  ======================================
+weights            RM_IHPSG13_1P_512x64_c2_bm_bist  8      two sky130_sram_2kbyte_1rw1r_32x512_8
+checksums          RM_IHPSG13_1P_512x16_c2_bm_bist  4      one sky130_sram_2kbyte_1rw1r_32x512_8
+h and c state      RM_IHPSG13_2P_512x32_c2_bm_bist  4      one sky130_sram_2kbyte_1rw1r_32x512_8
+=================  ===============================  =====  ======================================
+
+Every macro, clock gate and synchronizer is reached through a wrapper with the same module name in
+``rtl/ihp/`` and ``rtl/sky130/``: ``rcu_sram_weight``, ``rcu_sram_checksum``, ``rcu_sram_state``,
+``rcu_clock_gate`` and ``rcu_sync``. Both sets give a one-cycle read into the caller's register, so both
+RTL configurations have the same cycle behaviour. The IHP wrappers tie ``A_DLY`` and ``B_DLY`` to 1
+and the BIST inputs to 0. The sky130 state wrapper writes through the read-write port and reads through
+the read port.
+
+Explicit clock gates (IHP ``sg13g2_slgcp_1``, sky130 ``sky130_fd_sc_hd__sdlclkp_1``, test enable on
+``scan_en``) gate the drain registers, the vector buffer, the two cell-update buffers, the scale table and
+the FIFO storage. Every flip-flop is scanned, with chains per clock domain: two in each partition, two
+``core_clk`` chains and one ``fab_clk`` chain in the top.
