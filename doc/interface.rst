@@ -122,8 +122,9 @@ bits     status
 =======  ===========================================================================
 
 A step result carries the h values that the state holds for its track after the step, read back
-from the state memory as the packet is sent. After a failed step these are the old values. An
-unloaded or aborted packet carries zero status bits other than those listed for it.
+from the state memory as the packet is sent. After a failed step these are the old values. A
+state unload's trailer status is 0, an error report's has only the bad-command bit and an aborted
+packet's only the aborted bit.
 
 Configuration
 -------------
@@ -143,6 +144,10 @@ scales loaded          0       any scale load packet
 scale table, 4 entries 0       scale load packet
 track valid, 32 bits   0       state load or a committed step of that track
 =====================  ======  ==========================================================
+
+The three loaded flags are set by the header of a load packet, so a load of length 0 counts, and so
+does a load that a reset cut. A state load writes each word as its beat arrives and sets the track's
+valid bit with its last beat.
 
 A step that arrives while weights, checksums or scales have not been loaded since the last core reset
 is not run: its step result has the not-configured status bit and no committed bit, and ``alarm`` does
@@ -206,7 +211,8 @@ Fabric reset alone (``fab_rst_n``):
 * Output stream: the output FIFO is emptied. The output packet that was being sent starts again from
   its header once ``pkt_out_valid`` may rise again, and waiting packets follow it. No result is lost.
 
-Both resets together clear everything except the memory contents. ``scan_mode`` = 1 bypasses the
+Both resets together clear everything except the memory contents. A partly sent output packet is
+then dropped with no aborted trailer, since the receiver is reset too. ``scan_mode`` = 1 bypasses the
 four reset synchronizers, so that the reset ports reach the flip-flops directly.
 
 Partition ports (``rcu_gemv``)
