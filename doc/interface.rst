@@ -191,7 +191,7 @@ is in reset.
 
 Core reset alone (``core_rst_n``):
 
-* All core state is cleared: configuration, flags, scale table, track valid bits, the alarm, steps in
+* All core control state is cleared: configuration, flags, scale table, track valid bits, the alarm, steps in
   flight, waiting results and the FIFO contents. Memory contents are kept.
 * Input stream: beats already in the input FIFO are lost. If a packet was partly taken on ``pkt_in``
   when the reset began, the rest of that packet (counted from its header's length) is accepted and
@@ -247,6 +247,8 @@ port                   dir    width   function
 
 Timing at the partition ports, in core cycles from the port:
 
+* ``bcast_first``, ``bcast_last``, ``bcast_addr`` and ``bcast_elem`` are ignored while ``bcast_valid`` is
+  low, and ``drain_value`` is undefined while ``drain_valid`` is low.
 * A column on ``bcast_*`` in cycle t reads both weight memories and the checksum memory at
   ``bcast_addr``. ``bcast_first`` and ``bcast_last`` are never high in the same cycle, and a block is
   exactly 128 valid columns, which may have gaps (``bcast_valid`` low) between them.
