@@ -1,0 +1,126 @@
+# BUILD SETTINGS
+THREADS ?= 8
+CPUS ?=
+PIN := $(if $(CPUS),taskset -c $(CPUS))
+BUILD := build
+KIT := $(BUILD)/kit
+
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.PHONY: FORCE all kit ci-flow ci-early signoff ref-synth area-report tool_versions clean-gemv \
+	gemv-synth gemv-floorplan gemv-scan gemv-pdn gemv-place gemv-equiv gemv-early gemv-picture
+FORCE:
+
+all: gemv-place
+
+include tools/tools.mk
+
+# KIT
+# The kit files are written again on every call, but only a change of their content moves their date.
+include $(KIT)/kit.mk
+$(KIT)/kit.mk $(KIT)/kit.tcl $(KIT)/tracks.tcl &: FORCE
+	@python3 scripts/kit_setup.py --out $(KIT)
+kit: $(KIT)/kit.mk
+
+# INPUT RECORDS
+# A stage depends on the record of its inputs, which is rewritten only when their content differs,
+# so dates alone never start a stage.
+record_inputs = mkdir -p $(@D) && { sha256sum $(1) && echo '$(2)'; } > $@.new && \
+	if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+# LEVEL RULES
+# $(call level_rules,BLOCK); a level may set BLOCK_BLACKBOXES, BLOCK_EXTRA_LIBS, BLOCK_EXTRA_LEFS,
+# and BLOCK_SETUP_FILES for the files that its setup.tcl sources.
+define level_rules
+$(1)_FILES := $$(call design_files,$(1))
+$(1)_FLOW := flow/common.tcl flow/$(1)/setup.tcl $$($(1)_SETUP_FILES) constraints/$(1).sdc tools/hooks.tcl \
+	$(KIT)/kit.tcl $(KIT)/tracks.tcl
+$(1)_DIR := $(BUILD)/$(1)
+
+$$($(1)_DIR)/stamps/synth.sum: FORCE
+	@$$(call record_inputs,$$($(1)_FILES) constraints/$(1).sdc tools/synth.tcl tools/tools.mk $(KIT)/kit.mk,$$(SYNTH_DONT_USE) $$($(1)_BLACKBOXES) $$($(1)_EXTRA_LIBS))
+$$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/stamps/synth.sum
+	$$(call synthesize,$(1),$$($(1)_FILES),$$(KIT_SLOW_LIBS) $$($(1)_EXTRA_LIBS),$$(KIT_TECH_LEF) $$(KIT_CELL_LEF) $$(KIT_MACRO_LEF) $$($(1)_EXTRA_LEFS),constraints/$(1).sdc,$$@,$$($(1)_DIR)/1_synth,$$($(1)_DIR)/reports,$$($(1)_DIR)/logs/synth.log,$$($(1)_BLACKBOXES))
+
+$$(eval $$(call stage_rules,$(1),floorplan,2_floorplan,1_synth.v,flow/$(1)/floorplan.tcl))
+$$(eval $$(call stage_rules,$(1),scan,3_scan,2_floorplan.odb,))
+$$(eval $$(call stage_rules,$(1),pdn,4_pdn,3_scan.odb,flow/$(1)/pdn.tcl))
+$$(eval $$(call stage_rules,$(1),place,5_place,4_pdn.odb,))
+
+$$($(1)_DIR)/stamps/equiv.sum: $$($(1)_DIR)/5_place.v FORCE
+	@$$(call record_inputs,$$($(1)_DIR)/5_place.v $$($(1)_DIR)/1_synth.v $$($(1)_FILES) tools/equiv.py,)
+$$($(1)_DIR)/equiv/passed: $$($(1)_DIR)/stamps/equiv.sum
+	rm -f $$@
+	$$(call check_equivalence,$(1),$$($(1)_FILES),$$(KIT_SLOW_LIBS),$$($(1)_DIR)/5_place.v,$$($(1)_DIR)/1_synth,$$($(1)_DIR)/equiv,$$($(1)_DIR)/logs/equiv.log)
+	touch $$@
+endef
+
+# $(call stage_rules,BLOCK,STAGE,OUTPUT,INPUT,BLOCK FILES)
+define stage_rules
+$$($(1)_DIR)/stamps/$(2).sum: $$($(1)_DIR)/$(4) FORCE
+	@$$(call record_inputs,$$($(1)_DIR)/$(4) $$($(1)_FLOW) flow/stages/$(2).tcl $(5),)
+$$($(1)_DIR)/$(3).odb: $$($(1)_DIR)/stamps/$(2).sum
+	$$(call run_stage,$(1),$(2))
+$$($(1)_DIR)/$(3).def $$($(1)_DIR)/$(3).v: $$($(1)_DIR)/$(3).odb ;
+endef
+
+$(eval $(call level_rules,rcu_gemv))
+-include flow/rcu_top/top.mk
+
+# PARTITION
+gemv-synth: $(BUILD)/rcu_gemv/1_synth.v
+gemv-floorplan: $(BUILD)/rcu_gemv/2_floorplan.odb
+gemv-scan: $(BUILD)/rcu_gemv/3_scan.odb
+gemv-pdn: $(BUILD)/rcu_gemv/4_pdn.odb
+gemv-place: $(BUILD)/rcu_gemv/5_place.odb
+gemv-equiv: $(BUILD)/rcu_gemv/equiv/passed
+
+gemv-early: $(BUILD)/rcu_gemv/5_place.odb
+	signoff run signoff/rcu_gemv.toml --early $(BUILD)/rcu_gemv/5_place.def
+
+gemv-picture: $(BUILD)/rcu_gemv/5_place.odb
+	mkdir -p $(BUILD)/rcu_gemv/logs
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/rcu_gemv/5_place.def LAYOUT_PNG=doc/rcu_gemv_placed.png \
+	FLOW_KIT=$(KIT) $(PIN) openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl \
+	> $(BUILD)/rcu_gemv/logs/picture.log 2>&1 || { tail -20 $(BUILD)/rcu_gemv/logs/picture.log; exit 1; }
+
+clean-gemv:
+	rm -rf $(BUILD)/rcu_gemv
+
+# REFERENCE SYNTHESIS
+# Both levels in both kits from the same RTL, each kit with its own wrappers. The top is built
+# with the partition as a black box, so that each level counts its own cells.
+REF_LEVELS := rcu_gemv rcu_top
+REF_TOP_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ref_files = $(if $(filter rcu_top,$(2)),$(REF_TOP_FILES),$(rcu_gemv_FILES))
+ref_kit_files = $(if $(filter sky130,$(1)),$(subst rtl/ihp/,rtl/sky130/,$(2)),$(2))
+
+# $(call ref_rules,KIT,LEVEL,LIBS,LEFS,TIES)
+define ref_rules
+$(BUILD)/ref/$(1)/$(2)/stamps/synth.sum: FORCE
+	@$$(call record_inputs,$$(call ref_kit_files,$(1),$$(call ref_files,$(1),$(2))) constraints/$(2).sdc tools/synth.tcl tools/tools.mk $(KIT)/kit.mk,$$(SYNTH_DONT_USE))
+$(BUILD)/ref/$(1)/$(2)/synth.v: $(BUILD)/ref/$(1)/$(2)/stamps/synth.sum
+	$$(call synthesize,$(2),$$(call ref_kit_files,$(1),$$(call ref_files,$(1),$(2))),$(3),$(4),constraints/$(2).sdc,$$@,$(BUILD)/ref/$(1)/$(2)/stages,$(BUILD)/ref/$(1)/$(2)/reports,$(BUILD)/ref/$(1)/$(2)/synth.log,$(if $(filter rcu_top,$(2)),rcu_gemv),$(5))
+endef
+
+$(foreach level,$(REF_LEVELS),$(eval $(call ref_rules,ihp,$(level),$$(KIT_SLOW_LIBS),$$(KIT_TECH_LEF) $$(KIT_CELL_LEF) $$(KIT_MACRO_LEF),)))
+$(foreach level,$(REF_LEVELS),$(eval $(call ref_rules,sky130,$(level),$$(SKY130_SLOW_LIBS),$$(SKY130_TECH_LEF) $$(SKY130_CELL_LEF) $$(SKY130_MACRO_LEF),sky130_fd_sc_hd__conb_1 HI sky130_fd_sc_hd__conb_1 LO)))
+
+REF_NETLISTS := $(foreach kit,ihp sky130,$(foreach level,$(REF_LEVELS),$(BUILD)/ref/$(kit)/$(level)/synth.v))
+ref-synth: $(REF_NETLISTS)
+
+area-report: $(BUILD)/reports/area.csv
+$(BUILD)/reports/area.csv: $(REF_NETLISTS) scripts/area_report.py
+	python3 scripts/area_report.py --runs $(BUILD)/ref --out $(BUILD)/reports
+
+# CONTINUOUS INTEGRATION
+# The partition through placement, each stage with its own checks, then its netlist against the RTL.
+ci-flow: gemv-place gemv-equiv
+
+ci-early: gemv-early
+
+# SIGN-OFF
+signoff: gemv-place
+	signoff run signoff/rcu_gemv.toml

@@ -1,0 +1,260 @@
+# SESSION
+proc flow_open {stage} {
+    global flow kit env
+
+    set flow(stage) $stage
+    set flow(block) $env(FLOW_BLOCK)
+    set flow(build) $env(FLOW_BUILD)
+    set flow(reports) $flow(build)/reports
+    file mkdir $flow(reports)
+    source $env(FLOW_KIT)/kit.tcl
+    source flow/$flow(block)/setup.tcl
+    if {[info exists env(FLOW_HOOKS)] && [file exists $env(FLOW_HOOKS)]} {
+        source $env(FLOW_HOOKS)
+    }
+
+    define_corners slow fast
+    foreach corner {slow fast} {
+        foreach library $kit(libs,$corner) {
+            read_liberty -corner $corner $library
+        }
+    }
+
+    set previous [dict get {floorplan 1_synth scan 2_floorplan pdn 3_scan place 4_pdn
+        cts 5_place route 6_cts eco 7_route} $stage]
+    if {$stage eq "floorplan"} {
+        read_lef $kit(tech_lef)
+        read_lef $kit(cell_lef)
+        foreach lef $kit(macro_lef) {
+            read_lef $lef
+        }
+        read_verilog $flow(build)/$previous.v
+        link_design $flow(top)
+    } else {
+        read_db $flow(build)/$previous.odb
+    }
+
+    flow_read_constraints $flow(sdc)
+    flow_set_wire_rc
+    set_dont_use $flow(dont_use)
+    flow_hook $stage pre
+}
+
+proc flow_save {name {netlist 0}} {
+    global flow
+
+    flow_hook $flow(stage) post
+    write_def $flow(build)/$name.def
+    if {$netlist} {
+        write_verilog $flow(build)/$name.v
+    }
+    # The database is the make target, so it is written last.
+    write_db $flow(build)/$name.odb
+}
+
+proc flow_hook {stage when} {
+    if {[info procs ::hook_${stage}_$when] ne ""} {
+        ::hook_${stage}_$when
+    }
+}
+
+proc flow_fail {message} {
+    puts "FLOW FAILED: $message"
+    exit 1
+}
+
+proc flow_report {name command} {
+    global flow
+    with_output_to_variable text $command
+    set file [open $flow(reports)/$flow(stage)_$name.txt w]
+    puts $file $text
+    close $file
+    return $text
+}
+
+# WIRES
+proc flow_set_wire_rc {} {
+    global kit
+    foreach {layer resistance capacitance} $kit(layer_rc) {
+        set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+    }
+    foreach {via resistance} $kit(via_r) {
+        set_layer_rc -via $via -resistance $resistance
+    }
+    set_wire_rc -signal -resistance [lindex $kit(signal_rc) 0] -capacitance [lindex $kit(signal_rc) 1]
+    set_wire_rc -clock -resistance [lindex $kit(clock_rc) 0] -capacitance [lindex $kit(clock_rc) 1]
+}
+
+# CONSTRAINTS
+# Queries fail while the constraints are read, so that a name which matches nothing stops the stage
+# instead of leaving a warning in the log.
+proc flow_read_constraints {file} {
+    set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+    foreach query $queries {
+        rename ::$query ::flow_loose_$query
+        proc ::$query {args} "flow_strict_query $query \$args"
+    }
+    set failed [catch {read_sdc $file} message]
+    foreach query $queries {
+        rename ::$query {}
+        rename ::flow_loose_$query ::$query
+    }
+    if {$failed} {
+        flow_fail "constraints: $message"
+    }
+}
+
+proc flow_strict_query {query words} {
+    set found [::flow_loose_$query {*}$words]
+    set free [expr {[lsearch -glob $words -q*] >= 0 || [lsearch -glob $words -of*] >= 0
+        || [lsearch -glob $words -f*] >= 0 || [lsearch -glob $words -r*] >= 0}]
+    if {!$free && [llength $words]} {
+        foreach pattern [lindex $words end] {
+            if {![llength [::flow_loose_$query -quiet $pattern]]} {
+                error "$query $pattern matches nothing"
+            }
+        }
+    }
+    return $found
+}
+
+proc flow_check_constraints {} {
+    set text [flow_report constraints {check_setup -verbose}]
+    if {[regexp -line {^Warning: .*} $text line]} {
+        flow_fail "constraints: $line"
+    }
+}
+
+# MACROS
+proc flow_macros {} {
+    set macros {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    return $macros
+}
+
+proc flow_check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
+    if {$grid < 1} {
+        set grid 1
+    }
+    set macros [flow_macros]
+    foreach inst $macros {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            flow_fail "macro $name is not fixed ([$inst getPlacementStatus])"
+        }
+        set box [$inst getBBox]
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+            || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            flow_fail "macro $name lies outside the core"
+        }
+        lassign [$inst getOrigin] x y
+        if {$x % $grid || $y % $grid} {
+            flow_fail "macro $name is off the manufacturing grid"
+        }
+    }
+    foreach first $macros {
+        foreach second $macros {
+            if {[$first getName] >= [$second getName]} {
+                continue
+            }
+            set a [$first getBBox]
+            set b [$second getBBox]
+            if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax]
+                && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+                flow_fail "macros [$first getName] and [$second getName] overlap"
+            }
+        }
+    }
+}
+
+# SUPPLY
+proc flow_check_supply {} {
+    set open {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach term [$inst getITerms] {
+            if {[[$term getMTerm] getSigType] ni {POWER GROUND}} {
+                continue
+            }
+            set net [$term getNet]
+            if {$net eq "NULL" || ![$net isSpecial]} {
+                lappend open "[$inst getName]/[[$term getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $open]} {
+        flow_fail "[llength $open] supply pins are not connected, such as [lrange $open 0 4]"
+    }
+}
+
+proc flow_check_grid {} {
+    global kit
+    foreach net [list $kit(power) $kit(ground)] {
+        if {[catch {check_power_grid -net $net} message]} {
+            flow_fail "grid of $net: $message"
+        }
+    }
+}
+
+# SCAN CHAINS
+# The scan flip-flops are split by height into equal chains, lowest first, and each chain runs
+# back and forth along strips of ten rows, so that its wires stay short. The tie cell that held a
+# scan output low until now is removed.
+proc flow_stitch_chains {} {
+    global flow kit
+
+    set block [ord::get_db_block]
+    set twins [dict values $kit(scan_twins)]
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $twins} {
+            lassign [$inst getLocation] x y
+            lappend flops [list $x $y $inst]
+        }
+    }
+    set chains [llength $flow(scan_in)]
+    set length [expr {([llength $flops] + $chains - 1) / $chains}]
+    set strip [expr {10 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+    set by_height [lsort -integer -index 1 $flops]
+
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set members {}
+        foreach flop [lrange $by_height [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]] {
+            lassign $flop x y inst
+            set row [expr {$y / $strip}]
+            lappend members [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+        }
+        set members [lsort -integer -index 1 $members]
+        set members [lsort -integer -index 0 $members]
+
+        set previous [[$block findBTerm [lindex $flow(scan_in) $chain]] getNet]
+        foreach member $members {
+            set inst [lindex $member 2]
+            set data [$inst findITerm $kit(scan_data_pin)]
+            $data disconnect
+            $data connect $previous
+            set previous [[$inst findITerm Q] getNet]
+        }
+
+        set output [$block findBTerm [lindex $flow(scan_out) $chain]]
+        set old [$output getNet]
+        foreach term [$old getITerms] {
+            set driver [$term getInst]
+            if {[$term isOutputSignal] && [llength [[$term getNet] getITerms]] == 1} {
+                odb::dbInst_destroy $driver
+            }
+        }
+        $output disconnect
+        $output connect $previous
+        if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} {
+            odb::dbNet_destroy $old
+        }
+        puts "scan: chain $chain has [llength $members] flip-flops"
+    }
+}

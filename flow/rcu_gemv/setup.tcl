@@ -1,0 +1,20 @@
+# DESIGN
+set flow(top) rcu_gemv
+set flow(sdc) constraints/rcu_gemv.sdc
+set flow(clocks) core_clk
+
+# FLOORPLAN
+set flow(utilization) 0.53
+set flow(aspect) 1.2
+set flow(signal_layers) Metal2-Metal5
+
+# PLACEMENT
+set flow(place_density) 0.65
+set flow(dont_use) {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+set flow(setup_margin) 0.0
+set flow(hold_margin) 0.05
+
+# SCAN
+set flow(scan_enable) scan_en
+set flow(scan_in) {scan_in[0] scan_in[1]}
+set flow(scan_out) {scan_out[0] scan_out[1]}
