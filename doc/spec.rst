@@ -274,3 +274,46 @@ Explicit clock gates (IHP ``sg13g2_slgcp_1``, sky130 ``sky130_fd_sc_hd__sdlclkp_
 ``scan_en``) gate the drain registers, the vector buffer, the two cell-update buffers, the scale table and
 the FIFO storage. Every flip-flop is scanned, with chains per clock domain: two in each partition, two
 ``core_clk`` chains and one ``fab_clk`` chain in the top.
+
+Sizes
+-----
+
+The first synthesis for IHP, with registers kept for the sign-off comparison, gave these counts.
+The plan's estimates were 16,000 cells for a partition and 14,000 for the top's own logic. The
+planned sizes below replace them, and no function was added or removed.
+
+=========================  ======  ===========  ================  =================
+level                      cells   flip-flops   cell area (um2)   macro area (um2)
+=========================  ======  ===========  ================  =================
+partition ``rcu_gemv``      9,175  1,574        153,028           345,514
+top, own logic             25,149  6,518        500,619           602,601
+=========================  ======  ===========  ================  =================
+
+The partition is smaller than estimated because its lanes are plain 8 x 8 multipliers with one
+accumulator each. The top is larger, because its 6,518 flip-flops include the two 64 x 16
+cell-update buffers (2,048), the 128 x 8 vector buffer (1,024) and the FIFO storage (1,024), each
+with its read multiplexers, and the nonlinearity lane alone is about 4,000 cells.
+
+Floorplan
+---------
+
+Utilization means standard-cell area, after scan replacement, over the core area less the macro
+area. Partitions start at 53%.
+
+Partition
+~~~~~~~~~
+
+The outline is derived from the measured area. 175,924 um2 of cells after scan replacement at
+53% need 331,932 um2 beside the 345,514 um2 of memories, so the core is 677,446 um2, which at
+1.2:1 is 902.88 x 752.22 um (52.7% once rounded to whole rows and sites).
+
+* Weight memory A lies on the north edge with its pin edge facing south, and B on the south edge
+  facing north (mirrored). Both are flush with the west edge. The band between them is 370 um high
+  and holds the MAC lanes, lanes 0 to 7 under A and 8 to 15 over B.
+* The checksum memory would fit beside B only in a core at least 1,045 um wide, which would leave
+  the cells 31% of the free area. It therefore stands at the east end of the band, facing south.
+* All signal pins are on the west edge at the band, on Metal3 and Metal5. Signals use Metal1 to
+  Metal5.
+* Grid: Metal1 rails, Metal5 straps across the memories' upright Metal4 supply pins, and
+  TopMetal1 straps that are the partition's supply pins. Metal5 straps over the band were dropped,
+  because Metal5 runs parallel to the Metal1 rails and only blocked their via stacks.
