@@ -116,7 +116,7 @@ bits     status
 [12]     shadow mismatch in the tanh(c') pass (LSTM)
 [13]     not configured: the step was not run (see "Configuration")
 [14]     bad command (error report)
-[15]     aborted: the packet was cut by a core reset and completed with zero beats
+[15]     aborted: the packet was cut by a core reset and completed with zero words
 [16]     committed: the step's new state was written
 [17]     ``alarm`` as it stands after this packet's step
 =======  ===========================================================================
@@ -198,8 +198,9 @@ Core reset alone (``core_rst_n``):
   discarded once ``pkt_in_ready`` rises again, so that the next beat taken is a header. The whole cut
   packet has no effect beyond the load words it had already written.
 * Output stream: if a packet was partly sent on ``pkt_out`` when the reset began, it is completed
-  with zero payload beats and a trailer with only the aborted bit set, once ``pkt_out_valid`` may rise
-  again. Output packets that had not started on ``pkt_out`` are lost.
+  once ``pkt_out_valid`` may rise again: the payload beats still owed by its header's length are sent
+  as zero words, and a trailer with only the aborted bit set follows, so that the receiver's framing
+  holds. Output packets that had not started on ``pkt_out`` are lost.
 
 Fabric reset alone (``fab_rst_n``):
 

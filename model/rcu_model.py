@@ -526,7 +526,11 @@ class RcuModel:
             if cut is not None:
                 self.discard = cut.length - len(cut.payload)
             if self.outgoing and self.outgoing[0].taken:
-                aborted = OutputPacket([trailer(ST_ABORTED)])
+                # The fabric side finishes the cut packet to its header's length with zero
+                # beats, so that the receiver's framing holds, and ends it with the aborted trailer.
+                cut_packet = self.outgoing[0]
+                zeros = len(cut_packet.beats) - cut_packet.taken - 1
+                aborted = OutputPacket([0] * zeros + [trailer(ST_ABORTED)])
                 self.outgoing = [aborted]
             else:
                 self.outgoing = []

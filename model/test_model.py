@@ -247,7 +247,7 @@ def test_aborted_trailer():
     assert len(model.expected) == 5
     model.reset(core=True, fab=False)
     model.ready(UNLIMITED)
-    assert model.expected[5:] == [0xF000000000008000]
+    assert model.expected[5:] == [0] * 12 + [0xF000000000008000]
     assert model.packets_received == 1
 
 
