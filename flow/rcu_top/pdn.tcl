@@ -1,0 +1,33 @@
+# SUPPLY NETS
+# The state memories' array supply joins the core supply, as the unit has one domain.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$} -power
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# TopMetal2 runs across the whole die and is the unit's supply pin layer. Outside the partitions the
+# top's own Metal1 rails rise to TopMetal1 straps, which join TopMetal2. Metal1 and TopMetal2 are
+# both horizontal, so the rails are never reached from TopMetal2 alone.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
+add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -pitch 75.6 -offset 20.0
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# PARTITION GRID
+# A partition's supply pins are its TopMetal1 straps, which the top's TopMetal2 crosses.
+define_pdn_grid -name partitions -macro -cells {rcu_gemv} -voltage_domains CORE
+add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
+
+# MEMORY GRID
+# The state memories' supply pins run upright on Metal4, so Metal5 straps cross each memory and
+# rise to the core grid's TopMetal1.
+define_pdn_grid -name memories -macro -cells {RM_IHPSG13_2P_.*} -voltage_domains CORE
+add_pdn_stripe -grid memories -layer Metal5 -width 2.0 -pitch 20.0 -offset 5.0
+add_pdn_connect -grid memories -layers {Metal4 Metal5}
+add_pdn_connect -grid memories -layers {Metal5 TopMetal1}

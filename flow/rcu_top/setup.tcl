@@ -1,0 +1,41 @@
+# DESIGN
+set flow(top) rcu_top
+set flow(sdc) constraints/rcu_top.sdc
+set flow(clocks) {core_clk fab_clk}
+
+# PARTITION VIEWS
+# The four partitions are one hardened block, read as its abstract and its timing views.
+if {[info exists env(RCU_GEMV_VIEWS)]} {
+    set flow(partition_views) $env(RCU_GEMV_VIEWS)
+} else {
+    set flow(partition_views) build/rcu_gemv/views
+}
+lappend kit(macro_lef) $flow(partition_views)/rcu_gemv.lef
+foreach corner {slow fast} {
+    lappend kit(libs,$corner) $flow(partition_views)/rcu_gemv_$corner.lib
+}
+
+# FLOORPLAN
+# The top's outline follows from the partitions and the keep-out, not from its own cell area.
+# flow(utilization) is the most that the top's own cells may fill of the free core, a check on
+# that outline.
+set flow(utilization) 0.53
+set flow(aspect) 1.5
+set flow(signal_layers) Metal2-TopMetal2
+
+# PLACEMENT
+set flow(place_density) 0.55
+set flow(dont_use) {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+set flow(setup_margin) 0.0
+set flow(hold_margin) 0.05
+
+# SCAN
+# Chains 0 to 7 run through the partitions and are wired in the RTL. The top stitches its own:
+# two on core_clk and one on fab_clk.
+set flow(scan_enable) scan_en
+set flow(scan_in) {scan_in[8] scan_in[9] scan_in[10]}
+set flow(scan_out) {scan_out[8] scan_out[9] scan_out[10]}
+set flow(scan_clocks) {core_clk core_clk fab_clk}
+
+# STITCHER BY CLOCK
+source flow/rcu_top/scan.tcl

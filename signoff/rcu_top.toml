@@ -1,0 +1,103 @@
+include = "signoff/rcu_top.limits.toml"
+design = "design.json"
+patience = 3
+
+# The partition's views come from its routed build. An early run may point them at the views that
+# the top's flow writes from the placed partition: -D gemv_views=build/rcu_top/views
+[vars]
+gemv_views = "build/rcu_gemv/views"
+
+[files]
+synth = "build/rcu_top/1_synth.v"
+def = "build/rcu_top/8_eco.def"
+gds = "build/rcu_top/rcu_top.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/rcu_top.sdc"]
+vars = { RCU_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rcu_top.sdc"]
+vars = { RCU_MODE = "shift" }
+
+# PORT BUDGETS
+# The locked limits give the packet and alarm budgets in functional mode. The entries below keep
+# them in shift mode, give the scan ports the budgets that the constraints derive, and state the
+# drivers and loads that the constraints assume for every port.
+[[timing.port]]
+name = ["pkt_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["alarm"]
+modes = ["shift"]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 25
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "rcu_gemv"
+lef = "$gemv_views/rcu_gemv.lef"
+gds = "build/rcu_gemv/rcu_gemv.gds"
+lib = { slow = "$gemv_views/rcu_gemv_slow.lib", typical = "$gemv_views/rcu_gemv_typ.lib", fast = "$gemv_views/rcu_gemv_fast.lib" }
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo_in.u_write.write_gray", "u_fifo_out.u_write.write_gray",
+        "u_fifo_in.u_read.read_gray", "u_fifo_out.u_read.read_gray"]
+reason = "FIFO pointers in Gray code, one bit changes per write or read, each bit through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo_in.u_store.g_entry*", "u_fifo_out.u_store.g_entry*"]
+reason = "FIFO words, read only at addresses that the synchronized write pointer has passed"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fab_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset ports, each into its own clock's reset synchronizer and the other clock's two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fab_rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, so the tester drives every register's clear directly with the clocks stopped"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flip-flops are swapped for scan flip-flops after the floorplan and the chains are stitched after a first global placement"

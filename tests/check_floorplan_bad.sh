@@ -1,0 +1,81 @@
+#!/usr/bin/env bash
+# Usage: tests/check_floorplan_bad.sh [PLACED_DEF]
+#
+# Runs scripts/check_floorplan.py on broken copies of the top's placed DEF and passes only if the
+# check fails on each of them with the expected line, after passing on the DEF as it is.
+
+set -u
+cd "$(dirname "$0")/.."
+
+placed=${1:-build/rcu_top/5_place.def}
+work=build/rcu_top/bad_floorplan
+mkdir -p "$work"
+eval "$(sed -n 's/^\(KIT_[A-Z_]*LEF\) := \(.*\)$/\1="\2"/p' build/kit/kit.mk)"
+lefs="$KIT_TECH_LEF $KIT_CELL_LEF $KIT_MACRO_LEF ${GEMV_VIEWS_DIR:-build/rcu_gemv/views}/rcu_gemv.lef"
+failures=0
+
+check() {
+    python3 scripts/check_floorplan.py rcu_top --def "$1" --lef $lefs --settings flow/rcu_top/setup.tcl
+}
+
+# CLEAN INPUT
+if ! check "$placed" > "$work/clean.txt"; then
+    echo "FAIL clean: the check does not pass on $placed"
+    grep '^FAIL' "$work/clean.txt"
+    exit 1
+fi
+echo "PASS clean: the check passes on $placed"
+
+# BROKEN COPIES
+# Each case edits one line of the DEF with Python and names the check that must fail.
+break_def() {
+    python3 - "$placed" "$work/$1.def" "$2" <<'EOF'
+import re
+import sys
+
+source, target, case = sys.argv[1:4]
+text = open(source).read()
+die = [int(v) for v in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
+if case == "pin_side":
+    # alarm moves from the south edge to the north edge
+    text, count = re.subn(r"(- alarm .*?\+ PLACED \( )(\d+) (\d+)( \) )N", lambda m: f"{m.group(1)}{m.group(2)} {die[3] - 1000}{m.group(4)}S",
+                          text, count=1, flags=re.S)
+elif case == "keepout_cell":
+    # one placed cell moves into the middle of the northeast corner
+    text, count = re.subn(r"(- \S+ sg13g2_\w+ \+ PLACED \( )(\d+) (\d+)", lambda m: f"{m.group(1)}{die[2] - 125000} {die[3] - 125000}",
+                          text, count=1)
+elif case == "keepout_blockage":
+    # the routing blockage on TopMetal2 is dropped
+    text, count = re.subn(r"\n\s*- LAYER TopMetal2 RECT [^;]*;", "", text, count=1)
+    text = re.sub(r"BLOCKAGES (\d+) ;", lambda m: f"BLOCKAGES {int(m.group(1)) - count} ;", text)
+else:
+    sys.exit(f"unknown case {case}")
+if count != 1:
+    sys.exit(f"case {case}: the edit matched nothing")
+open(target, "w").write(text)
+EOF
+}
+
+expect_fail() {
+    local case=$1 line=$2
+    if ! break_def "$case" "$case"; then
+        echo "FAIL $case: the broken copy could not be written"
+        failures=$((failures + 1))
+        return
+    fi
+    if check "$work/$case.def" > "$work/$case.txt"; then
+        echo "FAIL $case: the check passed on a broken DEF"
+        failures=$((failures + 1))
+    elif ! grep -q "^FAIL $line" "$work/$case.txt"; then
+        echo "FAIL $case: the check failed, but not with 'FAIL $line'"
+        failures=$((failures + 1))
+    else
+        echo "PASS $case: $(grep "^FAIL $line" "$work/$case.txt")"
+    fi
+}
+
+expect_fail pin_side "pin sides"
+expect_fail keepout_cell "keep-out cells"
+expect_fail keepout_blockage "keep-out routing blockage"
+
+exit $((failures > 0))
