@@ -24,8 +24,7 @@ $(TOP_VIEWS)/rcu_gemv_typ.lib &: $(BUILD)/rcu_gemv/$(GEMV_VIEW_STAGE).odb flow/r
 	mkdir -p $(TOP_DIR)/logs
 	for corner in slow fast typ; do \
 	VIEW_CORNER=$$corner VIEW_DIR=$(TOP_VIEWS) VIEW_DB=$(BUILD)/rcu_gemv/$(GEMV_VIEW_STAGE).odb FLOW_KIT=$(KIT) \
-	$(PIN) laypnr -exit -no_init -no_splash -threads $(THREADS) flow/rcu_top/views.tcl \
-	> $(TOP_DIR)/logs/views_$$corner.log 2>&1 || { tail -20 $(TOP_DIR)/logs/views_$$corner.log; exit 1; }; \
+	$(call run_script,flow/rcu_top/views.tcl,$(TOP_DIR)/logs/views_$$corner.log); \
 	done
 top-views: $(TOP_VIEWS)/rcu_gemv.lef
 
