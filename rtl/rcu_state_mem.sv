@@ -1,0 +1,65 @@
+// Four banks of track state, written on port A and read on port B.
+module rcu_state_mem
+  import rcu_pkg::*;
+(
+  input  logic core_clk,
+  input  logic core_rst_n,
+
+  // PORT A
+  input  logic [3:0] write_enable,
+  input  logic [ADDR_WIDTH-1:0] write_address,
+  input  logic [3:0][31:0] write_data,
+
+  // PORT B
+  input  logic [3:0] read_enable,
+  input  logic [ADDR_WIDTH-1:0] read_address,
+  output logic [3:0][31:0] read_data            // valid three cycles after the request
+);
+
+  // REQUEST REGISTERS
+  // Every memory input comes straight from a flip-flop, so the request muxes stay out of the
+  // memory's setup window.
+  logic [3:0] write_enable_q;
+  logic [ADDR_WIDTH-1:0] write_address_q;
+  logic [3:0][31:0] write_data_q;
+  logic [3:0] read_enable_q;
+  logic [ADDR_WIDTH-1:0] read_address_q;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      write_enable_q <= '0;
+      read_enable_q <= '0;
+    end else begin
+      write_enable_q <= write_enable;
+      read_enable_q <= read_enable;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    write_address_q <= write_address;
+    write_data_q <= write_data;
+    read_address_q <= read_address;
+  end
+
+  // BANKS
+  // The read data is captured with no logic in front, since the memory's clock-to-output time
+  // takes most of the cycle.
+  logic [3:0][31:0] bank_data;
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    rcu_sram_state u_sram (
+      .clk(core_clk),
+      .write(write_enable_q[bank]),
+      .write_addr(write_address_q),
+      .wdata(write_data_q[bank]),
+      .read(read_enable_q[bank]),
+      .read_addr(read_address_q),
+      .rdata(bank_data[bank])
+    );
+  end
+
+  always_ff @(posedge core_clk) begin
+    read_data <= bank_data;
+  end
+
+endmodule
