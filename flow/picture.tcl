@@ -16,4 +16,8 @@ gui::set_display_controls "Layers/TopMetal1" visible true
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Nets/Power" visible true
 gui::set_display_controls "Nets/Ground" visible true
-save_image -resolution 1.0 $env(LAYOUT_PNG)
+set resolution 1.0
+if {[info exists env(LAYOUT_RESOLUTION)]} {
+    set resolution $env(LAYOUT_RESOLUTION)
+}
+save_image -resolution $resolution $env(LAYOUT_PNG)

@@ -1,0 +1,67 @@
+#!/usr/bin/env bash
+# Continuous integration: bench and mutants, the partition and the top through placement,
+# equivalence, early sign-off runs and the floorplan checks.
+set -u
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+passed=0
+failed=0
+failures=()
+mkdir -p build/ci
+
+step() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    local start=$SECONDS
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        printf '%6d s  PASS  %s\n' $((SECONDS - start)) "$name"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        printf '%6d s  FAIL  %s\n' $((SECONDS - start)) "$name"
+        tail -30 "$log" | sed 's/^/        /'
+    fi
+}
+
+# A verdict other than PASS, PARTIAL or OPEN (misses all on the pending list) fails the step.
+signoff_step() {
+    local log
+    log=$(mktemp)
+    signoff run "$@" > "$log" 2>&1
+    local status=$?
+    cat "$log"
+    if [ $status -ne 0 ] || ! grep -Eq '^SIGNOFF (PARTIAL|PASS|OPEN)' "$log"; then
+        rm -f "$log"
+        return 1
+    fi
+    rm -f "$log"
+}
+
+# MODEL AND ELABORATION
+step model_tests python3 -m pytest -q model
+step lanes_check bash tests/check_lanes.sh
+
+# FUNCTION
+step top_function signoff_step signoff/rcu_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top_function
+step gemv_function signoff_step signoff/rcu_gemv.toml --only lock,design --out build/signoff/ci_gemv_function
+
+# PARTITION THROUGH PLACEMENT, EQUIVALENCE
+step gemv_flow make THREADS="$threads" ci-flow
+step gemv_early make THREADS="$threads" ci-early
+step gemv_floorplan make THREADS="$threads" gemv-check
+
+# TOP THROUGH PLACEMENT ON THE PLACED PARTITION'S VIEWS
+step top_flow make THREADS="$threads" GEMV_VIEWS_DIR=build/rcu_top/views top-place
+step top_early make THREADS="$threads" GEMV_VIEWS_DIR=build/rcu_top/views top-early
+step top_floorplan make THREADS="$threads" GEMV_VIEWS_DIR=build/rcu_top/views top-check
+step floorplan_check_bad env GEMV_VIEWS_DIR=build/rcu_top/views bash tests/check_floorplan_bad.sh
+
+echo
+if [ $failed -gt 0 ]; then
+    echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
