@@ -317,3 +317,88 @@ The outline is derived from the measured area. 175,924 um2 of cells after scan r
 * Grid: Metal1 rails, Metal5 straps across the memories' upright Metal4 supply pins, and
   TopMetal1 straps that are the partition's supply pins. Metal5 straps over the band were dropped,
   because Metal5 runs parallel to the Metal1 rails and only blocked their via stacks.
+
+Top
+~~~
+
+The top is 1.5:1 with a central hub column. Its height is set by two stacked partitions and the
+keep-out strip: 11.34 um margin + 2 x 759.78 um partitions + 15.12 um channel + 11.34 um clearance +
+250 um keep-out + 11.34 um margin, rounded to whole rows, gives 1,821.96 um, and the die is
+2,733.12 x 1,821.96 um.
+
+* Partitions 0 and 1 form the north row and 2 and 3 the south row, 15.12 um apart. Partitions 0 and
+  2 stand west of the hub and are mirrored, so that every partition's pin segment faces the hub.
+  The broadcast, drain and commit paths therefore have about the same length for all four.
+* The hub is 881.84 um wide and holds the control, broadcast, drain receiver, nonlinearity lane,
+  cell update and the four state memories. The memories stand in two face-to-face pairs, 90.72 um
+  apart and centred on each row's partition pin band.
+* The 250 um keep-out at the northeast corner has a placement blockage and a routing blockage on
+  every layer, its rows are cut, and the grid stops 2 um short of it. It forces a 270.94 um strip
+  across the north of the die, whose west end holds the fabric-clock logic and the packet pins.
+* Packet, clock and reset pins are on the west edge at the strip. ``alarm`` and the scan pins are on
+  the south edge under the hub.
+* Grid: TopMetal2 straps, 6 um wide at a 75.6 um pitch, over the whole die join the partitions'
+  TopMetal1 supply pins. Outside the partitions the top adds Metal1 rails, Metal5 straps across the
+  state memories and TopMetal1 straps, all tied to TopMetal2 (review case R9).
+
+At the first placement the top's own cells after scan replacement take 594,051 um2, 41.8% of the
+free core.
+
+Constraints
+-----------
+
+Constraints are written for each level and mode (``constraints/``), arranged by clock and interface.
+
+* Periods and uncertainty as in "Clocks, resets and modes", with 250 ps for setup and 50 ps for
+  hold, and 5% early and late derates on cells and nets.
+* Port budgets count from the mean clock arrival at the registers. Packet inputs have 4.5 ns and
+  packet outputs 5.0 ns on ``fab_clk``, and ``alarm`` 3.3 ns on ``core_clk``. Minimum port delays are
+  0 ns.
+* Every input is driven by an ``sg13g2_buf_4`` and every output drives 25 fF, about 100 um of wire
+  at 0.17 fF/um plus one cell input.
+* Scan inputs and outputs have 2 ns in func mode and 10 ns in shift mode.
+* The FIFO pointer crossings and both reset inputs are bounded by the core period with no hold check.
+  No clock group or blanket false path is used.
+* In scan mode the resets reach the flip-flops without synchronizers. The test procedure must
+  release them with the clocks stopped.
+
+A partition port is registered on both sides and crosses at most one channel, so the partition's
+constraints give each port the rest of the cycle after the wire at the top. Their derivation is in
+``constraints/rcu_gemv.sdc``.
+
+Verification and sign-off
+-------------------------
+
+The reference model ``model/rcu_model.py`` implements this specification at packet level, bit
+exact, and ``tests/gen_cases.py`` writes the expected outputs of every bench case from it. The
+self-checking bench ``tb/rcu_tb.sv`` plays those cases and checks the port protocol and framing at
+all times.
+
+=======================  =======================================================================
+bench run                content
+=======================  =======================================================================
+``workload``             66 back-to-back LSTM steps on alternating tracks with different
+                         weights in every partition; prints ``FIGURE step_latency`` and
+                         ``FIGURE step_cycles``; gives the activity for power
+``gru``                  GRU steps with random weights, same-track steps, unloaded track, state
+                         load and unload, a step before any load
+``loads_between``        loads between back-to-back steps and the 27-bit checksum extreme
+``checks``               checksum and shadow misses, alarm and its clear, bad commands
+``backpressure``         results held back across several steps, a state load behind a held result
+``saturation``           c' at both limits
+``reset_core``           core reset in an input packet, in an output packet and with a beat
+                         offered during the reset
+``reset_fab``            the same for the fabric reset
+``reset_random``         both resets at minimum length, alone and together, swept over every cycle
+                         of a transfer on both streams, followed by the probe case
+=======================  =======================================================================
+
+The step latency is measured from the header taken on ``pkt_in`` to the result header taken on
+``pkt_out``, in core cycles. The step rate is the time between the first and the last of 64 result
+headers, divided by 63.
+
+Sign-off is the installed ``signoff`` command, configured in ``signoff/rcu_gemv.toml`` and
+``signoff/rcu_top.toml``, which include the specification's limits. The project's own scripts cover
+the targets that the command does not measure: the floorplan and scan targets
+(``scripts/check_floorplan.py``), the elaboration check on ``LANES`` (``tests/check_lanes.sh``) and the
+model's own tests.
