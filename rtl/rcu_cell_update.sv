@@ -110,14 +110,24 @@ module rcu_cell_update
   assign lane_in_tolerance = drain_tolerance;
   assign lane_in_tag = pass_valid ? {2'd2, pass_unit_q} : {lane_block, lane_unit};
 
-  // The lane carries only block and unit in its tag, so the pass flag runs alongside it.
+  // The lane carries only block and unit in its tag, so the pass flag runs alongside it. The
+  // unit runs alongside too, so that the buffers are read a cycle before the value leaves the
+  // lane and no read mux lies in front of the update.
   logic [NL_LATENCY-1:0] pass_line;
+  logic [5:0] unit_line [NL_LATENCY-1];
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       pass_line <= '0;
     end else begin
       pass_line <= {pass_line[NL_LATENCY-2:0], pass_valid};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    unit_line[0] <= lane_in_tag[5:0];
+    for (int stage = 1; stage < NL_LATENCY - 1; stage++) begin
+      unit_line[stage] <= unit_line[stage-1];
     end
   end
 
@@ -144,16 +154,19 @@ module rcu_cell_update
   end
 
   // STAGE 1: OPERANDS
-  // f x c (LSTM) takes c from port B; g and o take i and tanh(c') from buffer 0; n takes z
-  // from buffer 0 and h - n with h from buffer 1.
+  // The product f x c (LSTM) takes c from port B, and g and o take i and tanh(c') from buffer 0.
+  // The GRU's n takes z from buffer 0 and h - n with h from buffer 1.
   logic signed [15:0] read0;
   logic signed [15:0] read1;
   logic signed [31:0] memory_word;
   logic signed [15:0] memory_c;
   logic signed [15:0] memory_h;
 
-  assign read0 = buffer0[out_unit];
-  assign read1 = buffer1[out_unit];
+  always_ff @(posedge core_clk) begin
+    read0 <= buffer0[unit_line[NL_LATENCY-2]];
+    read1 <= buffer1[unit_line[NL_LATENCY-2]];
+  end
+
   assign memory_word = read_data[out_unit[1:0]];
   assign memory_c = drain_track_valid ? memory_word[15:0] : 16'sd0;
   assign memory_h = drain_track_valid ? memory_word[31:16] : 16'sd0;
@@ -268,11 +281,9 @@ module rcu_cell_update
             write1 = 1'b1;
             data1 = stage2_keep;
           end
-          OP_THIRD: begin
+          default: begin                       // n
             write0 = 1'b1;
             data0 = h_gru;
-          end
-          default: begin
           end
         endcase
       end else begin
@@ -292,10 +303,8 @@ module rcu_cell_update
             write0 = 1'b1;
             data0 = product_q15;
           end
-          OP_PASS: begin
+          default: begin                       // tanh(c')
             write0 = 1'b1;
-          end
-          default: begin
           end
         endcase
       end

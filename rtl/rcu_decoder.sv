@@ -125,7 +125,7 @@ module rcu_decoder
   assign track = fields[4:0];
 
   // TURN
-  // A step may issue next to one other step or result; every other packet, and a step that
+  // A step may issue next to one other step or result. Every other packet, and a step that
   // cannot run, waits for an idle unit.
   logic is_step;
   logic idle;
