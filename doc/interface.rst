@@ -168,7 +168,8 @@ resource.
   flight and no output packet is waiting or being sent. A step that follows it waits for it. This
   keeps weight, checksum and scale loads away from the single-port memories and from the blocks of a
   running step, and stops a state load from overwriting h before a waiting result has been read out.
-* A step is in flight from the moment its last vector beat is taken until its commit decision. A step
+* A step is in flight from the moment its last vector beat is taken until its result is queued after
+  its last state write. A step
   is issued only while the steps in flight plus the output packets waiting or being sent number fewer
   than two. Unstalled back-to-back steps therefore still run every 512 (LSTM) or 384 (GRU) cycles, and
   a result is never lost to back-pressure.

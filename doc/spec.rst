@@ -215,6 +215,11 @@ output FIFO crossing to ``pkt_out_valid``        4
 total                                           628
 ==============================================  ============
 
+The table is the budget. The bench's workload run measures 628 cycles, which leaves 12 cycles
+of margin. Each FIFO crossing takes about one cycle more than budgeted, because the write pointer
+passes a third register (see "Clocks, resets and modes"), and the lane and commit take a cycle or
+two less.
+
 Sustained LSTM steps on different tracks take 512 cycles each, since a step issues while the
 previous one finishes its last block.
 
@@ -229,7 +234,10 @@ clock           source port   func                shift
 ==============  ============  ==================  ===========
 
 The two clocks are asynchronous. The only crossings are the two packet FIFOs (Gray pointers through
-two-flop synchronizers) and the resets.
+two-flop synchronizers) and the resets. The write pointer passes one more register in the reading
+clock after its synchronizer. A reset of the writing side clears the pointer, and the reader hears
+of that reset through its own two-flop reset synchronizer, so without the third register the cleared
+pointer could arrive a cycle before the reset and the reader would take a stale entry.
 
 Each reset is synchronized into both clocks, four synchronizers in all:
 
