@@ -76,7 +76,8 @@
       "+test=reset_core",
       "+test=reset_fab",
       "+test=reset_random +seed=1",
-      "+test=reset_random +seed=2"
+      "+test=reset_random +seed=2",
+      "+test=scan_mode"
     ]
   },
   "spec": "doc/spec.rst",

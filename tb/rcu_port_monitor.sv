@@ -8,6 +8,7 @@ module rcu_port_monitor (
   input  logic [63:0] pkt_out_data,
   input  logic        pkt_out_ready,
   input  logic        alarm,
+  input  logic        scan_mode,
   output logic        out_header,   // the beat taken at this edge starts a packet
   output logic        out_trailer,  // the beat taken at this edge ends a packet
   output logic        out_open,     // an output packet has started and not ended
@@ -129,11 +130,15 @@ module rcu_port_monitor (
     bit next_abort;
     bit next_padding;
 
-    // A reset that is already low when the simulation starts acts on the first edge only.
-    quiet = (fab_started && fab_rst_n !== 1'b1)
-         || (core_rst_n !== 1'b1 && core_low_edges >= SYNC_EDGES)
-         || (fab_was_reset && fab_high_edges < RELEASE_EDGES)
-         || (core_rst_n === 1'b1 && core_low_run >= SYNC_EDGES && core_high_edges < RELEASE_EDGES);
+    // A reset that is already low when the simulation starts acts on the first edge only. In scan
+    // mode both resets reach the FIFO halves directly, for exactly as long as they are low.
+    if (scan_mode === 1'b1)
+      quiet = fab_started && (fab_rst_n !== 1'b1 || core_rst_n !== 1'b1);
+    else
+      quiet = (fab_started && fab_rst_n !== 1'b1)
+           || (core_rst_n !== 1'b1 && core_low_edges >= SYNC_EDGES)
+           || (fab_was_reset && fab_high_edges < RELEASE_EDGES)
+           || (core_rst_n === 1'b1 && core_low_run >= SYNC_EDGES && core_high_edges < RELEASE_EDGES);
     if (quiet && pkt_in_ready !== 1'b0)
       fail("pkt_in_ready is not low while the fabric half of the input FIFO is in reset");
     if (quiet && pkt_out_valid !== 1'b0)
@@ -154,8 +159,9 @@ module rcu_port_monitor (
                          pkt_out_data));
       end
 
-      // Only the asynchronous assertion of fab_rst_n may move these between fabric edges.
-      if (fab_edge_seen && fab_rst_n === 1'b1) begin
+      // Only the asynchronous assertion of fab_rst_n, or of either reset in scan mode, may move
+      // these between fabric edges.
+      if (fab_edge_seen && fab_rst_n === 1'b1 && (scan_mode !== 1'b1 || core_rst_n === 1'b1)) begin
         if (pkt_in_ready !== in_ready_after_edge)
           fail("pkt_in_ready changed between fabric edges");
         if (pkt_out_valid !== out_valid_after_edge)

@@ -91,6 +91,7 @@ module rcu_tb;
     .pkt_out_data(pkt_out_data),
     .pkt_out_ready(pkt_out_ready),
     .alarm(alarm),
+    .scan_mode(scan_mode),
     .out_header(out_header),
     .out_trailer(out_trailer),
     .out_open(out_open),
@@ -123,6 +124,10 @@ module rcu_tb;
   real last_in_ns;
   real last_out_ns;
   real idle_done_ns;
+
+  // SCAN MODE RESETS
+  int unsigned bypass_ready_falls;   // resets that met pkt_in_ready high
+  int unsigned bypass_valid_falls;   // resets that met pkt_out_valid high
 
   // FIGURES
   bit mark_armed;
@@ -359,14 +364,20 @@ module rcu_tb;
   task automatic pulse_reset(input bit core, input bit fabric, input longint length_ps, input bit present,
                              input logic [63:0] data);
     longint start_ps;
+    logic ready_before;
+    logic valid_before;
     start_ps = clear_of_edges(now_ps(), length_ps);
     delay_until(start_ps);
+    ready_before = pkt_in_ready;
+    valid_before = pkt_out_valid;
     if (core)
       core_rst_n = 1'b0;
     if (fabric) begin
       fab_rst_n = 1'b0;
       sender_reset = 1;
     end
+    if (scan_mode === 1'b1)
+      check_bypass_assert(ready_before, valid_before);
     if (present) begin
       delay_until(clear_of_edges(start_ps + length_ps - 15000, 0));
       pkt_in_data <= data;
@@ -375,6 +386,29 @@ module rcu_tb;
     delay_until(start_ps + length_ps);
     core_rst_n = 1'b1;
     fab_rst_n = 1'b1;
+    if (scan_mode === 1'b1)
+      check_bypass_release();
+  endtask
+
+  // With scan_mode high either reset reaches both FIFO halves directly. Even a core reset must
+  // then clear pkt_in_ready and pkt_out_valid at once, where the functional path waits for two
+  // fabric edges, and pkt_in_ready must be high one fabric edge after the release, not three.
+  task automatic check_bypass_assert(input logic ready_before, input logic valid_before);
+    #0.001;
+    if (pkt_in_ready !== 1'b0 || pkt_out_valid !== 1'b0)
+      fail($sformatf("scan mode: pkt_in_ready %b and pkt_out_valid %b did not fall with the reset",
+                     pkt_in_ready, pkt_out_valid));
+    if (ready_before === 1'b1)
+      bypass_ready_falls++;
+    if (valid_before === 1'b1)
+      bypass_valid_falls++;
+  endtask
+
+  task automatic check_bypass_release();
+    @(posedge fab_clk);
+    #0.001;
+    if (pkt_in_ready !== 1'b1)
+      fail("scan mode: pkt_in_ready did not rise at the first fabric edge after the reset");
   endtask
 
   // CASE FILES
@@ -679,8 +713,9 @@ module rcu_tb;
     rate_first_ns = 0.0;
     pkt_in_valid = 1'b0;
     pkt_in_data = '0;
+    bypass_ready_falls = 0;
+    bypass_valid_falls = 0;
     scan_en = 1'b0;
-    scan_mode = 1'b0;
     scan_in = '0;
     core_clk = 1'b0;
     fab_clk = 1'b0;
@@ -698,6 +733,7 @@ module rcu_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period_ns))
       core_period_ns = 8.333;
+    scan_mode = test_name == "scan_mode";
     random_state = xorshift((32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B)) | 32'h1);
     plan_state = xorshift(random_state ^ 32'h6A09_E667);
     stall_state = xorshift(random_state ^ 32'h2545_F491);
@@ -729,6 +765,9 @@ module rcu_tb;
       load_case(test_name);
       play_case(CASE_QUIET_CYCLES);
     end
+    if (scan_mode === 1'b1 && (bypass_ready_falls == 0 || bypass_valid_falls == 0))
+      fail($sformatf("scan mode: %0d resets met pkt_in_ready high and %0d met pkt_out_valid high, need one each",
+                     bypass_ready_falls, bypass_valid_falls));
     end_run();
   end
 

@@ -95,7 +95,8 @@ class Case:
         else:
             needed += STEP_SETTLE_CYCLES * steps
         assert self.idle_cycles >= needed, f"{self.name}: reset after {self.idle_cycles} idle cycles"
-        assert not model.pending_input(), f"{self.name}: a packet still waits at the reset"
+        assert not model.pending_input() or self.held_behind_output(), \
+            f"{self.name}: a packet still waits at the reset"
         self.command(CMD_RESET, length, int(core) | (int(fab) << 1) | (int(present_next) << 2))
         model.reset(core, fab)
         self.present_next = present_next
@@ -103,6 +104,13 @@ class Case:
         if not model.incoming and not model.outgoing:
             self.synced = True
             self.steps_at_sync = len(model.reports)
+
+    def held_behind_output(self):
+        # Packets other than steps that wait behind an output packet which the receiver does not
+        # take are in a known place at a reset, whatever the timing.
+        model = self.model
+        return (model.grant == 0 and model.outgoing and not model.outgoing[0].taken
+                and not any(packet.is_step for packet in model.pending_input()))
 
     def mark(self):
         self.command(CMD_MARK)
@@ -395,7 +403,94 @@ def checks():
     case.alarm(1)
     case.send(rcu.state_unload(2))
     case.wait_out()
+
+    # every shadow bit alone
+    # Column k of every block holds one weight for all rows, and x is zero but for x[k], so each
+    # step's q values are known. Track 3 was never loaded, so h and c are 0.
+    shadow_columns = shadow_weights(case)
+    for partition in range(rcu.PARTITIONS):
+        for bank in range(2):
+            for block in range(4):
+                words = [rcu.pack_bytes([weights[block]] * 8) for weights in shadow_columns]
+                case.send(rcu.weight_load(partition, bank, 128 * block, words))
+        for block in range(4):
+            case.fix_checksums(partition, 128 * block, len(shadow_columns))
+    case.send(rcu.scale_load(0, [(1, 0)] * 4))
+    case.send(rcu.configuration(LSTM, 0, alarm_clear=True))
+    for target in range(len(shadow_columns)):
+        case.step(3, [SHADOW_ELEMENT if column == target else 0 for column in range(rcu.UNITS)])
+    case.wait_out()
+    for target, report in enumerate(case.model.reports[-len(shadow_columns):]):
+        assert report.status & 0x1FFF == 1 << (8 + target) and not report.committed
+    case.alarm(1)
+
+    # every checksum bit, on tracks whose valid bit a core reset cleared
+    # Each failed step reads back h = 0 although the memory holds a loaded state, which also
+    # shows that no valid bit is set without a commit.
+    case.send(rcu.configuration(LSTM, TOLERANCE, alarm_clear=True))
+    for track in range(rcu.TRACKS):
+        case.load_state(track)
+    case.wait_out()
+    case.idle(SETTLE_CYCLES)
+    case.reset(core=True)
+    reload_flags(case)
+    wrong = {(partition, block): 8 + 4 * partition + block for partition in range(4) for block in range(4)}
+    for (partition, block), column in wrong.items():
+        address = 128 * block + column
+        case.send(rcu.checksum_load(partition, address, [case.model.checksums[partition][address] ^ 0x0010]))
+    plans = [[pair] for pair in wrong] + [list(wrong)]
+    for index in range(rcu.TRACKS - len(plans)):
+        partition, block = index % 4, index // 4 % 4
+        plans.append([(partition, block), ((partition + 1 + index // 8) % 4, (block + 1 + index % 2) % 4)])
+    for track, plan in enumerate(plans):
+        x = case.random_x()
+        for pair, column in wrong.items():
+            x[column] = (x[column] or 1) if pair in plan else 0
+        case.step(track, x)
+    case.wait_out()
+    for report, plan in zip(case.model.reports[-len(plans):], plans):
+        bits = 0
+        for partition, block in plan:
+            bits |= (1 << partition) | (1 << (4 + block))
+        assert report.status & 0x1FFF == bits and not report.committed
+    results = case.model.expected[-18 * rcu.TRACKS:]
+    assert all(results[18 * track + 1:18 * track + 17] == [0] * 16 for track in range(rcu.TRACKS))
+    assert all(any(case.model.state[unit % 4][16 * track + unit // 4] >> 16 for unit in range(rcu.UNITS))
+               for track in range(rcu.TRACKS))
+    case.alarm(1)
     return case
+
+
+# Element of the shadow steps. With scale (1, 0) the q of a block is its weight times this.
+SHADOW_ELEMENT = 127
+
+
+def shadow_weights(case):
+    # Weights of blocks i, f, g, o for five steps, each of which misses the shadow check at
+    # tolerance 0 in exactly one pass: blocks 0 to 3, then tanh(c') of c = 0.
+    def distance(name, weight):
+        return rcu.shadow_distance(name, rcu.requantize(weight * SHADOW_ELEMENT, 1, 0))
+
+    def tanh_c_distance(weight_i, weight_g):
+        i = rcu.main_nonlinearity("sigmoid", rcu.requantize(weight_i * SHADOW_ELEMENT, 1, 0))
+        g = rcu.main_nonlinearity("tanh", rcu.requantize(weight_g * SHADOW_ELEMENT, 1, 0))
+        return rcu.shadow_distance("tanh", rcu.tanh_input(rcu.sat16((i * g) >> 15 >> 4)))
+
+    values = list(range(-127, 128))
+    case.rng.shuffle(values)
+    names = ("sigmoid", "sigmoid", "tanh", "sigmoid")
+    columns = []
+    for target in range(5):
+        def fits(block, weight):
+            return (distance(names[block], weight) > 0) == (block == target)
+
+        weight_f = next(weight for weight in values if fits(1, weight))
+        weight_o = next(weight for weight in values if fits(3, weight))
+        weight_i, weight_g = next((weight_i, weight_g) for weight_i in values for weight_g in values
+                                  if fits(0, weight_i) and fits(2, weight_g)
+                                  and (tanh_c_distance(weight_i, weight_g) > 0) == (target == 4))
+        columns.append([weight_i, weight_f, weight_g, weight_o])
+    return columns
 
 
 def search_shadow_miss(case, track, tolerance):
@@ -504,6 +599,38 @@ def saturation():
     assert all(second.new_state[u] == (-32756, -32768) for u in range(32, 64))
     assert all(first.new_state[u][0] > 0 for u in range(64))
     assert all(second.new_state[u][0] < 0 for u in range(64))
+
+    # GRU h' next to both limits
+    # Block z takes -127 on x and nothing from h, so q is -32768 and z is 11, the smallest
+    # sigmoid. With n saturated, h' then lies within 22 of that limit, just inside the clamp.
+    lstm_reports = len(case.model.reports)
+    z_words = [negative if column < 64 else 0 for column in range(128)]
+    for partition in range(rcu.PARTITIONS):
+        for bank in range(2):
+            case.send(rcu.weight_load(partition, bank, 128, z_words))
+        case.fix_checksums(partition, 128, 128)
+    case.send(rcu.configuration(GRU, TOLERANCE))
+    case.load_state(4)
+    case.load_state(5)
+    case.step(6, [127] * 64)
+    case.step(4, [127] * 64)
+    case.step(5, [127] * 64)
+    case.step(1, [127] * 64)
+    case.step(6, [127] * 64)
+    for track in (4, 5, 6):
+        case.send(rcu.state_unload(track))
+    case.wait_out()
+    case.alarm(0)
+
+    gru_reports = case.model.reports[lstm_reports:]
+    assert all(committed(report) for report in gru_reports)
+    assert all(z == 11 for report in gru_reports for z in report.main[1])
+    fresh = gru_reports[0].new_state
+    assert all(fresh[u][0] == 32756 for u in range(32)) and all(fresh[u][0] == -32757 for u in range(32, 64))
+    h_values = [h for report in gru_reports for h, _ in report.new_state]
+    high = {h for h in h_values if 32752 <= h <= 32766}
+    low = {h for h in h_values if -32767 <= h <= -32753}
+    assert len(high) >= 8 and len(low) >= 8 and 32766 in high and -32767 in low
     return case
 
 
@@ -555,6 +682,15 @@ def reset_core():
     case.reset(core=True, present_next=True)
     case.send(rcu.state_unload(3))
     case.wait_out()
+
+    # packets waiting behind a held output packet are lost with it
+    case.ready(0)
+    for track in (3, 4, 3):
+        case.send(rcu.state_unload(track))
+    case.send([rcu.header(0x9, 0, 0x4)])
+    case.idle(SETTLE_CYCLES)
+    case.reset(core=True)
+    case.ready(UNLIMITED)
 
     # probe
     reload_flags(case)
@@ -611,6 +747,16 @@ def reset_fab():
     case.wait_out()
     assert committed(case.last_report())
 
+    # packets waiting behind a held output packet are dropped, and the held one starts again
+    case.ready(0)
+    for track in (1, 2, 3):
+        case.send(rcu.state_unload(track))
+    case.idle(SETTLE_CYCLES)
+    case.reset(core=False, fab=True)
+    case.ready(UNLIMITED)
+    case.wait_out()
+    assert case.model.expected[-34] == rcu.header(rcu.OP_STATE_UNLOAD, 32, 1)
+
     # header taken in the first cycle after the reset
     case.idle(SETTLE_CYCLES)
     case.reset(core=False, fab=True, present_next=True)
@@ -635,7 +781,70 @@ def probe():
     return case
 
 
-SCENARIOS = [workload, gru, loads_between, checks, backpressure, saturation, reset_core, reset_fab, probe]
+def scan_mode():
+    # Played with scan_mode = 1 and scan_en = 0. The testbench checks at every RESET that the
+    # ports see the reset without the synchronizers.
+    case = Case("scan_mode", 1010)
+    case.send([rcu.header(0xB, 2, 0x7)] + [0x5A5A, 0xA5A5])
+    case.load_state(7)
+    case.send(rcu.state_unload(7))
+    case.send(rcu.state_unload(8))
+    case.step(7)
+    case.wait_out()
+    assert status_of(case) == rcu.ST_NOT_CONFIGURED
+
+    # core reset clears the loaded flags and the valid bits
+    case.load_state(9)
+    case.send(rcu.weight_load(0, 0, 0, []))
+    case.send(rcu.checksum_load(0, 0, []))
+    case.send(rcu.scale_load(0, []))
+    case.send(rcu.configuration(GRU, 3))
+    case.send(rcu.state_unload(9))
+    case.wait_out()
+    case.idle(SETTLE_CYCLES)
+    case.reset(core=True)
+    case.send(rcu.state_unload(9))
+    case.step(9)
+    case.wait_out()
+    assert status_of(case) == rcu.ST_NOT_CONFIGURED
+
+    # core reset with an output packet on offer
+    case.load_state(9)
+    case.wait_out()
+    case.ready(0)
+    case.send(rcu.state_unload(9))
+    case.idle(SETTLE_CYCLES)
+    case.reset(core=True)
+    case.ready(UNLIMITED)
+    case.send(rcu.state_unload(9))
+    case.wait_out()
+
+    # fabric reset with an output packet on offer, which starts again
+    case.load_state(10)
+    case.wait_out()
+    case.ready(0)
+    case.send(rcu.state_unload(10))
+    case.idle(SETTLE_CYCLES)
+    case.reset(core=False, fab=True)
+    case.ready(UNLIMITED)
+    case.send(rcu.state_unload(7))
+    case.wait_out()
+
+    # both resets, with a header offered while they are low
+    case.idle(SETTLE_CYCLES)
+    case.reset(core=True, fab=True, present_next=True)
+    case.send(rcu.state_unload(10))
+    case.load_state(11)
+    case.send(rcu.state_unload(11))
+    case.step(11)
+    case.wait_out()
+    case.alarm(0)
+    assert status_of(case) == rcu.ST_NOT_CONFIGURED
+    return case
+
+
+SCENARIOS = [workload, gru, loads_between, checks, backpressure, saturation, reset_core, reset_fab, probe,
+             scan_mode]
 
 
 def main():

@@ -4,12 +4,13 @@ cd "$(dirname "$0")/.."
 
 usage() {
     cat <<'EOF_USAGE'
-Usage: tests/run_bench.sh [--four-state [HOOK]] [--match TEXT] [--jobs N]
+Usage: tests/run_bench.sh [--four-state [HOOK]] [--match TEXT] [--jobs N] [--build DIR]
 
 Builds the testbench in Verilator and plays every bench run listed in the design file
 (designs/rcu_top.json or design.json), or the default list without one. --match keeps the runs
-whose plusargs contain TEXT. --four-state also plays each run in the four-state simulator
-through HOOK (default tools/four_state_sim.sh), called as
+whose plusargs contain TEXT. --build puts the build and the logs in DIR (default build/bench).
+--four-state also plays each run in the four-state simulator through HOOK (default
+tools/four_state_sim.sh), called as
     HOOK FILE_LIST TOP SEED RANDOM_START PLUSARGS...
 where RANDOM_START is 1 for a start from random register and memory contents, else 0.
 EOF_USAGE
@@ -18,6 +19,7 @@ EOF_USAGE
 hook=""
 match=""
 jobs=4
+build=build/bench
 while [ $# -gt 0 ]; do
     case "$1" in
         --four-state)
@@ -35,6 +37,10 @@ while [ $# -gt 0 ]; do
             jobs=$2
             shift
             ;;
+        --build)
+            build=$2
+            shift
+            ;;
         -h|--help)
             usage
             exit 0
@@ -47,7 +53,6 @@ while [ $# -gt 0 ]; do
     shift
 done
 
-build=build/bench
 logs=$build/logs
 mkdir -p "$logs"
 period_ns=8.333
@@ -80,6 +85,7 @@ runs = [
     "+test=reset_fab",
     "+test=reset_random +seed=1",
     "+test=reset_random +seed=2",
+    "+test=scan_mode",
 ]
 if design:
     with open(design) as handle:
