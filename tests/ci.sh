@@ -59,6 +59,14 @@ step top_early make THREADS="$threads" GEMV_VIEWS_DIR=build/rcu_top/views top-ea
 step top_floorplan make THREADS="$threads" GEMV_VIEWS_DIR=build/rcu_top/views top-check
 step floorplan_check_bad env GEMV_VIEWS_DIR=build/rcu_top/views bash tests/check_floorplan_bad.sh
 
+# OWN CHECKS OF THE SIMULATIONS
+step kit_traces bash tests/compare_traces.sh
+step kit_traces_bad bash tests/compare_traces_bad.sh
+step four_state_reset bash tests/four_state_reset.sh
+step four_state_reset_bad bash tests/four_state_reset_bad.sh
+step scan_shift bash tests/scan_shift.sh
+step scan_shift_bad bash tests/scan_shift_bad.sh
+
 echo
 if [ $failed -gt 0 ]; then
     echo "failed: ${failures[*]}"
