@@ -66,6 +66,7 @@ step four_state_reset bash tests/four_state_reset.sh
 step four_state_reset_bad bash tests/four_state_reset_bad.sh
 step scan_shift bash tests/scan_shift.sh
 step scan_shift_bad bash tests/scan_shift_bad.sh
+step ir_sum_bad bash tests/check_ir_sum_bad.sh
 
 echo
 if [ $failed -gt 0 ]; then
