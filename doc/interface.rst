@@ -259,5 +259,8 @@ Timing at the partition ports, in core cycles from the port:
   cycles later. A ``drain_start`` may therefore come in cycle t + 4 at the earliest.
 * ``drain_start`` in cycle t gives lane 0 on ``drain_value`` with ``drain_valid`` in cycle t + 2, and
   lane l in cycle t + 2 + l. A ``drain_start`` while a drain is running starts it again from lane 0.
+* A core reset clears the partition's control state but not the drain registers and ``drain_sum``,
+  which keep their values. A reset that begins by cycle t + 4 of a block's last column loses that
+  block's results. No port takes a column, a load or a drain start while the partition is in reset.
 * ``load_valid`` and ``bcast_valid`` are never high in the same cycle. If they are, the memory word is
   written and the column's results are undefined.

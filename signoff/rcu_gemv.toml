@@ -35,8 +35,11 @@ driver = "sg13g2_buf_4"
 load_ff = 25
 
 # MACROS
+# The flow platform's Liberty of this memory gives its outputs a capacitance limit of 6.4e-14 pF,
+# a unit slip, so the PDK's own views are named. They differ in nothing else.
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
@@ -51,3 +54,26 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flip-flops are swapped for scan flip-flops after the floorplan and the chains are stitched after a first global placement"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the partition has no reset synchronizer for scan_mode to bypass; the port keeps the four copies' pins alike with the top's test controls"
+
+# PARTITION BENCH
+# Drives the partition's ports directly, with gaps inside blocks, drains at any time from the
+# earliest, restarts and resets in mid-block, which the top's sequencer never produces.
+[[extra_bench]]
+top = "rcu_gemv_tb"
+files = [
+  "rtl/rcu_pkg.sv",
+  "rtl/ihp/rcu_clock_gate.sv",
+  "rtl/ihp/rcu_sram_weight.sv",
+  "rtl/ihp/rcu_sram_checksum.sv",
+  "rtl/rcu_mac_lane.sv",
+  "rtl/rcu_checksum_lane.sv",
+  "rtl/rcu_gemv.sv",
+  "tb/rcu_gemv_tb.sv",
+]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]
