@@ -162,6 +162,14 @@ set_false_path -hold \
     -from [get_cells {u_fifo_out.u_read.read_gray*}] \
     -to [get_pins {u_fifo_out.u_write.g_read_sync*.u_sync.meta*/D}]
 
+# Output FIFO count of packets whose trailer was taken, fabric to core.
+set_max_delay -ignore_clock_latency $crossing_bound \
+    -from [get_cells {u_fifo_out.sent_gray*}] \
+    -to [get_pins {u_fifo_out.g_sent_sync*.u_sync.meta*/D}]
+set_false_path -hold \
+    -from [get_cells {u_fifo_out.sent_gray*}] \
+    -to [get_pins {u_fifo_out.g_sent_sync*.u_sync.meta*/D}]
+
 # RESETS
 # Both reset ports are asynchronous. Each clears its own clock's synchronizer at once and feeds the
 # other clock's synchronizer as data. In shift mode they also reach every register through the

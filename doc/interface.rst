@@ -174,7 +174,7 @@ resource.
   than two. Unstalled back-to-back steps therefore still run every 512 (LSTM) or 384 (GRU) cycles, and
   a result is never lost to back-pressure.
 * A step waits while a step of the same track is in flight, or while an output packet of that track
-  waits or is being sent.
+  waits or is being sent. An output packet is being sent until its trailer is taken on ``pkt_out``.
 * A step result is sent after its 64 state words are written. Output packets leave in the order of
   their steps and commands.
 * The two state memory ports never read and write one word in the same cycle: the rules above keep
@@ -210,8 +210,10 @@ Fabric reset alone (``fab_rst_n``):
 * Input stream: the input FIFO is emptied, and the packet that the core was taking is discarded,
   except for the load words it had already written. A step whose last vector beat had not been taken
   is not run. A step already in flight finishes and commits.
-* Output stream: the output FIFO is emptied. The output packet that was being sent starts again from
-  its header once ``pkt_out_valid`` may rise again, and waiting packets follow it. No result is lost.
+* Output stream: the output FIFO is emptied. The oldest output packet whose trailer had not been
+  taken starts again from its header once ``pkt_out_valid`` may rise again, and the packets behind it
+  follow. If the FIFO held the end of one packet and the start of the next, both are sent again. A
+  packet whose trailer was taken is never sent twice, and no result is lost.
 
 Both resets together clear everything except the memory contents. A partly sent output packet is
 then dropped with no aborted trailer, since the receiver is reset too. ``scan_mode`` = 1 bypasses the

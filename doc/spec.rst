@@ -234,7 +234,9 @@ clock           source port   func                shift
 ==============  ============  ==================  ===========
 
 The two clocks are asynchronous. The only crossings are the two packet FIFOs (Gray pointers through
-two-flop synchronizers) and the resets. The write pointer passes one more register in the reading
+two-flop synchronizers), a 2-bit Gray count of the output packets whose trailer was taken on
+``pkt_out``, and the resets. The encoder keeps each output packet until that count says it has left,
+so that a fabric reset can send it again. The write pointer passes one more register in the reading
 clock after its synchronizer. A reset of the writing side clears the pointer, and the reader hears
 of that reset through its own two-flop reset synchronizer, so without the third register the cleared
 pointer could arrive a cycle before the reset and the reader would take a stale entry.

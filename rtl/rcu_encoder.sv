@@ -5,6 +5,7 @@ module rcu_encoder
   input  logic core_clk,
   input  logic core_rst_n,
   input  logic fab_rst_n,                       // fab reset in core_clk, restarts the packet
+  input  logic packet_sent,                     // a trailer has been taken on pkt_out
 
   // JOBS FROM THE DECODER
   input  logic decoder_push,
@@ -50,13 +51,18 @@ module rcu_encoder
 
   // JOB QUEUE
   // Two jobs at most: a step issues only while steps in flight and jobs number fewer than two,
-  // and every other packet waits until both are zero.
+  // and every other packet waits until both are zero. A job stays queued until the fabric side
+  // has taken its trailer, because a fabric reset before then sends it again from its header.
   job_t job [2];
   job_t new_job;
+  job_t active;
   logic push;
   logic pop;
+  logic [1:0] written;                          // queued jobs whose trailer has been framed
 
   assign push = decoder_push || commit_push;
+  assign pop = packet_sent;
+  assign active = job[written[0]];
 
   always_comb begin
     if (commit_push) begin
@@ -110,8 +116,7 @@ module rcu_encoder
   typedef enum logic [1:0] {
     SEND_HEADER,
     SEND_PAYLOAD,
-    SEND_TRAILER,
-    SEND_DONE
+    SEND_TRAILER
   } send_t;
 
   send_t phase;
@@ -133,7 +138,7 @@ module rcu_encoder
   logic [63:0] payload_beat;
 
   always_comb begin
-    case (job[0].kind)
+    case (active.kind)
       KIND_RESULT: begin
         length = 6'(RESULT_BEATS);
       end
@@ -155,7 +160,7 @@ module rcu_encoder
 
   assign credit = (occupancy < 3'(QUEUE_DEPTH));
   assign pipe_empty = (pipe_valid == '0);
-  assign header_push = (phase == SEND_HEADER) && (jobs != 2'd0) && credit && pipe_empty;
+  assign header_push = (phase == SEND_HEADER) && (jobs > written) && credit && pipe_empty;
   assign trailer_push = (phase == SEND_TRAILER) && credit && pipe_empty;
   assign read = (phase == SEND_PAYLOAD) && credit && !read_busy;
 
@@ -182,13 +187,8 @@ module rcu_encoder
             end
           end
         end
-        SEND_TRAILER: begin
-          if (trailer_push) begin
-            phase <= pop ? SEND_HEADER : SEND_DONE;
-          end
-        end
         default: begin
-          if (pop) begin
+          if (trailer_push) begin
             phase <= SEND_HEADER;
           end
         end
@@ -196,9 +196,21 @@ module rcu_encoder
     end
   end
 
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      written <= '0;
+    end else if (!fab_rst_n) begin
+      written <= '0;
+    end else if (trailer_push && !pop) begin
+      written <= written + 2'd1;
+    end else if (pop && !trailer_push) begin
+      written <= written - 2'd1;
+    end
+  end
+
   // STATE READ-BACK
   assign read_enable = read ? 4'b1111 : 4'b0000;
-  assign read_address = (job[0].kind == KIND_UNLOAD) ? {job[0].field, beat[4:1]} : {job[0].field, beat[3:0]};
+  assign read_address = (active.kind == KIND_UNLOAD) ? {active.field, beat[4:1]} : {active.field, beat[3:0]};
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -211,8 +223,8 @@ module rcu_encoder
   end
 
   always_ff @(posedge core_clk) begin
-    pipe_layout[0] <= {job[0].kind == KIND_UNLOAD, beat[0]};
-    pipe_track_valid[0] <= track_valid[job[0].field];
+    pipe_layout[0] <= {active.kind == KIND_UNLOAD, beat[0]};
+    pipe_track_valid[0] <= track_valid[active.field];
     for (int stage = 1; stage < READ_LATENCY; stage++) begin
       pipe_layout[stage] <= pipe_layout[stage-1];
       pipe_track_valid[stage] <= pipe_track_valid[stage-1];
@@ -239,19 +251,19 @@ module rcu_encoder
   always_comb begin
     header_beat = '0;
     header_beat[59:48] = 12'(length);
-    case (job[0].kind)
+    case (active.kind)
       KIND_ERROR: begin
         header_beat[63:60] = OP_ERROR;
-        header_beat[11:8] = job[0].opcode;
-        header_beat[4:0] = job[0].field;
+        header_beat[11:8] = active.opcode;
+        header_beat[4:0] = active.field;
       end
       KIND_UNLOAD: begin
         header_beat[63:60] = OP_STATE_UNLOAD;
-        header_beat[4:0] = job[0].field;
+        header_beat[4:0] = active.field;
       end
       default: begin
         header_beat[63:60] = OP_STEP;
-        header_beat[4:0] = job[0].field;
+        header_beat[4:0] = active.field;
       end
     endcase
   end
@@ -259,14 +271,14 @@ module rcu_encoder
   always_comb begin
     trailer_beat = '0;
     trailer_beat[63:60] = OP_TRAILER;
-    trailer_beat[STATUS_WIDTH-1:0] = job[0].status;
+    trailer_beat[STATUS_WIDTH-1:0] = active.status;
   end
 
   // OUTPUT QUEUE
   // Four beats cover the read latency, so a payload streams at one beat a cycle. A beat goes
   // straight to the output FIFO when the queue is empty and the FIFO takes it, which saves a
-  // cycle on the result header. The job leaves the queue when its trailer enters the FIFO.
-  logic [64:0] queue [QUEUE_DEPTH];             // {trailer, beat}
+  // cycle on the result header.
+  logic [63:0] queue [QUEUE_DEPTH];
   logic [1:0] write_pointer;
   logic [1:0] read_pointer;
   logic queue_push;
@@ -274,8 +286,8 @@ module rcu_encoder
   logic bypass;
   logic store;
   logic queue_pop;
-  logic [64:0] queue_in;
-  logic [64:0] queue_out;
+  logic [63:0] queue_in;
+  logic [63:0] queue_out;
 
   assign queue_push = header_push || trailer_push || payload_push;
   assign queue_empty = (queue_count == 3'd0);
@@ -283,15 +295,14 @@ module rcu_encoder
   assign store = queue_push && !bypass;
   assign queue_pop = !queue_empty && beat_ready;
   assign queue_out = queue_empty ? queue_in : queue[read_pointer];
-  assign pop = beat_valid && beat_ready && queue_out[64];
 
   always_comb begin
     if (header_push) begin
-      queue_in = {1'b0, header_beat};
+      queue_in = header_beat;
     end else if (trailer_push) begin
-      queue_in = {1'b1, trailer_beat};
+      queue_in = trailer_beat;
     end else begin
-      queue_in = {1'b0, payload_beat};
+      queue_in = payload_beat;
     end
   end
 
@@ -326,6 +337,6 @@ module rcu_encoder
   end
 
   assign beat_valid = !queue_empty || queue_push;
-  assign beat_data = queue_out[63:0];
+  assign beat_data = queue_out;
 
 endmodule

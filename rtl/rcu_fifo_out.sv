@@ -17,6 +17,7 @@ module rcu_fifo_out
   input  logic beat_valid,
   input  logic [63:0] beat_data,
   output logic beat_ready,
+  output logic packet_sent,                     // core clock: one pulse for each trailer taken
   output logic pkt_out_valid,
   output logic [63:0] pkt_out_data,
   input  logic pkt_out_ready
@@ -31,6 +32,7 @@ module rcu_fifo_out
   localparam logic [63:0] ABORTED_TRAILER = {OP_TRAILER, 60'(1) << ST_ABORTED};
 
   logic fab_half_rst_n;
+  // The writing half's reset clears the write pointer on the clock and the rest at once.
   /* verilator lint_off SYNCASYNCNET */
   logic core_half_rst_n;
   /* verilator lint_on SYNCASYNCNET */
@@ -51,6 +53,11 @@ module rcu_fifo_out
   logic [11:0] remaining_next;
   logic completing;           // finishing a packet cut by a core reset
   logic completing_next;
+  logic [1:0] sent_count;
+  logic [1:0] sent_count_next;
+  logic [1:0] sent_gray;
+  logic [1:0] sent_gray_sync;
+  logic [1:0] sent_seen;
 
   // HALF RESETS
   assign fab_half_rst_n = fab_rst_fab_n & core_rst_fab_n;
@@ -140,6 +147,41 @@ module rcu_fifo_out
       completing <= completing_next;
     end
   end
+
+  // SENT PACKETS
+  // Trailers taken from the FIFO are counted in Gray code and reported to the core, which keeps
+  // each packet until then. Only a core reset clears the count, so that a trailer taken just
+  // before a fabric reset is still reported and that packet is not sent twice.
+  assign sent_count_next = sent_count + 2'd1;
+
+  always_ff @(posedge fab_clk) begin
+    if (!core_rst_fab_n) begin
+      sent_count <= '0;
+      sent_gray <= '0;
+    end else if (taken && phase == PHASE_TRAILER && !completing) begin
+      sent_count <= sent_count_next;
+      sent_gray <= sent_count_next ^ (sent_count_next >> 1);
+    end
+  end
+
+  for (genvar index = 0; index < 2; index++) begin : g_sent_sync
+    rcu_sync u_sync (
+      .clk   (core_clk),
+      .rst_n (1'b1),
+      .d     (sent_gray[index]),
+      .q     (sent_gray_sync[index])
+    );
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_core_n) begin
+    if (!core_rst_core_n) begin
+      sent_seen <= '0;
+    end else if (packet_sent) begin
+      sent_seen <= sent_seen + 2'd1;
+    end
+  end
+
+  assign packet_sent = (sent_seen != {sent_gray_sync[1], ^sent_gray_sync});
 
   // OUTPUT REGISTER
   // While a cut packet is completed the register shows the beat for the tracker's position.

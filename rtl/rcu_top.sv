@@ -49,6 +49,7 @@ module rcu_top
   logic out_beat_valid;
   logic [63:0] out_beat_data;
   logic out_beat_ready;
+  logic out_packet_sent;
 
   rcu_fifo_in u_fifo_in (
     .fab_clk(fab_clk),
@@ -77,6 +78,7 @@ module rcu_top
     .beat_valid(out_beat_valid),
     .beat_data(out_beat_data),
     .beat_ready(out_beat_ready),
+    .packet_sent(out_packet_sent),
     .pkt_out_valid(pkt_out_valid),
     .pkt_out_data(pkt_out_data),
     .pkt_out_ready(pkt_out_ready)
@@ -527,6 +529,7 @@ module rcu_top
     .core_clk(core_clk),
     .core_rst_n(core_rst_core_n),
     .fab_rst_n(fab_rst_core_n),
+    .packet_sent(out_packet_sent),
     .decoder_push(decoder_push),
     .decoder_kind(decoder_kind),
     .decoder_field(decoder_field),

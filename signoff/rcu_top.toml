@@ -6,6 +6,7 @@ patience = 3
 # the top's flow writes from the placed partition: -D gemv_views=build/rcu_top/views
 [vars]
 gemv_views = "build/rcu_gemv/views"
+gemv_run = "build/signoff/rcu_gemv"
 
 [files]
 synth = "build/rcu_top/1_synth.v"
@@ -56,11 +57,16 @@ driver = "sg13g2_buf_4"
 load_ff = 25
 
 # MACROS
+# The partition's own sign-off run stands in its default folder; -D gemv_run=FOLDER names another.
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# The partition's weight memories are named with the PDK's Liberty, as in the partition's own
+# configuration, because the flow platform's copy gives their outputs a capacitance limit in the
+# wrong unit.
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
@@ -70,6 +76,7 @@ name = "rcu_gemv"
 lef = "$gemv_views/rcu_gemv.lef"
 gds = "build/rcu_gemv/rcu_gemv.gds"
 lib = { slow = "$gemv_views/rcu_gemv_slow.lib", typical = "$gemv_views/rcu_gemv_typ.lib", fast = "$gemv_views/rcu_gemv_fast.lib" }
+report = "$gemv_run/report.json"
 
 # CROSSINGS
 [[crossing]]
@@ -77,6 +84,11 @@ scheme = "synchroniser"
 from = ["u_fifo_in.u_write.write_gray", "u_fifo_out.u_write.write_gray",
         "u_fifo_in.u_read.read_gray", "u_fifo_out.u_read.read_gray"]
 reason = "FIFO pointers in Gray code, one bit changes per write or read, each bit through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo_out.sent_gray"]
+reason = "count of output packets whose trailer was taken, in Gray code, each bit through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"

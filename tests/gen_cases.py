@@ -740,6 +740,42 @@ def reset_fab():
     beats = case.model.expected[start:]
     assert beats[:6] == beats[6:12] and len(beats) == 6 + 2 * 18
 
+    # reset after the whole result has entered the output FIFO: it starts again
+    start = len(case.model.expected)
+    case.ready(12)
+    case.step(3)
+    case.idle(SETTLE_CYCLES + STEP_SETTLE_CYCLES)
+    case.reset(core=False, fab=True)
+    case.ready(UNLIMITED)
+    case.wait_out()
+    beats = case.model.expected[start:]
+    assert beats[:12] == beats[12:24] and len(beats) == 12 + 18
+
+    # the end of one result and the start of the next in the FIFO: both start again
+    start = len(case.model.expected)
+    case.ready(12)
+    case.step(4)
+    case.step(5)
+    case.idle(SETTLE_CYCLES + 2 * STEP_SETTLE_CYCLES)
+    case.reset(core=False, fab=True)
+    case.ready(UNLIMITED)
+    case.wait_out()
+    beats = case.model.expected[start:]
+    assert beats[:12] == beats[12:24] and len(beats) == 12 + 2 * 18
+
+    # a result taken whole before the reset is not sent again
+    start = len(case.model.expected)
+    case.ready(18 + 5)
+    case.step(1)
+    case.step(2)
+    case.idle(SETTLE_CYCLES + 2 * STEP_SETTLE_CYCLES)
+    case.reset(core=False, fab=True)
+    case.ready(UNLIMITED)
+    case.wait_out()
+    beats = case.model.expected[start:]
+    assert beats[18:23] == beats[23:28] and len(beats) == 18 + 5 + 18
+    assert all(committed(report) for report in case.model.reports[-5:])
+
     # step in flight across the reset
     case.step(5)
     case.idle(SETTLE_CYCLES)
