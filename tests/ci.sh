@@ -45,8 +45,8 @@ step model_tests python3 -m pytest -q model
 step lanes_check bash tests/check_lanes.sh
 
 # FUNCTION
-step top_function signoff_step signoff/rcu_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top_function
-step gemv_function signoff_step signoff/rcu_gemv.toml --only lock,design,bench,mutants --out build/signoff/ci_gemv_function
+step top_function signoff_step signoff/rcu_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function
+step gemv_function signoff_step signoff/rcu_gemv.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_gemv_function
 
 # PARTITION THROUGH PLACEMENT, EQUIVALENCE
 step gemv_flow make THREADS="$threads" ci-flow
