@@ -19,6 +19,12 @@ run_stage = mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports && \
 	$(PIN) laypnr -exit -no_init -no_splash -threads $(THREADS) flow/stages/$(2).tcl \
 	> $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -40 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
 
+# $(call run_view,BLOCK,CORNER): the hand-off views of one corner, in a session of their own
+run_view = mkdir -p $(BUILD)/$(1)/logs && \
+	FLOW_BLOCK=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_KIT=$(KIT) VIEW_CORNER=$(2) \
+	$(PIN) laypnr -exit -no_init -no_splash -threads $(THREADS) flow/stages/views.tcl \
+	> $(BUILD)/$(1)/logs/views_$(2).log 2>&1 || { tail -40 $(BUILD)/$(1)/logs/views_$(2).log; exit 1; }
+
 # $(call run_script,SCRIPT,LOG): any other script of the place-and-route tool, run from the root
 run_script = $(PIN) laypnr -exit -no_init -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 \
 	|| { tail -20 $(2); exit 1; }
