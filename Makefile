@@ -8,10 +8,11 @@ KIT := $(BUILD)/kit
 .DELETE_ON_ERROR:
 .SUFFIXES:
 .PHONY: FORCE all kit ci-flow ci-early signoff ref-synth area-report tool_versions clean-gemv \
-	gemv-synth gemv-floorplan gemv-scan gemv-pdn gemv-place gemv-equiv gemv-early gemv-picture
+	gemv-synth gemv-floorplan gemv-scan gemv-pdn gemv-place gemv-cts gemv-route gemv-eco gemv-gds \
+	gemv-views gemv-equiv gemv-equiv-final gemv-early gemv-picture gemv-picture-routed gemv-signoff
 FORCE:
 
-all: gemv-place
+all: gemv-views gemv-gds
 
 include tools/tools.mk
 
@@ -48,6 +49,9 @@ $$(eval $$(call stage_rules,$(1),floorplan,2_floorplan,1_synth.v,flow/$(1)/floor
 $$(eval $$(call stage_rules,$(1),scan,3_scan,2_floorplan.odb,))
 $$(eval $$(call stage_rules,$(1),pdn,4_pdn,3_scan.odb,flow/$(1)/pdn.tcl))
 $$(eval $$(call stage_rules,$(1),place,5_place,4_pdn.odb,))
+$$(eval $$(call stage_rules,$(1),cts,6_cts,5_place.odb,flow/$(1)/clock.tcl))
+$$(eval $$(call stage_rules,$(1),route,7_route,6_cts.odb,))
+$$(eval $$(call stage_rules,$(1),eco,8_eco,7_route.odb,flow/$(1)/eco.tcl))
 
 $$($(1)_DIR)/stamps/equiv.sum: $$($(1)_DIR)/5_place.v FORCE
 	@$$(call record_inputs,$$($(1)_DIR)/5_place.v $$($(1)_DIR)/1_synth.v $$($(1)_FILES) tools/equiv.py,)
@@ -75,6 +79,9 @@ gemv-floorplan: $(BUILD)/rcu_gemv/2_floorplan.odb
 gemv-scan: $(BUILD)/rcu_gemv/3_scan.odb
 gemv-pdn: $(BUILD)/rcu_gemv/4_pdn.odb
 gemv-place: $(BUILD)/rcu_gemv/5_place.odb
+gemv-cts: $(BUILD)/rcu_gemv/6_cts.odb
+gemv-route: $(BUILD)/rcu_gemv/7_route.odb
+gemv-eco: $(BUILD)/rcu_gemv/8_eco.odb
 gemv-equiv: $(BUILD)/rcu_gemv/equiv/passed
 
 gemv-early: $(BUILD)/rcu_gemv/5_place.odb
@@ -85,6 +92,45 @@ gemv-picture: $(BUILD)/rcu_gemv/5_place.odb
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/rcu_gemv/5_place.def LAYOUT_PNG=doc/rcu_gemv_placed.png \
 	FLOW_KIT=$(KIT) $(PIN) openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl \
 	> $(BUILD)/rcu_gemv/logs/picture.log 2>&1 || { tail -20 $(BUILD)/rcu_gemv/logs/picture.log; exit 1; }
+
+# GDS AND VIEWS
+# The GDS merges the routed DEF with the cells' and memories' own layouts.
+GEMV_DIR := $(BUILD)/rcu_gemv
+$(GEMV_DIR)/stamps/gds.sum: $(GEMV_DIR)/8_eco.def FORCE
+	@$(call record_inputs,$(GEMV_DIR)/8_eco.def flow/stages/gds.py $(KIT)/kit.mk,)
+$(GEMV_DIR)/rcu_gemv.gds: $(GEMV_DIR)/stamps/gds.sum
+	mkdir -p $(GEMV_DIR)/logs
+	$(PIN) klayout -zz -n sg13g2 -r flow/stages/gds.py -rd def=$(GEMV_DIR)/8_eco.def -rd lyt=$(KIT_LYT) \
+	-rd lefs='$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_MACRO_LEF)' -rd gds='$(KIT_CELL_GDS) $(KIT_MACRO_GDS)' \
+	-rd out=$@ > $(GEMV_DIR)/logs/gds.log 2>&1 || { tail -20 $(GEMV_DIR)/logs/gds.log; exit 1; }
+gemv-gds: $(GEMV_DIR)/rcu_gemv.gds
+
+# Each corner's timing view is written in a session of its own.
+GEMV_VIEWS := $(foreach corner,slow typ fast,$(GEMV_DIR)/views/rcu_gemv_$(corner).lib) \
+	$(GEMV_DIR)/views/rcu_gemv.lef $(GEMV_DIR)/views/rcu_gemv.v $(GEMV_DIR)/views/rcu_gemv.sdc \
+	$(GEMV_DIR)/views/rcu_gemv.spef
+$(GEMV_DIR)/stamps/views.sum: $(GEMV_DIR)/8_eco.odb FORCE
+	@$(call record_inputs,$(GEMV_DIR)/8_eco.odb $(rcu_gemv_FLOW) flow/stages/views.tcl,)
+$(GEMV_VIEWS) &: $(GEMV_DIR)/stamps/views.sum
+	$(foreach corner,slow typ fast,$(call run_view,rcu_gemv,$(corner)) &&) true
+gemv-views: $(GEMV_VIEWS)
+
+# The final netlist against the RTL, with the same proof as after placement.
+$(GEMV_DIR)/stamps/equiv_final.sum: $(GEMV_DIR)/8_eco.v FORCE
+	@$(call record_inputs,$(GEMV_DIR)/8_eco.v $(GEMV_DIR)/1_synth.v $(rcu_gemv_FILES) tools/equiv.py,)
+$(GEMV_DIR)/equiv_final/passed: $(GEMV_DIR)/stamps/equiv_final.sum
+	rm -f $@
+	$(call check_equivalence,rcu_gemv,$(rcu_gemv_FILES),$(KIT_SLOW_LIBS),$(GEMV_DIR)/8_eco.v,$(GEMV_DIR)/1_synth,$(GEMV_DIR)/equiv_final,$(GEMV_DIR)/logs/equiv_final.log)
+	touch $@
+gemv-equiv-final: $(GEMV_DIR)/equiv_final/passed
+
+gemv-signoff: $(GEMV_DIR)/rcu_gemv.gds $(GEMV_VIEWS) $(GEMV_DIR)/equiv_final/passed
+	$(PIN) signoff run signoff/rcu_gemv.toml -j $(THREADS)
+
+gemv-picture-routed: $(GEMV_DIR)/8_eco.odb
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(GEMV_DIR)/8_eco.def LAYOUT_PNG=doc/rcu_gemv_routed.png \
+	FLOW_KIT=$(KIT) $(PIN) openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl \
+	> $(GEMV_DIR)/logs/picture_routed.log 2>&1 || { tail -20 $(GEMV_DIR)/logs/picture_routed.log; exit 1; }
 
 clean-gemv:
 	rm -rf $(BUILD)/rcu_gemv
@@ -122,5 +168,4 @@ ci-flow: gemv-place gemv-equiv
 ci-early: gemv-early
 
 # SIGN-OFF
-signoff: gemv-place
-	signoff run signoff/rcu_gemv.toml
+signoff: gemv-signoff

@@ -34,7 +34,14 @@ proc flow_open {stage} {
         read_db $flow(build)/$previous.odb
     }
 
+    # Behind the tree the port delays count from the registers' mean clock arrival.
+    if {$stage in {route eco}} {
+        set ::clock_tree_built 1
+    }
     flow_read_constraints $flow(sdc)
+    if {$stage in {route eco}} {
+        set_propagated_clock [all_clocks]
+    }
     flow_set_wire_rc
     set_dont_use $flow(dont_use)
     flow_hook $stage pre
@@ -70,6 +77,21 @@ proc flow_report {name command} {
     puts $file $text
     close $file
     return $text
+}
+
+proc flow_report_timing {} {
+    flow_report timing {report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3}
+    flow_report hold {report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3}
+    flow_report slack {report_worst_slack -max -digits 3; report_tns -digits 3; report_worst_slack -min -digits 3; report_tns -min -digits 3}
+    flow_report limits {report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3}
+}
+
+proc flow_worst_slack {side} {
+    with_output_to_variable text {report_worst_slack -$side -digits 4}
+    if {![regexp {worst slack \S+ (-?[0-9.]+)} $text -> slack]} {
+        flow_fail "no worst $side slack in '$text'"
+    }
+    return $slack
 }
 
 # WIRES
@@ -200,6 +222,35 @@ proc flow_check_grid {} {
             flow_fail "grid of $net: $message"
         }
     }
+}
+
+# PORT DIODES
+# Each input pin gets a diode on its net, placed in the core beside the pin. The abstract of a
+# hardened level carries no gate area, so the router of the level above cannot see the antenna
+# rule on the wires that it brings to these pins.
+proc flow_place_port_diodes {} {
+    global kit
+
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $kit(diode)]
+    set core [$block getCoreArea]
+    set added 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set net [$bterm getNet]
+        set pin [$bterm getBBox]
+        set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        set diode [odb::dbInst_create $block $master port_diode_$added]
+        [$diode findITerm A] connect $net
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        incr added
+    }
+    puts "diodes: $added input pins protected"
+    return $added
 }
 
 # SCAN CHAINS

@@ -62,14 +62,20 @@ def ihp_files(pdk_root, platform):
         "cell_gds": own(cells / "gds" / "sg13g2_stdcell.gds"),
         "macro_gds": [own(sram / "gds" / f"{m}.gds") for m in IHP_MACROS],
         "cell_verilog": [need(cells / "verilog" / "sg13g2_stdcell.v")],
+        # Sign-off extracts with these rules, so the flow's SPEF uses them too.
+        "rcx_rules": need(pdk_root / "ihp-sg13g2" / "libs.tech" / "librelane" / "openrcx"
+                          / "IHP_rcx_patterns.rules"),
+        "lyt": need(platform / "sg13g2.lyt"),
         "macro_verilog": [need(sram / "verilog" / f"{m}.v") for m in IHP_MACROS]
         + [need(sram / "verilog" / "RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
            need(sram / "verilog" / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")],
     }
     for corner, (cell_suffix, macro_suffix) in IHP_CORNERS.items():
         files[f"{corner}_cell_lib"] = own(cells / "lib" / f"sg13g2_stdcell_{cell_suffix}.lib")
+        # The platform's copy of the 512x64 memory's Liberty gives its outputs a capacitance limit
+        # of 6.4e-14 pF, a unit slip, so the memories' timing views come from the PDK.
         files[f"{corner}_macro_libs"] = [
-            own(sram / "lib" / f"{m}_{macro_suffix}.lib") for m in IHP_MACROS
+            need(sram / "lib" / f"{m}_{macro_suffix}.lib") for m in IHP_MACROS
         ]
     return files
 
@@ -100,9 +106,8 @@ def main():
     args = parser.parse_args()
 
     pdk_root = Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
-    platform = None
-    if os.environ.get("FLOW_HOME"):
-        platform = Path(os.environ["FLOW_HOME"]) / "platforms" / "ihp-sg13g2"
+    # Sign-off takes the same default for the flow platform.
+    platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2"
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     ihp = ihp_files(pdk_root, platform)
@@ -139,6 +144,9 @@ def main():
         " sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}",
         "set kit(scan_enable_pin) SCE",
         "set kit(scan_data_pin) SCD",
+        "set kit(diode) sg13g2_antennanp",
+        f"set kit(rcx_rules) {{{ihp['rcx_rules']}}}",
+        f"set kit(lyt) {{{ihp['lyt']}}}",
         "set kit(power) VDD",
         "set kit(ground) VSS",
         # Wire values fitted to the kit's extraction, per layer and averaged for signals and clocks
@@ -167,6 +175,9 @@ def main():
         make.append(f"KIT_{corner.upper()}_LIBS := {ihp[f'{corner}_cell_lib']} "
                     + " ".join(ihp[f"{corner}_macro_libs"]))
     make += [
+        f"KIT_CELL_GDS := {ihp['cell_gds']}",
+        f"KIT_MACRO_GDS := {' '.join(ihp['macro_gds'])}",
+        f"KIT_LYT := {ihp['lyt']}",
         f"SKY130_TECH_LEF := {sky['tech_lef']}",
         f"SKY130_CELL_LEF := {sky['cell_lef']}",
         f"SKY130_MACRO_LEF := {' '.join(sky['macro_lef'])}",

@@ -12,9 +12,15 @@ set flow(signal_layers) Metal2-Metal5
 set flow(place_density) 0.65
 set flow(dont_use) {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 set flow(setup_margin) 0.0
-set flow(hold_margin) 0.05
+set flow(hold_margin) 0.1
 
 # SCAN
 set flow(scan_enable) scan_en
 set flow(scan_in) {scan_in[0] scan_in[1]}
 set flow(scan_out) {scan_out[0] scan_out[1]}
+
+# ROUTING
+set flow(route_adjustment) {Metal2 0.65 Metal3 0.5 Metal4-Metal5 0.15}
+set flow(antenna_margin) 20
+set flow(route_setup_reach) 0.3
+set flow(port_diodes) 1

@@ -1,0 +1,69 @@
+# VIEWS OF ONE CORNER
+# Each session loads one corner, because a view written with several corners loaded takes the slow
+# corner's delays. The constraints are read without their driving cells, which the timing model
+# would otherwise count into every arc.
+source $env(FLOW_KIT)/kit.tcl
+source flow/$env(FLOW_BLOCK)/setup.tcl
+set corner $env(VIEW_CORNER)
+set build $env(FLOW_BUILD)
+set views $build/views
+file mkdir $views
+
+foreach library $kit(libs,$corner) {
+    read_liberty $library
+}
+read_db $build/8_eco.odb
+
+set source [open $flow(sdc)]
+set constraints [read $source]
+close $source
+set copy [open $views/$flow(top)_views.sdc w]
+foreach line [split $constraints \n] {
+    if {![string match set_driving_cell* [string trim $line]]} {
+        puts $copy $line
+    }
+}
+close $copy
+set ::clock_tree_built 1
+read_sdc $views/$flow(top)_views.sdc
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+# The rules have one corner, so one SPEF serves all three views.
+if {$corner eq "slow"} {
+    extract_parasitics -ext_model_file $kit(rcx_rules)
+    write_spef $views/$flow(top).spef
+    read_spef $views/$flow(top).spef
+} else {
+    extract_parasitics -ext_model_file $kit(rcx_rules) -for_timing
+}
+
+# REPORTS
+set reports $build/reports
+file mkdir $reports
+with_output_to_variable text {
+    report_worst_slack -max -digits 3
+    report_tns -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -min -digits 3
+}
+set file [open $reports/views_slack_$corner.txt w]
+puts $file $text
+close $file
+with_output_to_variable text {
+    report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 3
+    report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 3
+}
+set file [open $reports/views_timing_$corner.txt w]
+puts $file $text
+close $file
+
+# TIMING MODEL AND ABSTRACT
+write_timing_model -library_name $flow(top)_$corner -cell_name $flow(top) $views/$flow(top)_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $views/$flow(top).lef
+    write_verilog $views/$flow(top).v
+    set copy [open $views/$flow(top).sdc w]
+    puts -nonewline $copy $constraints
+    close $copy
+}
