@@ -20,6 +20,7 @@ module rcu_fifo_in
   input  logic beat_ready
 );
 
+  // The writing half's reset clears the write pointer on the clock and the rest at once.
   /* verilator lint_off SYNCASYNCNET */
   logic fab_half_rst_n;
   /* verilator lint_on SYNCASYNCNET */
