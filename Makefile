@@ -9,7 +9,8 @@ KIT := $(BUILD)/kit
 .SUFFIXES:
 .PHONY: FORCE all kit ci-flow ci-early signoff ref-synth area-report tool_versions clean-gemv \
 	gemv-synth gemv-floorplan gemv-scan gemv-pdn gemv-place gemv-cts gemv-route gemv-eco gemv-gds \
-	gemv-views gemv-equiv gemv-equiv-final gemv-early gemv-picture gemv-picture-routed gemv-signoff
+	gemv-views gemv-equiv gemv-equiv-final gemv-early gemv-picture gemv-picture-routed gemv-signoff \
+	gemv-check-final top-check-final
 FORCE:
 
 all: gemv-views gemv-gds
@@ -168,4 +169,18 @@ ci-flow: gemv-place gemv-equiv
 ci-early: gemv-early
 
 # SIGN-OFF
-signoff: gemv-signoff
+# Both levels to their final layouts, the sign-off command on each, then the project's own checks
+# of what the command does not measure. Every step runs; the script ends with the count.
+signoff: $(GEMV_DIR)/rcu_gemv.gds $(GEMV_VIEWS) $(GEMV_DIR)/equiv_final/passed \
+	$(TOP_DIR)/rcu_top.gds $(TOP_DIR)/1_synth.v $(TOP_DIR)/rcu_top.spef
+	THREADS=$(THREADS) $(PIN) bash tests/signoff_all.sh
+
+# Floorplan and scan targets held on the final layouts.
+gemv-check-final: $(GEMV_DIR)/8_eco.odb
+	python3 scripts/check_floorplan.py rcu_gemv --def $(GEMV_DIR)/8_eco.def --start $(GEMV_DIR)/4_pdn.def \
+	--lef $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_MACRO_LEF) --settings flow/rcu_gemv/setup.tcl
+
+top-check-final: $(TOP_DIR)/8_eco.odb
+	python3 scripts/check_floorplan.py rcu_top --def $(TOP_DIR)/8_eco.def \
+	--lef $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_MACRO_LEF) $(GEMV_VIEWS_DIR)/rcu_gemv.lef \
+	--settings flow/rcu_top/setup.tcl

@@ -153,9 +153,12 @@ def wire_boxes(net, words, units, special):
         layer = parts[0]
         width = float(parts[1]) / units if len(parts) > 1 and parts[1].isdigit() else 0.2
         if "RECT" in parts:
+            # A routed patch is a point and a box relative to it: ( x y ) RECT ( dx1 dy1 dx2 dy2 ).
             at = parts.index("RECT")
-            corner_a, corner_b = points(parts[at:])[:2]
-            boxes.append((net, layer, (corner_a[0] / units, corner_a[1] / units, corner_b[0] / units, corner_b[1] / units)))
+            origin = points(parts[:at])
+            x, y = origin[-1] if origin else (0.0, 0.0)
+            dx1, dy1, dx2, dy2 = (float(value) for value in parts[at + 2:at + 6])
+            boxes.append((net, layer, ((x + dx1) / units, (y + dy1) / units, (x + dx2) / units, (y + dy2) / units)))
             continue
         path = points(parts)
         half = width / 2

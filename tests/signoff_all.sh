@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+# Sign-off of both levels on their final layouts, then the project's own checks of what the
+# sign-off command does not measure. Every step runs, whatever the one before gave.
+set -u
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+passed=0
+failed=0
+failures=()
+mkdir -p build/signoff_all
+
+step() {
+    local name=$1
+    shift
+    local log=build/signoff_all/$name.log
+    local start=$SECONDS
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        printf '%6d s  PASS  %s\n' $((SECONDS - start)) "$name"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        printf '%6d s  FAIL  %s\n' $((SECONDS - start)) "$name"
+    fi
+    grep -E '^(SIGNOFF|FAIL|OPEN|ERROR)|PASS$|FAIL$' "$log" | tail -12 | sed 's/^/        /'
+}
+
+# Only SIGNOFF PASS signs a level off.
+signed_off() {
+    local log
+    log=$(mktemp)
+    signoff run "$@" -j "$threads" | tee "$log"
+    grep -q '^SIGNOFF PASS' "$log"
+    local status=$?
+    rm -f "$log"
+    return $status
+}
+
+# SIGN-OFF COMMAND
+step signoff_rcu_gemv signed_off signoff/rcu_gemv.toml
+step signoff_rcu_top signed_off signoff/rcu_top.toml
+
+# OWN CHECKS
+step flat_timing make THREADS="$threads" top-flat
+step ir_drop_sum python3 scripts/check_ir_sum.py
+step floorplan_rcu_gemv make THREADS="$threads" gemv-check-final
+step floorplan_rcu_top make THREADS="$threads" top-check-final
+step scan_shift bash tests/scan_shift.sh --gemv build/rcu_gemv/8_eco.v --top build/rcu_top/8_eco.v
+step four_state_reset bash tests/four_state_reset.sh
+step kit_traces bash tests/compare_traces.sh
+
+echo
+if [ $failed -gt 0 ]; then
+    echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
