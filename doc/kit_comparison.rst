@@ -1,0 +1,39 @@
+Kit comparison
+==============
+
+The same RTL is synthesized for IHP SG13G2, which goes to sign-off, and for sky130, which is the
+reference. Only the technology wrappers in ``rtl/ihp/`` and ``rtl/sky130/`` differ: they map the
+three memories, the clock gate and the synchronizer, and both give a one-cycle read into the
+caller's register.
+
+Size
+----
+
+``make ref-synth area-report`` synthesizes both levels in both kits at the slow corner of each kit
+and writes the table below to ``build/reports/area.rst``. The figures are from commit ``db0a07c``.
+Cells exclude the memory macros, and the top is counted without its four partitions.
+
+==================  ====================  ======  ==========  ===============  ======  ================
+kit                 level                 cells   flip-flops  cell area (um2)  macros  macro area (um2)
+==================  ====================  ======  ==========  ===============  ======  ================
+IHP SG13G2          partition (one copy)  9,175   1,574       153,028          3       345,514
+IHP SG13G2          top, own logic        25,223  6,586       505,844          4       602,601
+sky130 (reference)  partition (one copy)  7,544   1,574       77,415           5       1,422,692
+sky130 (reference)  top, own logic        21,075  6,586       238,776          4       1,138,154
+==================  ====================  ======  ==========  ===============  ======  ================
+
+The flip-flop counts agree, since synthesis keeps every register in both kits. A sky130 weight
+memory is two 32-bit macros, so the partition has five macros there against three. The sky130
+memories have typical-corner Liberty only, so the reference's timing is not judged.
+
+Output traces
+-------------
+
+``tests/compare_traces.sh`` builds the testbench once with each wrapper set and its memory models,
+plays every bench run in both, and compares the beats taken on ``pkt_in`` and ``pkt_out``, their order
+and their time. All eleven runs gave identical traces (571 to 9,047 beats a run) at commit
+``3684721``. ``tests/compare_traces_bad.sh`` shows the comparison failing on a trace with one bit
+changed.
+
+The traces do not include ``alarm``, whose value is checked by the bench at every ALARM command in
+both builds but whose timing is not compared.
