@@ -331,28 +331,32 @@ The outline is derived from the measured area. 175,924 um2 of cells after scan r
 Top
 ~~~
 
-The top is 1.5:1 with a central hub column. Its height is set by two stacked partitions and the
-keep-out strip: 11.34 um margin + 2 x 759.78 um partitions + 15.12 um channel + 11.34 um clearance +
-250 um keep-out + 11.34 um margin, rounded to whole rows, gives 1,821.96 um, and the die is
-2,733.12 x 1,821.96 um.
+The top is 1.5:1 with a central hub column. Its width is set by the hub. Between the two rows of
+partitions, every wire that crosses the hub must pass the state memories, which block Metal1 to
+Metal4 while the partitions block every layer up to TopMetal1. The first floorplan, with the height
+set by two stacked partitions and the keep-out strip (2,733.12 x 1,821.96 um, hub 881.84 um), left
+93 um columns beside the memories: 1,063 wires had to cross a cut through the lower memory pair
+with 742 tracks, and no router setting found more than 974 (``runs/top_route_signoff.rst``). The hub
+is therefore a memory wide plus two columns of 200 um, 1,097.36 um, and the die grows in height to
+keep 1.5:1, to 2,948.64 x 1,965.60 um.
 
 * Partitions 0 and 1 form the north row and 2 and 3 the south row, 15.12 um apart. Partitions 0 and
   2 stand west of the hub and are mirrored, so that every partition's pin segment faces the hub.
   The broadcast, drain and commit paths therefore have about the same length for all four.
-* The hub is 881.84 um wide and holds the control, broadcast, drain receiver, nonlinearity lane,
-  cell update and the four state memories. The memories stand in two face-to-face pairs, 90.72 um
-  apart and centred on each row's partition pin band.
+* The hub holds the control, broadcast, drain receiver, nonlinearity lane, cell update and the four
+  state memories, in two face-to-face pairs centred on each row's partition pin band.
 * The 250 um keep-out at the northeast corner has a placement blockage and a routing blockage on
-  every layer, its rows are cut, and the grid stops 2 um short of it. It forces a 270.94 um strip
-  across the north of the die, whose west end holds the fabric-clock logic and the packet pins.
+  every layer, its rows are cut, and the grid stops 2 um short of it. It forces a strip across the
+  north of the die, 414.58 um high, whose west end holds the fabric-clock logic and the packet pins.
 * Packet, clock and reset pins are on the west edge at the strip. ``alarm`` and the scan pins are on
   the south edge under the hub.
-* Grid: TopMetal2 straps, 6 um wide at a 75.6 um pitch, over the whole die join the partitions'
-  TopMetal1 supply pins. Outside the partitions the top adds Metal1 rails, Metal5 straps across the
-  state memories and TopMetal1 straps, all tied to TopMetal2 (review case R9).
+* Grid: TopMetal2 straps, 2.4 um wide at a 37.8 um pitch, over the whole die join the partitions'
+  TopMetal1 supply pins. Straps wider than 2.5 um would bring the wide-line spacing rule of
+  TopMetal2 (5 um) onto the signal wires beside them. Outside the partitions the top adds Metal1
+  rails, Metal5 straps across the state memories and TopMetal1 straps, all tied to TopMetal2
+  (review case R9).
 
-At the first placement the top's own cells after scan replacement take 594,051 um2, 41.8% of the
-free core.
+The top's own cells after scan replacement take 601,748 um2, 27.0% of the free core.
 
 Constraints
 -----------
