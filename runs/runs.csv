@@ -4,3 +4,16 @@ gemv_place_kit_lef,rcu_gemv,place,0.728,0.000,-0.628,,,187711,gemv_kit_lef.rst
 gemv_place_port_buffers,rcu_gemv,place,0.646,0.000,-0.548,,,,gemv_place_first.rst
 gemv_place_first,rcu_gemv,place,0.645,0.000,-0.544,,,187756,gemv_place_first.rst
 gemv_flow_checks,rcu_gemv,floorplan pdn equiv (failed as intended),,,,,,,gemv_flow_checks.rst
+top_floorplan_input_delays,rcu_top,floorplan (failed),,,,,,,top_place_first.rst
+top_place_mixed_chains,rcu_top,place,-0.965,-82.302,-0.641,0.0995,,,top_place_first.rst
+top_place_first,rcu_top,place,0.123,0.000,-0.671,0.0990,,634292,top_place_first.rst
+top_place_chain_end,rcu_top,place,0.274,0.000,-0.676,0.0991,,634494,top_place_first.rst
+top_place_routed_views,rcu_top,place,0.495,0.000,-0.664,0.0985,,635015,top_place_first.rst
+gemv_route_first,rcu_gemv,signoff (failed: structure mutants record),0.911,0.000,0.085,0,0,197599,gemv_route_signoff.rst
+gemv_route_gate_check,rcu_gemv,route and gds (failed as intended),,,,,,,gemv_route_signoff.rst
+gemv_route_diodes,rcu_gemv,signoff (open: mutants),0.903,0.000,0.083,0,0,198269,gemv_route_signoff.rst
+gemv_route_tree,rcu_gemv,signoff (open: mutants),0.941,0.000,0.073,0,0,196946,gemv_route_signoff.rst
+gemv_signoff_pass,rcu_gemv,signoff (pass),0.941,0.000,0.073,0,0,196946,gemv_route_signoff.rst
+top_route_first,rcu_top,route (failed: global route congestion),0.374,0.000,0.100,1063 wires on 742 tracks,,,top_route_signoff.rst
+top_route_wide_hub,rcu_top,signoff (failed: drc record),0.134,0.000,0.072,0,18,701422,top_route_signoff.rst
+top_route_tm2_straps,rcu_top,signoff (failed: record),0.470,0.000,0.068,0,0,705983,top_route_signoff.rst

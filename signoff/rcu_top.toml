@@ -57,7 +57,6 @@ driver = "sg13g2_buf_4"
 load_ff = 25
 
 # MACROS
-# The partition's own sign-off run stands in its default folder; -D gemv_run=FOLDER names another.
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
@@ -71,6 +70,7 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 
+# The partition's own sign-off run stands in its default folder; -D gemv_run=FOLDER names another.
 [[macro]]
 name = "rcu_gemv"
 lef = "$gemv_views/rcu_gemv.lef"
@@ -106,6 +106,13 @@ scheme = "other"
 from = ["core_rst_n", "fab_rst_n"]
 modes = ["shift"]
 reason = "scan_mode bypasses the reset synchronizers, so the tester drives every register's clear directly with the clocks stopped"
+
+# DECKS
+# The die is 5.8 mm2 with the partitions' cells, and the kit's extra rules run on one core, so they
+# are left out here as a release run leaves them out above 10,000 cells. The partition's own run
+# keeps them.
+[decks]
+extra_rules = false
 
 # SCAN
 [[inserted]]

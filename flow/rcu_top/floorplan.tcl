@@ -89,15 +89,24 @@ set pin_band [expr {$pin_sum / $pin_count}]
 # The keep-out square of 250 um in the northeast corner stands above partition 1, so the die is
 #   height = margin + 2 partition heights + channel + clearance + 250 um
 #   width  = 1.5 x height
-# and the hub is what the two partition columns leave of the width.
+# and the hub is what the two partition columns leave of the width. A state memory blocks Metal1
+# to Metal4 and a partition every layer up to TopMetal1, so a wire between the two partition rows
+# passes a memory only on TopMetal1 or in the hub columns beside it. The first global route
+# needed 1,063 such wires, against 742 tracks in columns of 93 um. The hub is therefore at least a
+# memory wide plus two columns of 200 um, and where that is wider than the stack gives, the die
+# grows in height to keep its aspect, which makes the strip above the partitions taller.
 set margin_x [expr {21 * $site_width}]          ;# 10.08 um of die edge for the pins
 set margin_y [expr {3 * $row_height}]           ;# 11.34 um
 set channel [expr {4 * $row_height}]            ;# 15.12 um between stacked partitions, at most 25
 set clearance [expr {3 * $row_height}]          ;# 11.34 um from partition 1 to the keep-out
 set keepout 250.0
 set halo 5.0
+set column 200.0                                ;# hub column beside each memory
 
-set die_height [snap_up [expr {2 * $margin_y + 2 * $gemv_height + $channel + $clearance + $keepout}] $row_height]
+set stack_height [expr {2 * $margin_y + 2 * $gemv_height + $channel + $clearance + $keepout}]
+set hub_width [expr {$memory_width + 2 * $halo + 2 * $column}]
+set row_width [expr {2 * $margin_x + 2 * $gemv_width + 2 * $halo + $hub_width}]
+set die_height [snap_up [expr {max($stack_height, $row_width / $flow(aspect))}] $row_height]
 set die_width [snap_up [expr {$flow(aspect) * $die_height}] $site_width]
 set core_width [expr {$die_width - 2 * $margin_x}]
 set core_height [expr {$die_height - 2 * $margin_y}]

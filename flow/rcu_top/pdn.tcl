@@ -15,7 +15,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
-add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -pitch 75.6 -offset 20.0
+# The TopMetal2 straps stay at 2.4 um, twice as many as the TopMetal1 ones. A line wider than
+# 2.5 um wants 5 um of space beside it over a run of 50 um (TM2.bR), which the router does not
+# keep, and signal wires beside 6 um straps broke that rule 18 times.
+add_pdn_stripe -grid core -layer TopMetal2 -width 2.4 -pitch 37.8 -offset 20.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

@@ -24,10 +24,14 @@ set flow(aspect) 1.5
 set flow(signal_layers) Metal2-TopMetal2
 
 # PLACEMENT
-set flow(place_density) 0.55
+# The top's cells fill about a quarter of the free core. A target of 0.7 lets the placer keep
+# each row's logic together instead of spreading it evenly over the hub, which would carry more
+# wires past the memories.
+set flow(place_density) 0.7
 set flow(dont_use) {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 set flow(setup_margin) 0.0
-set flow(hold_margin) 0.05
+# Hold into the state memories needs 0.1 ns of margin at the fast corner.
+set flow(hold_margin) 0.1
 
 # SCAN
 # Chains 0 to 7 run through the partitions and are wired in the RTL. The top stitches its own:
@@ -39,3 +43,15 @@ set flow(scan_clocks) {core_clk core_clk fab_clk}
 
 # STITCHER BY CLOCK
 source flow/rcu_top/scan.tcl
+
+# ROUTING
+# The partitions take Metal1 to TopMetal1, so only TopMetal2 crosses them, and wires between the
+# partition rows pass the memories on the hub columns' Metal2 and Metal4. Metal2 and Metal3 keep
+# less in reserve than in the partition, whose cuts were chosen for router speed alone.
+set flow(route_adjustment) {Metal2 0.4 Metal3 0.3 Metal4-Metal5 0.1}
+set flow(antenna_margin) 20
+set flow(route_setup_reach) 0.3
+
+# DIODES AT THE PARTITIONS
+set flow(port_diodes) 1
+source flow/rcu_top/diodes.tcl

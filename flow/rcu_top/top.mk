@@ -1,6 +1,7 @@
 # TOP LEVEL
-.PHONY: top-views top-synth top-floorplan top-scan top-pdn top-place top-check gemv-check \
-	top-early top-early-netlist top-picture clean-top
+.PHONY: top-views top-synth top-floorplan top-scan top-pdn top-place top-cts top-route top-eco \
+	top-gds top-signoff top-flat top-check gemv-check top-early top-early-netlist top-picture \
+	top-picture-routed clean-top
 
 TOP_DIR := $(BUILD)/rcu_top
 TOP_VIEWS := $(TOP_DIR)/views
@@ -29,6 +30,11 @@ $(TOP_VIEWS)/rcu_gemv_typ.lib &: $(BUILD)/rcu_gemv/$(GEMV_VIEW_STAGE).odb flow/r
 top-views: $(TOP_VIEWS)/rcu_gemv.lef
 
 # LEVEL
+# The partition's abstract and timing views count as settings of every stage, so that a new
+# partition layout starts the top again.
+GEMV_BUILD := $(BUILD)/rcu_gemv
+rcu_top_SETUP_FILES := flow/rcu_top/scan.tcl flow/rcu_top/diodes.tcl $(GEMV_VIEWS_DIR)/rcu_gemv.lef \
+	$(GEMV_VIEWS_DIR)/rcu_gemv_slow.lib $(GEMV_VIEWS_DIR)/rcu_gemv_fast.lib
 rcu_top_BLACKBOXES := rcu_gemv
 rcu_top_EXTRA_LIBS := $(GEMV_VIEWS_DIR)/rcu_gemv_slow.lib
 rcu_top_EXTRA_LEFS := $(GEMV_VIEWS_DIR)/rcu_gemv.lef
@@ -41,6 +47,33 @@ top-floorplan: $(TOP_DIR)/2_floorplan.odb
 top-scan: $(TOP_DIR)/3_scan.odb
 top-pdn: $(TOP_DIR)/4_pdn.odb
 top-place: $(TOP_DIR)/5_place.odb
+top-cts: $(TOP_DIR)/6_cts.odb
+top-route: $(TOP_DIR)/7_route.odb
+top-eco: $(TOP_DIR)/8_eco.odb
+
+# GDS
+# The partitions come in as the partition's own GDS, beside the cells' and memories' layouts, and
+# the copies of shared cells that the merge renames are then joined again.
+$(TOP_DIR)/stamps/gds.sum: $(TOP_DIR)/8_eco.def FORCE
+	@$(call record_inputs,$(TOP_DIR)/8_eco.def flow/stages/gds.py flow/rcu_top/gds_cells.py $(KIT)/kit.mk \
+	$(GEMV_BUILD)/rcu_gemv.gds $(GEMV_VIEWS_DIR)/rcu_gemv.lef,)
+$(TOP_DIR)/rcu_top.gds: $(TOP_DIR)/stamps/gds.sum
+	mkdir -p $(TOP_DIR)/logs
+	$(PIN) klayout -zz -n sg13g2 -r flow/stages/gds.py -rd def=$(TOP_DIR)/8_eco.def -rd lyt=$(KIT_LYT) \
+	-rd lefs='$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_MACRO_LEF) $(GEMV_VIEWS_DIR)/rcu_gemv.lef' \
+	-rd gds='$(KIT_CELL_GDS) $(KIT_MACRO_GDS) $(GEMV_BUILD)/rcu_gemv.gds' \
+	-rd out=$(TOP_DIR)/rcu_top_merge.gds > $(TOP_DIR)/logs/gds.log 2>&1 || { tail -20 $(TOP_DIR)/logs/gds.log; exit 1; }
+	$(PIN) python3 flow/rcu_top/gds_cells.py $(TOP_DIR)/rcu_top_merge.gds >> $(TOP_DIR)/logs/gds.log 2>&1 \
+	|| { tail -5 $(TOP_DIR)/logs/gds.log; exit 1; }
+	mv $(TOP_DIR)/rcu_top_merge.gds $@
+top-gds: $(TOP_DIR)/rcu_top.gds
+
+# SIGN-OFF
+# The top needs no hand-off views of its own. Sign-off reads the partition's whole run, by default
+# from its own folder, so the partition is signed off first; GEMV_RUN names another folder.
+GEMV_RUN ?= $(BUILD)/signoff/rcu_gemv
+top-signoff: $(TOP_DIR)/rcu_top.gds $(TOP_DIR)/1_synth.v
+	$(PIN) signoff run signoff/rcu_top.toml -j $(THREADS) -D gemv_run=$(GEMV_RUN)
 
 # FLOORPLAN AND SCAN TARGETS
 top-check: $(TOP_DIR)/5_place.odb
@@ -64,6 +97,34 @@ top-picture: $(TOP_DIR)/5_place.odb
 	LAYOUT_LEFS='$(GEMV_VIEWS_DIR)/rcu_gemv.lef' FLOW_KIT=$(KIT) \
 	$(PIN) openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl \
 	> $(TOP_DIR)/logs/picture.log 2>&1 || { tail -20 $(TOP_DIR)/logs/picture.log; exit 1; }
+
+# FLAT TIMING
+# Both levels' final netlists and parasitics in one timing session for each mode and corner, with
+# the top's parasitics extracted from its final database. The rules have one corner, so the
+# parasitics are nominal at both corners.
+$(TOP_DIR)/stamps/spef.sum: $(TOP_DIR)/8_eco.odb FORCE
+	@$(call record_inputs,$(TOP_DIR)/8_eco.odb flow/rcu_top/spef.tcl $(KIT)/kit.tcl,)
+$(TOP_DIR)/rcu_top.spef: $(TOP_DIR)/stamps/spef.sum
+	mkdir -p $(TOP_DIR)/logs
+	FLOW_KIT=$(KIT) $(call run_script,flow/rcu_top/spef.tcl,$(TOP_DIR)/logs/spef.log)
+
+FLAT_INPUTS := FLOW_KIT=$(KIT) FLAT_OUT=$(TOP_DIR)/flat FLAT_TOP_NETLIST=$(TOP_DIR)/8_eco.v \
+	FLAT_TOP_SPEF=$(TOP_DIR)/rcu_top.spef FLAT_GEMV_NETLIST=$(GEMV_VIEWS_DIR)/rcu_gemv.v \
+	FLAT_GEMV_SPEF=$(GEMV_VIEWS_DIR)/rcu_gemv.spef
+top-flat: $(TOP_DIR)/rcu_top.spef $(TOP_DIR)/8_eco.odb
+	mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/flat
+	for mode in func shift; do for corner in slow fast; do \
+	FLAT_MODE=$$mode FLAT_CORNER=$$corner $(FLAT_INPUTS) \
+	$(call run_script,scripts/flat_timing.tcl,$(TOP_DIR)/logs/flat_$${mode}_$${corner}.log) || exit 1; \
+	grep '^flat ' $(TOP_DIR)/logs/flat_$${mode}_$${corner}.log; \
+	done; done
+
+top-picture-routed: $(TOP_DIR)/8_eco.odb
+	mkdir -p $(TOP_DIR)/logs
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(TOP_DIR)/8_eco.def LAYOUT_PNG=doc/rcu_top_routed.png LAYOUT_RESOLUTION=2 \
+	LAYOUT_LEFS='$(GEMV_VIEWS_DIR)/rcu_gemv.lef' FLOW_KIT=$(KIT) \
+	$(PIN) openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl \
+	> $(TOP_DIR)/logs/picture_routed.log 2>&1 || { tail -20 $(TOP_DIR)/logs/picture_routed.log; exit 1; }
 
 clean-top:
 	rm -rf $(TOP_DIR)
