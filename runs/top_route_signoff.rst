@@ -196,3 +196,16 @@ Not checked
 * Flat timing reads nominal parasitics at both corners.
 * The partition's whole run that the top's ``levels`` check read is
   ``build/signoff/rcu_gemv_full5``, not the partition's default folder.
+
+Recorded run
+------------
+
+The same layout was run once more with ``--record``, which wrote the top's figures into
+``runs/signoff.csv``. Every check passed but ``record`` itself::
+
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row rcu_top:record: remove the row
+    SIGNOFF FAIL rcu_top (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
+
+The row is removed and the figures are committed. A whole run of the top that ends in SIGNOFF PASS
+is still to come.
