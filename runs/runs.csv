@@ -18,3 +18,4 @@ top_route_first,rcu_top,route (failed: global route congestion),0.374,0.000,0.10
 top_route_wide_hub,rcu_top,signoff (failed: drc record),0.134,0.000,0.072,0,18,701422,top_route_signoff.rst
 top_route_tm2_straps,rcu_top,signoff (failed: record),0.470,0.000,0.068,0,0,705983,top_route_signoff.rst
 top_signoff_recorded,rcu_top,signoff (failed: record on its stale pending row),0.470,0.000,0.068,0,0,705983,top_route_signoff.rst
+top_signoff_pass,rcu_top,signoff (pass),0.470,0.000,0.068,0,0,705983,top_route_signoff.rst

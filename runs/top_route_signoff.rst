@@ -209,3 +209,10 @@ The same layout was run once more with ``--record``, which wrote the top's figur
 
 The row is removed and the figures are committed. A whole run of the top that ends in SIGNOFF PASS
 is still to come.
+
+Whole run after the record
+--------------------------
+
+With the figures recorded and the pending row removed, a whole run of the same layout passed::
+
+    SIGNOFF PASS rcu_top: 31 passed; not applicable: frozen, rebuilt, faults
