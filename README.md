@@ -10,7 +10,7 @@ synthesized for sky130 as the reference.
 
 ![Routed top level: four partitions around the hub with the state memories, keep-out at the northeast corner](doc/rcu_top_final.png)
 
-**Status: signed off.** The partition `rcu_gemv` and the top `rcu_top` each ended a whole sign-off run in SIGNOFF PASS (runs `gemv_signoff_pass` and `top_signoff_pass`), and the project's own checks passed. RTL freeze is declared below.
+**Status: signed off.** The partition `rcu_gemv` and the top `rcu_top` each ended a whole sign-off run in SIGNOFF PASS (runs `gemv_signoff_pass` and `top_signoff_pass`), and the project's own checks passed on the final layouts (IR drop sum 0.248% on VSS, floorplan checks, scan shift through all 11 chains, flat timing) and in CI (kit traces, four-state reset). RTL freeze is declared below.
 
 ## Targets and measured results
 
@@ -32,7 +32,7 @@ top `top_signoff_pass`) on the layouts of commits `7ebe482` (partition) and `759
 | outlines | top 1.5:1, partition 1.2:1 | 1.500 (2,948.64 x 1,965.60 um), 1.198 (910.56 x 759.78 um) | floorplan check |
 | plain channels between partitions | <= 25 um | 15.12 um | floorplan check |
 | routing layers | partition Metal1-Metal5 + TopMetal1 grid, top to TopMetal2 | held | sign-off `routing`, floorplan check |
-| static IR drop | 3% per rail, 1.5% per level | partition 0.162%, top 0.113% | sign-off `ir`, `scripts/check_ir_sum.py` |
+| static IR drop | 3% per rail, 1.5% per level | partition 0.162%, top 0.113%; sum 0.210% (VDD) and 0.248% (VSS) | sign-off `ir`, `scripts/check_ir_sum.py` |
 | lanes | 16 (12 to 16 accepted) | 16; 15 is rejected at elaboration | `tests/check_lanes.sh` |
 | identical output traces of both kits | all bench runs | 11 of 11 identical | `tests/compare_traces.sh` |
 
