@@ -21,3 +21,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0               # scan shift at 25 MHz
 uncertainty_ns = [0.05, 0.25]
+
+[[goal]]
+figure = "die_area_um2"
+max = 691830                   # outline at RTL freeze: core 902.88 x 752.22 um at 1.2:1 and 53% utilization

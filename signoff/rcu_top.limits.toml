@@ -46,3 +46,7 @@ max = 640                      # core cycles at 16 lanes, step command to commit
 [[goal]]
 figure = "bench_step_cycles"
 max = 520                      # sustained LSTM steps: 512 GEMV cycles each
+
+[[goal]]
+figure = "die_area_um2"
+max = 5795850                  # outline at RTL freeze: 2,948.64 x 1,965.60 um at 1.5:1
