@@ -219,6 +219,11 @@ Both resets together clear everything except the memory contents. A partly sent 
 then dropped with no aborted trailer, since the receiver is reset too. ``scan_mode`` = 1 bypasses the
 four reset synchronizers, so that the reset ports reach the flip-flops directly.
 
+In scan mode, with ``scan_en`` = 0, both resets are asserted and released with both clocks stopped,
+and both clocks run for at least 8 cycles while the resets are asserted. The FIFO write pointers and
+the sent-packet count clear only on those edges. Afterwards every register that has a reset holds
+its reset value, and ``pkt_in_ready``, ``pkt_out_valid`` and ``alarm`` are low.
+
 Partition ports (``rcu_gemv``)
 ------------------------------
 

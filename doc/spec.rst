@@ -259,6 +259,19 @@ by the combination of both resets in its own clock. The minimum reset length of 
 clock covers the two-stage synchronizer (up to 3 cycles), the Gray pointer synchronizers of the other
 side (3 cycles) and a margin of 2. With ``scan_mode`` = 1 all four synchronizers are bypassed.
 
+Both FIFO write pointers and the sent-packet count clear on a clock edge of their own clock, not at
+once, so that a write address never moves between edges while an entry's clock gate may be open.
+A reset in scan mode therefore needs clock cycles as well. The test procedure is:
+
+#. ``scan_mode`` = 1 and ``scan_en`` = 0, with both clocks stopped.
+#. Both resets asserted.
+#. At least 8 cycles of both clocks (the shift clock serves), with the resets still asserted.
+#. Both clocks stopped, then both resets released.
+
+Nothing times the reset ports against a clock in scan mode, so they are asserted and released only
+while the clocks are stopped. After this procedure every register that has a reset holds its reset
+value, which the four-state scan reset check shows on the final netlists.
+
 The packet trackers on the fabric side of each FIFO are reset by ``fab_rst_n`` alone, so that they can
 finish a packet that a core reset cut (interface note, "Resets").
 
@@ -373,8 +386,9 @@ Constraints are written for each level and mode (``constraints/``), arranged by 
 * Scan inputs and outputs have 2 ns in func mode and 10 ns in shift mode.
 * The FIFO pointer crossings and both reset inputs are bounded by the core period with no hold check.
   No clock group or blanket false path is used.
-* In scan mode the resets reach the flip-flops without synchronizers. The test procedure must
-  release them with the clocks stopped.
+* In scan mode the resets reach the flip-flops without synchronizers. The test procedure asserts
+  and releases them with the clocks stopped and clocks both domains for 8 cycles in between
+  ("Clocks, resets and modes").
 
 A partition port is registered on both sides and crosses at most one channel, so the partition's
 constraints give each port the rest of the cycle after the wire at the top. Their derivation is in

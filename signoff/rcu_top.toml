@@ -105,7 +105,7 @@ reason = "asynchronous reset ports, each into its own clock's reset synchronizer
 scheme = "other"
 from = ["core_rst_n", "fab_rst_n"]
 modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers, so the tester drives every register's clear directly with the clocks stopped"
+reason = "scan_mode bypasses the reset synchronizers, so the tester asserts and releases both resets with the clocks stopped, and clocks both domains for 8 cycles in between to clear the FIFO write pointers and the sent-packet count, as the specification's scan reset procedure states"
 
 # DECKS
 # The die is 5.8 mm2 with the partitions' cells, and the kit's extra rules run on one core, so they

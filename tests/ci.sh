@@ -66,6 +66,8 @@ step four_state_reset bash tests/four_state_reset.sh
 step four_state_reset_bad bash tests/four_state_reset_bad.sh
 step scan_shift bash tests/scan_shift.sh
 step scan_shift_bad bash tests/scan_shift_bad.sh
+step scan_reset bash tests/scan_reset.sh --gemv build/rcu_gemv/5_place.v --top build/rcu_top/5_place.v
+step scan_reset_bad bash tests/scan_reset_bad.sh --gemv build/rcu_gemv/5_place.v --top build/rcu_top/5_place.v
 step ir_sum_bad bash tests/check_ir_sum_bad.sh
 
 echo
