@@ -10,7 +10,7 @@ synthesized for sky130 as the reference.
 
 ![Routed top level: four partitions around the hub with the state memories, keep-out at the northeast corner](doc/rcu_top_final.png)
 
-**Status: signed off.** The partition `rcu_gemv` and the top `rcu_top` each ended a whole sign-off run in SIGNOFF PASS (runs `gemv_signoff_pass` and `top_signoff_pass`), and the project's own checks passed on the final layouts (IR drop sum 0.248% on VSS, floorplan checks, scan shift through all 11 chains, flat timing) and in CI (kit traces, four-state reset). RTL freeze is declared below.
+**Status: not signed off.** Both levels reached SIGNOFF PASS stage by stage (runs `gemv_signoff_pass` and `top_signoff_pass`), on layouts of two different commits and with the top reading a renamed partition run. The specification counts a design as signed off only when one `make signoff` from a clean checkout gives SIGNOFF PASS at every level and every own check passes, and that run has not been made yet. The release bars (`signoff run --release`) have not been run.
 
 ## Targets and measured results
 
