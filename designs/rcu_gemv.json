@@ -23,50 +23,21 @@
     "sync": false
   },
   "bench": {
-    "top": "rcu_tb",
+    "top": "rcu_gemv_tb",
     "files": [
-      "rtl/rcu_tables_pkg.sv",
-      "rtl/ihp/rcu_sram_state.sv",
-      "rtl/ihp/rcu_sync.sv",
-      "rtl/rcu_cell_update.sv",
-      "rtl/rcu_commit.sv",
-      "rtl/rcu_config.sv",
-      "rtl/rcu_decoder.sv",
-      "rtl/rcu_drain_rx.sv",
-      "rtl/rcu_encoder.sv",
-      "rtl/rcu_fifo_in.sv",
-      "rtl/rcu_fifo_out.sv",
-      "rtl/rcu_fifo_read_ctrl.sv",
-      "rtl/rcu_fifo_store.sv",
-      "rtl/rcu_fifo_write_ctrl.sv",
-      "rtl/rcu_nl_lane.sv",
-      "rtl/rcu_reset_ctrl.sv",
-      "rtl/rcu_sequencer.sv",
-      "rtl/rcu_state_mem.sv",
-      "rtl/rcu_top.sv",
-      "rtl/rcu_top_port.sv",
-      "rtl/rcu_vector_buffer.sv",
-      "tb/rcu_port_monitor.sv",
-      "tb/rcu_tb.sv"
+      "tb/rcu_gemv_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
+    "data": [],
     "seconds": 40,
-    "instance": "dut.g_partition[0].u_gemv",
     "plusargs": [
       "+test=workload",
-      "+test=gru",
-      "+test=loads_between",
-      "+test=checks",
-      "+test=backpressure",
-      "+test=saturation",
-      "+test=reset_core",
-      "+test=reset_fab",
-      "+test=reset_random +seed=1",
-      "+test=reset_random +seed=2",
-      "+test=scan_mode"
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=loads",
+      "+test=reset_block",
+      "+test=reset_stopped"
     ]
   },
   "spec": "doc/spec.rst",

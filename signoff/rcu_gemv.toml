@@ -44,10 +44,6 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 
-# The top's bench around the partition holds the state memories too.
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
@@ -60,20 +56,3 @@ reason = "flip-flops are swapped for scan flip-flops after the floorplan and the
 what = "unread_input"
 names = ["scan_mode"]
 reason = "the partition has no reset synchronizer for scan_mode to bypass; the port keeps the four copies' pins alike with the top's test controls"
-
-# PARTITION BENCH
-# Drives the partition's ports directly, with gaps inside blocks, drains at any time from the
-# earliest, restarts and resets in mid-block, which the top's sequencer never produces.
-[[extra_bench]]
-top = "rcu_gemv_tb"
-files = [
-  "rtl/rcu_pkg.sv",
-  "rtl/ihp/rcu_clock_gate.sv",
-  "rtl/ihp/rcu_sram_weight.sv",
-  "rtl/ihp/rcu_sram_checksum.sv",
-  "rtl/rcu_mac_lane.sv",
-  "rtl/rcu_checksum_lane.sv",
-  "rtl/rcu_gemv.sv",
-  "tb/rcu_gemv_tb.sv",
-]
-plusargs = ["+seed=1", "+seed=2", "+seed=3"]
