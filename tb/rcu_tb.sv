@@ -108,6 +108,7 @@ module rcu_tb;
   int unsigned seed;
   int unsigned errors;
   bit show_beats;
+  bit show_ports;
 
   // STREAM STATE
   longint in_taken;              // beats taken on pkt_in since time zero
@@ -320,6 +321,25 @@ module rcu_tb;
       end
     end
   endfunction
+
+  // PORT TRACE
+  // With +show_ports every rising edge prints the values that it samples, so that two builds can
+  // be compared in every cycle of both clocks.
+  longint fab_edges;
+  longint core_edges;
+
+  always @(posedge fab_clk) begin
+    if (show_ports)
+      $display("%0.3f ns: fab %0d %b %b %b %b", now_ns(), fab_edges, pkt_in_valid, pkt_in_ready, pkt_out_valid,
+               pkt_out_ready);
+    fab_edges <= fab_edges + 1;
+  end
+
+  always @(posedge core_clk) begin
+    if (show_ports)
+      $display("%0.3f ns: core %0d %b", now_ns(), core_edges, alarm);
+    core_edges <= core_edges + 1;
+  end
 
   // WATCHDOG
   always @(posedge fab_clk) begin
@@ -689,6 +709,8 @@ module rcu_tb;
     errors = 0;
     in_taken = 0;
     out_taken = 0;
+    fab_edges = 0;
+    core_edges = 0;
     packets_seen = 0;
     out_limit = -1;
     ready_count = 0;
@@ -727,6 +749,7 @@ module rcu_tb;
       end_run();
     end
     show_beats = $test$plusargs("show_beats");
+    show_ports = $test$plusargs("show_ports");
     if (!$value$plusargs("case_dir=%s", case_dir))
       case_dir = "tests/cases";
     if (!$value$plusargs("seed=%d", seed))

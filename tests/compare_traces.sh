@@ -8,9 +8,10 @@ Usage: tests/compare_traces.sh [--match TEXT] [--jobs N] [--out DIR] [--builds D
                                [--reference-trace RUN=FILE]
 
 Builds the testbench twice in Verilator, with the IHP wrappers and memory models and with the
-sky130 wrappers and memory models, plays every bench run in both with +show_beats, and compares
-the beat traces on both streams: data, order and the time of every beat. The per-run comparison
-goes to DIR (default build/traces/). --builds takes both builds from an earlier run in that folder
+sky130 wrappers and memory models, plays every bench run in both with +show_beats and +show_ports,
+and compares the traces: the data, order and time of every beat on both streams, and the values of
+pkt_in_valid, pkt_in_ready, pkt_out_valid and pkt_out_ready at every fab_clk edge and of alarm at
+every core_clk edge. The per-run comparison goes to DIR (default build/traces/). --builds takes both builds from an earlier run in that folder
 instead of building again. --reference-trace replaces the IHP trace of RUN (its name as printed, such
 as test=gru) by FILE, to show that a changed trace fails.
 EOF_USAGE
@@ -154,14 +155,22 @@ for kit in ihp sky130; do
 done
 
 # TRACE EXTRACTION
-# A trace line is "fabric-cycle direction index data". The sky130 memory model prints every access,
-# which is dropped from the log but for its warning of a read and write of one word in one cycle.
+# A beat line is "fabric-cycle time direction index data". A port line is "edge time fab" with the
+# four handshake bits, or "edge time core" with alarm, one for every rising edge of that clock. The
+# sky130 memory model prints every access, which is dropped from the log but for its warning of a
+# read and write of one word in one cycle.
 extract() {
     awk '
         /^[0-9]+\.[0-9]+ ns: (in|out) +[0-9]+ [0-9a-fA-FxXzZ]+$/ {
             time = $1
             cycle = int((time + 0.0005) / 10.0)
             printf "%d %s %s %s %s\n", cycle, time, $3, $4, $5
+        }
+        /^[0-9]+\.[0-9]+ ns: fab [0-9]+ [01xXzZ] [01xXzZ] [01xXzZ] [01xXzZ]$/ {
+            printf "%s %s fab %s %s %s %s\n", $4, $1, $5, $6, $7, $8
+        }
+        /^[0-9]+\.[0-9]+ ns: core [0-9]+ [01xXzZ]$/ {
+            printf "%s %s core %s\n", $4, $1, $5
         }' "$1"
 }
 
@@ -169,7 +178,7 @@ play() {
     local kit=$1 name=$2 seed=$3 log=$4
     shift 4
     # shellcheck disable=SC2086
-    "$builds/$kit.obj/Vrcu_tb" "$@" +show_beats +verilator+rand+reset+2 +verilator+seed+"$seed" \
+    "$builds/$kit.obj/Vrcu_tb" "$@" +show_beats +show_ports +verilator+rand+reset+2 +verilator+seed+"$seed" \
         +period_ns=$period_ns 2>&1 \
         | grep -v -E '^ *[0-9]+ (Reading|Writing) ' > "$log"
     return "${PIPESTATUS[0]}"
@@ -233,19 +242,51 @@ def read(path):
     with open(path) as handle:
         return [line.split() for line in handle if line.strip()]
 
+SIGNALS = {"fab": ("pkt_in_valid", "pkt_in_ready", "pkt_out_valid", "pkt_out_ready"), "core": ("alarm",)}
+
 left, right = read(reference), read(other)
-lines = [f"reference {reference}: {len(left)} beats", f"sky130 {other}: {len(right)} beats"]
+counts = {}
+for side, entries in (("reference", left), ("sky130", right)):
+    counts[side] = {kind: sum(entry[2] == kind for entry in entries) for kind in ("in", "out", "fab", "core")}
+lines = [f"{side} {path}: {counts[side]['in'] + counts[side]['out']} beats, {counts[side]['fab']} fab_clk "
+         f"and {counts[side]['core']} core_clk edges" for side, path in (("reference", reference), ("sky130", other))]
 status = "identical"
 if not left:
     status = "empty"
     lines.append("the reference trace has no beats")
+
+# PORT VALUES AT EVERY EDGE
+for clock, names in SIGNALS.items():
+    first = [entry for entry in left if entry[2] == clock]
+    second = [entry for entry in right if entry[2] == clock]
+    if not first:
+        status = "empty"
+        lines.append(f"the reference trace has no {clock} edges")
+        continue
+    for a, b in zip(first, second):
+        if a[0] != b[0] or a[1] != b[1]:
+            status = "port values differ"
+            lines.append(f"{clock} edges out of step: reference edge {a[0]} at {a[1]} ns, sky130 edge {b[0]} "
+                         f"at {b[1]} ns")
+            break
+        if a[3:] != b[3:]:
+            status = "port values differ"
+            changed = ", ".join(f"{name} {x} against {y}" for name, x, y in zip(names, a[3:], b[3:]) if x != y)
+            lines.append(f"{clock} edge {a[0]} at {a[1]} ns: {changed} (reference against sky130)")
+            break
+    else:
+        if len(first) != len(second):
+            status = "port values differ"
+            lines.append(f"{clock}: reference has {len(first)} edges, sky130 {len(second)}")
+
+# BEATS
 for stream in ("in", "out"):
     first = [entry for entry in left if entry[2] == stream]
     second = [entry for entry in right if entry[2] == stream]
     data_first = [entry[3:] for entry in first]
     data_second = [entry[3:] for entry in second]
     if data_first != data_second:
-        status = "beats differ"
+        status = "beats differ" if status in ("identical", "timing differs") else status + ", beats differ"
         for index in range(max(len(data_first), len(data_second))):
             a = " ".join(data_first[index]) if index < len(data_first) else "(none)"
             b = " ".join(data_second[index]) if index < len(data_second) else "(none)"
@@ -266,7 +307,9 @@ with open(report, "w") as handle:
 sys.exit(0 if status == "identical" else 1)
 EOF
     compare_status=$?
-    beats=$(wc -l < "$out/$file.sky130.trace")
+    beats=$(grep -c -E ' (in|out) ' "$out/$file.sky130.trace")
+    fab_edges=$(grep -c ' fab ' "$out/$file.sky130.trace")
+    core_edges=$(grep -c ' core ' "$out/$file.sky130.trace")
     note="bench ihp $ihp_bench, sky130 $sky_bench"
     if [ "$collisions" -ne 0 ]; then
         note="$note, $collisions same-word read and write warnings from the sky130 memory model"
@@ -278,11 +321,11 @@ EOF
     esac
     if [ "$compare_status" -eq 0 ] && [ "$beats" -gt 0 ] && [ "$complete" -eq 1 ]; then
         passed=$((passed + 1))
-        verdict "PASS  $name: $beats beats identical in data, order and time ($note, ${seconds} s)"
+        verdict "PASS  $name: $beats beats identical in data, order and time, ports identical at $fab_edges fab_clk and $core_edges core_clk edges ($note, ${seconds} s)"
     else
         failed=$((failed + 1))
         verdict "FAIL  $name: see $report ($note, ${seconds} s)"
-        sed -n '3,4p' "$report" | sed 's/^/      /'
+        sed -n '3,$p' "$report" | sed 's/^/      /'
     fi
 done < "$out/runs.list"
 
