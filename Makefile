@@ -7,7 +7,7 @@ KIT := $(BUILD)/kit
 
 .DELETE_ON_ERROR:
 .SUFFIXES:
-.PHONY: FORCE all kit ci-flow ci-early signoff ref-synth area-report tool_versions clean-gemv \
+.PHONY: FORCE all kit ci-flow ci-early signoff release ref-synth area-report tool_versions clean-gemv \
 	gemv-synth gemv-floorplan gemv-scan gemv-pdn gemv-place gemv-cts gemv-route gemv-eco gemv-gds \
 	gemv-views gemv-equiv gemv-equiv-final gemv-early gemv-picture gemv-picture-routed gemv-signoff \
 	gemv-check-final top-check-final
@@ -175,6 +175,13 @@ signoff: $(GEMV_DIR)/rcu_gemv.gds $(GEMV_VIEWS) $(GEMV_DIR)/equiv_final/passed \
 	$(TOP_DIR)/rcu_top.gds $(TOP_DIR)/1_synth.v $(TOP_DIR)/rcu_top.spef
 	THREADS=$(THREADS) $(PIN) bash tests/signoff_all.sh
 
+# RELEASE
+# The release bars on the layouts that make signoff built and judged, each level in its own
+# folder, the top reading the partition's run from its default folder.
+release:
+	$(PIN) signoff run signoff/rcu_gemv.toml --release -j $(THREADS) --out $(BUILD)/signoff/release_rcu_gemv
+	$(PIN) signoff run signoff/rcu_top.toml --release -j $(THREADS) --out $(BUILD)/signoff/release_rcu_top
+
 # Floorplan and scan targets held on the final layouts.
 gemv-check-final: $(GEMV_DIR)/8_eco.odb
 	python3 scripts/check_floorplan.py rcu_gemv --def $(GEMV_DIR)/8_eco.def --start $(GEMV_DIR)/4_pdn.def \
@@ -184,3 +191,8 @@ top-check-final: $(TOP_DIR)/8_eco.odb
 	python3 scripts/check_floorplan.py rcu_top --def $(TOP_DIR)/8_eco.def \
 	--lef $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_MACRO_LEF) $(GEMV_VIEWS_DIR)/rcu_gemv.lef \
 	--settings flow/rcu_top/setup.tcl
+
+# HAND-OFF
+# Read last, since its rules name the folders and flows of both levels.
+include flow/handoff.mk
+signoff: handoff
