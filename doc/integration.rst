@@ -1,0 +1,350 @@
+Solsona-RCU integration notes
+=============================
+
+The recurrent cell unit reaches the chip as one hard block, ``rcu_top``, built for IHP SG13G2. It
+holds the four hardened ``rcu_gemv`` partitions, the hub with the packet interface, nonlinearity
+lane and cell update, and the four state memories. It has one supply domain and two asynchronous
+clocks. The behaviour at the ports is given in the Solsona-RCU interface note, and this note covers
+what the chip needs to place, feed, clock, reset and test the block.
+
+Top-level figures come from the sign-off run ``top_signoff_pass`` and partition figures from the
+run ``gemv_signoff_pass`` (``runs/runs.csv``). Each table names its source, so that a later run can
+replace it as a whole. Power and IR drop are estimates. They are computed at the typical corner
+only, with the memories and partitions as black boxes that draw the power of their own Liberty
+views and runs.
+
+The block
+---------
+
+Figures from the placement and routing checks of run ``top_signoff_pass``:
+
+==========================  ==============================================================
+figure                      value
+==========================  ==============================================================
+die                         2,948.64 x 1,965.60 um, 1.500:1, 5.796 mm2
+core                        2,928.48 x 1,942.92 um, inset 10.08 um west and east and
+                            11.34 um south and north
+partitions                  four of 910.56 x 759.78 um, 15.12 um apart in each column
+state memories              four ``RM_IHPSG13_2P_512x32_c2_bm_bist`` in the hub
+placed cells of the top     35,482 cells, 705,983 um2
+signal layers               Metal2 to TopMetal2
+supply layers               Metal1 rails, Metal5 and TopMetal1 straps, TopMetal2 pins
+==========================  ==============================================================
+
+Signals use every routing layer up to TopMetal2, and the supply straps cover TopMetal2, so the chip
+routes no wire across the block.
+
+Pin map
+-------
+
+Every signal pin lies at the die edge. West pins are 0.72 um deep and 0.20 um wide, south pins
+0.20 um wide and 0.72 um deep. On the west edge, Metal3 and Metal5 pins are stacked at the same
+heights. The pitch is the smallest spacing of pins on one layer, and gaps within a group are
+irregular. Positions are pin centres in ``build/rcu_top/8_eco.def`` of run ``top_signoff_pass``.
+
+==============  ===============================================  =====  ==============  =======  ========================
+group           ports                                            edge   layers          pitch    position (um)
+==============  ===============================================  =====  ==============  =======  ========================
+packet input    ``pkt_in_valid``, ``pkt_in_ready``,              west   Metal3, Metal5  0.84 um  y 1,759.38 to 1,808.94
+                ``pkt_in_data[63:0]``
+clocks, resets  ``core_clk``, ``fab_clk``, ``core_rst_n``,       west   Metal3, Metal5  0.84 um  y 1,748.46 to 1,749.30
+                ``fab_rst_n``
+packet output   ``pkt_out_valid``, ``pkt_out_ready``,            west   Metal3, Metal5  0.84 um  y 1,551.06 to 1,709.82
+                ``pkt_out_data[63:0]``
+alarm           ``alarm``                                        south  Metal4                   x 1,044.00
+scan control    ``scan_mode``, ``scan_en``                       south  Metal4                   x 1,164.00 and 1,573.92
+scan, west      ``scan_in[0,1,4,5,10]``, ``scan_out[0,1,4,5]``   south  Metal4          0.96 um  x 925.92 to 933.60
+scan, middle    ``scan_out[8,9,10]``                             south  Metal4          0.96 um  x 1,507.68 to 1,510.56
+scan, east      ``scan_in[2,3,6,7,8,9]``, ``scan_out[2,3,6,7]``  south  Metal4          0.96 um  x 2,009.76 to 2,022.24
+supply          ``VDD``, ``VSS``                                 both   TopMetal2       37.8 um  see "Supply"
+==============  ===============================================  =====  ==============  =======  ========================
+
+The block has 161 signal pins, 83 inputs and 78 outputs. The scan pins are grouped at the two ends
+of the hub, beside the partitions whose chains they feed.
+
+Keep-out
+--------
+
+The monitor's keep-out is the square from (2,698.64, 1,715.60) to (2,948.64, 1,965.60) um, 250 um
+on a side at the northeast corner. It has a placement blockage, a routing obstruction on each of the
+seven routing layers (Metal1 to TopMetal2) and no rows, so the block has no cell and no wire there.
+The supply straps stop 2 um short of it. The monitor's own wires must therefore enter the square
+from the north or east edge of the die, and the chip keeps its other wires and fill out of it.
+
+Supply
+------
+
+The state memories' array supply (``VDDARRAY!``) is tied to ``VDD``. The supply pins are the
+horizontal TopMetal2 straps of the top's grid, 2.4 um wide at a pitch of 37.8 um for each rail, with
+``VDD`` and ``VSS`` alternating 18.9 um apart. There is no ring. The width stays below 2.5 um so
+that the wide-line spacing rule of TopMetal2 never applies beside them.
+
+=====  ======  ===================  ==============================================
+rail   straps  centres (y, um)      extent (x, um)
+=====  ======  ===================  ==============================================
+VDD    51      50.24 to 1,940.24    10.08 to 2,938.56, the 7 northern straps
+                                    10.08 to 2,696.64
+VSS    51      31.34 to 1,921.34    10.08 to 2,938.56, the 6 northern straps
+                                    10.08 to 2,696.64
+=====  ======  ===================  ==============================================
+
+TopMetal2 is the kit's last metal, so the chip reaches the straps at their west and east ends. The
+13 straps beside the keep-out are reached from the west only. Beneath them, the top's TopMetal1
+straps (2.2 um at 75.6 um) tie all straps of one rail together.
+
+The workload draws 136.62 mW at 1.20 V (see "Power"), about 114 mA for each rail (estimate).
+
+We give the chip 1.5% of the specification's 3% for each rail, for its grid and package down to the
+straps, and keep the other 1.5% for the block's two levels together. Sign-off holds each level alone
+to 1.5%, with every strap held ideal along its whole length. The drops of the two levels add, and
+their sum (``scripts/check_ir_sum.py`` on the two runs) is what counts against the block's share:
+
+=========  =======================  ==================  ==================
+level      run or script            VDD                 VSS
+=========  =======================  ==================  ==================
+top        ``top_signoff_pass``     0.113% (1.35 mV)    0.087% (1.04 mV)
+partition  ``gemv_signoff_pass``    0.098% (1.17 mV)    0.162% (1.94 mV)
+sum        ``check_ir_sum.py``      0.210%              0.248%
+=========  =======================  ==================  ==================
+
+The drop along the straps themselves falls in the chip's share. A full strap is about 1,220
+squares of TopMetal2 (about 18 ohm) and carries about 2.2 mA. With the load spread evenly, it drops
+about 5 mV (0.4%) at its middle when fed at both ends and about 20 mV (1.6%) when fed at one end.
+This is hand arithmetic that leaves out the TopMetal1 ties, not a run, so the chip should feed both
+ends where it can and check the drop in its own analysis. Current density was not judged.
+
+Clocks
+------
+
+===============  ============  ==================  ================
+clock            port          func                shift
+===============  ============  ==================  ================
+``core_clk``     ``core_clk``  8.333 ns (120 MHz)  40 ns (25 MHz)
+``fab_clk``      ``fab_clk``   10 ns (100 MHz)     40 ns (25 MHz)
+===============  ============  ==================  ================
+
+The two clocks are asynchronous and need no phase relation. Inside the block the only crossings are
+the two packet FIFOs, a Gray count of the sent output packets and the resets, and the constraints
+bound each with one core period and use no clock group. They assume 250 ps of setup and 50 ps of
+hold uncertainty and 5% on-chip variation.
+
+In run ``top_signoff_pass`` the tree has 2,640 buffers in 12 levels for 5,947 ``core_clk`` sinks
+(the partitions' and memories' clock pins among them) and 297 buffers in 7 levels for 651
+``fab_clk`` sinks. The whole ``core_clk`` tree has 0.234 ns of skew at the slow corner, and the worst
+clock slew is 52.5 ps at the typical corner.
+
+The table gives the insertion delay from the clock pin to the registers at the ports and their port
+skew (the largest distance of one port register's arrival from the mean), from the sign-off clock
+check of run ``top_signoff_pass``. Both modes have the same arrivals.
+
+==============  ===================  ============  ==========  ==============
+clock           corner               mean arrival  port skew   port registers
+==============  ===================  ============  ==========  ==============
+``core_clk``    slow, 1.08 V, 125 C  2.148 ns      0.053 ns    5
+``core_clk``    typ, 1.20 V, 25 C    1.346 ns      0.048 ns    5
+``core_clk``    fast, 1.32 V, -40 C  0.888 ns      0.041 ns    5
+``fab_clk``     slow, 1.08 V, 125 C  1.085 ns      0.046 ns    627
+``fab_clk``     typ, 1.20 V, 25 C    0.693 ns      0.025 ns    627
+``fab_clk``     fast, 1.32 V, -40 C  0.471 ns      0.017 ns    627
+==============  ===================  ============  ==========  ==============
+
+The port budgets below count from this mean arrival, not from the clock pin, so the chip's
+registers that talk to the block should be clocked near it.
+
+Resets
+------
+
+``core_rst_n`` and ``fab_rst_n`` are asynchronous and active low. Each is asserted at once in its
+own clock and in step with the other clock, and released through synchronizers in both clocks.
+Each must stay low for at least 8 cycles of the slower running clock, 80 ns in func mode and 320 ns
+in shift mode, with both clocks running.
+
+At power-up the chip starts both clocks, asserts both resets, holds them for at least 80 ns and
+releases them in either order. ``pkt_in_ready`` and ``pkt_out_valid`` stay low while the FIFO half
+behind them is in reset, so a sender may offer a beat at any time. After a core reset the weights,
+checksums and scales must be loaded again before a step runs, because the memories keep their
+contents but are not trusted until loaded.
+
+Either reset may be asserted alone at any time (interface note, section "Resets"):
+
+===============  ==============================================  ===============================================
+reset alone      core and input stream                           output stream
+===============  ==============================================  ===============================================
+``core_rst_n``   clears configuration, flags, scales, track      completes a packet partly sent with zero words
+                 valid bits, ``alarm``, steps in flight and      and an aborted trailer, and loses packets not
+                 FIFO contents, then accepts and discards the    yet started
+                 rest of a packet partly taken
+``fab_rst_n``    empties the input FIFO and discards the         empties the output FIFO and sends the oldest
+                 packet being taken, while a step in flight      packet whose trailer was not taken again from
+                 finishes and commits                            its header, so no result is lost
+===============  ==============================================  ===============================================
+
+Both together clear everything but the memory contents. A fabric reset assumes that the chip's
+sender and receiver on ``fab_clk`` are reset with it.
+
+Port budgets
+------------
+
+``constraints/rcu_top.sdc`` gives these budgets in ns, counted from the mean clock arrival at the
+port registers. Minimum delays are 0 ns. Every input is driven by an ``sg13g2_buf_4`` and every
+output drives 25 fF, about 100 um of wire and one cell input.
+
+=========================================================  ============  ===========  ============
+ports                                                      clock         func         shift
+=========================================================  ============  ===========  ============
+``pkt_in_valid``, ``pkt_in_data``, ``pkt_out_ready``       ``fab_clk``   input 4.5    input 4.5
+``pkt_in_ready``, ``pkt_out_valid``, ``pkt_out_data``      ``fab_clk``   output 5.0   output 5.0
+``alarm``                                                  ``core_clk``  output 3.3   output 3.3
+``scan_in[9:0]``, ``scan_out[9:0]``                        ``core_clk``  2.0          10.0
+``scan_in[10]``, ``scan_out[10]``                          ``fab_clk``   2.0          10.0
+``core_rst_n``, ``fab_rst_n``                              none          8.333 max    8.333 max
+``scan_en``, ``scan_mode``                                 none          held at 0    held at 1
+=========================================================  ============  ===========  ============
+
+The resets get no hold or removal check, because their release is retimed inside the block.
+``scan_en`` and ``scan_mode`` are static in each mode.
+
+The slack of the worst path from or to each port group, in func mode at the slow corner for setup
+and at the fast corner for hold, comes from the sign-off timing of run ``top_signoff_pass``:
+
+=================  ======================================  ======================================
+ports              setup (slow)                            hold (fast)
+=================  ======================================  ======================================
+packet inputs      +1.692 ns (``pkt_out_ready``)           +0.110 ns (``pkt_in_data[15]``)
+packet outputs     +2.445 ns (``pkt_out_data[1]``)         +0.253 ns (``pkt_in_ready``)
+``alarm``          +3.421 ns                               +0.378 ns
+scan inputs        +3.270 ns, shift +26.937 ns             +0.106 ns, shift +0.106 ns
+scan outputs       +1.785 ns, shift +25.452 ns             +0.373 ns, shift +0.373 ns
+=================  ======================================  ======================================
+
+Scan
+----
+
+Every flip-flop is scanned, 12,882 in all, in eleven chains of one clock each. The partitions'
+chains are wired in their RTL, and the top's are stitched by location after placement. The lengths
+come from the placement logs of the signed-off layouts.
+
+========  ========================  ============  ===================  ===============
+chain     ports                     clock         flip-flops           level
+========  ========================  ============  ===================  ===============
+0, 1      ``scan_in/out[0,1]``      ``core_clk``  787 each             partition 0
+2, 3      ``scan_in/out[2,3]``      ``core_clk``  787 each             partition 1
+4, 5      ``scan_in/out[4,5]``      ``core_clk``  787 each             partition 2
+6, 7      ``scan_in/out[6,7]``      ``core_clk``  787 each             partition 3
+8, 9      ``scan_in/out[8,9]``      ``core_clk``  2,968 and 2,967      top
+10        ``scan_in/out[10]``       ``fab_clk``   651                  top
+========  ========================  ============  ===================  ===============
+
+Shift runs with ``scan_mode`` = 1, ``scan_en`` = 1 and both clocks at 40 ns (25 MHz). The longest
+chain takes 2,968 cycles (118.7 us) to load. ``scan_en`` is also the test enable of the clock gates,
+and ``scan_mode`` = 1 bypasses the four reset synchronizers, so that the reset ports reach every
+register directly. To reset the block in scan mode:
+
+1. Set ``scan_mode`` = 1 and ``scan_en`` = 0.
+2. Assert both resets.
+3. Run both clocks for at least 8 cycles each with the resets asserted.
+4. Stop both clocks.
+5. Release both resets with the clocks stopped.
+
+Capture cycles (``scan_mode`` = 1, ``scan_en`` = 0) have no mode of their own in the constraints.
+They run the functional paths, which are signed off at 8.333 ns and 10 ns. ``tests/scan_shift.sh``
+shifted a pattern through all 11 chains of the placed netlists in simulation.
+``tests/scan_reset.sh`` runs this reset procedure on the final netlists from unknown, random and
+all-ones registers, unloads the chains and finds every register that the RTL resets at its reset
+value, with ``pkt_in_ready``, ``pkt_out_valid`` and ``alarm`` low. The same procedure without the
+clock cycles leaves the FIFO write pointers and the sent-packet count at their old values. The equivalence
+checks of sign-off compared the netlists with ``scan_en`` = 0 only.
+
+Memories
+--------
+
+======================  ===================================  =====  =========  =====================
+use                     macro                                count  level      wrapper
+======================  ===================================  =====  =========  =====================
+weights                 ``RM_IHPSG13_1P_512x64_c2_bm_bist``  8      partition  ``rcu_sram_weight``
+checksums               ``RM_IHPSG13_1P_512x16_c2_bm_bist``  4      partition  ``rcu_sram_checksum``
+h and c state           ``RM_IHPSG13_2P_512x32_c2_bm_bist``  4      top        ``rcu_sram_state``
+======================  ===================================  =====  =========  =====================
+
+The wrappers in ``rtl/ihp/`` tie every BIST input to 0 and ``A_DLY`` and ``B_DLY`` to 1, and set all
+write mask bits. The block therefore gives no memory test access at its ports, the memories are
+not in the scan chains and their contents are not reset. Timing uses the kit's memory Liberty at
+all three corners. Note that the kit characterizes the fast memory view at -55 C, against the
+-40 C of the standard cells.
+
+Left to the chip
+----------------
+
+* Metal fill and the density rules. Neither level has fill, and density was not checked.
+* The kit's extra DRC rules at this level. The top's sign-off DRC ran 590 rules without them, while
+  the partition's own run kept them (862 rules).
+* Antenna rules across the block edge. Each of the 83 inputs has an ``sg13g2_antennanp`` diode
+  beside its pin, and the block's antenna check covers only its own wires, so the chip's wires to
+  the pins must be checked on the merged layout.
+* The supply network down to the TopMetal2 straps, with its IR drop and current density.
+* Memory test, which the block does not provide.
+
+Power
+-----
+
+Power at the workload comes from the sign-off power check of run ``top_signoff_pass``, at the
+typical corner (1.20 V, 25 C) in func mode, and is an estimate. The activity is that of the bench
+run ``workload`` (66 back-to-back LSTM steps, 358,268 ns) simulated without cell delays, so glitch
+power is left out. Each partition counts with the power of its own run ``gemv_signoff_pass``.
+
+===================================================  =============
+part                                                 power
+===================================================  =============
+whole block, both levels                             136.62 mW
+one partition (``gemv_signoff_pass``)                27.06 mW
+top's own cells and state memories (difference)      28.38 mW
+clock network of the top's own cells                 7.47 mW
+leakage of the top's own cells                       0.011 mW
+===================================================  =============
+
+Views
+-----
+
+``make handoff`` writes the views of both levels from their final databases into
+``build/handoff/``. The corners are slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast (1.32 V,
+-40 C), named ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C`` in the sign-off reports.
+
+====================================================  ================================================
+file                                                  contents
+====================================================  ================================================
+``rcu_top.gds``                                       merged layout, partitions, cells and memories
+                                                      included
+``rcu_gemv.gds``                                      partition alone
+``rcu_top.lef``                                       abstract: signal pins, TopMetal2 supply pins,
+                                                      keep-out obstruction on every layer
+``rcu_gemv.lef``                                      partition abstract
+``rcu_top_slow.lib``, ``_typ.lib``, ``_fast.lib``     timing views of the top, one corner each
+``rcu_gemv_slow.lib``, ``_typ.lib``, ``_fast.lib``    timing views of the partition, one corner each
+``rcu_top.v``                                         final netlist, four instances of ``rcu_gemv``
+``rcu_gemv.v``                                        final netlist of the partition
+``rcu_top.spef``, ``rcu_gemv.spef``                   parasitics, nominal extraction
+``rcu_top_func.sdc``, ``rcu_top_shift.sdc``           constraints of the top by mode, standing alone
+``rcu_top_func_inner.sdc``, ``_shift_inner.sdc``      exceptions inside the top, by mode
+``README.txt``                                        the SPEF scale factors
+====================================================  ================================================
+
+The kit's extraction rules are nominal only, so both SPEF files are nominal. Sign-off scales their
+capacitance by 1.12 at the slow corner and by 0.88 at the fast corner, and chip timing should do the
+same. ``constraints/rcu_top.sdc`` takes its port delays from a Tcl procedure that the sign-off
+command installs, so the hand-off SDC files are written by the timer on the routed top with those
+delays resolved to numbers, and need no other file. The ``_inner`` files add the exceptions inside
+the top, for timing with the final netlist.
+
+The timing views leave out the 5% derates and the input drivers of the constraints.
+``make handoff-check`` reads the top's abstract, timing views and standalone constraints around one
+instance and compares the slack of every budgeted port with the routed top, setup at slow and hold
+at fast in both modes, within 0.15 ns. Against the sign-off timing, which also scales the wires,
+the views read up to about 0.3 ns more slack at slow and 0.08 ns more at fast, so the chip should
+keep that much margin at the block's ports.
+
+Known limits
+------------
+
+* Metal fill, density and the kit's extra DRC rules at the top are open, as listed above.
+* The corner parasitics rest on the scaling of nominal extraction.
+* The memories have no test access at the block's ports.
