@@ -168,8 +168,9 @@ resource.
   flight and no output packet is waiting or being sent. A step that follows it waits for it. This
   keeps weight, checksum and scale loads away from the single-port memories and from the blocks of a
   running step, and stops a state load from overwriting h before a waiting result has been read out.
-* A step is in flight from the moment its last vector beat is taken until its result is queued after
-  its last state write. A step
+* A step is in flight from the moment the decoder takes its last vector beat from the input FIFO,
+  about 3 core cycles after that beat is taken on ``pkt_in``, until its result is queued after its
+  last state write. A step
   is issued only while the steps in flight plus the output packets waiting or being sent number fewer
   than two. Unstalled back-to-back steps therefore still run every 512 (LSTM) or 384 (GRU) cycles, and
   a result is never lost to back-pressure.
@@ -208,8 +209,9 @@ Fabric reset alone (``fab_rst_n``):
 * The sender and receiver on the fabric side are taken to be reset too. The next beat that the
   sender sends is a header, and the receiver expects a header.
 * Input stream: the input FIFO is emptied, and the packet that the core was taking is discarded,
-  except for the load words it had already written. A step whose last vector beat had not been taken
-  is not run. A step already in flight finishes and commits.
+  except for the load words it had already written. A step whose last vector beat had not reached the
+  decoder is not run, even if that beat was taken on ``pkt_in``. A step already in flight finishes
+  and commits.
 * Output stream: the output FIFO is emptied. The oldest output packet whose trailer had not been
   taken starts again from its header once ``pkt_out_valid`` may rise again, and the packets behind it
   follow. If the FIFO held the end of one packet and the start of the next, both are sent again. A
