@@ -16,35 +16,97 @@ read_verilog $env(FLAT_GEMV_NETLIST)
 read_verilog $env(FLAT_TOP_NETLIST)
 link_design rcu_top
 
+# PARASITIC SCALING
+# The extraction rules are nominal only. Sign-off takes the slow corner's wires at 1.12 times the
+# nominal capacitance and the fast corner's at 0.88, so each SPEF is copied with its capacitance
+# unit scaled alike, read, and deleted.
+set capacitance_scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+
+proc scaled_spef {source target scale} {
+    set input [open $source]
+    set output [open $target w]
+    set found 0
+    while {[gets $input line] >= 0} {
+        if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+            puts $output [format "*C_UNIT %.6g %s" [expr {$value * $scale}] $unit]
+            set found 1
+            break
+        }
+        puts $output $line
+    }
+    if {!$found} {
+        close $input
+        close $output
+        file delete $target
+        error "flat timing: no *C_UNIT line in $source"
+    }
+    fcopy $input $output
+    close $input
+    close $output
+    return $target
+}
+
 # PARASITICS
 # The partition's SPEF is read once for every copy, under that copy's instance name.
-read_spef $env(FLAT_TOP_SPEF)
+set top_spef [scaled_spef $env(FLAT_TOP_SPEF) $out/rcu_top_${mode}_${corner}.spef $capacitance_scale]
+read_spef $top_spef
+file delete $top_spef
 set copies [get_cells -filter "ref_name == rcu_gemv" *]
 if {[llength $copies] != 4} {
     error "flat timing: [llength $copies] partitions found, not 4"
 }
+set gemv_spef [scaled_spef $env(FLAT_GEMV_SPEF) $out/rcu_gemv_${mode}_${corner}.spef $capacitance_scale]
 foreach copy $copies {
-    read_spef -path [get_full_name $copy] $env(FLAT_GEMV_SPEF)
+    read_spef -path [get_full_name $copy] $gemv_spef
 }
+file delete $gemv_spef
 
 # CONSTRAINTS
 set ::RCU_MODE $mode
 set ::clock_tree_built 1
-read_sdc constraints/rcu_top.sdc
+if {[info exists env(FLAT_SDC)]} {
+    read_sdc $env(FLAT_SDC)
+} else {
+    read_sdc constraints/rcu_top.sdc
+}
 set_propagated_clock [all_clocks]
 
-# REPORTS
+# WORST PATHS
+# One path end for each path group, worst first, on each side.
+foreach side {max min} name {setup hold} {
+    set ends [sta::find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack]
+    if {[llength $ends] == 0} {
+        puts "flat timing: no $name paths in $mode at $corner"
+        exit 1
+    }
+    set worst_end($name) [get_full_name [get_property [lindex $ends 0] endpoint]]
+    set groups($name) {}
+    foreach end $ends {
+        lappend groups($name) [format "%9.3f  %s -> %s" [get_property $end slack] \
+            [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+    }
+}
+
+# REPORT
 set report [open $out/${mode}_${corner}.txt w]
-foreach side {max min} {
+puts $report "flat timing, $mode mode, $corner corner, wire capacitance times $capacitance_scale"
+foreach side {max min} name {setup hold} {
+    puts $report "\n[string toupper $name]"
     with_output_to_variable text {
         report_worst_slack -$side -digits 3
         report_tns -$side -digits 3
-        report_checks -path_delay $side -group_path_count 3 -format full_clock_expanded -digits 3
+    }
+    puts $report $text
+    puts $report "worst path of each group:"
+    puts $report [join $groups($name) \n]
+    with_output_to_variable text {
+        report_checks -path_delay $side -to $worst_end($name) \
+            -format full_clock_expanded -fields {slew cap fanout} -digits 3
     }
     puts $report $text
 }
-with_output_to_variable text {report_parasitic_annotation -report_unannotated}
-puts $report $text
+with_output_to_variable text {report_parasitic_annotation}
+puts $report "PARASITICS\n$text"
 close $report
 
 # VERDICT
@@ -55,7 +117,8 @@ foreach side {max min} name {setup hold} {
         exit 1
     }
 }
-puts [format "flat %s %s: setup %.3f ns, hold %.3f ns" $mode $corner $setup $hold]
+puts [format "flat %s %s: setup %.3f ns at %s, hold %.3f ns at %s" $mode $corner \
+    $setup $worst_end(setup) $hold $worst_end(hold)]
 if {$setup < 0 || $hold < 0} {
     puts "flat timing fails in $mode at $corner"
     exit 1

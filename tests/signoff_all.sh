@@ -26,16 +26,50 @@ step() {
     grep -E '^(SIGNOFF|FAIL|OPEN|ERROR)|PASS$|FAIL$' "$log" | tail -12 | sed 's/^/        /'
 }
 
+# A long step that needs no other: started at once in the background, judged at the end.
+background=()
+background_step() {
+    local name=$1
+    shift
+    local log=build/signoff_all/$name.log
+    rm -f "$log.status"
+    ( start=$SECONDS; "$@" > "$log" 2>&1; echo "$? $((SECONDS - start))" > "$log.status" ) &
+    background+=("$name")
+}
+
+background_result() {
+    local name=$1
+    local log=build/signoff_all/$name.log
+    local status=1 seconds=0
+    [ -f "$log.status" ] && read -r status seconds < "$log.status"
+    if [ "$status" -eq 0 ]; then
+        passed=$((passed + 1))
+        printf '%6d s  PASS  %s\n' "$seconds" "$name"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        printf '%6d s  FAIL  %s\n' "$seconds" "$name"
+    fi
+    grep -E '^antenna: ' "$log" | tail -6 | sed 's/^/        /'
+}
+
 # Only SIGNOFF PASS signs a level off.
 signed_off() {
     local log
     log=$(mktemp)
-    signoff run "$@" -j "$threads" | tee "$log"
+    signoff run "$@" -j "$threads" --record | tee "$log"
     grep -q '^SIGNOFF PASS' "$log"
     local status=$?
     rm -f "$log"
     return $status
 }
+
+# STRICTER ANTENNA DECK
+# The kit's antenna deck with diodes counted only below the summed layer, on both layouts.
+background_step antenna_rcu_gemv bash tests/antenna_strict.sh --out build/antenna/rcu_gemv \
+    build/rcu_gemv/rcu_gemv.gds rcu_gemv
+background_step antenna_rcu_top bash tests/antenna_strict.sh --out build/antenna/rcu_top \
+    build/rcu_top/rcu_top.gds rcu_top
 
 # SIGN-OFF COMMAND
 step signoff_rcu_gemv signed_off signoff/rcu_gemv.toml
@@ -52,6 +86,11 @@ step four_state_reset bash tests/four_state_reset.sh
 step kit_traces bash tests/compare_traces.sh
 step handoff_check make THREADS="$threads" handoff-check
 step handoff_check_bad bash tests/check_handoff_bad.sh
+step antenna_strict_bad bash tests/antenna_strict_bad.sh
+wait
+for name in "${background[@]}"; do
+    background_result "$name"
+done
 
 echo
 if [ $failed -gt 0 ]; then

@@ -100,8 +100,9 @@ top-picture: $(TOP_DIR)/5_place.odb
 
 # FLAT TIMING
 # Both levels' final netlists and parasitics in one timing session for each mode and corner, with
-# the top's parasitics extracted from its final database. The rules have one corner, so the
-# parasitics are nominal at both corners.
+# the top's parasitics extracted from its final database. The rules have one corner, so both
+# levels' nominal capacitance is scaled by 1.12 at the slow corner and by 0.88 at the fast one,
+# as sign-off scales it. Each session writes its path report to $(TOP_DIR)/flat.
 $(TOP_DIR)/stamps/spef.sum: $(TOP_DIR)/8_eco.odb FORCE
 	@$(call record_inputs,$(TOP_DIR)/8_eco.odb flow/rcu_top/spef.tcl $(KIT)/kit.tcl,)
 $(TOP_DIR)/rcu_top.spef: $(TOP_DIR)/stamps/spef.sum
@@ -111,13 +112,16 @@ $(TOP_DIR)/rcu_top.spef: $(TOP_DIR)/stamps/spef.sum
 FLAT_INPUTS := FLOW_KIT=$(KIT) FLAT_OUT=$(TOP_DIR)/flat FLAT_TOP_NETLIST=$(TOP_DIR)/8_eco.v \
 	FLAT_TOP_SPEF=$(TOP_DIR)/rcu_top.spef FLAT_GEMV_NETLIST=$(GEMV_VIEWS_DIR)/rcu_gemv.v \
 	FLAT_GEMV_SPEF=$(GEMV_VIEWS_DIR)/rcu_gemv.spef
+# Every mode and corner runs before a failure of any one ends the target.
 top-flat: $(TOP_DIR)/rcu_top.spef $(TOP_DIR)/8_eco.odb
 	mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/flat
+	failed=0; \
 	for mode in func shift; do for corner in slow fast; do \
-	FLAT_MODE=$$mode FLAT_CORNER=$$corner $(FLAT_INPUTS) \
-	$(call run_script,scripts/flat_timing.tcl,$(TOP_DIR)/logs/flat_$${mode}_$${corner}.log) || exit 1; \
+	( FLAT_MODE=$$mode FLAT_CORNER=$$corner $(FLAT_INPUTS) \
+	$(call run_script,scripts/flat_timing.tcl,$(TOP_DIR)/logs/flat_$${mode}_$${corner}.log) ) || failed=1; \
 	grep '^flat ' $(TOP_DIR)/logs/flat_$${mode}_$${corner}.log; \
-	done; done
+	done; done; \
+	exit $$failed
 
 top-picture-routed: $(TOP_DIR)/8_eco.odb
 	mkdir -p $(TOP_DIR)/logs
