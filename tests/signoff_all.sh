@@ -87,6 +87,8 @@ step kit_traces bash tests/compare_traces.sh
 step handoff_check make THREADS="$threads" handoff-check
 step handoff_check_bad bash tests/check_handoff_bad.sh
 step antenna_strict_bad bash tests/antenna_strict_bad.sh
+step cell_report python3 scripts/cell_report.py
+step area_report make THREADS="$threads" area-report
 wait
 for name in "${background[@]}"; do
     background_result "$name"
