@@ -425,8 +425,47 @@ The step latency is measured from the header taken on ``pkt_in`` to the result h
 ``pkt_out``, in core cycles. The step rate is the time between the first and the last of 64 result
 headers, divided by 63.
 
+The partition has its own bench, ``tb/rcu_gemv_tb.sv``, which drives the partition ports as the
+interface note allows and checks every drain value and predicted sum. Its inputs change a quarter
+period after the clock edge and its outputs are compared a quarter period before the next one.
+
+=======================  =======================================================================
+partition bench run      content
+=======================  =======================================================================
+``workload``             48 LSTM steps of four row blocks back to back with random weights and
+                         staggered drains; gives the partition's activity for power
+``random``               three seeds of gaps inside blocks, drains at any legal time, drain
+                         restarts, loads in gaps and resets in mid-block
+``loads``                loads in a block's gaps to the words next read and last read
+``reset_block``          a reset at every cycle offset of a block with the clock running, and an
+                         access in the first cycle after it
+``reset_stopped``        the same with the reset asserted and released while the clock is stopped
+=======================  =======================================================================
+
 Sign-off is the installed ``signoff`` command, configured in ``signoff/rcu_gemv.toml`` and
-``signoff/rcu_top.toml``, which include the specification's limits. The project's own scripts cover
-the targets that the command does not measure: the floorplan and scan targets
-(``scripts/check_floorplan.py``), the elaboration check on ``LANES`` (``tests/check_lanes.sh``) and the
-model's own tests.
+``signoff/rcu_top.toml``, which include the specification's limits. ``make signoff`` builds both
+levels from a clean checkout, runs the command on each and then the project's own scripts for what
+the command does not measure:
+
+==============================  ================================================================
+script                          checks
+==============================  ================================================================
+``tests/scan_shift.sh``         every chain of the final netlists traced and shifted through
+``tests/scan_reset.sh``         the scan-mode reset procedure leaves every reset register at its
+                                reset value, control outputs low
+``tests/four_state_reset.sh``   no control output unknown after reset, in four-state simulation
+``tests/compare_traces.sh``     identical beats and port values at every edge in both kits
+``make top-flat``               flat timing of both levels, both modes, slow and fast, with the
+                                parasitics scaled as sign-off scales them
+``scripts/check_ir_sum.py``     the two levels' static IR drop added per rail
+``scripts/check_floorplan.py``  utilization, outline, channels, keep-out, pin sides, macro
+                                orientation, chains and routing layers
+``tests/antenna_strict.sh``     the kit's antenna deck with diodes counted only below the summed
+                                layer, on both GDS, within 1.1 times the limit
+``make handoff-check``          the top's hand-off views against the routed top, per port
+``tests/check_lanes.sh``        the elaboration check on ``LANES``
+==============================  ================================================================
+
+Each was seen to fail on a bad input. All but flat timing keep a bad-input script beside them;
+flat timing failed on hold with the placed top's netlist (run record of the top's route). The
+reference model has its own tests.
