@@ -19,3 +19,7 @@ top_route_wide_hub,rcu_top,signoff (failed: drc record),0.134,0.000,0.072,0,18,7
 top_route_tm2_straps,rcu_top,signoff (failed: record),0.470,0.000,0.068,0,0,705983,top_route_signoff.rst
 top_signoff_recorded,rcu_top,signoff (failed: record on its stale pending row),0.470,0.000,0.068,0,0,705983,top_route_signoff.rst
 top_signoff_pass,rcu_top,signoff (pass),0.470,0.000,0.068,0,0,705983,top_route_signoff.rst
+clean_signoff,rcu_gemv,signoff (pass; clean make signoff at 8977162),0.941,0.000,0.073,0,0,196946,clean_signoff.rst
+clean_signoff,rcu_top,signoff (pass; clean make signoff at 8977162),0.470,0.000,0.068,0,0,705983,clean_signoff.rst
+clean_release,rcu_gemv,release (pass),0.941,0.000,0.073,0,0,196946,clean_signoff.rst
+clean_release,rcu_top,release (pass),0.470,0.000,0.068,0,0,705983,clean_signoff.rst
