@@ -7,8 +7,8 @@ lane and cell update, and the four state memories. It has one supply domain and 
 clocks. The behaviour at the ports is given in the Solsona-RCU interface note, and this note covers
 what the chip needs to place, feed, clock, reset and test the block.
 
-Top-level figures come from the sign-off run ``top_signoff_pass`` and partition figures from the
-run ``gemv_signoff_pass`` (``runs/runs.csv``). Each table names its source, so that a later run can
+The figures come from run ``clean_signoff`` (``runs/runs.csv``), one ``make signoff`` from a clean
+checkout of commit ``8977162``, which ran sign-off on both levels. Each table names its source, so that a later run can
 replace it as a whole. Power and IR drop are estimates. They are computed at the typical corner
 only, with the memories and partitions as black boxes that draw the power of their own Liberty
 views and runs.
@@ -16,7 +16,7 @@ views and runs.
 The block
 ---------
 
-Figures from the placement and routing checks of run ``top_signoff_pass``:
+Figures from the placement and routing checks of run ``clean_signoff``:
 
 ==========================  ==============================================================
 figure                      value
@@ -40,7 +40,7 @@ Pin map
 Every signal pin lies at the die edge. West pins are 0.72 um deep and 0.20 um wide, south pins
 0.20 um wide and 0.72 um deep. On the west edge, Metal3 and Metal5 pins are stacked at the same
 heights. The pitch is the smallest spacing of pins on one layer, and gaps within a group are
-irregular. Positions are pin centres in ``build/rcu_top/8_eco.def`` of run ``top_signoff_pass``.
+irregular. Positions are pin centres in ``build/rcu_top/8_eco.def`` of run ``clean_signoff``.
 
 ==============  ===============================================  =====  ==============  =======  ========================
 group           ports                                            edge   layers          pitch    position (um)
@@ -92,7 +92,7 @@ TopMetal2 is the kit's last metal, so the chip reaches the straps at their west 
 13 straps beside the keep-out are reached from the west only. Beneath them, the top's TopMetal1
 straps (2.2 um at 75.6 um) tie all straps of one rail together.
 
-The workload draws 136.62 mW at 1.20 V (see "Power"), about 114 mA for each rail (estimate).
+The workload draws 169.69 mW at 1.20 V (see "Power"), about 141 mA for each rail (estimate).
 
 We give the chip 1.5% of the specification's 3% for each rail, for its grid and package down to the
 straps, and keep the other 1.5% for the block's two levels together. Sign-off holds each level alone
@@ -102,14 +102,14 @@ their sum (``scripts/check_ir_sum.py`` on the two runs) is what counts against t
 =========  =======================  ==================  ==================
 level      run or script            VDD                 VSS
 =========  =======================  ==================  ==================
-top        ``top_signoff_pass``     0.113% (1.35 mV)    0.087% (1.04 mV)
-partition  ``gemv_signoff_pass``    0.098% (1.17 mV)    0.162% (1.94 mV)
-sum        ``check_ir_sum.py``      0.210%              0.248%
+top        ``clean_signoff``        0.113% (1.35 mV)    0.093% (1.12 mV)
+partition  ``clean_signoff``        0.112% (1.34 mV)    0.183% (2.19 mV)
+sum        ``check_ir_sum.py``      0.225%              0.276%
 =========  =======================  ==================  ==================
 
 The drop along the straps themselves falls in the chip's share. A full strap is about 1,220
-squares of TopMetal2 (about 18 ohm) and carries about 2.2 mA. With the load spread evenly, it drops
-about 5 mV (0.4%) at its middle when fed at both ends and about 20 mV (1.6%) when fed at one end.
+squares of TopMetal2 (about 18 ohm) and carries about 2.8 mA. With the load spread evenly, it drops
+about 6 mV (0.5%) at its middle when fed at both ends and about 25 mV (2.1%) when fed at one end.
 This is hand arithmetic that leaves out the TopMetal1 ties, not a run, so the chip should feed both
 ends where it can and check the drop in its own analysis. Current density was not judged.
 
@@ -128,14 +128,14 @@ the two packet FIFOs, a Gray count of the sent output packets and the resets, an
 bound each with one core period and use no clock group. They assume 250 ps of setup and 50 ps of
 hold uncertainty and 5% on-chip variation.
 
-In run ``top_signoff_pass`` the tree has 2,640 buffers in 12 levels for 5,947 ``core_clk`` sinks
+In run ``clean_signoff`` the tree has 2,640 buffers in 12 levels for 5,947 ``core_clk`` sinks
 (the partitions' and memories' clock pins among them) and 297 buffers in 7 levels for 651
 ``fab_clk`` sinks. The whole ``core_clk`` tree has 0.234 ns of skew at the slow corner, and the worst
 clock slew is 52.5 ps at the typical corner.
 
 The table gives the insertion delay from the clock pin to the registers at the ports and their port
 skew (the largest distance of one port register's arrival from the mean), from the sign-off clock
-check of run ``top_signoff_pass``. Both modes have the same arrivals.
+check of run ``clean_signoff``. Both modes have the same arrivals.
 
 ==============  ===================  ============  ==========  ==============
 clock           corner               mean arrival  port skew   port registers
@@ -205,7 +205,7 @@ The resets get no hold or removal check, because their release is retimed inside
 ``scan_en`` and ``scan_mode`` are static in each mode.
 
 The slack of the worst path from or to each port group, in func mode at the slow corner for setup
-and at the fast corner for hold, comes from the sign-off timing of run ``top_signoff_pass``:
+and at the fast corner for hold, comes from the sign-off timing of run ``clean_signoff``:
 
 =================  ======================================  ======================================
 ports              setup (slow)                            hold (fast)
@@ -287,16 +287,17 @@ Left to the chip
 Power
 -----
 
-Power at the workload comes from the sign-off power check of run ``top_signoff_pass``, at the
+Power at the workload comes from the sign-off power check of run ``clean_signoff``, at the
 typical corner (1.20 V, 25 C) in func mode, and is an estimate. The activity is that of the bench
 run ``workload`` (66 back-to-back LSTM steps, 358,268 ns) simulated without cell delays, so glitch
-power is left out. Each partition counts with the power of its own run ``gemv_signoff_pass``.
+power is left out. Each partition counts with the power of its own sign-off run, whose activity is
+the partition bench's workload of blocks streamed back to back.
 
 ===================================================  =============
 part                                                 power
 ===================================================  =============
-whole block, both levels                             136.62 mW
-one partition (``gemv_signoff_pass``)                27.06 mW
+whole block, both levels                             169.69 mW
+one partition                                        35.33 mW
 top's own cells and state memories (difference)      28.38 mW
 clock network of the top's own cells                 7.47 mW
 leakage of the top's own cells                       0.011 mW

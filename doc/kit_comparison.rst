@@ -10,7 +10,7 @@ Size
 ----
 
 ``make ref-synth area-report`` synthesizes both levels in both kits at the slow corner of each kit
-and writes the table below to ``build/reports/area.rst``. The figures are from commit ``db0a07c``.
+and writes the table below to ``build/reports/area.rst``. The figures are from run ``clean_signoff`` at commit ``8977162``, the release commit.
 Cells exclude the memory macros, and the top is counted without its four partitions.
 
 ==================  ====================  ======  ==========  ===============  ======  ================
@@ -30,10 +30,10 @@ Output traces
 -------------
 
 ``tests/compare_traces.sh`` builds the testbench once with each wrapper set and its memory models,
-plays every bench run in both, and compares the beats taken on ``pkt_in`` and ``pkt_out``, their order
-and their time. All eleven runs gave identical traces (571 to 9,047 beats a run) at commit
-``3684721``. ``tests/compare_traces_bad.sh`` shows the comparison failing on a trace with one bit
-changed.
-
-The traces do not include ``alarm``, whose value is checked by the bench at every ALARM command in
-both builds but whose timing is not compared.
+plays every bench run in both, and compares the beats taken on ``pkt_in`` and ``pkt_out`` (data, order
+and time) and, at every edge of ``fab_clk`` and ``core_clk``, the values of ``pkt_in_valid``,
+``pkt_in_ready``, ``pkt_out_valid``, ``pkt_out_ready`` and ``alarm``. In run ``clean_signoff`` all
+eleven runs were identical (571 to 9,112 beats and up to 42,994 core edges a run).
+``tests/compare_traces_bad.sh`` shows the comparison failing on a trace with one beat bit changed,
+with ``alarm`` changed in one core cycle, and with ``pkt_out_ready`` or ``pkt_in_ready`` changed in one
+fabric cycle.

@@ -10,33 +10,44 @@ synthesized for sky130 as the reference.
 
 ![Routed top level: four partitions around the hub with the state memories, keep-out at the northeast corner](doc/rcu_top_final.png)
 
-**Status: not signed off.** Both levels reached SIGNOFF PASS stage by stage (runs `gemv_signoff_pass` and `top_signoff_pass`), on layouts of two different commits and with the top reading a renamed partition run. The specification counts a design as signed off only when one `make signoff` from a clean checkout gives SIGNOFF PASS at every level and every own check passes, and that run has not been made yet. The release bars (`signoff run --release`) have not been run.
+**Status: signed off.** One `make signoff` from a clean checkout of commit `8977162`, with an empty build folder (run `clean_signoff`, `runs/clean_signoff.rst`), built both levels from the RTL to GDS and gave SIGNOFF PASS for the partition `rcu_gemv` and the top `rcu_top`, and all 17 own checks passed. `make release` then ran the release bars on the same layouts, and both levels passed them (SIGNOFF PASS with `--release`). The release is tagged `v1.0` at that commit.
 
 ## Targets and measured results
 
-Sign-off figures come from the runs recorded in `runs/signoff.csv` (partition `gemv_signoff_pass`,
-top `top_signoff_pass`) on the layouts of commits `7ebe482` (partition) and `7592736` (top); bench figures from the same runs.
+Every figure below comes from run `clean_signoff` at commit `8977162`: sign-off figures from its
+two sign-off runs (recorded in `runs/signoff.csv`), bench figures from the same runs, and the
+others from the own checks that `make signoff` ran.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | core clock, setup at slow (1.08 V, 125 C) | 8.333 ns | partition +0.941 ns, top +0.470 ns, with 5% OCV and 250 ps uncertainty | sign-off `slack` |
 | hold, fast corner | 50 ps uncertainty | partition +0.073 ns, top +0.068 ns | sign-off `slack` |
-| flat timing across the levels | both modes, slow and fast | func slow +0.382 ns setup, fast +0.073 ns hold (nominal parasitics, first routed top) | `make top-flat`, `runs/top_route_signoff.rst` |
+| flat timing across the levels | both modes, slow and fast | func: setup +0.437 ns at slow, hold +0.063 ns at fast; shift: +2.904 ns, +0.063 ns; parasitics scaled 1.12 and 0.88 | `make top-flat` |
 | fabric clock | 10 ns, asynchronous | included in the sign-off slack above; crossings bounded at 8.333 ns | sign-off `slack`, `crossings` |
-| scan shift | 25 MHz | included in the sign-off slack (mode `shift`); every chain shifts in simulation | sign-off `slack`, `tests/scan_shift.sh` |
+| scan shift | 25 MHz | top shift setup +3.672 ns; all 11 chains shift in simulation | sign-off `slack`, `tests/scan_shift.sh` |
 | packet input and output delays | 4.5 ns and 5.0 ns on `fab_clk` | met, counted from the mean clock arrival | sign-off `sdc`, `slack` |
 | alarm output delay | 3.3 ns on `core_clk` | met | sign-off `sdc`, `slack` |
 | step latency | <= 640 core cycles | 628 | bench `workload` |
 | sustained LSTM steps | <= 520 core cycles (512 GEMV cycles) | 512 | bench `workload` |
 | starting utilization, partitions | 53% | 52.7% | `make gemv-check-final` |
-| outlines | top 1.5:1, partition 1.2:1 | 1.500 (2,948.64 x 1,965.60 um), 1.198 (910.56 x 759.78 um) | floorplan check |
+| outlines | top 1.5:1, partition 1.2:1 | 1.500 (2,948.64 x 1,965.60 um), 1.198 (910.56 x 759.78 um); both within the outline goals | floorplan check, sign-off `goals` |
 | plain channels between partitions | <= 25 um | 15.12 um | floorplan check |
 | routing layers | partition Metal1-Metal5 + TopMetal1 grid, top to TopMetal2 | held | sign-off `routing`, floorplan check |
-| static IR drop | 3% per rail, 1.5% per level | partition 0.162%, top 0.113%; sum 0.210% (VDD) and 0.248% (VSS) | sign-off `ir`, `scripts/check_ir_sum.py` |
+| static IR drop | 3% per rail, 1.5% per level | partition 0.183%, top 0.113%; sum 0.225% (VDD) and 0.276% (VSS) | sign-off `ir`, `scripts/check_ir_sum.py` |
+| antennas, stricter deck | ratio within 1.1 times the limit | no marker on either GDS | `tests/antenna_strict.sh` |
+| scan-mode reset | every reset register at its reset value | 680 register bits, from unknown, random and all-ones starts | `tests/scan_reset.sh` |
 | lanes | 16 (12 to 16 accepted) | 16; 15 is rejected at elaboration | `tests/check_lanes.sh` |
-| identical output traces of both kits | all bench runs | 11 of 11 identical | `tests/compare_traces.sh` |
+| identical output traces of both kits | every output, every cycle | 11 of 11 runs identical in beats and in `alarm` and both streams' valid and ready at every edge | `tests/compare_traces.sh` |
 
-Size at synthesis (registers kept for the sign-off comparison), from `make ref-synth area-report`:
+Size. Synthesis counts are the sign-off `size` figures; placed instances come from
+`scripts/cell_report.py` on the final layouts. The planned sizes are the specification's.
+
+| level | planned | synthesis | placed logic | tie cells | repair buffers | clock tree | diodes | fill and decap | placed without fill |
+|---|---|---|---|---|---|---|---|---|---|
+| partition `rcu_gemv` | 16,000 | 9,175 | 8,951 | 462 | 1,513 | 388 | 103 | 12,462 | 11,417 |
+| top, own cells | 14,000 | 25,178 | 23,123 | 1,026 | 7,663 | 2,937 | 733 | 114,259 | 35,482 |
+
+The kit has no tap cells. Both kits at synthesis, from `make ref-synth area-report` in the same run:
 
 | kit | level | cells | flip-flops | cell area (um2) | macro area (um2) |
 |---|---|---|---|---|---|
@@ -59,27 +70,25 @@ or a failing test. The outline figures at freeze:
 
 Closed:
 
-- Specification, interface note and design review (`doc/`), with every review case covered by a
-  bench run or a layout run, and the kit comparison (`doc/kit_comparison.rst`).
-- Bit-exact reference model and the generated bench cases. The bench passes all eleven runs;
-  coverage is 99.8% of lines and 99.4% of branches at the top and 100% in the partition; the mutant
-  check catches 28 of 30 at both levels.
-- The partition from RTL to GDS: SIGNOFF PASS.
-- The top from RTL to GDS: SIGNOFF PASS (setup +0.470 ns, hold +0.068 ns, DRC, LVS, antenna, IR drop, crossings, equivalence, gate simulation, levels); flat timing of both levels meets setup and hold in both modes.
-- The project's own checks: floorplan and scan targets, scan shift through all 11 chains, the
-  four-state reset check, flat timing, the IR drop sum and the kit trace comparison, each seen to
-  fail on a broken input.
+- Specification, interface note, design review and integration notes (`doc/`), with every review
+  case covered by a bench run, a layout run or an own check, and the kit comparison.
+- Bit-exact reference model and the generated bench cases; the top's bench (eleven runs) and the
+  partition's own port-level bench (seven runs), each the design bench of its level.
+- Both levels from RTL to GDS in one clean `make signoff`: SIGNOFF PASS at both, every own check
+  passed (run `clean_signoff`).
+- Hand-off views of both levels (`make handoff`), read back against the routed top.
 
 Open:
 
-- `make signoff` from a clean checkout has not been run end to end in one go; the levels were
-  signed off stage by stage from the same scripts.
-- Metal fill and the density rules at both levels; the kit's extra DRC rules at the top.
-- The mutant score of the partition's own bench alone, which binds at a release, is 83.3% (the
-  partition bench that raises it to 93.3% is an extra bench). Two survivors at each level are argued
-  unobservable in `runs/` and the closing records.
-- Extraction rules are nominal only, so the corner parasitics rest on the sign-off command's scaling
-  of 1.12 and 0.88, and the flow's own views and SPEF are nominal.
+- Metal fill and the density rules at both levels, and the kit's extra DRC rules at the top, which
+  sign-off leaves out above 10,000 cells. Both are left to the chip (`doc/integration.rst`).
+- Extraction rules are nominal only, so the corner parasitics rest on scaling by 1.12 and 0.88,
+  and the hand-off SPEF is nominal.
+- Mutant survivors: two at the partition (the accumulate enable and `valid_s3` without reset) and
+  three at the top (`status_held[2]`, a clock inversion on one cell-update word, `beat_valid` without
+  reset). Each was traced and changes no port under inputs that the interface note allows; the
+  bars are met at both levels.
+- The four-state reset check plays the probe run with one seed only.
 
 ## Use
 
@@ -91,8 +100,9 @@ It runs the model's tests, the lanes check, the sign-off command's lock, design,
 and mutant checks of both levels, the partition and the top through placement with their flow
 checks, equivalence of the placed partition with its RTL, the early sign-off runs, the floorplan
 checks and the project's own simulation checks, and ends with a passed/failed count. `make signoff`
-builds both levels from the RTL to GDS, runs the sign-off command on each and then the own checks
-(`tests/signoff_all.sh`). `make ref-synth area-report` gives the sky130 reference synthesis and the
+builds both levels from the RTL to GDS and their hand-off views, runs the sign-off command on each
+with `--record` and then the own checks (`tests/signoff_all.sh`), and `make release` then applies the
+release bars to both levels. `make ref-synth area-report` gives the sky130 reference synthesis and the
 size table, and `bash tests/run_bench.sh` the bench alone. Make `build/` a link to a folder with
 room for the layouts before a full run.
 
@@ -108,7 +118,7 @@ which CI installs.
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface note, design review, kit comparison, pictures |
+| `doc/` | specification, interface note, design review, integration notes, kit comparison, pictures |
 | `rtl/` | RTL, one module per file; `rtl/ihp/` and `rtl/sky130/` hold the technology wrappers |
 | `tb/`, `tests/` | testbenches, generated cases (`tests/cases/`), the project's own checks |
 | `model/` | reference model and its tests |
