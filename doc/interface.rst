@@ -131,19 +131,19 @@ Configuration
 
 These registers are set by packets and cleared by ``core_rst_n``. None can be read back.
 
-=====================  ======  ==========================================================
-register               reset   set by
-=====================  ======  ==========================================================
-cell type              LSTM    configuration packet
-shadow tolerance       0       configuration packet
-``alarm``              0       set by a failed check; cleared by a configuration packet
-                               with alarm clear set
-weights loaded         0       any weight load packet
-checksums loaded       0       any checksum load packet
-scales loaded          0       any scale load packet
-scale table, 4 entries 0       scale load packet
-track valid, 32 bits   0       state load or a committed step of that track
-=====================  ======  ==========================================================
+=======================  ======  ==========================================================
+register                 reset   set by
+=======================  ======  ==========================================================
+cell type                LSTM    configuration packet
+shadow tolerance         0       configuration packet
+``alarm``                0       set by a failed check; cleared by a configuration packet
+                                 with alarm clear set
+weights loaded           0       any weight load packet
+checksums loaded         0       any checksum load packet
+scales loaded            0       any scale load packet
+scale table, 4 entries   0       scale load packet
+track valid, 32 bits     0       state load or a committed step of that track
+=======================  ======  ==========================================================
 
 The three loaded flags are set by the header of a load packet, so a load of length 0 counts, and so
 does a load that a reset cut. A state load writes each word as its beat arrives and sets the track's

@@ -28,16 +28,16 @@ into the cell update.
 Levels
 ~~~~~~
 
-=========  ===========  ======  ===========================================================  ============
-level      module       copies  contents                                                     planned size
-=========  ===========  ======  ===========================================================  ============
-partition  ``rcu_gemv``  4      16 MAC lanes, checksum lane, two 512x64 weight memories,      16,000 cells
-                                one 512x16 checksum memory
-top        ``rcu_top``  1       packet FIFOs, decoder and encoder, vector buffer and          14,000 cells
-                                broadcast, drain receiver, nonlinearity lane with shadow      of its own
-                                tables, cell update, commit and alarm, four two-port
-                                512x32 state memories
-=========  ===========  ======  ===========================================================  ============
+=========  =============  ======  ===========================================================  ============
+level      module         copies  contents                                                     planned size
+=========  =============  ======  ===========================================================  ============
+partition  ``rcu_gemv``   4       16 MAC lanes, checksum lane, two 512x64 weight memories,     16,000 cells
+                                  one 512x16 checksum memory
+top        ``rcu_top``    1       packet FIFOs, decoder and encoder, vector buffer and          14,000 cells
+                                  broadcast, drain receiver, nonlinearity lane with shadow      of its own
+                                  tables, cell update, commit and alarm, four two-port
+                                  512x32 state memories
+=========  =============  ======  ===========================================================  ============
 
 The lane count is ``LANES`` in the package ``rcu_pkg``. The customer accepts 12 to 16 lanes, but a row
 block takes 128 cycles however few rows it holds, so at fewer than 16 lanes an LSTM needs five or six
@@ -311,6 +311,18 @@ level                      cells   flip-flops   cell area (um2)   macro area (um
 partition ``rcu_gemv``      9,175  1,574        153,028           345,514
 top, own logic             25,149  6,518        500,619           602,601
 =========================  ======  ===========  ================  =================
+
+After layout the levels hold these placed instances (``scripts/cell_report.py`` on the final
+layouts of run ``clean_signoff``). Repair buffers are the buffers, inverters and delay cells that
+timing, slew, fanout, hold and port repair added. The kit has no tap cells.
+
+==========  =======  =========  ======  =====  ======  =====  ======  ========  =============
+level       planned  synthesis  logic   ties   repair  clock  diodes  fill and  without fill
+                                                       tree           decap
+==========  =======  =========  ======  =====  ======  =====  ======  ========  =============
+partition   16,000   9,175      8,951   462    1,513   388    103     12,462    11,417
+top, own    14,000   25,178     23,123  1,026  7,663   2,937  733     114,259   35,482
+==========  =======  =========  ======  =====  ======  =====  ======  ========  =============
 
 The partition is smaller than estimated because its lanes are plain 8 x 8 multipliers with one
 accumulator each. The top is larger, because its 6,518 flip-flops include the two 64 x 16

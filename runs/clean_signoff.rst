@@ -86,12 +86,12 @@ top within 0.105 ns at every budgeted port.
 
 Placed instances of the final layouts (``scripts/cell_report.py``):
 
-=========  =======  =========  =====  ====  ======  =====  ======  ======  ======
-level      planned  synthesis  logic  ties  repair  clock  diodes  fill    macros
-=========  =======  =========  =====  ====  ======  =====  ======  ======  ======
-rcu_gemv   16,000   9,175      8,951  462   1,513   388    103     12,462  3
-rcu_top    14,000   25,178     23,123 1,026 7,663   2,937  733     114,259 8
-=========  =======  =========  =====  ====  ======  =====  ======  ======  ======
+=========  =======  =========  ======  =====  ======  =====  ======  =======  ======
+level      planned  synthesis  logic   ties   repair  clock  diodes  fill     macros
+=========  =======  =========  ======  =====  ======  =====  ======  =======  ======
+rcu_gemv   16,000   9,175      8,951   462    1,513   388    103     12,462   3
+rcu_top    14,000   25,178     23,123  1,026  7,663   2,937  733     114,259  8
+=========  =======  =========  ======  =====  ======  =====  ======  =======  ======
 
 Release bars
 ------------
