@@ -111,7 +111,7 @@ GEMV_VIEWS := $(foreach corner,slow typ fast,$(GEMV_DIR)/views/rcu_gemv_$(corner
 	$(GEMV_DIR)/views/rcu_gemv.lef $(GEMV_DIR)/views/rcu_gemv.v $(GEMV_DIR)/views/rcu_gemv.sdc \
 	$(GEMV_DIR)/views/rcu_gemv.spef
 $(GEMV_DIR)/stamps/views.sum: $(GEMV_DIR)/8_eco.odb FORCE
-	@$(call record_inputs,$(GEMV_DIR)/8_eco.odb $(rcu_gemv_FLOW) flow/stages/views.tcl,)
+	@$(call record_inputs,$(GEMV_DIR)/8_eco.odb $(rcu_gemv_FLOW) flow/stages/views.tcl flow/corner_spef.tcl,)
 $(GEMV_VIEWS) &: $(GEMV_DIR)/stamps/views.sum
 	$(foreach corner,slow typ fast,$(call run_view,rcu_gemv,$(corner)) &&) true
 gemv-views: $(GEMV_VIEWS)

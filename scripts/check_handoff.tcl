@@ -7,10 +7,10 @@ set model $env(HANDOFF_MODEL_DIR)/rcu_top_$corner.lib
 set out $env(CHECK_OUT)
 file mkdir $out
 
-# The timing model is written with the derates set aside, so a port reads up to 5% of the clock
-# insertion delay inside the top (2.1 ns at slow) better than on the routed top. The margin covers
-# that and the tables' interpolation.
-set margin 0.15
+# A view may read at most 50 ps more slack than sign-off at any port. Less slack is reported only,
+# because the views carry the derates, which the constraints then apply a second time to their delay
+# arcs, and each arc holds the worst path through the top.
+set kinder 0.05
 set keepout 250.0
 set side [dict get {slow max fast min} $corner]
 set check [dict get {max setup min hold} $side]
@@ -22,13 +22,37 @@ proc fail {message} {
     puts "FAIL: $message"
 }
 
-# REFERENCE
-set table [open $out/reference_${mode}_$corner.txt]
+# SIGN-OFF FIGURES
+# Sign-off's timing table lists each endpoint's worst path with its startpoint. An output port is
+# an endpoint, and an input port is the startpoint of the paths that it leads.
+set corner_name [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+set table_file $env(HANDOFF_SIGNOFF)/timing/$mode/$corner_name/sta.tsv
+set table [open $table_file]
+set rows 0
 while {[gets $table line] >= 0} {
-    lassign $line port slack
-    set reference($port) $slack
+    set fields [split $line \t]
+    if {[lindex $fields 0] ne "slack" || [lindex $fields 1] ne $side} {
+        continue
+    }
+    if {[llength $fields] != 7} {
+        error "check_handoff: unparsed line in $table_file: $line"
+    }
+    lassign $fields - - kind - slack end start
+    if {$kind ni [list $check "output $check"]} {
+        continue
+    }
+    incr rows
+    foreach pin [list $end $start] {
+        if {[string first / $pin] < 0 && (![info exists reference($pin)] || $slack < $reference($pin))} {
+            set reference($pin) $slack
+        }
+    }
 }
 close $table
+if {!$rows} {
+    error "check_handoff: no $check slack in $table_file"
+}
+puts "sign-off $check figures: $rows paths in $table_file"
 
 # ABSTRACT
 read_lef $kit(tech_lef)
@@ -201,7 +225,8 @@ foreach {- command port} [regexp -all -inline {(set_input_delay|set_output_delay
 # PORTS
 set compared 0
 set worst ""
-set largest ""
+set kindest ""
+set harshest ""
 foreach port [lsort -dictionary [dict keys $budgets]] {
     if {[dict get $budgets $port] eq "set_input_delay"} {
         set ends [find_timing_paths -from [get_ports $port] -path_delay $side -group_path_count 1 -sort_by_slack]
@@ -213,12 +238,12 @@ foreach port [lsort -dictionary [dict keys $budgets]] {
         continue
     }
     if {![llength $slacks]} {
-        fail "$port has no $check path in the views, and [format %.4f $reference($port)] ns on the routed top"
+        fail "$port has no $check path in the views, and [format %.4f $reference($port)] ns at sign-off"
         continue
     }
     set slack [tcl::mathfunc::min {*}$slacks]
     if {![info exists reference($port)]} {
-        fail "$port has a $check path in the views and none on the routed top"
+        fail "$port has a $check path in the views and no figure at sign-off"
         continue
     }
     set difference [expr {$slack - $reference($port)}]
@@ -227,17 +252,20 @@ foreach port [lsort -dictionary [dict keys $budgets]] {
         set status FAIL
         fail "$port misses its budget: $check slack [format %.4f $slack] ns"
     }
-    if {abs($difference) > $margin} {
+    if {$difference > $kinder} {
         set status FAIL
-        fail "$port differs from the routed top by [format %+.4f $difference] ns"
+        fail "$port reads [format %.4f $difference] ns more slack in the views than at sign-off"
     }
     puts [format "port %-16s %-5s %9.4f %9.4f %+8.4f %s" $port $check $slack $reference($port) $difference $status]
     incr compared
     if {$worst eq "" || $slack < [lindex $worst 1]} {
         set worst [list $port $slack]
     }
-    if {$largest eq "" || abs($difference) > abs([lindex $largest 1])} {
-        set largest [list $port $difference]
+    if {$kindest eq "" || $difference > [lindex $kindest 1]} {
+        set kindest [list $port $difference]
+    }
+    if {$harshest eq "" || $difference < [lindex $harshest 1]} {
+        set harshest [list $port $difference]
     }
 }
 
@@ -246,8 +274,9 @@ if {!$compared} {
     fail "no port was compared"
     exit 1
 }
-puts [format "handoff %s %s %s: %d ports, worst slack %.4f ns (%s), largest difference %+.4f ns (%s), margin %.3f ns" \
-    $mode $corner $check $compared [lindex $worst 1] [lindex $worst 0] [lindex $largest 1] [lindex $largest 0] $margin]
+puts [format "handoff %s %s %s: %d ports, worst slack %.4f ns (%s), views against sign-off from %+.4f ns (%s) to %+.4f ns (%s)" \
+    $mode $corner $check $compared [lindex $worst 1] [lindex $worst 0] [lindex $harshest 1] [lindex $harshest 0] \
+    [lindex $kindest 1] [lindex $kindest 0]]
 if {[llength $failures]} {
     puts "handoff $mode $corner: FAIL ([llength $failures])"
     exit 1

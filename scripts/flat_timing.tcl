@@ -16,50 +16,19 @@ read_verilog $env(FLAT_GEMV_NETLIST)
 read_verilog $env(FLAT_TOP_NETLIST)
 link_design rcu_top
 
-# PARASITIC SCALING
-# The extraction rules are nominal only. Sign-off takes the slow corner's wires at 1.12 times the
-# nominal capacitance and the fast corner's at 0.88, so each SPEF is copied with its capacitance
-# unit scaled alike, read, and deleted.
-set capacitance_scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
-
-proc scaled_spef {source target scale} {
-    set input [open $source]
-    set output [open $target w]
-    set found 0
-    while {[gets $input line] >= 0} {
-        if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
-            puts $output [format "*C_UNIT %.6g %s" [expr {$value * $scale}] $unit]
-            set found 1
-            break
-        }
-        puts $output $line
-    }
-    if {!$found} {
-        close $input
-        close $output
-        file delete $target
-        error "flat timing: no *C_UNIT line in $source"
-    }
-    fcopy $input $output
-    close $input
-    close $output
-    return $target
-}
+source flow/corner_spef.tcl
+set capacitance_scale [dict get $corner_capacitance $corner]
 
 # PARASITICS
 # The partition's SPEF is read once for every copy, under that copy's instance name.
-set top_spef [scaled_spef $env(FLAT_TOP_SPEF) $out/rcu_top_${mode}_${corner}.spef $capacitance_scale]
-read_spef $top_spef
-file delete $top_spef
+read_corner_spef $env(FLAT_TOP_SPEF) $corner $out
 set copies [get_cells -filter "ref_name == rcu_gemv" *]
 if {[llength $copies] != 4} {
     error "flat timing: [llength $copies] partitions found, not 4"
 }
-set gemv_spef [scaled_spef $env(FLAT_GEMV_SPEF) $out/rcu_gemv_${mode}_${corner}.spef $capacitance_scale]
 foreach copy $copies {
-    read_spef -path [get_full_name $copy] $gemv_spef
+    read_corner_spef $env(FLAT_GEMV_SPEF) $corner $out -path [get_full_name $copy]
 }
-file delete $gemv_spef
 
 # CONSTRAINTS
 set ::RCU_MODE $mode

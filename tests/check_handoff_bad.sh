@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # Runs the hand-off read-back check on the top's views as they are, then on a copy of the slow
-# timing view in which one arc's delay table is 0.5 ns longer (the late clock-to-output rise of
-# pkt_out_valid). Passes only if the check passes on the first and fails on the second with that
-# port at the slow corner of both modes, and with nothing else.
+# timing view in which one arc's delay table is 0.2 ns shorter (the late clock-to-output rise of
+# pkt_out_valid), so that the view is kinder than sign-off. Passes only if the check passes on the
+# first and fails on the second with that port at the slow corner of both modes, and with nothing
+# else.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -39,9 +40,9 @@ else:
     sys.exit(f"no late clock-to-output arc on {port}")
 table = re.search(r"cell_rise\([^)]*\) \{\s*values\(([^;]*)\);", text[start:])
 begin, end = start + table.start(1), start + table.end(1)
-values = re.sub(r"-?\d+\.\d+", lambda number: f"{float(number.group(0)) + 0.5:.5f}", text[begin:end])
+values = re.sub(r"-?\d+\.\d+", lambda number: f"{float(number.group(0)) - 0.2:.5f}", text[begin:end])
 open(target, "w").write(text[:begin] + values + text[end:])
-print(f"{port}: late cell_rise of its clock-to-output arc raised by 0.5 ns")
+print(f"{port}: late cell_rise of its clock-to-output arc lowered by 0.2 ns")
 EOF
 [ $? -eq 0 ] || { echo "FAIL bad: the broken copy was not written"; exit 1; }
 
@@ -53,12 +54,12 @@ if $make handoff-check HANDOFF_MODEL_DIR="$work/models" HANDOFF_CHECK_OUT="$work
 fi
 for mode in func shift; do
     log=$work/broken/check_${mode}_slow.log
-    expected=$(grep -c "^FAIL: $port differs from the routed top by -0\.5" "$log")
-    others=$(grep '^FAIL' "$log" | grep -vc "^FAIL: $port differs")
+    expected=$(grep -c "^FAIL: $port reads 0\.[0-9]* ns more slack in the views than at sign-off" "$log")
+    others=$(grep '^FAIL' "$log" | grep -vc "^FAIL: $port reads")
     if [ "$expected" -eq 1 ] && [ "$others" -eq 0 ]; then
         echo "PASS bad $mode slow: $(grep "^FAIL: $port" "$log")"
     else
-        echo "FAIL bad $mode slow: expected exactly one difference on $port"
+        echo "FAIL bad $mode slow: expected exactly one kinder port, $port"
         grep '^FAIL' "$log"
         failures=$((failures + 1))
     fi

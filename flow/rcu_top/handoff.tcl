@@ -1,7 +1,7 @@
 # TOP VIEWS OF ONE CORNER
 # As for the partition, each session loads one corner and reads the constraints without their
-# driving cells. The flow's mode leaves the scan controls free, so the timing model keeps the
-# scan arcs as well as the functional ones.
+# driving cells. The flow's mode leaves the scan controls free, so the timing model keeps the scan
+# arcs as well as the functional ones.
 source $env(FLOW_KIT)/kit.tcl
 source flow/rcu_top/setup.tcl
 set corner $env(VIEW_CORNER)
@@ -15,8 +15,8 @@ foreach library $kit(libs,$corner) {
 }
 read_db $env(HANDOFF_DB)
 
-# The extraction rules have one corner, so the nominal SPEF serves all three views.
-read_spef $env(HANDOFF_SPEF)
+source flow/corner_spef.tcl
+read_corner_spef $env(HANDOFF_SPEF) $corner $work
 
 # CONSTRAINTS
 unset -nocomplain ::env(RCU_MODE)

@@ -107,7 +107,8 @@ $(TOP_DIR)/stamps/spef.sum: $(TOP_DIR)/8_eco.odb FORCE
 	@$(call record_inputs,$(TOP_DIR)/8_eco.odb flow/rcu_top/spef.tcl $(KIT)/kit.tcl,)
 $(TOP_DIR)/rcu_top.spef: $(TOP_DIR)/stamps/spef.sum
 	mkdir -p $(TOP_DIR)/logs
-	FLOW_KIT=$(KIT) $(call run_script,flow/rcu_top/spef.tcl,$(TOP_DIR)/logs/spef.log)
+	FLOW_KIT=$(KIT) SPEF_DB=$(TOP_DIR)/8_eco.odb SPEF_OUT=$@ \
+	$(call run_script,flow/rcu_top/spef.tcl,$(TOP_DIR)/logs/spef.log)
 
 FLAT_INPUTS := FLOW_KIT=$(KIT) FLAT_OUT=$(TOP_DIR)/flat FLAT_TOP_NETLIST=$(TOP_DIR)/8_eco.v \
 	FLAT_TOP_SPEF=$(TOP_DIR)/rcu_top.spef FLAT_GEMV_NETLIST=$(GEMV_VIEWS_DIR)/rcu_gemv.v \

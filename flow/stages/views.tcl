@@ -1,7 +1,8 @@
 # VIEWS OF ONE CORNER
 # Each session loads one corner, because a view written with several corners loaded takes the slow
 # corner's delays. The constraints are read without their driving cells, which the timing model
-# would otherwise count into every arc.
+# would otherwise count into every arc. The derates stay, so that the model's setup and hold arcs
+# hold the early and late clock and data paths as sign-off times them.
 source $env(FLOW_KIT)/kit.tcl
 source flow/$env(FLOW_BLOCK)/setup.tcl
 set corner $env(VIEW_CORNER)
@@ -29,14 +30,14 @@ read_sdc $views/$flow(top)_views.sdc
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# The rules have one corner, so one SPEF serves all three views.
+# The slow session, which runs first, extracts the nominal SPEF of the hand-off, and every corner
+# reads it with its capacitance scaled as at sign-off.
+source flow/corner_spef.tcl
 if {$corner eq "slow"} {
     extract_parasitics -ext_model_file $kit(rcx_rules)
     write_spef $views/$flow(top).spef
-    read_spef $views/$flow(top).spef
-} else {
-    extract_parasitics -ext_model_file $kit(rcx_rules) -for_timing
 }
+read_corner_spef $views/$flow(top).spef $corner $build
 
 # REPORTS
 set reports $build/reports
