@@ -1,4 +1,7 @@
-include = "signoff/rcu_top.limits.toml"
+# The supply's feed points and the partition's power for the IR drop check are generated from the
+# layout and the partition's run (scripts/supply_sources.py). The partition's power is named there
+# because the IR check drew no current into the partitions by default.
+include = ["signoff/rcu_top.limits.toml", "signoff/rcu_top_supply.toml"]
 design = "design.json"
 patience = 3
 
