@@ -94,6 +94,26 @@ proc flow_worst_slack {side} {
     return $slack
 }
 
+# DECAP CELLS OF THE ANTENNA CURE
+# The router's antenna cure fills the gaps beside the diodes that it adds with decap cells, which
+# can break M1.b beside wires. Each one is removed and its gap filled with plain fill cells.
+proc flow_replace_decaps {} {
+    global kit
+    set decaps 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+            odb::dbInst_destroy $inst
+            incr decaps
+        }
+    }
+    puts "fill: $decaps decap cells replaced by fill cells"
+    if {$decaps} {
+        filler_placement $kit(fill_cells)
+        global_connect
+        check_placement
+    }
+}
+
 # WIRES
 proc flow_set_wire_rc {} {
     global kit

@@ -23,4 +23,5 @@ set flow(scan_out) {scan_out[0] scan_out[1]}
 set flow(route_adjustment) {Metal2 0.65 Metal3 0.5 Metal4-Metal5 0.15}
 set flow(antenna_margin) 20
 set flow(route_setup_reach) 0.3
+set flow(limit_margin) 0
 set flow(port_diodes) 1

@@ -29,7 +29,9 @@ set flow(signal_layers) Metal2-TopMetal2
 # wires past the memories.
 set flow(place_density) 0.7
 set flow(dont_use) {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
-set flow(setup_margin) 0.0
+# The hub's cell-update paths cross it on long nets with slow slews, and sign-off and flat timing
+# read them up to 0.2 ns worse than the flow's estimate, so repair keeps 0.3 ns in hand.
+set flow(setup_margin) 0.3
 # Hold into the state memories needs 0.1 ns of margin at the fast corner.
 set flow(hold_margin) 0.1
 
@@ -51,6 +53,9 @@ source flow/rcu_top/scan.tcl
 set flow(route_adjustment) {Metal2 0.4 Metal3 0.3 Metal4-Metal5 0.1}
 set flow(antenna_margin) 20
 set flow(route_setup_reach) 0.3
+# Sign-off read one register output 1% over its capacitance limit of 300 fF after routing, so the
+# last repair before detailed routing keeps 10% under the limits.
+set flow(limit_margin) 10
 
 # DIODES AT THE PARTITIONS
 set flow(port_diodes) 1

@@ -21,7 +21,7 @@ flow_report global_slack {report_worst_slack -max -digits 3; report_tns -digits 
 
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $flow(limit_margin) -cap_margin $flow(limit_margin)
 repair_timing -setup -setup_margin $flow(setup_margin)
 repair_timing -hold -hold_margin $flow(hold_margin) -setup_margin $flow(setup_margin)
 detailed_placement
@@ -50,22 +50,7 @@ check_placement
 # DETAILED ROUTE
 detailed_route -output_drc $flow(reports)/route_drc.rpt -verbose 1
 
-# DECAP CELLS OF THE ANTENNA CURE
-# The router's antenna cure fills the gaps beside the diodes that it adds with decap cells, which
-# can break M1.b beside wires. Each one is removed and its gap filled with plain fill cells.
-set decaps 0
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
-        odb::dbInst_destroy $inst
-        incr decaps
-    }
-}
-puts "fill: $decaps decap cells replaced by fill cells"
-if {$decaps} {
-    filler_placement $kit(fill_cells)
-    global_connect
-    check_placement
-}
+flow_replace_decaps
 
 # REPORTS
 flow_report antennas {check_antennas}
