@@ -69,6 +69,7 @@ step scan_shift_bad bash tests/scan_shift_bad.sh
 step scan_reset bash tests/scan_reset.sh --gemv build/rcu_gemv/5_place.v --top build/rcu_top/5_place.v
 step scan_reset_bad bash tests/scan_reset_bad.sh --gemv build/rcu_gemv/5_place.v --top build/rcu_top/5_place.v
 step ir_sum_bad bash tests/check_ir_sum_bad.sh
+step gds_top_bad bash tests/check_gds_top_bad.sh
 
 echo
 if [ $failed -gt 0 ]; then

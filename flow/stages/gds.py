@@ -22,7 +22,21 @@ config.macro_layout_files = [os.path.abspath(path) for path in gds.split()]
 # LAYOUT
 layout = db.Layout()
 layout.read(def_file, options)
-top = layout.top_cell()
+with open(def_file) as stream:
+    design = next((line.split()[1] for line in stream if line.startswith("DESIGN ")), None)
+top = layout.cell(design) if design else None
+# KLayout ends with status 0 on a SystemExit that carries a message, so the status is given alone.
+if top is None:
+    print(f"gds: no cell for the design {design} of {def_file}", file=sys.stderr)
+    sys.exit(1)
+
+# UNREFERENCED CELLS
+# A cell of the layout files that the design does not use stays as a top cell of its own. Each
+# goes with every cell below it that the design does not reference.
+strays = [index for index in layout.each_top_cell() if index != top.cell_index()]
+for index in strays:
+    layout.prune_cell(index, -1)
+print(f"gds: {len(strays)} unreferenced top cells deleted")
 
 # CELLS WITHOUT LAYOUT
 # The memories' layouts hold a few empty placeholder cells of their bit-cell kit, and nothing else
@@ -30,7 +44,6 @@ top = layout.top_cell()
 placeholder = re.compile(r"RM_IHPSG13_\dP_BITKIT_")
 empty = [cell.name for cell in layout.each_cell()
          if cell.is_empty() and not placeholder.match(cell.name)]
-# KLayout ends with status 0 on a SystemExit that carries a message, so the status is given alone.
 if empty:
     print(f"gds: cells without layout: {' '.join(sorted(empty)[:10])}", file=sys.stderr)
     sys.exit(1)
@@ -49,5 +62,10 @@ for index in layout.layer_indexes():
         copied += 1
 print(f"gds: {copied} pin labels copied to the pin datatype")
 
+tops = [layout.cell(index).name for index in layout.each_top_cell()]
+if tops != [design]:
+    print(f"gds: top cells {' '.join(sorted(tops)[:5])}, not {design} alone", file=sys.stderr)
+    sys.exit(1)
+
 layout.write(out)
-print(f"gds: wrote {out}")
+print(f"gds: wrote {out}, top cell {design}, {len(list(layout.each_cell()))} cells")
