@@ -5,99 +5,219 @@ import re
 import sys
 from pathlib import Path
 
+# CLASSES
+# A class is found from the master's LEF class and name, then from the name that the flow's tools
+# give an instance. A repair buffer is named by a prefix and a number alone, so a register of
+# synthesis that is named after a signal (input_q$_DFF_P_) stays logic. A clock buffer's name ends
+# in its net's, which can hold any character, so its master must be a buffer or an inverter. An
+# instance that fits no class fails the report.
+CLASSES = ["logic", "ties", "repair", "clock", "diode", "tap", "fill", "decap", "macro", "unclassified"]
+CLOCK = re.compile(r"clkbuf_|clkinv_|clkload\d|cts_")
+REPAIR = re.compile(r"(rebuffer|fanout|hold|load_slew|max_cap|max_length|wire|split|input|output)\d+")
+REMAP = re.compile(r"remap\d+")
+DIODE_PREFIXES = ("port_diode_", "partition_diode_", "gate_diode_", "ANTENNA_")
+SYNTHESIS = re.compile(r"_\d+_|.*[./$\[].*")
+BUFFER = re.compile(r"(^|_)(buf|inv|dlygate\w*)_\d+$")
+TIE = re.compile(r"(^|_)tie(hi|lo)$")
+FLOP = re.compile(r"(^|_)s?df\w*_\d+$")
+CLOCK_GATE = re.compile(r"(^|_)s?lgcp_\d+$")
+
+# The specification's planned sizes in standard cells
 PLANNED = {"rcu_gemv": 16000, "rcu_top": 14000}
-CLASSES = ["logic", "ties", "repair buffers", "clock tree", "diodes", "taps", "fill and decap", "macros"]
-BUFFER = re.compile(r"sg13g2_(buf|inv|dlygate\w*)_\d+$")
+PLANNED_UNIT = 78000
+COPIES = {"rcu_gemv": 4, "rcu_top": 1}
 
 
-def classify(name, master):
-    # Macros and hardened partitions
-    if master.startswith("RM_IHPSG13") or master == "rcu_gemv":
-        return "macros"
-    if re.match(r"sg13g2_(fill|decap)_\d+$", master):
-        return "fill and decap"
-    if master.startswith("sg13g2_antenna"):
-        return "diodes"
-    if re.match(r"sg13g2_tie(lo|hi)$", master):
-        return "ties"
-    # The clock tree builder names its buffers clkbuf_* and its dummy loads clkload*.
-    if name.startswith(("clkbuf", "clkload")):
-        return "clock tree"
-    # Synthesis names its cells _NNN_; a buffer, inverter or delay cell under any other name was
-    # added by timing, slew, fanout, hold or port repair.
-    if BUFFER.match(master) and not name.startswith("_"):
-        return "repair buffers"
-    if "tap" in master:
-        return "taps"
-    return "logic"
-
-
-def placed(def_path):
-    counts = dict.fromkeys(CLASSES, 0)
-    inside = False
-    with open(def_path) as handle:
-        for line in handle:
-            if line.startswith("COMPONENTS"):
-                inside = True
+def read_lefs(paths):
+    masters = {}
+    name = None
+    for path in paths:
+        for line in Path(path).read_text(errors="replace").splitlines():
+            words = line.split()
+            if not words:
                 continue
-            if line.startswith("END COMPONENTS"):
-                break
-            if inside:
-                found = re.match(r"\s*-\s+(\S+)\s+(\S+)", line)
-                if found:
-                    counts[classify(found.group(1).lstrip("\\"), found.group(2))] += 1
-    if not inside:
-        sys.exit(f"cell report: no COMPONENTS section in {def_path}")
-    return counts
+            if words[0] == "MACRO" and len(words) > 1:
+                name = words[1]
+                masters[name] = {"class": "", "area": 0.0}
+            elif name and words[0] == "CLASS" and not masters[name]["class"]:
+                masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
+            elif name and words[0] == "SIZE" and len(words) >= 4:
+                masters[name]["area"] = float(words[1]) * float(words[3])
+            elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
+                name = None
+    return masters
 
 
-def synthesized(netlist_path):
-    cells = 0
-    macros = 0
-    with open(netlist_path) as handle:
-        for line in handle:
-            found = re.match(r"\s*(sg13g2_\w+|RM_IHPSG13\w+|rcu_gemv)\s+\S+\s*\(", line)
-            if found:
-                if found.group(1).startswith(("RM_", "rcu_gemv")):
-                    macros += 1
-                else:
-                    cells += 1
-    if cells == 0:
-        sys.exit(f"cell report: no cells in {netlist_path}")
-    return cells, macros
+def read_def(path):
+    text = Path(path).read_text(errors="replace")
+    section = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not section:
+        sys.exit(f"cell_report: no COMPONENTS in {path}")
+    placed = []
+    for entry in section.group(1).split(";"):
+        words = entry.split()
+        if not words:
+            continue
+        if len(words) < 3 or words[0] != "-":
+            sys.exit(f"cell_report: cannot read the component '{' '.join(words[:6])}' in {path}")
+        if not {"PLACED", "FIXED", "COVER"} & set(words):
+            sys.exit(f"cell_report: {words[1]} is not placed in {path}")
+        placed.append((words[1].replace("\\", ""), words[2]))
+    return placed
+
+
+def read_netlist(path, masters):
+    instances = []
+    pattern = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][^\s(]*)\s*\(", re.M)
+    for master, name in pattern.findall(Path(path).read_text(errors="replace")):
+        if master in masters:
+            instances.append((name.lstrip("\\"), master))
+    return instances
+
+
+def classify(name, master, masters):
+    kind = masters[master]["class"]
+    if kind.startswith("BLOCK"):
+        return "macro"
+    if "decap" in master:
+        return "decap"
+    if "fill" in master or kind == "CORE SPACER":
+        return "fill"
+    if kind == "CORE WELLTAP" or name.startswith("TAP_"):
+        return "tap"
+    if kind == "CORE ANTENNACELL" or name.startswith(DIODE_PREFIXES):
+        return "diode"
+    if TIE.search(master):
+        return "ties"
+    if CLOCK.match(name) and BUFFER.search(master):
+        return "clock"
+    if REPAIR.fullmatch(name):
+        return "repair"
+
+    # Timing repair names each gate that it rebuilds remapN. Its buffers and inverters count as
+    # repair, the other gates as logic.
+    if REMAP.fullmatch(name):
+        return "repair" if BUFFER.search(master) else "logic"
+    if SYNTHESIS.fullmatch(name):
+        return "logic"
+    return "unclassified"
+
+
+def count(instances, masters):
+    counts = {kind: [0, 0.0] for kind in CLASSES}
+    flops = clock_gates = 0
+    macros = {}
+    strays = []
+    for name, master in instances:
+        if master not in masters:
+            sys.exit(f"cell_report: {master} of {name} is in no LEF given")
+        kind = classify(name, master, masters)
+        counts[kind][0] += 1
+        counts[kind][1] += masters[master]["area"]
+        if kind == "macro":
+            macros[master] = macros.get(master, 0) + 1
+        if kind == "logic" and FLOP.search(master):
+            flops += 1
+        if kind == "logic" and CLOCK_GATE.search(master):
+            clock_gates += 1
+        if kind == "unclassified":
+            strays.append(f"{name} ({master})")
+    return counts, flops, clock_gates, macros, strays
+
+
+def kit_lefs(build):
+    settings = Path(build) / "kit" / "kit.mk"
+    if not settings.is_file():
+        sys.exit(f"cell_report: {settings} is missing")
+    lefs = []
+    for name in ("KIT_TECH_LEF", "KIT_CELL_LEF", "KIT_MACRO_LEF"):
+        found = re.search(rf"^{name}\s*:=\s*(.*)$", settings.read_text(), re.M)
+        if not found:
+            sys.exit(f"cell_report: no {name} in {settings}")
+        lefs += found.group(1).split()
+    return lefs
 
 
 def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--build", default="build")
-    parser.add_argument("--out", default="build/reports")
+    parser = argparse.ArgumentParser(description="Placed cells by class beside synthesis and plan.")
+    parser.add_argument("--build", default="build", help="build folder with each level's 8_eco.def and 1_synth.v")
+    parser.add_argument("--lef", nargs="+", help="LEFs; by default the kit's and the partition's views")
+    parser.add_argument("--out", default="build/reports", help="folder for cells.csv and cells.txt")
     args = parser.parse_args()
+
+    build = Path(args.build)
+    lefs = args.lef or kit_lefs(build) + [str(build / "rcu_gemv" / "views" / "rcu_gemv.lef")]
+    for path in lefs:
+        if not Path(path).is_file():
+            sys.exit(f"cell_report: LEF {path} is missing")
+    masters = read_lefs(lefs)
+
     rows = []
+    lines = []
+    strays = []
+    total = 0
     for level in ("rcu_gemv", "rcu_top"):
-        layout = Path(args.build) / level / "8_eco.def"
-        netlist = Path(args.build) / level / "1_synth.v"
+        layout = build / level / "8_eco.def"
+        netlist = build / level / "1_synth.v"
         for path in (layout, netlist):
             if not path.is_file():
-                sys.exit(f"cell report: {path} is missing")
-        counts = placed(layout)
-        synthesis, _ = synthesized(netlist)
-        standard = sum(counts[name] for name in CLASSES if name not in ("fill and decap", "macros"))
-        rows.append({"level": level, "planned": PLANNED[level], "synthesis": synthesis, **counts,
-                     "placed without fill": standard})
+                sys.exit(f"cell_report: {path} is missing")
+        placed, flops, clock_gates, macros, level_strays = count(read_def(layout), masters)
+        synthesis = count(read_netlist(netlist, masters), masters)
+        synthesized, synth_flops, synth_gates, synth_macros, synth_strays = synthesis
+        strays += [f"{level}: {stray}" for stray in level_strays]
+        strays += [f"{level} synthesis: {stray}" for stray in synth_strays]
+        without_fill = sum(placed[kind][0] for kind in CLASSES if kind not in ("fill", "decap", "macro"))
+        synth_cells = sum(synthesized[kind][0] for kind in CLASSES if kind != "macro")
+        planned = PLANNED[level]
+        total += without_fill * COPIES[level]
+
+        for kind in CLASSES:
+            synth = synthesized[kind][0] if kind in ("logic", "ties", "macro") else ""
+            rows.append({"level": level, "class": kind, "placed": placed[kind][0],
+                         "placed_area_um2": round(placed[kind][1], 1), "synthesized": synth, "planned": ""})
+        for master, number in sorted(macros.items()):
+            rows.append({"level": level, "class": f"macro {master}", "placed": number,
+                         "placed_area_um2": round(number * masters[master]["area"], 1),
+                         "synthesized": synth_macros.get(master, 0), "planned": ""})
+        rows.append({"level": level, "class": "flip-flops", "placed": flops, "placed_area_um2": "",
+                     "synthesized": synth_flops, "planned": ""})
+        rows.append({"level": level, "class": "clock gates", "placed": clock_gates,
+                     "placed_area_um2": "", "synthesized": synth_gates, "planned": ""})
+        rows.append({"level": level, "class": "placed without fill", "placed": without_fill,
+                     "placed_area_um2": "", "synthesized": synth_cells, "planned": planned})
+
+        # TEXT TABLE
+        lines.append(f"{level} ({layout}; synthesis {netlist})")
+        lines.append(f"  {'class':<34}{'placed':>9}{'area um2':>12}{'synthesis':>11}")
+        for kind in CLASSES:
+            if kind == "unclassified" and not placed[kind][0]:
+                continue
+            synth = synthesized[kind][0] if kind in ("logic", "ties", "macro") else ""
+            lines.append(f"  {kind:<34}{placed[kind][0]:>9}{placed[kind][1]:>12.0f}{synth:>11}")
+        for master, number in sorted(macros.items()):
+            lines.append(f"  {'  ' + master:<34}{number:>9}{number * masters[master]['area']:>12.0f}"
+                         f"{synth_macros.get(master, 0):>11}")
+        lines.append(f"  {'  flip-flops':<34}{flops:>9}{'':>12}{synth_flops:>11}")
+        lines.append(f"  {'  clock gates':<34}{clock_gates:>9}{'':>12}{synth_gates:>11}")
+        lines.append(f"  placed without fill {without_fill} (synthesis {synth_cells}, planned {planned}, "
+                     f"{without_fill / planned:.2f} of plan)")
+        lines.append("")
+    lines.append(f"whole unit, the partition counted {COPIES['rcu_gemv']} times: {total} placed without fill, "
+                 f"planned about {PLANNED_UNIT}")
+
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    fields = ["level", "planned", "synthesis"] + CLASSES + ["placed without fill"]
     with open(out / "cells.csv", "w", newline="") as handle:
-        writer = csv.DictWriter(handle, fieldnames=fields)
+        writer = csv.DictWriter(handle, fieldnames=["level", "class", "placed", "placed_area_um2",
+                                                    "synthesized", "planned"])
         writer.writeheader()
         writer.writerows(rows)
-    widths = [max(len(field), 9) for field in fields]
-    lines = ["  ".join(field.rjust(width) for field, width in zip(fields, widths))]
-    for row in rows:
-        lines.append("  ".join(str(row[field]).rjust(width) for field, width in zip(fields, widths)))
-    text = "\n".join(lines) + "\n"
-    (out / "cells.txt").write_text(text)
-    print(text, end="")
+    (out / "cells.txt").write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    if strays:
+        print(f"cell_report: instances that fit no class: {len(strays)}, for example " + "; ".join(strays[:10]))
+        sys.exit(1)
 
 
 if __name__ == "__main__":
