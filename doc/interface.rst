@@ -169,11 +169,10 @@ resource.
   keeps weight, checksum and scale loads away from the single-port memories and from the blocks of a
   running step, and stops a state load from overwriting h before a waiting result has been read out.
 * A step is in flight from the moment the decoder takes its last vector beat from the input FIFO,
-  about 3 core cycles after that beat is taken on ``pkt_in``, until its result is queued after its
-  last state write. A step
-  is issued only while the steps in flight plus the output packets waiting or being sent number fewer
-  than two. Unstalled back-to-back steps therefore still run every 512 (LSTM) or 384 (GRU) cycles, and
-  a result is never lost to back-pressure.
+  4 to 5 core cycles after that beat is taken on ``pkt_in``, until its result is queued after its
+  last state write. A step is issued only while the steps in flight plus the output packets waiting
+  or being sent number fewer than two. Unstalled back-to-back steps therefore still run every 512
+  (LSTM) or 384 (GRU) cycles, and a result is never lost to back-pressure.
 * A step waits while a step of the same track is in flight, or while an output packet of that track
   waits or is being sent. An output packet is being sent until its trailer is taken on ``pkt_out``.
 * A step result is sent after its 64 state words are written. Output packets leave in the order of

@@ -428,7 +428,9 @@ bench run                content
 ``saturation``           c' at both limits
 ``reset_core``           core reset in an input packet, in an output packet and with a beat
                          offered during the reset
-``reset_fab``            the same for the fabric reset
+``reset_fab``            the same for the fabric reset, then the case's last step 14 more times
+                         with ``fab_rst_n`` swept over the seven core cycles after its last beat,
+                         each point either committed with its result or not run, changing once
 ``reset_random``         both resets at minimum length, alone and together, swept over every cycle
                          of a transfer on both streams, followed by the probe case
 =======================  =======================================================================

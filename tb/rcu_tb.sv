@@ -33,6 +33,10 @@ module rcu_tb;
   localparam longint SWEEP_STEP_PS = 6000;
   localparam int RANDOM_SHOTS = 6;
   localparam int PROBE_TRACK = 8;              // the probe unloads this track and expects zeros
+  localparam int LAST_BEAT_CYCLES = 7;         // core cycles swept after the last step beat
+  localparam int LAST_BEAT_QUIET_CYCLES = 40;
+  localparam int NOT_RUN = 0;
+  localparam int IN_FLIGHT = 1;
 
   // CLOCKS AND RESETS
   logic core_clk;
@@ -122,6 +126,7 @@ module rcu_tb;
   bit out_stall;
   bit stall_enable;
   bit sender_reset;
+  longint last_taken_ps;         // fabric edge that took the last beat sent
   real last_in_ns;
   real last_out_ns;
   real idle_done_ns;
@@ -148,6 +153,10 @@ module rcu_tb;
   logic [31:0] stall_state;    // back-pressure
 
   logic [63:0] packet_beats[$];
+
+  // LAST BEAT SWEEP
+  bit sweep_capture;
+  logic [63:0] sweep_beats[$];
 
   assign pkt_out_ready = !out_stall && (out_limit < 0 || ready_count < out_limit);
 
@@ -268,6 +277,8 @@ module rcu_tb;
         $display("%0.3f ns: out %0d %h", now_ns(), out_taken, pkt_out_data);
       if (compare_on)
         check_output(out_taken - compare_base, pkt_out_data);
+      if (sweep_capture)
+        sweep_beats.push_back(pkt_out_data);
       if (out_header)
         time_header(pkt_out_data);
       if (out_trailer)
@@ -372,6 +383,8 @@ module rcu_tb;
       else if (abortable && sender_reset)
         break;
     end
+    if (sent)
+      last_taken_ps = now_ps();
     if (sent && mark_armed) begin
       mark_armed = 0;
       mark_start_ns = now_ns();
@@ -704,6 +717,178 @@ module rcu_tb;
       shot(CORE + n % 3, AT_TIME, 1000 * plan_below(1500), 0);
   endtask
 
+  // FABRIC RESET AT THE LAST STEP BEAT
+  //
+  // After the reset_fab case its last step is played again, from the state that the case's unload
+  // showed just before that step, with fab_rst_n asserted at a swept time after the fabric edge
+  // that took the step's last beat on pkt_in. Cycle n of the sweep starts at the n-th core_clk
+  // edge after that fabric edge, and the reset is asserted a quarter and three quarters into each
+  // of the cycles 1 to 7, which include the cycle in which the decoder takes the beat and the
+  // cycles on either side of it. Every point must give one of the two outcomes that the interface
+  // note allows. Either the step is in flight, so the case's own result is received once and an
+  // unload shows its h, or it is not run, so no result comes and the unload shows the state as
+  // loaded. Over the sweep the outcome must change exactly once, from not run to in flight.
+
+  int sweep_track;
+  logic [63:0] sweep_step[$];
+  logic [63:0] sweep_state[$];
+  logic [63:0] sweep_result[$];
+  logic [63:0] sweep_committed[$];
+
+  function automatic bit sweep_source();
+    int index;
+    int base;
+    sweep_step.delete();
+    sweep_state.delete();
+    sweep_result.delete();
+    index = stim_count - 1;
+    while (index >= 0 && stim[index][95:88] != CMD_BEAT)
+      index--;
+    while (index >= 0 && stim[index][95:88] == CMD_BEAT && sweep_step.size() < 9) begin
+      sweep_step.push_front(stim[index][63:0]);
+      index--;
+    end
+    if (sweep_step.size() != 9 || sweep_step[0][63:48] != {4'h7, 12'd8})
+      return 0;
+    sweep_track = int'(sweep_step[0][4:0]);
+
+    // The case must end with an unload of that track and then the step's result.
+    if (expect_count < 52)
+      return 0;
+    base = expect_count - 52;
+    if (expected[base][63:0] != {4'h6, 12'd32, 48'(sweep_track)}
+        || expected[base + 33][63:0] != 64'hF000_0000_0000_0000)
+      return 0;
+    for (int i = 1; i <= 32; i++)
+      sweep_state.push_back(expected[base + i][63:0]);
+    base = expect_count - 18;
+    for (int i = 0; i < 18; i++)
+      sweep_result.push_back(expected[base + i][63:0]);
+    return sweep_result[0] == {4'h7, 12'd16, 48'(sweep_track)}
+        && sweep_result[17][63:60] == 4'hF && sweep_result[17][16] && sweep_result[17][12:0] == '0;
+  endfunction
+
+  function automatic bit unload_seen();
+    int position;
+    position = 0;
+    while (position < sweep_beats.size()) begin
+      if (position + int'(sweep_beats[position][59:48]) + 1 >= sweep_beats.size())
+        return 0;
+      if (sweep_beats[position][63:60] == 4'h6)
+        return 1;
+      position += int'(sweep_beats[position][59:48]) + 2;
+    end
+    return 0;
+  endfunction
+
+  function automatic bit unload_at(int base, bit after_step);
+    logic [15:0] h;
+    if (sweep_beats[base] != {4'h6, 12'd32, 48'(sweep_track)} || sweep_beats[base + 33] != 64'hF000_0000_0000_0000)
+      return 0;
+    for (int k = 0; k < 32; k++) begin
+      if (!after_step) begin
+        if (sweep_beats[base + 1 + k] != sweep_state[k])
+          return 0;
+      end else begin
+        for (int half = 0; half < 2; half++) begin
+          h = sweep_result[1 + k / 2][32 * (k % 2) + 16 * half +: 16];
+          if (sweep_beats[base + 1 + k][32 * half + 16 +: 16] != h)
+            return 0;
+        end
+        if (sweep_committed.size() == 32 && sweep_beats[base + 1 + k] != sweep_committed[k])
+          return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic string outcome_name(int outcome);
+    case (outcome)
+      NOT_RUN: return "not run";
+      IN_FLIGHT: return "in flight";
+      default: return "neither";
+    endcase
+  endfunction
+
+  task automatic sweep_point(input int cycle, input int quarter, output int outcome);
+    longint beat_ps;
+    longint edge_ps;
+    longint start_ps;
+    bit sent;
+    bit result_seen;
+
+    @(negedge fab_clk);
+    sweep_beats.delete();
+    sweep_capture = 1;
+    send_beat({4'h5, 12'd32, 48'(sweep_track)}, 0, sent);
+    foreach (sweep_state[i])
+      send_beat(sweep_state[i], 0, sent);
+    foreach (sweep_step[i])
+      send_beat(sweep_step[i], 0, sent);
+
+    beat_ps = last_taken_ps;
+    edge_ps = core_phase_ps + ((beat_ps - core_phase_ps) / core_period_ps + cycle) * core_period_ps;
+    start_ps = clear_of_edges(edge_ps + quarter * core_period_ps / 4, min_reset_ps);
+    delay_until(start_ps);
+    pulse_reset(0, 1, min_reset_ps, 0, '0);
+    sender_reset = 0;
+    next_drive_point();
+    send_beat({4'h6, 12'd0, 48'(sweep_track)}, 0, sent);
+    while (!unload_seen())
+      next_drive_point();
+    repeat (LAST_BEAT_QUIET_CYCLES)
+      @(posedge fab_clk);
+    @(negedge fab_clk);
+    sweep_capture = 0;
+
+    outcome = -1;
+    result_seen = sweep_beats.size() == 52;
+    for (int i = 0; result_seen && i < 18; i++)
+      result_seen = sweep_beats[i] == sweep_result[i];
+    if (sweep_beats.size() == 34 && unload_at(0, 0)) begin
+      outcome = NOT_RUN;
+    end else if (result_seen && unload_at(18, 1)) begin
+      outcome = IN_FLIGHT;
+      if (sweep_committed.size() == 0)
+        for (int k = 0; k < 32; k++)
+          sweep_committed.push_back(sweep_beats[19 + k]);
+    end
+    $display("%0.3f ns: sweep: fab_rst_n in core cycle %0d.%0d, %0.3f ns after the last step beat: %s", now_ns(),
+             cycle, 25 * quarter, (start_ps - beat_ps) / 1000.0, outcome_name(outcome));
+    if (outcome < 0) begin
+      fail($sformatf("sweep: fab_rst_n in core cycle %0d.%0d gave %0d output beats that are neither outcome",
+                     cycle, 25 * quarter, sweep_beats.size()));
+      foreach (sweep_beats[i])
+        $display("  sweep beat %0d %h", i, sweep_beats[i]);
+    end
+    if (alarm !== 1'b0)
+      fail("sweep: alarm is set");
+  endtask
+
+  task automatic last_beat_sweep();
+    int outcome;
+    int previous;
+    int changes;
+
+    if (!sweep_source()) begin
+      fail("sweep: the case does not end with an unload and then a committed step of the same track");
+      return;
+    end
+    previous = NOT_RUN;
+    changes = 0;
+    for (int cycle = 1; cycle <= LAST_BEAT_CYCLES; cycle++)
+      for (int quarter = 1; quarter <= 3; quarter += 2) begin
+        sweep_point(cycle, quarter, outcome);
+        if (outcome != previous && outcome >= 0) begin
+          changes++;
+          previous = outcome;
+        end
+      end
+    if (changes != 1 || previous != IN_FLIGHT)
+      fail($sformatf("sweep: the outcome changed %0d times and ended %s, expected one change from not run to in flight",
+                     changes, outcome_name(previous)));
+  endtask
+
   // MAIN SEQUENCE
   initial begin : main
     errors = 0;
@@ -720,6 +905,8 @@ module rcu_tb;
     out_stall = 0;
     stall_enable = 0;
     sender_reset = 0;
+    sweep_capture = 0;
+    last_taken_ps = 0;
     last_in_ns = 0.0;
     last_out_ns = 0.0;
     idle_done_ns = 0.0;
@@ -787,6 +974,8 @@ module rcu_tb;
     end else begin
       load_case(test_name);
       play_case(CASE_QUIET_CYCLES);
+      if (test_name == "reset_fab")
+        last_beat_sweep();
     end
     if (scan_mode === 1'b1 && (bypass_ready_falls == 0 || bypass_valid_falls == 0))
       fail($sformatf("scan mode: %0d resets met pkt_in_ready high and %0d met pkt_out_valid high, need one each",
