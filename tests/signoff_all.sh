@@ -71,8 +71,16 @@ background_step antenna_rcu_gemv bash tests/antenna_strict.sh --out build/antenn
 background_step antenna_rcu_top bash tests/antenna_strict.sh --out build/antenna/rcu_top \
     build/rcu_top/rcu_top.gds rcu_top
 
+# SURVIVING MUTANTS
+# Each survivor of the sign-off mutant runs against the original RTL, port by port, on every bench
+# run of its level, and the bad case with a mutant that does reach a port.
+background_step survivors bash tests/survivors.sh --out build/survivors
+background_step survivors_bad bash tests/survivors_bad.sh --out build/survivors_bad
+
 # SIGN-OFF COMMAND
+# The top's feed points and partition power must match the layout and the partition's run first.
 step signoff_rcu_gemv signed_off signoff/rcu_gemv.toml
+step supply_sources bash tests/supply_sources_bad.sh
 step signoff_rcu_top signed_off signoff/rcu_top.toml
 
 # OWN CHECKS
@@ -87,6 +95,9 @@ step kit_traces bash tests/compare_traces.sh
 step handoff_check make THREADS="$threads" handoff-check
 step handoff_check_bad bash tests/check_handoff_bad.sh
 step antenna_strict_bad bash tests/antenna_strict_bad.sh
+step gds_top_rcu_gemv python3 scripts/check_gds_top.py build/rcu_gemv/rcu_gemv.gds rcu_gemv
+step gds_top_rcu_top python3 scripts/check_gds_top.py build/rcu_top/rcu_top.gds rcu_top
+step gds_top_bad bash tests/check_gds_top_bad.sh
 step cell_report python3 scripts/cell_report.py
 step area_report make THREADS="$threads" area-report
 wait
