@@ -1,9 +1,8 @@
 #!/usr/bin/env bash
 # Runs the hand-off read-back check on the top's views as they are, then on a copy of the slow
-# timing view in which one arc's delay table is 0.2 ns shorter (the late clock-to-output rise of
-# pkt_out_valid), so that the view is kinder than sign-off. Passes only if the check passes on the
-# first and fails on the second with that port at the slow corner of both modes, and with nothing
-# else.
+# timing view in which the clock-to-output arcs of pkt_out_valid are 0.4 ns shorter, so that the view
+# is kinder than sign-off. Passes only if the check passes on the first and fails on the second with
+# that port at the slow corner of both modes, and with nothing else.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -30,19 +29,18 @@ import sys
 source, target, port = sys.argv[1:4]
 text = open(source).read()
 pin = text.index(f'pin("{port}")')
-# The late arc is the timing group without an sdf_cond; the early one carries it.
-for group in re.finditer(r"timing\(\) \{", text[pin:]):
-    start = pin + group.start()
-    block = text[start:text.index("timing()", start + 1)]
-    if "rising_edge" in block and "sdf_cond" not in block:
-        break
-else:
-    sys.exit(f"no late clock-to-output arc on {port}")
-table = re.search(r"cell_rise\([^)]*\) \{\s*values\(([^;]*)\);", text[start:])
-begin, end = start + table.start(1), start + table.end(1)
-values = re.sub(r"-?\d+\.\d+", lambda number: f"{float(number.group(0)) - 0.2:.5f}", text[begin:end])
-open(target, "w").write(text[:begin] + values + text[end:])
-print(f"{port}: late cell_rise of its clock-to-output arc lowered by 0.2 ns")
+pin_end = text.index("pin(", pin + 1)
+# The view gives each clock-to-output arc twice, with and without an sdf_cond, and the timer takes
+# the longer of the two, so every table of both is lowered.
+tables = [table for table in re.finditer(r"cell_(rise|fall)\([^)]*\) \{\s*values\(([^;]*)\);", text[pin:pin_end])]
+if len(tables) < 4:
+    sys.exit(f"fewer than four delay tables on {port}")
+for table in reversed(tables):
+    begin, end = pin + table.start(2), pin + table.end(2)
+    values = re.sub(r"-?\d+\.\d+", lambda number: f"{float(number.group(0)) - 0.4:.5f}", text[begin:end])
+    text = text[:begin] + values + text[end:]
+open(target, "w").write(text)
+print(f"{port}: {len(tables)} delay tables of its clock-to-output arcs lowered by 0.4 ns")
 EOF
 [ $? -eq 0 ] || { echo "FAIL bad: the broken copy was not written"; exit 1; }
 
