@@ -60,8 +60,8 @@ $(HANDOFF_DIR)/README.txt: flow/handoff.mk
 	echo "corner and by 0.88 at the fast corner, and the same factors apply to timing with these files."; \
 	echo; \
 	echo "The timing views stand for slow (1.08 V, 125 C), typ (1.2 V, 25 C) and fast (1.32 V, -40 C), each"; \
-	echo "written with the SPEF scaled for its corner. They are written without the derates and the input"; \
-	echo "drivers of the constraints, so read them with the 5% derates of rcu_top_func.sdc."; \
+	echo "written with the SPEF scaled for its corner. They carry the 5% derates of the constraints but not"; \
+	echo "their input drivers, so the derates of rcu_top_func.sdc count twice on their clock-to-output arcs."; \
 	echo; \
 	echo "rcu_top_func.sdc and rcu_top_shift.sdc name only clocks and ports. Their port delays count from"; \
 	echo "the clock port, with the mean clock arrival at the port registers at the slow corner in each -max"; \
