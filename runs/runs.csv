@@ -23,3 +23,12 @@ clean_signoff,rcu_gemv,signoff (pass; clean make signoff at 8977162),0.941,0.000
 clean_signoff,rcu_top,signoff (pass; clean make signoff at 8977162),0.470,0.000,0.068,0,0,705983,clean_signoff.rst
 clean_release,rcu_gemv,release (pass),0.941,0.000,0.073,0,0,196946,clean_signoff.rst
 clean_release,rcu_top,release (pass),0.470,0.000,0.068,0,0,705983,clean_signoff.rst
+trial_x2_views,rcu_top,signoff slack (pass; derated views on scaled wires),0.121,0.000,0.061,0,,,clean_1_0_1.rst
+trial_x3_threads8,rcu_top,signoff (pass but record; flat func setup -0.049),0.121,0.000,0.061,0,0,703771,clean_1_0_1.rst
+trial_x4_setup_margin,rcu_top,signoff slack (electrical fail: 302.8 fF over 300),0.204,0.000,0.069,0,,,clean_1_0_1.rst
+trial_x5_slew_limit,rcu_top,eco (flow: reset bound missed by buffer chains),-0.989,-2.390,0.071,,,,clean_1_0_1.rst
+trial_x6_limit_margin,rcu_top,signoff slack (pass; flat func setup -0.078),0.213,0.000,0.069,0,,,clean_1_0_1.rst
+clean_1_0_1,rcu_gemv,signoff (pass; clean make signoff at f777bde),0.941,0.000,0.073,0,0,196946,clean_1_0_1.rst
+clean_1_0_1,rcu_top,signoff (pass; clean make signoff at f777bde),0.420,0.000,0.129,0,0,706790,clean_1_0_1.rst
+clean_1_0_1_release,rcu_gemv,release (pass),0.941,0.000,0.073,0,0,196946,clean_1_0_1.rst
+clean_1_0_1_release,rcu_top,release (pass),0.420,0.000,0.129,0,0,706790,clean_1_0_1.rst
