@@ -7,8 +7,8 @@ lane and cell update, and the four state memories. It has one supply domain and 
 clocks. The behaviour at the ports is given in the Solsona-RCU interface note, and this note covers
 what the chip needs to place, feed, clock, reset and test the block.
 
-The figures come from run ``clean_signoff`` (``runs/runs.csv``), one ``make signoff`` from a clean
-checkout of commit ``8977162``, which ran sign-off on both levels. Each table names its source, so that a later run can
+The figures come from run ``clean_1_0_1`` (``runs/runs.csv``), one ``make signoff`` from a clean
+checkout of commit ``f777bde``, which ran sign-off on both levels. Each table names its source, so that a later run can
 replace it as a whole. Power and IR drop are estimates. They are computed at the typical corner
 only, with the memories and partitions as black boxes that draw the power of their own Liberty
 views and runs.
@@ -16,7 +16,7 @@ views and runs.
 The block
 ---------
 
-Figures from the placement and routing checks of run ``clean_signoff``:
+Figures from the placement and routing checks of run ``clean_1_0_1``:
 
 ==========================  ==============================================================
 figure                      value
@@ -26,7 +26,7 @@ core                        2,928.48 x 1,942.92 um, inset 10.08 um west and east
                             11.34 um south and north
 partitions                  four of 910.56 x 759.78 um, 15.12 um apart in each column
 state memories              four ``RM_IHPSG13_2P_512x32_c2_bm_bist`` in the hub
-placed cells of the top     35,482 cells, 705,983 um2
+placed cells of the top     35,502 cells, 706,790 um2
 signal layers               Metal2 to TopMetal2
 supply layers               Metal1 rails, Metal5 and TopMetal1 straps, TopMetal2 pins
 ==========================  ==============================================================
@@ -40,7 +40,7 @@ Pin map
 Every signal pin lies at the die edge. West pins are 0.72 um deep and 0.20 um wide, south pins
 0.20 um wide and 0.72 um deep. On the west edge, Metal3 and Metal5 pins are stacked at the same
 heights. The pitch is the smallest spacing of pins on one layer, and gaps within a group are
-irregular. Positions are pin centres in ``build/rcu_top/8_eco.def`` of run ``clean_signoff``.
+irregular. Positions are pin centres in ``build/rcu_top/8_eco.def`` of run ``clean_1_0_1``.
 
 ==============  ===============================================  =====  ==============  =======  ========================
 group           ports                                            edge   layers          pitch    position (um)
@@ -92,26 +92,27 @@ TopMetal2 is the kit's last metal, so the chip reaches the straps at their west 
 13 straps beside the keep-out are reached from the west only. Beneath them, the top's TopMetal1
 straps (2.2 um at 75.6 um) tie all straps of one rail together.
 
-The workload draws 169.69 mW at 1.20 V (see "Power"), about 141 mA for each rail (estimate).
+The workload draws 169.77 mW at 1.20 V (see "Power"), about 141 mA for each rail (estimate).
 
-We give the chip 1.5% of the specification's 3% for each rail, for its grid and package down to the
-straps, and keep the other 1.5% for the block's two levels together. Sign-off holds each level alone
-to 1.5%, with every strap held ideal along its whole length. The drops of the two levels add, and
-their sum (``scripts/check_ir_sum.py`` on the two runs) is what counts against the block's share:
+The specification's 3% of static drop per rail is the block's, counted from these feed points down
+to the cells. The chip's own drop up to the feed points is the chip's. The top's sign-off feeds
+each rail at the end of every strap that reaches the die's west or east edge (95 points on ``VDD``
+and 96 on ``VSS``, ``signoff/rcu_top_supply.toml``), so its figure holds the drop along its own
+straps and their TopMetal1 ties, with each partition drawing the power of its own sign-off run.
+The partition's run feeds its TopMetal1 straps as ideal pins. Each level is held to 1.5% by the
+specification's limits, and the sum of the two levels (``scripts/check_ir_sum.py``) to 3%:
 
 =========  =======================  ==================  ==================
 level      run or script            VDD                 VSS
 =========  =======================  ==================  ==================
-top        ``clean_signoff``        0.113% (1.35 mV)    0.093% (1.12 mV)
-partition  ``clean_signoff``        0.112% (1.34 mV)    0.183% (2.19 mV)
-sum        ``check_ir_sum.py``      0.225%              0.276%
+top        ``clean_1_0_1``          0.420% (5.04 mV)    0.422% (5.07 mV)
+partition  ``clean_1_0_1``          0.112% (1.34 mV)    0.183% (2.19 mV)
+sum        ``check_ir_sum.py``      0.532%              0.605%
 =========  =======================  ==================  ==================
 
-The drop along the straps themselves falls in the chip's share. A full strap is about 1,220
-squares of TopMetal2 (about 18 ohm) and carries about 2.8 mA. With the load spread evenly, it drops
-about 6 mV (0.5%) at its middle when fed at both ends and about 25 mV (2.1%) when fed at one end.
-This is hand arithmetic that leaves out the TopMetal1 ties, not a run, so the chip should feed both
-ends where it can and check the drop in its own analysis. Current density was not judged.
+Release 1.0 judged the top with every TopMetal2 strap held ideal, and its IR check then drew no
+current into the partitions, whose power it counted only in the power figure. The top read 0.113%
+on ``VDD`` and 0.093% on ``VSS``. Current density was not judged.
 
 Clocks
 ------
@@ -128,24 +129,23 @@ the two packet FIFOs, a Gray count of the sent output packets and the resets, an
 bound each with one core period and use no clock group. They assume 250 ps of setup and 50 ps of
 hold uncertainty and 5% on-chip variation.
 
-In run ``clean_signoff`` the tree has 2,640 buffers in 12 levels for 5,947 ``core_clk`` sinks
-(the partitions' and memories' clock pins among them) and 297 buffers in 7 levels for 651
-``fab_clk`` sinks. The whole ``core_clk`` tree has 0.234 ns of skew at the slow corner, and the worst
-clock slew is 52.5 ps at the typical corner.
+In run ``clean_1_0_1`` the trees of both clocks have 2,883 buffers for 6,598 clock pins (the
+partitions' and memories' clock pins among them). The trees have 0.173 ns of skew at the slow
+corner, and the worst clock slew is 51.1 ps at the typical corner.
 
 The table gives the insertion delay from the clock pin to the registers at the ports and their port
 skew (the largest distance of one port register's arrival from the mean), from the sign-off clock
-check of run ``clean_signoff``. Both modes have the same arrivals.
+check of run ``clean_1_0_1``. Both modes have the same arrivals.
 
 ==============  ===================  ============  ==========  ==============
 clock           corner               mean arrival  port skew   port registers
 ==============  ===================  ============  ==========  ==============
-``core_clk``    slow, 1.08 V, 125 C  2.148 ns      0.053 ns    5
-``core_clk``    typ, 1.20 V, 25 C    1.346 ns      0.048 ns    5
-``core_clk``    fast, 1.32 V, -40 C  0.888 ns      0.041 ns    5
-``fab_clk``     slow, 1.08 V, 125 C  1.085 ns      0.046 ns    627
-``fab_clk``     typ, 1.20 V, 25 C    0.693 ns      0.025 ns    627
-``fab_clk``     fast, 1.32 V, -40 C  0.471 ns      0.017 ns    627
+``core_clk``    slow, 1.08 V, 125 C  2.212 ns      0.048 ns    5
+``core_clk``    typ, 1.20 V, 25 C    1.383 ns      0.031 ns    5
+``core_clk``    fast, 1.32 V, -40 C  0.917 ns      0.022 ns    5
+``fab_clk``     slow, 1.08 V, 125 C  1.104 ns      0.042 ns    627
+``fab_clk``     typ, 1.20 V, 25 C    0.707 ns      0.024 ns    627
+``fab_clk``     fast, 1.32 V, -40 C  0.480 ns      0.015 ns    627
 ==============  ===================  ============  ==========  ==============
 
 The port budgets below count from this mean arrival, not from the clock pin, so the chip's
@@ -205,16 +205,16 @@ The resets get no hold or removal check, because their release is retimed inside
 ``scan_en`` and ``scan_mode`` are static in each mode.
 
 The slack of the worst path from or to each port group, in func mode at the slow corner for setup
-and at the fast corner for hold, comes from the sign-off timing of run ``clean_signoff``:
+and at the fast corner for hold, comes from the sign-off timing of run ``clean_1_0_1``:
 
 =================  ======================================  ======================================
 ports              setup (slow)                            hold (fast)
 =================  ======================================  ======================================
-packet inputs      +1.692 ns (``pkt_out_ready``)           +0.110 ns (``pkt_in_data[15]``)
-packet outputs     +2.445 ns (``pkt_out_data[1]``)         +0.253 ns (``pkt_in_ready``)
-``alarm``          +3.421 ns                               +0.378 ns
-scan inputs        +3.270 ns, shift +26.937 ns             +0.106 ns, shift +0.106 ns
-scan outputs       +1.785 ns, shift +25.452 ns             +0.373 ns, shift +0.373 ns
+packet inputs      +2.324 ns (``pkt_out_ready``)           +0.129 ns (``pkt_in_data[49]``)
+packet outputs     +2.695 ns (``pkt_out_data[2]``)         +0.240 ns (``pkt_in_ready``)
+``alarm``          +3.466 ns                               +0.386 ns
+scan inputs        +3.171 ns, shift +26.838 ns             +0.178 ns, shift +0.178 ns
+scan outputs       +2.723 ns, shift +26.216 ns             +0.284 ns, shift +0.284 ns
 =================  ======================================  ======================================
 
 Scan
@@ -281,13 +281,14 @@ Left to the chip
 * Antenna rules across the block edge. Each of the 83 inputs has an ``sg13g2_antennanp`` diode
   beside its pin, and the block's antenna check covers only its own wires, so the chip's wires to
   the pins must be checked on the merged layout.
-* The supply network down to the TopMetal2 straps, with its IR drop and current density.
+* The supply network up to the feed points at the ends of the TopMetal2 straps, with its IR drop,
+  and current density everywhere.
 * Memory test, which the block does not provide.
 
 Power
 -----
 
-Power at the workload comes from the sign-off power check of run ``clean_signoff``, at the
+Power at the workload comes from the sign-off power check of run ``clean_1_0_1``, at the
 typical corner (1.20 V, 25 C) in func mode, and is an estimate. The activity is that of the bench
 run ``workload`` (66 back-to-back LSTM steps, 358,268 ns) simulated without cell delays, so glitch
 power is left out. Each partition counts with the power of its own sign-off run, whose activity is
@@ -296,10 +297,10 @@ the partition bench's workload of blocks streamed back to back.
 ===================================================  =============
 part                                                 power
 ===================================================  =============
-whole block, both levels                             169.69 mW
+whole block, both levels                             169.77 mW
 one partition                                        35.33 mW
-top's own cells and state memories (difference)      28.38 mW
-clock network of the top's own cells                 7.47 mW
+top's own cells and state memories (difference)      28.45 mW
+clock network of the top's own cells                 7.57 mW
 leakage of the top's own cells                       0.011 mW
 ===================================================  =============
 
@@ -331,17 +332,34 @@ file                                                  contents
 
 The kit's extraction rules are nominal only, so both SPEF files are nominal. Sign-off scales their
 capacitance by 1.12 at the slow corner and by 0.88 at the fast corner, and chip timing should do the
-same. ``constraints/rcu_top.sdc`` takes its port delays from a Tcl procedure that the sign-off
-command installs, so the hand-off SDC files are written by the timer on the routed top with those
-delays resolved to numbers, and need no other file. The ``_inner`` files add the exceptions inside
-the top, for timing with the final netlist.
+same. Each timing view of both levels is written in a session of its own corner from the nominal
+SPEF scaled in that way. ``constraints/rcu_top.sdc`` takes its port delays from a Tcl procedure that
+the sign-off command installs, so the hand-off SDC files are written by the timer on the routed top
+with those delays resolved to numbers, and need no other file. Each port delay then counts from the
+clock port and holds the clock arrival at the port's reference register as sign-off times it, late
+for an input's maximum delay and early for its minimum. The ``_inner`` files add the exceptions
+inside the top, for timing with the final netlist.
 
-The timing views leave out the 5% derates and the input drivers of the constraints.
-``make handoff-check`` reads the top's abstract, timing views and standalone constraints around one
-instance and compares the slack of every budgeted port with the routed top, setup at slow and hold
-at fast in both modes, within 0.15 ns. Against the sign-off timing, which also scales the wires,
-the views read up to about 0.3 ns more slack at slow and 0.08 ns more at fast, so the chip should
-keep that much margin at the block's ports.
+The timing views carry the constraints' 5% derates, which the timing model builds into its setup,
+hold and delay arcs, and leave out the input drivers. Read with the hand-off constraints, which
+derate again, the clock-to-output arcs count the derates twice, so an output reads less slack than
+at sign-off. ``make handoff-check`` reads the top's abstract, timing views and standalone
+constraints around one instance and compares the slack of every budgeted port, setup at slow and
+hold at fast in both modes, with the top's sign-off run. A view may read at most 50 ps more slack
+than sign-off. In run ``clean_1_0_1`` the views read:
+
+======  =========  =========================================  =========================================
+corner  check      most slack over sign-off                   least slack under sign-off
+======  =========  =========================================  =========================================
+slow    setup      +0.040 ns (``scan_in[10]``)                -0.593 ns (``pkt_in_data[54]``)
+fast    hold       +0.022 ns (``scan_in[8]``)                 -0.097 ns (``alarm``)
+======  =========  =========================================  =========================================
+
+Sign-off's timing table gives each endpoint's worst path only, so an input whose worst path ends
+at a register that another startpoint reaches later shows a looser figure there than in the views.
+For ``pkt_in_data[54]`` the timer on the routed top gives +3.396 ns to ``u_fifo_in.expect_header``
+and the view +3.398 ns, while sign-off's table lists that input only at the FIFO words, with
++3.990 ns. Both modes give the same differences.
 
 Known limits
 ------------

@@ -313,16 +313,16 @@ top, own logic             25,149  6,518        500,619           602,601
 =========================  ======  ===========  ================  =================
 
 After layout the levels hold these placed instances (``scripts/cell_report.py`` on the final
-layouts of run ``clean_signoff``). Repair buffers are the buffers, inverters and delay cells that
+layouts of run ``clean_1_0_1``). Repair buffers are the buffers, inverters and delay cells that
 timing, slew, fanout, hold and port repair added. The kit has no tap cells.
 
-==========  =======  =========  ======  =====  ======  =====  ======  ========  =============
-level       planned  synthesis  logic   ties   repair  clock  diodes  fill and  without fill
-                                                       tree           decap
-==========  =======  =========  ======  =====  ======  =====  ======  ========  =============
-partition   16,000   9,175      8,951   462    1,513   388    103     12,462    11,417
-top, own    14,000   25,178     23,123  1,026  7,663   2,937  733     114,259   35,482
-==========  =======  =========  ======  =====  ======  =====  ======  ========  =============
+==========  =======  =========  ======  =====  ======  =====  ======  =======  =====  =============
+level       planned  synthesis  logic   ties   repair  clock  diodes  fill     decap  without fill
+                                                       tree
+==========  =======  =========  ======  =====  ======  =====  ======  =======  =====  =============
+partition   16,000   9,175      8,951   462    1,513   388    103     12,462   0      11,417
+top, own    14,000   25,178     23,117  1,026  7,751   2,883  725     114,034  0      35,502
+==========  =======  =========  ======  =====  ======  =====  ======  =======  =====  =============
 
 The partition is smaller than estimated because its lanes are plain 8 x 8 multipliers with one
 accumulator each. The top is larger, because its 6,518 flip-flops include the two 64 x 16
@@ -468,6 +468,7 @@ script                          checks
 ``tests/scan_reset.sh``         the scan-mode reset procedure leaves every reset register at its
                                 reset value, control outputs low
 ``tests/four_state_reset.sh``   no control output unknown after reset, in four-state simulation
+                                from an unknown start and eight random starts
 ``tests/compare_traces.sh``     identical beats and port values at every edge in both kits
 ``make top-flat``               flat timing of both levels, both modes, slow and fast, with the
                                 parasitics scaled as sign-off scales them
@@ -476,8 +477,14 @@ script                          checks
                                 orientation, chains and routing layers
 ``tests/antenna_strict.sh``     the kit's antenna deck with diodes counted only below the summed
                                 layer, on both GDS, within 1.1 times the limit
-``make handoff-check``          the top's hand-off views against the routed top, per port
+``make handoff-check``          the top's hand-off views against the top's sign-off figures, per
+                                port, at most 50 ps kinder
 ``tests/check_lanes.sh``        the elaboration check on ``LANES``
+``scripts/check_gds_top.py``    each GDS holds one top cell, the block
+``scripts/supply_sources.py``   the top's committed feed points and partition power match the
+                                layout and the partition's run
+``tests/survivors.sh``          every surviving mutant gives the same ports as the RTL in every
+                                bench run of its level
 ==============================  ================================================================
 
 Each was seen to fail on a bad input. All but flat timing keep a bad-input script beside them;

@@ -1,0 +1,81 @@
+Releases
+========
+
+Each release of the recurrent cell unit is one commit of this repository, signed off by one
+``make signoff`` from a clean checkout of that commit with an empty build folder, followed by
+``make release`` on the same layouts. The run records in ``runs/`` hold the figures. A release has
+no tag; the commit names it.
+
+1.0
+---
+
+========================  ==================================================================
+commit                    ``8977162``
+sign-off runs             ``clean_signoff`` (``runs/clean_signoff.rst``): SIGNOFF PASS at
+                          both levels with ``--record``, 17 of 17 own checks; the release
+                          bars passed at both levels (30 and 31 checks)
+========================  ==================================================================
+
+What it holds:
+
+* Both levels from the RTL to GDS, the hand-off views (``make handoff``) and their read-back
+  against the routed top, and the integration notes.
+* The partition's port-level bench as its design bench, the scan-mode reset procedure and its
+  check, flat timing with scaled parasitics and the stricter antenna deck in ``make signoff``.
+
+Open at this release:
+
+* Metal fill and density at both levels, and the kit's extra DRC rules at the top.
+* Nominal extraction only. The hand-off SPEF and timing views were nominal, and the views read up
+  to about 0.3 ns more slack than sign-off at the slow corner.
+* ``rcu_top.gds`` carried two stray top cells from the memory kit beside ``rcu_top``.
+* The top's fill held 18 decap cells.
+* IR drop was judged with every TopMetal2 strap held ideal.
+* Mutant survivors: two at the partition and three at the top, shown unreachable by argument only.
+* The four-state reset check played one seed.
+
+1.0.1
+-----
+
+========================  ==================================================================
+commit                    ``f777bde``, with ``4d4ba99`` (a bad-case script) and ``0e19222``
+                          (the text of the hand-off note) after it; neither changes a layout,
+                          view or netlist
+sign-off runs             ``clean_1_0_1`` (``runs/clean_1_0_1.rst``), from a clean checkout
+                          of ``f777bde``: SIGNOFF PASS at both levels with ``--record``, 22
+                          of 23 own checks, the 23rd (a bad case that changed only one of
+                          two arcs) mended in ``4d4ba99`` and passed on the same build; the
+                          release bars passed at both levels (30 and 31 checks)
+========================  ==================================================================
+
+The RTL is unchanged. The layouts of both levels were built again from the RTL, and the top's
+layout changed, because its flow reads the partition's new timing views and gained a stage.
+
+What changed:
+
+* Each GDS holds exactly one top cell, the block's, and ``make signoff`` checks it.
+* The release list replaces the tag that the README had claimed.
+* The top's IR drop is judged from feed points at the ends of its TopMetal2 straps, with each
+  partition drawing the power of its own run. The integration notes give the specification's 3% to
+  the block from those points down.
+* The timing views of both levels are written with the parasitics scaled for their corner as at
+  sign-off, and the standalone constraints count each port delay from the derated clock arrival at
+  its reference register. ``make handoff-check`` compares every budgeted port with the top's
+  sign-off figures and allows no view to read more than 50 ps more slack.
+* The top's flow gained an ECO stage that repairs on the extracted routed wires, after flat timing
+  missed func setup at slow by 0.078 ns on the moved layout. The route stage replaces the decap
+  cells of the router's antenna cure with plain fill.
+* The top's bench sweeps a fabric reset over a step's last beat. ``tests/survivors.sh`` shows by
+  runs that the five surviving mutants reach no port.
+* The size report gives area per class and fails on an unclassified instance, the stricter antenna
+  deck has a case joined only through Metal2, and the four-state reset check plays eight random
+  starts.
+
+Open at this release:
+
+* Metal fill and density at both levels, and the kit's extra DRC rules at the top.
+* Nominal extraction only, scaled by 1.12 and 0.88 at the corners. Current density in the supply
+  grid was not judged.
+* Mutant survivors: two at the partition and three at the top, each shown by runs to change no
+  port, ``beat_valid`` only between two outcomes that the interface note allows.
+* The top's IR check draws the partitions' power only because the configuration names it.

@@ -10,21 +10,21 @@ synthesized for sky130 as the reference.
 
 ![Routed top level: four partitions around the hub with the state memories, keep-out at the northeast corner](doc/rcu_top_final.png)
 
-**Status: signed off.** One `make signoff` from a clean checkout of commit `8977162`, with an empty build folder (run `clean_signoff`, `runs/clean_signoff.rst`), built both levels from the RTL to GDS and gave SIGNOFF PASS for the partition `rcu_gemv` and the top `rcu_top`, and all 17 own checks passed. `make release` then ran the release bars on the same layouts, and both levels passed them (SIGNOFF PASS with `--release`). The release is tagged `v1.0` at that commit.
+**Status: signed off, release 1.0.1.** One `make signoff` from a clean checkout of commit `f777bde`, with an empty build folder (run `clean_1_0_1`, `runs/clean_1_0_1.rst`), built both levels from the RTL to GDS and gave SIGNOFF PASS for the partition `rcu_gemv` and the top `rcu_top`. Of its 23 own checks, 22 passed; the bad case of the hand-off check failed because it changed only one of a port's two arcs, was mended in commit `4d4ba99` (a test script only) and passed on the same build. `make release` then passed the release bars at both levels on the same layouts. The releases, each named by its commit, are listed in `doc/releases.rst`.
 
 ## Targets and measured results
 
-Every figure below comes from run `clean_signoff` at commit `8977162`: sign-off figures from its
+Every figure below comes from run `clean_1_0_1` at commit `f777bde`: sign-off figures from its
 two sign-off runs (recorded in `runs/signoff.csv`), bench figures from the same runs, and the
 others from the own checks that `make signoff` ran.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup at slow (1.08 V, 125 C) | 8.333 ns | partition +0.941 ns, top +0.470 ns, with 5% OCV and 250 ps uncertainty | sign-off `slack` |
-| hold, fast corner | 50 ps uncertainty | partition +0.073 ns, top +0.068 ns | sign-off `slack` |
-| flat timing across the levels | both modes, slow and fast | func: setup +0.437 ns at slow, hold +0.063 ns at fast; shift: +2.904 ns, +0.063 ns; parasitics scaled 1.12 and 0.88 | `make top-flat` |
+| core clock, setup at slow (1.08 V, 125 C) | 8.333 ns | partition +0.941 ns, top +0.420 ns, with 5% OCV and 250 ps uncertainty | sign-off `slack` |
+| hold, fast corner | 50 ps uncertainty | partition +0.073 ns, top +0.129 ns | sign-off `slack` |
+| flat timing across the levels | both modes, slow and fast | func: setup +0.205 ns at slow, hold +0.063 ns at fast; shift: +2.816 ns, +0.063 ns; parasitics scaled 1.12 and 0.88 | `make top-flat` |
 | fabric clock | 10 ns, asynchronous | included in the sign-off slack above; crossings bounded at 8.333 ns | sign-off `slack`, `crossings` |
-| scan shift | 25 MHz | top shift setup +3.672 ns; all 11 chains shift in simulation | sign-off `slack`, `tests/scan_shift.sh` |
+| scan shift | 25 MHz | top shift setup +3.604 ns; all 11 chains shift in simulation | sign-off `slack`, `tests/scan_shift.sh` |
 | packet input and output delays | 4.5 ns and 5.0 ns on `fab_clk` | met, counted from the mean clock arrival | sign-off `sdc`, `slack` |
 | alarm output delay | 3.3 ns on `core_clk` | met | sign-off `sdc`, `slack` |
 | step latency | <= 640 core cycles | 628 | bench `workload` |
@@ -33,7 +33,7 @@ others from the own checks that `make signoff` ran.
 | outlines | top 1.5:1, partition 1.2:1 | 1.500 (2,948.64 x 1,965.60 um), 1.198 (910.56 x 759.78 um); both within the outline goals | floorplan check, sign-off `goals` |
 | plain channels between partitions | <= 25 um | 15.12 um | floorplan check |
 | routing layers | partition Metal1-Metal5 + TopMetal1 grid, top to TopMetal2 | held | sign-off `routing`, floorplan check |
-| static IR drop | 3% per rail, 1.5% per level | partition 0.183%, top 0.113%; sum 0.225% (VDD) and 0.276% (VSS) | sign-off `ir`, `scripts/check_ir_sum.py` |
+| static IR drop | 3% per rail, 1.5% per level | partition 0.183%, top 0.422% fed at the strap ends; sum 0.532% (VDD) and 0.605% (VSS) | sign-off `ir`, `scripts/check_ir_sum.py` |
 | antennas, stricter deck | ratio within 1.1 times the limit | no marker on either GDS | `tests/antenna_strict.sh` |
 | scan-mode reset | every reset register at its reset value | 680 register bits, from unknown, random and all-ones starts | `tests/scan_reset.sh` |
 | lanes | 16 (12 to 16 accepted) | 16; 15 is rejected at elaboration | `tests/check_lanes.sh` |
@@ -42,10 +42,10 @@ others from the own checks that `make signoff` ran.
 Size. Synthesis counts are the sign-off `size` figures; placed instances come from
 `scripts/cell_report.py` on the final layouts. The planned sizes are the specification's.
 
-| level | planned | synthesis | placed logic | tie cells | repair buffers | clock tree | diodes | fill and decap | placed without fill |
-|---|---|---|---|---|---|---|---|---|---|
-| partition `rcu_gemv` | 16,000 | 9,175 | 8,951 | 462 | 1,513 | 388 | 103 | 12,462 | 11,417 |
-| top, own cells | 14,000 | 25,178 | 23,123 | 1,026 | 7,663 | 2,937 | 733 | 114,259 | 35,482 |
+| level | planned | synthesis | placed logic | tie cells | repair | clock tree | diodes | fill | decap | placed without fill |
+|---|---|---|---|---|---|---|---|---|---|---|
+| partition `rcu_gemv` | 16,000 | 9,175 | 8,951 | 462 | 1,513 | 388 | 103 | 12,462 | 0 | 11,417 |
+| top, own cells | 14,000 | 25,178 | 23,117 | 1,026 | 7,751 | 2,883 | 725 | 114,034 | 0 | 35,502 |
 
 The kit has no tap cells. Both kits at synthesis, from `make ref-synth area-report` in the same run:
 
@@ -72,23 +72,30 @@ Closed:
 
 - Specification, interface note, design review and integration notes (`doc/`), with every review
   case covered by a bench run, a layout run or an own check, and the kit comparison.
-- Bit-exact reference model and the generated bench cases; the top's bench (eleven runs) and the
-  partition's own port-level bench (seven runs), each the design bench of its level.
-- Both levels from RTL to GDS in one clean `make signoff`: SIGNOFF PASS at both, every own check
-  passed (run `clean_signoff`).
-- Hand-off views of both levels (`make handoff`), read back against the routed top.
+- Bit-exact reference model and the generated bench cases; the top's bench (eleven runs, with a
+  fabric reset swept over a step's last beat) and the partition's own port-level bench (seven
+  runs), each the design bench of its level.
+- Both levels from RTL to GDS in one clean `make signoff`: SIGNOFF PASS at both and the release
+  bars at both (run `clean_1_0_1`).
+- Hand-off views of both levels (`make handoff`) on the parasitics that sign-off uses at each
+  corner, each GDS with one top cell, and every budgeted port of the top's views compared with
+  the top's sign-off figures (no port more than 50 ps kinder).
+- IR drop of the top from the feed points at its strap ends, with the partitions' power.
 
 Open:
 
 - Metal fill and the density rules at both levels, and the kit's extra DRC rules at the top, which
   sign-off leaves out above 10,000 cells. Both are left to the chip (`doc/integration.rst`).
 - Extraction rules are nominal only, so the corner parasitics rest on scaling by 1.12 and 0.88,
-  and the hand-off SPEF is nominal.
+  and the hand-off SPEF is nominal. Current density in the supply grid was not judged.
 - Mutant survivors: two at the partition (the accumulate enable and `valid_s3` without reset) and
   three at the top (`status_held[2]`, a clock inversion on one cell-update word, `beat_valid` without
-  reset). Each was traced and changes no port under inputs that the interface note allows; the
-  bars are met at both levels.
-- The four-state reset check plays the probe run with one seed only.
+  reset). `tests/survivors.sh` plays every bench run of the level on each and finds every port
+  identical; `beat_valid` reaches a port only in a case that moves a step between the two outcomes
+  that the interface note allows (`runs/survivors.rst`). The bars are met at both levels.
+- The top's sign-off IR check drew no current into the partitions unless their power is named, so
+  `signoff/rcu_top_supply.toml` names it from the partition's run. Its power figure counted them
+  either way.
 
 ## Use
 
