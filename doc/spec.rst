@@ -356,32 +356,133 @@ The outline is derived from the measured area. 175,924 um2 of cells after scan r
 Top
 ~~~
 
-The top is 1.5:1 with a central hub column. Its width is set by the hub. Between the two rows of
-partitions, every wire that crosses the hub must pass the state memories, which block Metal1 to
-Metal4 while the partitions block every layer up to TopMetal1. The first floorplan, with the height
-set by two stacked partitions and the keep-out strip (2,733.12 x 1,821.96 um, hub 881.84 um), left
-93 um columns beside the memories: 1,063 wires had to cross a cut through the lower memory pair
-with 742 tracks, and no router setting found more than 974 (``runs/top_route_signoff.rst``). The hub
-is therefore a memory wide plus two columns of 200 um, 1,097.36 um, and the die grows in height to
-keep 1.5:1, to 2,948.64 x 1,965.60 um.
+The top is 1.5:1 with a central hub column between two columns of partitions. Partitions 0 and 1
+form the north row and 2 and 3 the south row. Partitions 0 and 2 stand west of the hub and are
+mirrored, so that every partition's pin segment faces the hub, and the broadcast, drain and commit
+paths have about the same length for all four. The hub holds the control, broadcast, drain receiver,
+nonlinearity lane, cell update and the four state memories.
 
-* Partitions 0 and 1 form the north row and 2 and 3 the south row, 15.12 um apart. Partitions 0 and
-  2 stand west of the hub and are mirrored, so that every partition's pin segment faces the hub.
-  The broadcast, drain and commit paths therefore have about the same length for all four.
-* The hub holds the control, broadcast, drain receiver, nonlinearity lane, cell update and the four
-  state memories, in two face-to-face pairs centred on each row's partition pin band.
-* The 250 um keep-out at the northeast corner has a placement blockage and a routing blockage on
-  every layer, its rows are cut, and the grid stops 2 um short of it. It forces a strip across the
-  north of the die, 414.58 um high, whose west end holds the fabric-clock logic and the packet pins.
-* Packet, clock and reset pins are on the west edge at the strip. ``alarm`` and the scan pins are on
-  the south edge under the hub.
-* Grid: TopMetal2 straps, 2.4 um wide at a 37.8 um pitch, over the whole die join the partitions'
-  TopMetal1 supply pins. Straps wider than 2.5 um would bring the wide-line spacing rule of
-  TopMetal2 (5 um) onto the signal wires beside them. Outside the partitions the top adds Metal1
-  rails, Metal5 straps across the state memories and TopMetal1 straps, all tied to TopMetal2
-  (review case R9).
+Outline
+^^^^^^^
 
-The top's own cells after scan replacement take 601,748 um2, 27.0% of the free core.
+The height is set by the east column, which holds two partitions and the keep-out:
+
+==========================================  ==========
+item                                        um
+==========================================  ==========
+core margin, south and north (3 rows each)  2 x 11.34
+partitions 1 and 3                          2 x 759.78
+channel between them (4 rows, at most 25)   15.12
+clearance to the keep-out (3 rows)          11.34
+keep-out                                    250.00
+sum                                         1,818.70
+in whole rows of 3.78 um                    1,821.96
+==========================================  ==========
+
+At 1.5:1 the die is 2,733.12 x 1,821.96 um (4,979,635 um2, in whole sites of 0.48 um), under the
+goal of 5,000,000 um2. The core margin is 10.08 um (21 sites) at the west and east edges, so the
+core is 2,712.96 x 1,799.28 um, and the hub is what the partitions leave of it: 2,712.96 - 2 x
+910.56 - 2 x 5 um of halo = 881.84 um, from x = 925.64 to 1,807.48 um. One more row would give
+5,000,483 um2, so this topology has no spare height and no hub wider than 881.84 um.
+
+Release 1.0.1 had the same partitions on a die of 2,948.64 x 1,965.60 um with a hub of 1,097.36 um.
+Its state memories stood upright, in face-to-face pairs across the hub, and a wire between the two
+partition rows could pass a memory only on TopMetal1 or in the columns beside it. On a hub of 881.84
+um those columns were 93 um wide, and the first global route put 1,063 wires across a cut through
+the lower memory of the south pair against 742 tracks (``runs/top_route_signoff.rst``). The hub was
+widened to 1,097.36 um to fix that, and the die grew to keep 1.5:1.
+
+State memories
+^^^^^^^^^^^^^^
+
+Upright pairs do not fit the smaller outline (review cases R10 and R11). The memories are turned
+instead, so that no memory stands across the hub's north-south traffic.
+
+* Each pair is two memories turned by 90 degrees, face to face about a vertical channel of 90.72 um
+  (189 sites) that holds the registers at their pins. The west memory is R90, with its pin edge
+  facing east, and the east memory MXR90, with its pin edge facing west, so equal pins of the two
+  memories stand at the same height. A turned memory is 219.77 um wide and 685.49 um high, and a
+  pair is 530.26 um wide.
+* The pairs are centred in the hub, with their west edges at x = 1,101.32 um. Columns of 175.68 um
+  (west) and 175.90 um (east) stay free beside them, 170 um once the 5 um halos are taken off.
+* There is one pair for each partition row, centred on the row: the south pair from y = 49.14 to
+  734.63 um and the north pair from 824.04 to 1,509.53 um (10 rows above each row's bottom edge).
+  The partition pin segments (y = 219.24 to 562.80 um in the south row, 994.14 to 1,337.70 um in the
+  north row) therefore face the memories' sides across the columns, and a wire from a partition
+  pin to the hub's logic runs east or west on Metal3 or Metal5, over a memory where it must.
+* The hub's logic takes the columns, the pairs' channels, the band of 89.41 um between the two
+  pairs and the strip above the north pair.
+
+Wires against tracks
+^^^^^^^^^^^^^^^^^^^^
+
+A memory blocks Metal1 to Metal4. Metal2, Metal4 (0.48 um pitch) and TopMetal1 (2.28 um pitch) are
+the vertical signal layers. The flow keeps 40% of Metal2 and 10% of Metal4 in reserve for the
+router. TopMetal1 gives 387 tracks across the hub, less about 47 to the core straps and, through a
+pair, about 47 more to the memories' own straps. For every horizontal cut of the hub:
+
+=================================  ==========  ================  ==========================
+horizontal cut of the hub          free width  Metal2 and        all vertical tracks,
+                                   on Metal2   Metal4 tracks     after reserve
+                                   and Metal4
+=================================  ==========  ================  ==========================
+below the south pair (y < 49)      881.84 um   3,674             2,755 + 340 = 3,095
+through a pair                     442.30 um   1,843             1,382 + 293 = 1,675
+between the pairs (y 735 to 824)   881.84 um   3,674             3,095
+above the north pair (y > 1,510)   881.84 um   3,674             3,095
+=================================  ==========  ================  ==========================
+
+The demand at a cut through a pair is bounded by the nets that connect the two sides: the 314
+partition signals of one row, the 150 nets of one pair, the 25 south pins, and the broadcast, load
+and drain nets between the hub's logic and the rows. The most ever counted at one cut was 1,063, in
+the first route of release 1.0 on upright pairs, which is 63% of the 1,675 tracks through a turned
+pair. Release 1.0.1 put 797 wires across the same cut. After global placement the flow counts the
+nets that cross each cut of the hub against that cut's tracks (``scripts/hub_cuts.tcl``), and a
+layout goes to routing only where no cut needs more than 70% of its tracks.
+
+Pins
+^^^^
+
+* Packet, clock and reset pins are on the west edge at the strip above the north row, from y =
+  1,551.02 to 1,810.62 um. The fabric-clock logic is placed beside them.
+* ``alarm`` and the scan pins are on the south edge under the hub, between x = 925.64 and 1,807.48
+  um. The south pair ends 37.8 um above the core's edge, so the pins' Metal4 is clear of it.
+* Pins use Metal3 and Metal5 on the west edge and Metal4 on the south edge.
+
+Keep-out and channels
+^^^^^^^^^^^^^^^^^^^^^
+
+* The 250 um keep-out at the northeast corner, from (2,483.12, 1,571.96) to (2,733.12, 1,821.96) um,
+  has a placement blockage and a routing blockage on every layer, its rows are cut, and the grid
+  stops short of it. It forces a strip across the north of the die, 259.60 um high from the
+  partitions' halo to the core's top edge.
+* The channels between stacked partitions are 15.12 um, plain, with a placement blockage and no rows.
+
+Grid
+^^^^
+
+* TopMetal2 straps, 2.4 um wide at a 37.8 um pitch, run over the whole die and join the
+  partitions' TopMetal1 supply pins. Straps wider than 2.5 um would bring the wide-line spacing rule
+  of TopMetal2 (5 um) onto the signal wires beside them.
+* Outside the partitions the top has Metal1 rails and TopMetal1 straps (2.2 um at a 75.6 um pitch),
+  all tied to TopMetal2 (review case R9).
+* A turned memory's Metal4 supply pins run east and west, parallel to Metal5, so Metal5 can't cross
+  them. Each memory gets its own TopMetal1 straps instead, 2.2 um wide at a 37.8 um pitch, with via
+  stacks to the Metal4 pins below and to TopMetal2 above. Within 47 um of the pin edge only short
+  ``VDD!`` pins lie, and the array supply ``VDDARRAY!`` lies beyond 53 um, so the pitch is chosen to
+  put at least one power strap over each region.
+* The straps are fed at their west and east ends. The straps in the top 250 um end at the keep-out
+  and are fed from the west only. The feed points are written from the layout into
+  ``signoff/rcu_top_supply.toml`` (integration notes, "Supply").
+
+Utilization
+^^^^^^^^^^^
+
+The free core is the core (4,881,374 um2) less the partitions (2,767,319 um2), the state memories
+(602,601 um2), the 57,259 um2 of the keep-out inside the core and the two channels (27,535 um2):
+1,426,660 um2, or 1.43 mm2. The top's own cells after scan replacement (601,748 um2) fill 42.2% of
+it, and the 705,983 um2 placed in release 1.0.1 would fill 49.5%, under the 53% that the flow
+allows.
 
 Constraints
 -----------
