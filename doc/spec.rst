@@ -365,25 +365,29 @@ nonlinearity lane, cell update and the four state memories.
 Outline
 ^^^^^^^
 
-The height is set by the east column, which holds two partitions and the keep-out:
+The height is set by the east column, which holds two partitions and the keep-out. The keep-out
+reaches the die's corner, so the north core margin lies inside it:
 
 ==========================================  ==========
 item                                        um
 ==========================================  ==========
-core margin, south and north (3 rows each)  2 x 11.34
+core margin, south (3 rows)                 11.34
 partitions 1 and 3                          2 x 759.78
 channel between them (4 rows, at most 25)   15.12
 clearance to the keep-out (3 rows)          11.34
-keep-out                                    250.00
-sum                                         1,818.70
-in whole rows of 3.78 um                    1,821.96
+keep-out, to the die's north edge           250.00
+sum                                         1,807.36
+in whole rows of 3.78 um                    1,810.62
 ==========================================  ==========
 
-At 1.5:1 the die is 2,733.12 x 1,821.96 um (4,979,635 um2, in whole sites of 0.48 um), under the
-goal of 5,000,000 um2. The core margin is 10.08 um (21 sites) at the west and east edges, so the
-core is 2,712.96 x 1,799.28 um, and the hub is what the partitions leave of it: 2,712.96 - 2 x
-910.56 - 2 x 5 um of halo = 881.84 um, from x = 925.64 to 1,807.48 um. One more row would give
-5,000,483 um2, so this topology has no spare height and no hub wider than 881.84 um.
+The die is three rows taller than that, 1,821.96 um, which leaves 25.94 um between partition 1 and
+the keep-out. At 1.5:1 it is 2,733.12 x 1,821.96 um (4,979,635 um2, in whole sites of 0.48 um),
+under the goal of 5,000,000 um2. The core margin is 10.08 um (21 sites) at the west and east edges
+and 11.34 um at the south and north, so the core is 2,712.96 x 1,799.28 um, and the hub is what the
+partitions leave of it: 2,712.96 - 2 x 910.56 - 2 x 5 um of halo = 881.84 um, from x = 925.64 to
+1,807.48 um. One more row would give 5,000,483 um2. The smallest die in whole rows, 2,716.32 x
+1,810.62 um, would narrow the hub to 865.04 um and the columns beside the memories by 8.4 um each,
+for 1.2% less area, so the three spare rows are kept for the columns.
 
 Release 1.0.1 had the same partitions on a die of 2,948.64 x 1,965.60 um with a hub of 1,097.36 um.
 Its state memories stood upright, in face-to-face pairs across the hub, and a wire between the two
@@ -416,29 +420,31 @@ instead, so that no memory stands across the hub's north-south traffic.
 Wires against tracks
 ^^^^^^^^^^^^^^^^^^^^
 
-A memory blocks Metal1 to Metal4. Metal2, Metal4 (0.48 um pitch) and TopMetal1 (2.28 um pitch) are
-the vertical signal layers. The flow keeps 40% of Metal2 and 10% of Metal4 in reserve for the
-router. TopMetal1 gives 387 tracks across the hub, less about 47 to the core straps and, through a
-pair, about 47 more to the memories' own straps. For every horizontal cut of the hub:
+A memory blocks Metal1 to Metal4. Metal2 and Metal4 (0.48 um tracks) and TopMetal1 are the
+vertical signal layers. TopMetal1 has 2.28 um tracks, but its width and spacing of 1.64 um each let
+a wire use only every second track, and its supply straps take a few more. The flow keeps 40% of
+Metal2 and 10% of Metal4 in reserve for the router. A net can cross a horizontal cut anywhere
+between the partitions' pin edges, 891.84 um apart, and the tracks there are:
 
 =================================  ==========  ================  ==========================
 horizontal cut of the hub          free width  Metal2 and        all vertical tracks,
                                    on Metal2   Metal4 tracks     after reserve
                                    and Metal4
 =================================  ==========  ================  ==========================
-below the south pair (y < 49)      881.84 um   3,674             2,755 + 340 = 3,095
-through a pair                     442.30 um   1,843             1,382 + 293 = 1,675
-between the pairs (y 735 to 824)   881.84 um   3,674             3,095
-above the north pair (y > 1,510)   881.84 um   3,674             3,095
+below the south pair (y < 49)      891.84 um   3,716             2,787 + 186 = 2,973
+through a pair                     452.30 um   1,884             1,413 + 178 = 1,591
+between the pairs (y 735 to 824)   891.84 um   3,716             2,787 + 184 = 2,971
+above the north pair (y > 1,510)   891.84 um   3,716             2,973
 =================================  ==========  ================  ==========================
 
 The demand at a cut through a pair is bounded by the nets that connect the two sides: the 314
 partition signals of one row, the 150 nets of one pair, the 25 south pins, and the broadcast, load
 and drain nets between the hub's logic and the rows. The most ever counted at one cut was 1,063, in
-the first route of release 1.0 on upright pairs, which is 63% of the 1,675 tracks through a turned
+the first route of release 1.0 on upright pairs, which is 67% of the 1,591 tracks through a turned
 pair. Release 1.0.1 put 797 wires across the same cut. After global placement the flow counts the
-nets that cross each cut of the hub against that cut's tracks (``scripts/hub_cuts.tcl``), and a
-layout goes to routing only where no cut needs more than 70% of its tracks.
+nets that cross each cut of the hub against that cut's tracks (``make top-cuts``,
+``scripts/hub_cuts.tcl``), and a layout goes to routing only where no cut needs more than 70% of
+its tracks.
 
 Pins
 ^^^^
@@ -462,15 +468,16 @@ Grid
 ^^^^
 
 * TopMetal2 straps, 2.4 um wide at a 37.8 um pitch, run over the whole die and join the
-  partitions' TopMetal1 supply pins. Straps wider than 2.5 um would bring the wide-line spacing rule
-  of TopMetal2 (5 um) onto the signal wires beside them.
+  partitions' TopMetal1 supply pins. Straps wider than 5.0 um would bring the wide-line spacing
+  rule of TopMetal2 (5 um over a parallel run of 50 um) onto the signal wires beside them. The IR
+  drop leaves no need for wider straps.
 * Outside the partitions the top has Metal1 rails and TopMetal1 straps (2.2 um at a 75.6 um pitch),
   all tied to TopMetal2 (review case R9).
 * A turned memory's Metal4 supply pins run east and west, parallel to Metal5, so Metal5 can't cross
   them. Each memory gets its own TopMetal1 straps instead, 2.2 um wide at a 37.8 um pitch, with via
   stacks to the Metal4 pins below and to TopMetal2 above. Within 47 um of the pin edge only short
-  ``VDD!`` pins lie, and the array supply ``VDDARRAY!`` lies beyond 53 um, so the pitch is chosen to
-  put at least one power strap over each region.
+  ``VDD!`` pins end, and the array supply ``VDDARRAY!`` starts beyond 53 um, so the pitch puts at
+  least one ``VDD`` strap over each region. ``VSS!`` and some ``VDD!`` pins run the full depth.
 * The straps are fed at their west and east ends. The straps in the top 250 um end at the keep-out
   and are fed from the west only. The feed points are written from the layout into
   ``signoff/rcu_top_supply.toml`` (integration notes, "Supply").
@@ -478,11 +485,13 @@ Grid
 Utilization
 ^^^^^^^^^^^
 
-The free core is the core (4,881,374 um2) less the partitions (2,767,319 um2), the state memories
+The free core is the core (4,881,374 um2) less the partitions (2,767,301 um2), the state memories
 (602,601 um2), the 57,259 um2 of the keep-out inside the core and the two channels (27,535 um2):
-1,426,660 um2, or 1.43 mm2. The top's own cells after scan replacement (601,748 um2) fill 42.2% of
+1,426,678 um2, or 1.43 mm2. The top's own cells after scan replacement (601,748 um2) fill 42.2% of
 it, and the 705,983 um2 placed in release 1.0.1 would fill 49.5%, under the 53% that the flow
-allows.
+allows. The hub alone, between the partitions' pin edges and less the memories and their halos,
+has 965,459 um2, and the placer fills it to about 52% and takes the rest of the cells into the
+strip (review case A2).
 
 Constraints
 -----------
