@@ -29,6 +29,9 @@ run_view = mkdir -p $(BUILD)/$(1)/logs && \
 run_script = $(PIN) laypnr -exit -no_init -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 \
 	|| { tail -20 $(2); exit 1; }
 
+# $(ROUTER): the same command line, for test scripts that run several of the tool's scripts
+ROUTER = $(PIN) laypnr -exit -no_init -no_splash -threads $(THREADS)
+
 # EQUIVALENCE
 # $(call check_equivalence,TOP,FILES,LIBS,NETLIST,STAGES,FOLDER,LOG)
 check_equivalence = mkdir -p $(6) $(dir $(7)) && \
