@@ -16,6 +16,12 @@ synth = "build/rcu_top/1_synth.v"
 def = "build/rcu_top/8_eco.def"
 gds = "build/rcu_top/rcu_top.gds"
 
+# OUTLINE
+# Release 1.1 recovers area at the top: the specification's outline is 2,733.12 x 1,821.96 um.
+[[goal]]
+figure = "die_area_um2"
+max = 5000000
+
 # MODES
 [[mode]]
 name = "func"
@@ -111,7 +117,7 @@ modes = ["shift"]
 reason = "scan_mode bypasses the reset synchronizers, so the tester asserts and releases both resets with the clocks stopped, and clocks both domains for 8 cycles in between to clear the FIFO write pointers and the sent-packet count, as the specification's scan reset procedure states"
 
 # DECKS
-# The die is 5.8 mm2 with the partitions' cells, and the kit's extra rules run on one core, so they
+# The die is 4.98 mm2 with the partitions' cells, and the kit's extra rules run on one core, so they
 # are left out here as a release run leaves them out above 10,000 cells. The partition's own run
 # keeps them.
 [decks]

@@ -89,24 +89,16 @@ set pin_band [expr {$pin_sum / $pin_count}]
 # The keep-out square of 250 um in the northeast corner stands above partition 1, so the die is
 #   height = margin + 2 partition heights + channel + clearance + 250 um
 #   width  = 1.5 x height
-# and the hub is what the two partition columns leave of the width. A state memory blocks Metal1
-# to Metal4 and a partition every layer up to TopMetal1, so a wire between the two partition rows
-# passes a memory only on TopMetal1 or in the hub columns beside it. The first global route
-# needed 1,063 such wires, against 742 tracks in columns of 93 um. The hub is therefore at least a
-# memory wide plus two columns of 200 um, and where that is wider than the stack gives, the die
-# grows in height to keep its aspect, which makes the strip above the partitions taller.
+# and the hub is what the two partition columns leave of the width, 881.84 um.
 set margin_x [expr {21 * $site_width}]          ;# 10.08 um of die edge for the pins
 set margin_y [expr {3 * $row_height}]           ;# 11.34 um
 set channel [expr {4 * $row_height}]            ;# 15.12 um between stacked partitions, at most 25
 set clearance [expr {3 * $row_height}]          ;# 11.34 um from partition 1 to the keep-out
 set keepout 250.0
 set halo 5.0
-set column 200.0                                ;# hub column beside each memory
 
 set stack_height [expr {2 * $margin_y + 2 * $gemv_height + $channel + $clearance + $keepout}]
-set hub_width [expr {$memory_width + 2 * $halo + 2 * $column}]
-set row_width [expr {2 * $margin_x + 2 * $gemv_width + 2 * $halo + $hub_width}]
-set die_height [snap_up [expr {max($stack_height, $row_width / $flow(aspect))}] $row_height]
+set die_height [snap_up $stack_height $row_height]
 set die_width [snap_up [expr {$flow(aspect) * $die_height}] $site_width]
 set core_width [expr {$die_width - 2 * $margin_x}]
 set core_height [expr {$die_height - 2 * $margin_y}]
@@ -133,19 +125,23 @@ place_macro -macro_name [$partition_2 getName] -location [list $core_left $core_
 place_macro -macro_name [$partition_3 getName] -location [list $east_left $core_bottom] -orientation R0 -exact
 
 # STATE MEMORIES
-# Each partition row has a pair of memories in the hub, centred on the row's pin band, with their
-# pin edges facing each other across a channel. The channel holds the registers at the memory pins
-# and lies level with the partition pins, so the broadcast, drain and state paths of a row meet
-# there. The upper memory of a pair is upright (pins south), the lower one mirrored (pins north).
-set memory_channel [expr {24 * $row_height}]    ;# 90.72 um between the pin edges
-set memory_left [expr {$hub_left + floor(($hub_right - $hub_left - $memory_width) / 2 / $site_width) * $site_width}]
+# A memory blocks Metal1 to Metal4, so one that stood across the hub would leave the wires between
+# the partition rows only narrow columns. Each pair is turned instead: two memories face to face
+# about a vertical channel that holds the registers at their pins, centred in the hub and on its
+# partition row. The west memory is R90 (pins east), the east one MXR90 (pins west), so equal pins
+# of the two stand at the same height. Columns of about 175 um stay free on both sides.
+set memory_channel [expr {189 * $site_width}]   ;# 90.72 um between the pin edges
+set turned_width $memory_height
+set turned_height $memory_width
+set pair_width [expr {2 * $turned_width + $memory_channel}]
+set pair_left [expr {$hub_left + floor(($hub_right - $hub_left - $pair_width) / 2 / $site_width) * $site_width}]
+set pair_rise [expr {round(($gemv_height - $turned_height) / 2 / $row_height) * $row_height}]
 set rows_bottom [list $north_bottom $core_bottom]
-foreach {upper lower} $memories row_bottom $rows_bottom {
-    set centre [expr {$row_bottom + $pin_band}]
-    set upper_bottom [snap_up [expr {$centre + $memory_channel / 2}] $row_height]
-    set lower_bottom [expr {$upper_bottom - $memory_channel - $memory_height}]
-    place_macro -macro_name [$upper getName] -location [list $memory_left $upper_bottom] -orientation R0 -exact
-    place_macro -macro_name [$lower getName] -location [list $memory_left $lower_bottom] -orientation MX -exact
+foreach {west east} $memories row_bottom $rows_bottom {
+    set pair_bottom [expr {$row_bottom + $pair_rise}]
+    set pair_east [expr {$pair_left + $turned_width + $memory_channel}]
+    place_macro -macro_name [$west getName] -location [list $pair_left $pair_bottom] -orientation R90 -exact
+    place_macro -macro_name [$east getName] -location [list $pair_east $pair_bottom] -orientation MXR90 -exact
 }
 
 foreach inst [flow_macros] {
@@ -207,12 +203,17 @@ foreach inst [$block getInsts] {
     }
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
+set keepout_core [expr {($core_right - ($die_width - $keepout)) * ($core_top - ($die_height - $keepout))}]
 set free_area [expr {$core_width * $core_height - 4 * $gemv_width * $gemv_height - 4 * $memory_width * $memory_height
-    - $keepout * $keepout - 2 * $gemv_width * $channel}]
+    - $keepout_core - 2 * $gemv_width * $channel}]
 set plan [open $flow(reports)/floorplan_outline.txt w]
 puts $plan [format "partition             %.2f x %.2f um, pin band at %.2f um" $gemv_width $gemv_height $pin_band]
 puts $plan [format "die                   %.2f x %.2f um, aspect %.3f" $die_width $die_height [expr {$die_width / $die_height}]]
-puts $plan [format "hub                   %.2f um wide" [expr {$hub_right - $hub_left}]]
+puts $plan [format "die area              %.0f um2" [expr {$die_width * $die_height}]]
+puts $plan [format "hub                   %.2f um wide, %.2f to %.2f um" [expr {$hub_right - $hub_left}] $hub_left $hub_right]
+puts $plan [format "memory pairs          %.2f um wide from %.2f um, bottoms at %s um" $pair_width $pair_left \
+    [join [lmap row_bottom $rows_bottom {format %.2f [expr {$row_bottom + $pair_rise}]}] ", "]]
+puts $plan [format "hub columns           %.2f and %.2f um" [expr {$pair_left - $hub_left}] [expr {$hub_right - $pair_left - $pair_width}]]
 puts $plan [format "strip                 %.2f um high" [expr {$die_height - $strip_bottom}]]
 puts $plan [format "cell area after scan  %.0f um2" $cell_area]
 puts $plan [format "free core             %.0f um2" $free_area]
