@@ -10,6 +10,9 @@ UTILIZATION_SPREAD_PCT = 1.5    # outline rounded up to whole rows and sites
 ASPECT = {"rcu_gemv": 1.2, "rcu_top": 1.5}
 ASPECT_SPREAD = 0.01
 KEEPOUT_UM = 250.0
+DIE_AREA_MAX_UM2 = {"rcu_top": 5_000_000.0}
+STATE_MEMORY = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+COLUMN_MIN_UM = 150.0           # free width beside each turned state memory, up to the partitions
 CHANNEL_MAX_UM = 25.0
 FRONT_UM = 5.0                  # free depth in front of a macro's pin edge
 TOP_LAYER = {"rcu_gemv": "Metal5", "rcu_top": "TopMetal2"}
@@ -259,11 +262,10 @@ def instance_box(design, masters, name):
 
 
 def turn(normal, orient):
+    """A DEF orientation turns first and then, for F, mirrors about the y axis (FW is R90 then MY)."""
     x, y = normal
-    if orient.startswith("F"):
-        x = -x
-        orient = orient[1:]
-    return {"N": (x, y), "S": (-x, -y), "W": (-y, x), "E": (y, -x)}[orient]
+    x, y = {"N": (x, y), "S": (-x, -y), "W": (-y, x), "E": (y, -x)}[orient[-1]]
+    return (-x, y) if orient.startswith("F") else (x, y)
 
 
 def overlap(a, b):
@@ -306,6 +308,44 @@ def check_outline(report, design, level):
     ratio = (x1 - x0) / (y1 - y0)
     report.line(abs(ratio / ASPECT[level] - 1) <= ASPECT_SPREAD, "outline",
                 f"{x1 - x0:.2f} x {y1 - y0:.2f} um, aspect {ratio:.3f} against {ASPECT[level]}")
+    if level in DIE_AREA_MAX_UM2:
+        area = (x1 - x0) * (y1 - y0)
+        report.line(area <= DIE_AREA_MAX_UM2[level], "die area",
+                    f"{area:,.0f} um2 against at most {DIE_AREA_MAX_UM2[level]:,.0f}")
+
+
+def check_memories(report, design, masters):
+    """The state memories stand turned, in face-to-face pairs, with free columns beside them."""
+    memories = sorted(name for name, (master, *_) in design.components.items() if master == STATE_MEMORY)
+    partitions = [name for name, (master, *_) in design.components.items() if master == "rcu_gemv"]
+    boxes = {name: instance_box(design, masters, name) for name in memories + partitions}
+    wrong = []
+    pairs = 0
+    for name in memories:
+        orient = design.components[name][3]
+        normal = turn(masters[STATE_MEMORY].pin_edge(), orient)
+        box = boxes[name]
+        if normal[0] == 0:
+            wrong.append(f"{name} {orient} upright, pins {EDGES[normal]}")
+            continue
+        facing = [other for other in memories if other != name
+                  and turn(masters[STATE_MEMORY].pin_edge(), design.components[other][3]) == (-normal[0], 0)
+                  and abs(boxes[other][1] - box[1]) < 1.0
+                  and (boxes[other][0] - box[2]) * normal[0] > 0]
+        if len(facing) != 1:
+            wrong.append(f"{name} {orient} faces {len(facing)} memories across its pin edge")
+            continue
+        pairs += 1
+        back = box[0] if normal[0] > 0 else box[2]
+        walls = [boxes[p][2] for p in partitions if boxes[p][2] <= back and boxes[p][1] < box[3] and boxes[p][3] > box[1]] \
+            if normal[0] > 0 else \
+            [boxes[p][0] for p in partitions if boxes[p][0] >= back and boxes[p][1] < box[3] and boxes[p][3] > box[1]]
+        column = min(abs(back - wall) for wall in walls) if walls else 0.0
+        if column < COLUMN_MIN_UM:
+            wrong.append(f"{name} column {column:.2f} um")
+    report.line(len(memories) == 4 and pairs == 4 and not wrong, "state memories",
+                f"{len(memories)} memories, {pairs} turned and facing their pair, columns of at least {COLUMN_MIN_UM:g} um"
+                + ("; " + "; ".join(wrong[:4]) if wrong else ""))
 
 
 def utilization(design, masters):
@@ -556,6 +596,7 @@ def main():
     check_pins(report, design, args.level)
     check_macros(report, design, masters, args.level)
     if args.level == "rcu_top":
+        check_memories(report, design, masters)
         check_keepout(report, design, masters)
     check_layers(report, design, settings, args.level)
     check_scan(report, design, masters, settings, args.unstitched)

@@ -48,6 +48,15 @@ elif case == "keepout_blockage":
     # the routing blockage on TopMetal2 is dropped
     text, count = re.subn(r"\n\s*- LAYER TopMetal2 RECT [^;]*;", "", text, count=1)
     text = re.sub(r"BLOCKAGES (\d+) ;", lambda m: f"BLOCKAGES {int(m.group(1)) - count} ;", text)
+elif case == "memory_upright":
+    # one state memory stands upright again, pins south
+    text, count = re.subn(r"(- \S+ RM_IHPSG13_2P_512x32_c2_bm_bist \+ (?:FIRM|FIXED|PLACED) \( \d+ \d+ \) )W ",
+                          r"\1N ", text, count=1)
+elif case == "die_area":
+    # the die grows by 1% on both sides, which keeps its aspect
+    text, count = re.subn(r"DIEAREA \( 0 0 \) \( (\d+) (\d+) \)",
+                          lambda m: f"DIEAREA ( 0 0 ) ( {int(m.group(1)) * 101 // 100} {int(m.group(2)) * 101 // 100} )",
+                          text, count=1)
 else:
     sys.exit(f"unknown case {case}")
 if count != 1:
@@ -77,5 +86,7 @@ expect_fail() {
 expect_fail pin_side "pin sides"
 expect_fail keepout_cell "keep-out cells"
 expect_fail keepout_blockage "keep-out routing blockage"
+expect_fail memory_upright "state memories"
+expect_fail die_area "die area"
 
 exit $((failures > 0))
