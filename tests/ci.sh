@@ -58,6 +58,8 @@ step top_flow make THREADS="$threads" GEMV_VIEWS_DIR=build/rcu_top/views top-pla
 step top_early make THREADS="$threads" GEMV_VIEWS_DIR=build/rcu_top/views top-early
 step top_floorplan make THREADS="$threads" GEMV_VIEWS_DIR=build/rcu_top/views top-check
 step floorplan_check_bad env GEMV_VIEWS_DIR=build/rcu_top/views bash tests/check_floorplan_bad.sh
+step top_cuts make THREADS="$threads" GEMV_VIEWS_DIR=build/rcu_top/views top-cuts
+step top_cuts_bad make THREADS="$threads" GEMV_VIEWS_DIR=build/rcu_top/views top-cuts-bad
 
 # OWN CHECKS OF THE SIMULATIONS
 step kit_traces bash tests/compare_traces.sh

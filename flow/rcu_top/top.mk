@@ -1,7 +1,7 @@
 # TOP LEVEL
 .PHONY: top-views top-synth top-floorplan top-scan top-pdn top-place top-cts top-route top-eco \
 	top-gds top-signoff top-flat top-check gemv-check top-early top-early-netlist top-picture \
-	top-picture-routed clean-top
+	top-picture-routed clean-top top-drc-extra top-cuts top-cuts-bad top-clocks
 
 TOP_DIR := $(BUILD)/rcu_top
 TOP_VIEWS := $(TOP_DIR)/views
@@ -74,6 +74,42 @@ top-gds: $(TOP_DIR)/rcu_top.gds
 GEMV_RUN ?= $(BUILD)/signoff/rcu_gemv
 top-signoff: $(TOP_DIR)/rcu_top.gds $(TOP_DIR)/1_synth.v
 	$(PIN) signoff run signoff/rcu_top.toml -j $(THREADS) -D gemv_run=$(GEMV_RUN)
+
+# CLOCK TREES
+# Buffers, levels, insertion delay and skew of both clocks at the partitions' clock pins, the top's
+# registers and the state memories, at the slow corner on the top's extracted wires.
+top-clocks: $(TOP_DIR)/rcu_top.spef
+	mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
+	FLOW_KIT=$(KIT) CLOCK_TOP_NETLIST=$(TOP_DIR)/8_eco.v CLOCK_TOP_SPEF=$(TOP_DIR)/rcu_top.spef \
+	CLOCK_GEMV_LIB=$(GEMV_VIEWS_DIR)/rcu_gemv_slow.lib CLOCK_OUT=$(TOP_DIR)/reports/clock_report.txt \
+	$(PIN) sta -no_init -no_splash -threads 1 -exit scripts/clock_report.tcl > $(TOP_DIR)/logs/clock_report.log 2>&1 \
+	|| { tail -5 $(TOP_DIR)/logs/clock_report.log; exit 1; }
+	cat $(TOP_DIR)/reports/clock_report.txt
+
+# WIRES AGAINST TRACKS
+# The nets that cross each horizontal cut of the hub after placement, against the cut's vertical
+# tracks. The target fails where a cut needs more than 70% of its tracks; its bad case turns the
+# state memories upright across the hub again.
+top-cuts: $(TOP_DIR)/5_place.odb
+	mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
+	CUTS_DB=$(TOP_DIR)/5_place.odb CUTS_OUT=$(TOP_DIR)/reports/hub_cuts.txt \
+	$(call run_script,scripts/hub_cuts.tcl,$(TOP_DIR)/logs/hub_cuts.log)
+	grep '^hub_cuts:' $(TOP_DIR)/logs/hub_cuts.log
+
+top-cuts-bad: $(TOP_DIR)/5_place.odb
+	ROUTER='$(ROUTER)' bash tests/hub_cuts_bad.sh $(TOP_DIR)/5_place.odb
+
+# EXTRA DRC RULES
+# The top's sign-off leaves the kit's extra rules out, as a release run does above 10,000 cells. This
+# target runs the drc check alone with them, on a copy of the configuration written at run time
+# that differs only in that setting.
+EXTRA_DRC_DIR := $(BUILD)/signoff/extra_drc_rcu_top
+top-drc-extra: $(TOP_DIR)/rcu_top.gds
+	mkdir -p $(BUILD)/signoff
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/rcu_top.toml > $(BUILD)/signoff/rcu_top_extra_drc.toml
+	grep -q '^extra_rules = true$$' $(BUILD)/signoff/rcu_top_extra_drc.toml
+	$(PIN) signoff run $(BUILD)/signoff/rcu_top_extra_drc.toml --only drc -j $(THREADS) -D gemv_run=$(GEMV_RUN) \
+	--out $(EXTRA_DRC_DIR)
 
 # FLOORPLAN AND SCAN TARGETS
 top-check: $(TOP_DIR)/5_place.odb
