@@ -7,8 +7,8 @@ lane and cell update, and the four state memories. It has one supply domain and 
 clocks. The behaviour at the ports is given in the Solsona-RCU interface note, and this note covers
 what the chip needs to place, feed, clock, reset and test the block.
 
-The figures come from run ``clean_1_0_1`` (``runs/runs.csv``), one ``make signoff`` from a clean
-checkout of commit ``f777bde``, which ran sign-off on both levels. Each table names its source, so that a later run can
+The figures come from run ``clean_1_1`` (``runs/runs.csv``), one ``make signoff`` from a clean
+checkout of commit ``82b1a1f`` (release 1.1), which ran sign-off on both levels. Each table names its source, so that a later run can
 replace it as a whole. Power and IR drop are estimates. They are computed at the typical corner
 only, with the memories and partitions as black boxes that draw the power of their own Liberty
 views and runs.
@@ -16,19 +16,19 @@ views and runs.
 The block
 ---------
 
-Figures from the placement and routing checks of run ``clean_1_0_1``:
+Figures from the placement and routing checks of run ``clean_1_1``:
 
 ==========================  ==============================================================
 figure                      value
 ==========================  ==============================================================
-die                         2,948.64 x 1,965.60 um, 1.500:1, 5.796 mm2
-core                        2,928.48 x 1,942.92 um, inset 10.08 um west and east and
+die                         2,733.12 x 1,821.96 um, 1.500:1, 4.980 mm2
+core                        2,712.96 x 1,799.28 um, inset 10.08 um west and east and
                             11.34 um south and north
 partitions                  four of 910.56 x 759.78 um, 15.12 um apart in each column
-state memories              four ``RM_IHPSG13_2P_512x32_c2_bm_bist`` in the hub
-placed cells of the top     35,502 cells, 706,790 um2
+state memories              four ``RM_IHPSG13_2P_512x32_c2_bm_bist`` in the hub, turned
+placed cells of the top     34,906 cells, 698,733 um2
 signal layers               Metal2 to TopMetal2
-supply layers               Metal1 rails, Metal5 and TopMetal1 straps, TopMetal2 pins
+supply layers               Metal1 rails, TopMetal1 straps, TopMetal2 pins
 ==========================  ==============================================================
 
 Signals use every routing layer up to TopMetal2, and the supply straps cover TopMetal2, so the chip
@@ -40,22 +40,22 @@ Pin map
 Every signal pin lies at the die edge. West pins are 0.72 um deep and 0.20 um wide, south pins
 0.20 um wide and 0.72 um deep. On the west edge, Metal3 and Metal5 pins are stacked at the same
 heights. The pitch is the smallest spacing of pins on one layer, and gaps within a group are
-irregular. Positions are pin centres in ``build/rcu_top/8_eco.def`` of run ``clean_1_0_1``.
+irregular. Positions are pin centres in ``build/rcu_top/8_eco.def`` of run ``clean_1_1``.
 
 ==============  ===============================================  =====  ==============  =======  ========================
 group           ports                                            edge   layers          pitch    position (um)
 ==============  ===============================================  =====  ==============  =======  ========================
-packet input    ``pkt_in_valid``, ``pkt_in_ready``,              west   Metal3, Metal5  0.84 um  y 1,759.38 to 1,808.94
+packet input    ``pkt_in_valid``, ``pkt_in_ready``,              west   Metal3, Metal5  0.84 um  y 1,687.14 to 1,793.82
                 ``pkt_in_data[63:0]``
-clocks, resets  ``core_clk``, ``fab_clk``, ``core_rst_n``,       west   Metal3, Metal5  0.84 um  y 1,748.46 to 1,749.30
+clocks, resets  ``core_clk``, ``fab_clk``, ``core_rst_n``,       west   Metal3, Metal5  0.84 um  y 1,676.22 to 1,681.26
                 ``fab_rst_n``
-packet output   ``pkt_out_valid``, ``pkt_out_ready``,            west   Metal3, Metal5  0.84 um  y 1,551.06 to 1,709.82
+packet output   ``pkt_out_valid``, ``pkt_out_ready``,            west   Metal3, Metal5  0.84 um  y 1,587.18 to 1,674.54
                 ``pkt_out_data[63:0]``
-alarm           ``alarm``                                        south  Metal4                   x 1,044.00
-scan control    ``scan_mode``, ``scan_en``                       south  Metal4                   x 1,164.00 and 1,573.92
+alarm           ``alarm``                                        south  Metal4                   x 1,157.28
+scan control    ``scan_mode``, ``scan_en``                       south  Metal4                   x 1,050.72 and 1,404.96
 scan, west      ``scan_in[0,1,4,5,10]``, ``scan_out[0,1,4,5]``   south  Metal4          0.96 um  x 925.92 to 933.60
-scan, middle    ``scan_out[8,9,10]``                             south  Metal4          0.96 um  x 1,507.68 to 1,510.56
-scan, east      ``scan_in[2,3,6,7,8,9]``, ``scan_out[2,3,6,7]``  south  Metal4          0.96 um  x 2,009.76 to 2,022.24
+scan, middle    ``scan_out[8,9,10]``                             south  Metal4          0.96 um  x 1,448.16 to 1,452.00
+scan, east      ``scan_in[2,3,6,7,8,9]``, ``scan_out[2,3,6,7]``  south  Metal4          0.96 um  x 1,794.72 to 1,807.20
 supply          ``VDD``, ``VSS``                                 both   TopMetal2       37.8 um  see "Supply"
 ==============  ===============================================  =====  ==============  =======  ========================
 
@@ -65,7 +65,7 @@ of the hub, beside the partitions whose chains they feed.
 Keep-out
 --------
 
-The monitor's keep-out is the square from (2,698.64, 1,715.60) to (2,948.64, 1,965.60) um, 250 um
+The monitor's keep-out is the square from (2,483.12, 1,571.96) to (2,733.12, 1,821.96) um, 250 um
 on a side at the northeast corner. It has a placement blockage, a routing obstruction on each of the
 seven routing layers (Metal1 to TopMetal2) and no rows, so the block has no cell and no wire there.
 The supply straps stop 2 um short of it. The monitor's own wires must therefore enter the square
@@ -76,28 +76,34 @@ Supply
 
 The state memories' array supply (``VDDARRAY!``) is tied to ``VDD``. The supply pins are the
 horizontal TopMetal2 straps of the top's grid, 2.4 um wide at a pitch of 37.8 um for each rail, with
-``VDD`` and ``VSS`` alternating 18.9 um apart. There is no ring. The width stays below 2.5 um so
+``VDD`` and ``VSS`` alternating 18.9 um apart. There is no ring. The width stays below 5.0 um so
 that the wide-line spacing rule of TopMetal2 never applies beside them.
 
 =====  ======  ===================  ==============================================
 rail   straps  centres (y, um)      extent (x, um)
 =====  ======  ===================  ==============================================
-VDD    51      50.24 to 1,940.24    10.08 to 2,938.56, the 7 northern straps
-                                    10.08 to 2,696.64
-VSS    51      31.34 to 1,921.34    10.08 to 2,938.56, the 6 northern straps
-                                    10.08 to 2,696.64
+VDD    48      22.00 to 1,789.04    10.08 to 2,723.04 for the 41 straps from 50.24
+                                    to 1,562.24, 10.08 to 2,481.12 for the 6
+                                    northern straps, and 1,043.18 to 1,650.18 for
+                                    the short strap at 22.00
+VSS    49      31.34 to 1,807.94    10.08 to 2,723.04 for the 41 straps from 31.34
+                                    to 1,543.34, 10.08 to 2,481.12 for the 7
+                                    northern straps, and 2,441.78 to 2,723.04 for
+                                    the short strap at 1,554.00
 =====  ======  ===================  ==============================================
 
 TopMetal2 is the kit's last metal, so the chip reaches the straps at their west and east ends. The
-13 straps beside the keep-out are reached from the west only. Beneath them, the top's TopMetal1
-straps (2.2 um at 75.6 um) tie all straps of one rail together.
+13 straps beside the keep-out are reached from the west only, the short ``VSS`` strap below it
+from the east only, and the short ``VDD`` strap along the south edge of the hub from neither.
+Beneath them, the top's TopMetal1 straps (2.2 um at 75.6 um, and 37.8 um over the state memories)
+tie all straps of one rail together.
 
-The workload draws 169.77 mW at 1.20 V (see "Power"), about 141 mA for each rail (estimate).
+The workload draws 169.46 mW at 1.20 V (see "Power"), about 141 mA for each rail (estimate).
 
 The specification's 3% of static drop per rail is the block's, counted from these feed points down
 to the cells. The chip's own drop up to the feed points is the chip's. The top's sign-off feeds
-each rail at the end of every strap that reaches the die's west or east edge (95 points on ``VDD``
-and 96 on ``VSS``, ``signoff/rcu_top_supply.toml``), so its figure holds the drop along its own
+each rail at the end of every strap that reaches the die's west or east edge (88 points on ``VDD``
+and 90 on ``VSS``, ``signoff/rcu_top_supply.toml``), so its figure holds the drop along its own
 straps and their TopMetal1 ties, with each partition drawing the power of its own sign-off run.
 The partition's run feeds its TopMetal1 straps as ideal pins. Each level is held to 1.5% by the
 specification's limits, and the sum of the two levels (``scripts/check_ir_sum.py``) to 3%:
@@ -105,9 +111,9 @@ specification's limits, and the sum of the two levels (``scripts/check_ir_sum.py
 =========  =======================  ==================  ==================
 level      run or script            VDD                 VSS
 =========  =======================  ==================  ==================
-top        ``clean_1_0_1``          0.420% (5.04 mV)    0.422% (5.07 mV)
-partition  ``clean_1_0_1``          0.112% (1.34 mV)    0.183% (2.19 mV)
-sum        ``check_ir_sum.py``      0.532%              0.605%
+top        ``clean_1_1``            0.435% (5.23 mV)    0.459% (5.51 mV)
+partition  ``clean_1_1``            0.112% (1.34 mV)    0.183% (2.19 mV)
+sum        ``check_ir_sum.py``      0.547%              0.642%
 =========  =======================  ==================  ==================
 
 Release 1.0 judged the top with every TopMetal2 strap held ideal, and its IR check then drew no
@@ -129,23 +135,25 @@ the two packet FIFOs, a Gray count of the sent output packets and the resets, an
 bound each with one core period and use no clock group. They assume 250 ps of setup and 50 ps of
 hold uncertainty and 5% on-chip variation.
 
-In run ``clean_1_0_1`` the trees of both clocks have 2,883 buffers for 6,598 clock pins (the
-partitions' and memories' clock pins among them). The trees have 0.173 ns of skew at the slow
-corner, and the worst clock slew is 51.1 ps at the typical corner.
+In run ``clean_1_1`` the trees of both clocks have 2,497 buffers for 6,598 clock pins (the
+partitions' and memories' clock pins among them). The trees have 0.168 ns of skew at the slow
+corner, and the worst clock slew is 52.7 ps at the typical corner. ``make top-clocks`` reports
+each tree's levels and its insertion delay at the partitions' clock pins, the top's registers and
+the state memories (``runs/clean_1_1.rst``).
 
 The table gives the insertion delay from the clock pin to the registers at the ports and their port
 skew (the largest distance of one port register's arrival from the mean), from the sign-off clock
-check of run ``clean_1_0_1``. Both modes have the same arrivals.
+check of run ``clean_1_1``. Both modes have the same arrivals.
 
 ==============  ===================  ============  ==========  ==============
 clock           corner               mean arrival  port skew   port registers
 ==============  ===================  ============  ==========  ==============
-``core_clk``    slow, 1.08 V, 125 C  2.212 ns      0.048 ns    5
-``core_clk``    typ, 1.20 V, 25 C    1.383 ns      0.031 ns    5
-``core_clk``    fast, 1.32 V, -40 C  0.917 ns      0.022 ns    5
-``fab_clk``     slow, 1.08 V, 125 C  1.104 ns      0.042 ns    627
-``fab_clk``     typ, 1.20 V, 25 C    0.707 ns      0.024 ns    627
-``fab_clk``     fast, 1.32 V, -40 C  0.480 ns      0.015 ns    627
+``core_clk``    slow, 1.08 V, 125 C  1.887 ns      0.048 ns    5
+``core_clk``    typ, 1.20 V, 25 C    1.184 ns      0.034 ns    5
+``core_clk``    fast, 1.32 V, -40 C  0.788 ns      0.021 ns    5
+``fab_clk``     slow, 1.08 V, 125 C  1.053 ns      0.033 ns    628
+``fab_clk``     typ, 1.20 V, 25 C    0.669 ns      0.018 ns    628
+``fab_clk``     fast, 1.32 V, -40 C  0.447 ns      0.012 ns    628
 ==============  ===================  ============  ==========  ==============
 
 The port budgets below count from this mean arrival, not from the clock pin, so the chip's
@@ -205,16 +213,16 @@ The resets get no hold or removal check, because their release is retimed inside
 ``scan_en`` and ``scan_mode`` are static in each mode.
 
 The slack of the worst path from or to each port group, in func mode at the slow corner for setup
-and at the fast corner for hold, comes from the sign-off timing of run ``clean_1_0_1``:
+and at the fast corner for hold, comes from the sign-off timing of run ``clean_1_1``:
 
 =================  ======================================  ======================================
 ports              setup (slow)                            hold (fast)
 =================  ======================================  ======================================
-packet inputs      +2.324 ns (``pkt_out_ready``)           +0.129 ns (``pkt_in_data[49]``)
-packet outputs     +2.695 ns (``pkt_out_data[2]``)         +0.240 ns (``pkt_in_ready``)
-``alarm``          +3.466 ns                               +0.386 ns
-scan inputs        +3.171 ns, shift +26.838 ns             +0.178 ns, shift +0.178 ns
-scan outputs       +2.723 ns, shift +26.216 ns             +0.284 ns, shift +0.284 ns
+packet inputs      +2.342 ns (``pkt_in_valid``)            +0.138 ns (``pkt_in_data[8]``)
+packet outputs     +2.850 ns (``pkt_out_data[49]``)        +0.285 ns (``pkt_out_data[32]``)
+``alarm``          +2.524 ns                               +0.591 ns
+scan inputs        +3.130 ns, shift +26.797 ns             +0.164 ns, shift +0.164 ns
+scan outputs       +2.739 ns, shift +26.406 ns             +0.334 ns, shift +0.334 ns
 =================  ======================================  ======================================
 
 Scan
@@ -276,8 +284,9 @@ Left to the chip
 ----------------
 
 * Metal fill and the density rules. Neither level has fill, and density was not checked.
-* The kit's extra DRC rules at this level. The top's sign-off DRC ran 590 rules without them, while
-  the partition's own run kept them (862 rules).
+* The kit's extra DRC rules at this level are left out of the top's sign-off, which ran 590 rules,
+  while the partition's own run keeps them (862 rules). They were run once on the release 1.1
+  GDS of the top (``make top-drc-extra``, run ``extra_drc_1_1``): 862 rules, no marker.
 * Antenna rules across the block edge. Each of the 83 inputs has an ``sg13g2_antennanp`` diode
   beside its pin, and the block's antenna check covers only its own wires, so the chip's wires to
   the pins must be checked on the merged layout.
@@ -288,7 +297,7 @@ Left to the chip
 Power
 -----
 
-Power at the workload comes from the sign-off power check of run ``clean_1_0_1``, at the
+Power at the workload comes from the sign-off power check of run ``clean_1_1``, at the
 typical corner (1.20 V, 25 C) in func mode, and is an estimate. The activity is that of the bench
 run ``workload`` (66 back-to-back LSTM steps, 358,268 ns) simulated without cell delays, so glitch
 power is left out. Each partition counts with the power of its own sign-off run, whose activity is
@@ -297,11 +306,11 @@ the partition bench's workload of blocks streamed back to back.
 ===================================================  =============
 part                                                 power
 ===================================================  =============
-whole block, both levels                             169.77 mW
+whole block, both levels                             169.46 mW
 one partition                                        35.33 mW
-top's own cells and state memories (difference)      28.45 mW
-clock network of the top's own cells                 7.57 mW
-leakage of the top's own cells                       0.011 mW
+top's own cells and state memories (difference)      28.14 mW
+clock network of the top's own cells                 7.33 mW
+leakage of the top's own cells                       0.010 mW
 ===================================================  =============
 
 Views
@@ -346,24 +355,25 @@ derate again, the clock-to-output arcs count the derates twice, so an output rea
 at sign-off. ``make handoff-check`` reads the top's abstract, timing views and standalone
 constraints around one instance and compares the slack of every budgeted port, setup at slow and
 hold at fast in both modes, with the top's sign-off run. A view may read at most 50 ps more slack
-than sign-off. In run ``clean_1_0_1`` the views read:
+than sign-off. In run ``clean_1_1`` the views read:
 
 ======  =========  =========================================  =========================================
 corner  check      most slack over sign-off                   least slack under sign-off
 ======  =========  =========================================  =========================================
-slow    setup      +0.040 ns (``scan_in[10]``)                -0.593 ns (``pkt_in_data[54]``)
-fast    hold       +0.022 ns (``scan_in[8]``)                 -0.097 ns (``alarm``)
+slow    setup      +0.025 ns (``scan_in[1]``)                 -0.592 ns (``pkt_in_data[54]``)
+fast    hold       +0.005 ns (``scan_in[7]``)                 -0.102 ns (``scan_out[9]``)
 ======  =========  =========================================  =========================================
 
 Sign-off's timing table gives each endpoint's worst path only, so an input whose worst path ends
 at a register that another startpoint reaches later shows a looser figure there than in the views.
-For ``pkt_in_data[54]`` the timer on the routed top gives +3.396 ns to ``u_fifo_in.expect_header``
-and the view +3.398 ns, while sign-off's table lists that input only at the FIFO words, with
-+3.990 ns. Both modes give the same differences.
+For ``pkt_in_data[54]`` the timer on the routed top gives +3.214 ns to ``u_fifo_in.expect_header``
+and the view +3.220 ns, while sign-off's table lists that input only at the FIFO words, with
++3.812 ns. Both modes give the same differences.
 
 Known limits
 ------------
 
-* Metal fill, density and the kit's extra DRC rules at the top are open, as listed above.
+* Metal fill and density are open, and the kit's extra DRC rules at the top were run once, outside
+  sign-off, as listed above.
 * The corner parasitics rest on the scaling of nominal extraction.
 * The memories have no test access at the block's ports.

@@ -313,7 +313,7 @@ top, own logic             25,149  6,518        500,619           602,601
 =========================  ======  ===========  ================  =================
 
 After layout the levels hold these placed instances (``scripts/cell_report.py`` on the final
-layouts of run ``clean_1_0_1``). Repair buffers are the buffers, inverters and delay cells that
+layouts of run ``clean_1_1``). Repair buffers are the buffers, inverters and delay cells that
 timing, slew, fanout, hold and port repair added. The kit has no tap cells.
 
 ==========  =======  =========  ======  =====  ======  =====  ======  =======  =====  =============
@@ -321,7 +321,7 @@ level       planned  synthesis  logic   ties   repair  clock  diodes  fill     d
                                                        tree
 ==========  =======  =========  ======  =====  ======  =====  ======  =======  =====  =============
 partition   16,000   9,175      8,951   462    1,513   388    103     12,462   0      11,417
-top, own    14,000   25,178     23,117  1,026  7,751   2,883  725     114,034  0      35,502
+top, own    14,000   25,178     23,186  1,026  7,481   2,497  716     59,641   0      34,906
 ==========  =======  =========  ======  =====  ======  =====  ======  =======  =====  =============
 
 The partition is smaller than estimated because its lanes are plain 8 x 8 multipliers with one
@@ -583,8 +583,12 @@ script                          checks
 ``make top-flat``               flat timing of both levels, both modes, slow and fast, with the
                                 parasitics scaled as sign-off scales them
 ``scripts/check_ir_sum.py``     the two levels' static IR drop added per rail
-``scripts/check_floorplan.py``  utilization, outline, channels, keep-out, pin sides, macro
-                                orientation, chains and routing layers
+``scripts/check_floorplan.py``  utilization, outline, die area, turned state memory pairs,
+                                channels, keep-out, pin sides, macro orientation, chains and
+                                routing layers
+``make top-cuts``               nets across every horizontal cut of the hub after placement,
+                                at most 70% of the cut's vertical tracks
+``scripts/partition_sums.sh``   the partition's DEF, views and GDS equal release 1.0.1's
 ``tests/antenna_strict.sh``     the kit's antenna deck with diodes counted only below the summed
                                 layer, on both GDS, within 1.1 times the limit
 ``make handoff-check``          the top's hand-off views against the top's sign-off figures, per
