@@ -34,3 +34,7 @@ clean_1_0_1_release,rcu_gemv,release (pass),0.941,0.000,0.073,0,0,196946,clean_1
 clean_1_0_1_release,rcu_top,release (pass),0.420,0.000,0.129,0,0,706790,clean_1_0_1.rst
 t1_turned_memories,rcu_top,signoff (pass but record; die 4.98 mm2; worst hub cut 63.2%),0.659,0.000,0.133,0,0,698733,top_turned_memories.rst
 extra_drc_1_1,rcu_top,drc with the kit's extra rules (pass; 862 rules; same GDS as clean_1_1),,,,,0,,clean_1_1.rst
+clean_1_1,rcu_gemv,signoff (pass; clean make signoff at 82b1a1f; equal to release 1.0.1),0.941,0.000,0.073,0,0,196946,clean_1_1.rst
+clean_1_1,rcu_top,signoff (pass; clean make signoff at 82b1a1f; die 4.98 mm2),0.659,0.000,0.133,0,0,698733,clean_1_1.rst
+clean_1_1_release,rcu_gemv,release (pass),0.941,0.000,0.073,0,0,196946,clean_1_1.rst
+clean_1_1_release,rcu_top,release (pass),0.659,0.000,0.133,0,0,698733,clean_1_1.rst
