@@ -79,3 +79,42 @@ Open at this release:
 * Mutant survivors: two at the partition and three at the top, each shown by runs to change no
   port, ``beat_valid`` only between two outcomes that the interface note allows.
 * The top's IR check draws the partitions' power only because the configuration names it.
+
+1.1
+---
+
+========================  ==================================================================
+commit                    ``82b1a1f``, with documents and run records after it that change no
+                          layout, view or netlist
+sign-off runs             ``clean_1_1`` (``runs/clean_1_1.rst``), from a clean checkout of
+                          ``82b1a1f``: SIGNOFF PASS at both levels with ``--record``, 26 of
+                          26 own checks; the release bars passed at both levels
+========================  ==================================================================
+
+The RTL, the bench and the partition are those of release 1.0.1. The partition's final DEF, LEF,
+timing views, netlist, SPEF and GDS equal release 1.0.1's by checksum, and ``make signoff`` checks
+them against that release's list. Release 1.0.1 stays buildable from its commit ``f777bde``.
+
+What changed:
+
+* The top's die shrank from 2,948.64 x 1,965.60 um (5.80 mm2) to 2,733.12 x 1,821.96 um (4.98
+  mm2), under a new sign-off goal of at most 5,000,000 um2, and the hub from 1,097.36 to 881.84 um.
+* Each pair of state memories is turned about a vertical channel centred in the hub, which leaves
+  columns of about 175 um beside every memory. TopMetal1 straps reach the turned memories' supply
+  pins. The feed points were written again for the shorter straps.
+* ``make top-cuts`` counts the nets across every horizontal cut of the hub after placement against
+  its tracks (worst 63.2%), and ``make top-clocks`` reports both clock trees.
+* The kit's extra DRC rules ran once on the top's GDS (862 rules, no marker).
+* The floorplan check holds the turned memory pairs and the die area, and reads DEF's flipped
+  turns correctly.
+* The flow notes say which steps of the top's ECO stage remove the wires of changed nets.
+
+Open at this release:
+
+* Metal fill and density at both levels. The kit's extra DRC rules at the top are not part of
+  ``make signoff``.
+* Nominal extraction only, scaled by 1.12 and 0.88 at the corners. Current density in the supply
+  grid was not judged.
+* Mutant survivors: two at the partition and three at the top, each shown by runs to change no
+  port, ``beat_valid`` only between two outcomes that the interface note allows.
+* The top's IR check draws the partitions' power only because the configuration names it.

@@ -10,31 +10,33 @@ synthesized for sky130 as the reference.
 
 ![Routed top level: four partitions around the hub with the state memories, keep-out at the northeast corner](doc/rcu_top_final.png)
 
-**Status: signed off, release 1.0.1.** One `make signoff` from a clean checkout of commit `f777bde`, with an empty build folder (run `clean_1_0_1`, `runs/clean_1_0_1.rst`), built both levels from the RTL to GDS and gave SIGNOFF PASS for the partition `rcu_gemv` and the top `rcu_top`. Of its 23 own checks, 22 passed; the bad case of the hand-off check failed because it changed only one of a port's two arcs, was mended in commit `4d4ba99` (a test script only) and passed on the same build. `make release` then passed the release bars at both levels on the same layouts. The releases, each named by its commit, are listed in `doc/releases.rst`.
+**Status: signed off, release 1.1.** One `make signoff` from a clean checkout of commit `82b1a1f`, with an empty build folder (run `clean_1_1`, `runs/clean_1_1.rst`), built both levels from the RTL to GDS and gave SIGNOFF PASS for the partition `rcu_gemv` and the top `rcu_top`, with the top on a die of 4.98 mm2 under its goal of 5.0 mm2. All 26 own checks passed, and `make release` then passed the release bars at both levels on the same layouts. The partition, the RTL and the bench are those of release 1.0.1, which stays buildable from its commit `f777bde`. The releases, each named by its commit, are listed in `doc/releases.rst`.
 
 ## Targets and measured results
 
-Every figure below comes from run `clean_1_0_1` at commit `f777bde`: sign-off figures from its
+Every figure below comes from run `clean_1_1` at commit `82b1a1f`: sign-off figures from its
 two sign-off runs (recorded in `runs/signoff.csv`), bench figures from the same runs, and the
 others from the own checks that `make signoff` ran.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup at slow (1.08 V, 125 C) | 8.333 ns | partition +0.941 ns, top +0.420 ns, with 5% OCV and 250 ps uncertainty | sign-off `slack` |
-| hold, fast corner | 50 ps uncertainty | partition +0.073 ns, top +0.129 ns | sign-off `slack` |
-| flat timing across the levels | both modes, slow and fast | func: setup +0.205 ns at slow, hold +0.063 ns at fast; shift: +2.816 ns, +0.063 ns; parasitics scaled 1.12 and 0.88 | `make top-flat` |
+| core clock, setup at slow (1.08 V, 125 C) | 8.333 ns | partition +0.941 ns, top +0.659 ns, with 5% OCV and 250 ps uncertainty | sign-off `slack` |
+| hold, fast corner | 50 ps uncertainty | partition +0.073 ns, top +0.133 ns | sign-off `slack` |
+| flat timing across the levels | both modes, slow and fast | func: setup +0.516 ns at slow, hold +0.063 ns at fast; shift: +2.105 ns, +0.063 ns; parasitics scaled 1.12 and 0.88 | `make top-flat` |
 | fabric clock | 10 ns, asynchronous | included in the sign-off slack above; crossings bounded at 8.333 ns | sign-off `slack`, `crossings` |
-| scan shift | 25 MHz | top shift setup +3.604 ns; all 11 chains shift in simulation | sign-off `slack`, `tests/scan_shift.sh` |
+| scan shift | 25 MHz | top shift setup +2.842 ns; all 11 chains shift in simulation | sign-off `slack`, `tests/scan_shift.sh` |
 | packet input and output delays | 4.5 ns and 5.0 ns on `fab_clk` | met, counted from the mean clock arrival | sign-off `sdc`, `slack` |
 | alarm output delay | 3.3 ns on `core_clk` | met | sign-off `sdc`, `slack` |
 | step latency | <= 640 core cycles | 628 | bench `workload` |
 | sustained LSTM steps | <= 520 core cycles (512 GEMV cycles) | 512 | bench `workload` |
 | starting utilization, partitions | 53% | 52.7% | `make gemv-check-final` |
-| outlines | top 1.5:1, partition 1.2:1 | 1.500 (2,948.64 x 1,965.60 um), 1.198 (910.56 x 759.78 um); both within the outline goals | floorplan check, sign-off `goals` |
+| outlines | top 1.5:1, partition 1.2:1 | 1.500 (2,733.12 x 1,821.96 um), 1.198 (910.56 x 759.78 um); both within the outline goals | floorplan check, sign-off `goals` |
+| top die area (release 1.1 goal) | <= 5,000,000 um2 | 4,979,635 um2, the hub 881.84 um wide; the worst hub cut needs 63.2% of its tracks after placement | sign-off `goals`, `make top-cuts` |
 | plain channels between partitions | <= 25 um | 15.12 um | floorplan check |
 | routing layers | partition Metal1-Metal5 + TopMetal1 grid, top to TopMetal2 | held | sign-off `routing`, floorplan check |
-| static IR drop | 3% per rail, 1.5% per level | partition 0.183%, top 0.422% fed at the strap ends; sum 0.532% (VDD) and 0.605% (VSS) | sign-off `ir`, `scripts/check_ir_sum.py` |
+| static IR drop | 3% per rail, 1.5% per level | partition 0.183%, top 0.459% fed at the strap ends; sum 0.547% (VDD) and 0.642% (VSS) | sign-off `ir`, `scripts/check_ir_sum.py` |
 | antennas, stricter deck | ratio within 1.1 times the limit | no marker on either GDS | `tests/antenna_strict.sh` |
+| kit's extra DRC rules at the top | no marker | 862 rules, no marker, run once outside sign-off on the same GDS | `make top-drc-extra` (run `extra_drc_1_1`) |
 | scan-mode reset | every reset register at its reset value | 680 register bits, from unknown, random and all-ones starts | `tests/scan_reset.sh` |
 | lanes | 16 (12 to 16 accepted) | 16; 15 is rejected at elaboration | `tests/check_lanes.sh` |
 | identical output traces of both kits | every output, every cycle | 11 of 11 runs identical in beats and in `alarm` and both streams' valid and ready at every edge | `tests/compare_traces.sh` |
@@ -45,7 +47,7 @@ Size. Synthesis counts are the sign-off `size` figures; placed instances come fr
 | level | planned | synthesis | placed logic | tie cells | repair | clock tree | diodes | fill | decap | placed without fill |
 |---|---|---|---|---|---|---|---|---|---|---|
 | partition `rcu_gemv` | 16,000 | 9,175 | 8,951 | 462 | 1,513 | 388 | 103 | 12,462 | 0 | 11,417 |
-| top, own cells | 14,000 | 25,178 | 23,117 | 1,026 | 7,751 | 2,883 | 725 | 114,034 | 0 | 35,502 |
+| top, own cells | 14,000 | 25,178 | 23,186 | 1,026 | 7,481 | 2,497 | 716 | 59,641 | 0 | 34,906 |
 
 The kit has no tap cells. Both kits at synthesis, from `make ref-synth area-report` in the same run:
 
@@ -64,7 +66,7 @@ or a failing test. The outline figures at freeze:
 | level | standard-cell area after scan replacement | macro area | outline |
 |---|---|---|---|
 | partition | 175,924 um2 | 345,514 um2 (two 512x64, one 512x16) | core 902.88 x 752.22 um at 1.2:1 and 52.7%, die 910.56 x 759.78 um |
-| top | 601,748 um2 of its own | 602,601 um2 of state memories, 2,767,319 um2 of partitions | die 2,948.64 x 1,965.60 um at 1.5:1; the hub (1,097.36 um) is set by its routing channels, and the top's cells fill 27.0% of the free core |
+| top | 601,748 um2 of its own | 602,601 um2 of state memories, 2,767,301 um2 of partitions | die 2,948.64 x 1,965.60 um at 1.5:1 at freeze; since release 1.1 2,733.12 x 1,821.96 um, with the state memories turned and a hub of 881.84 um, where the top's cells fill 42.2% of the free core |
 
 ## Closed and open
 
@@ -76,7 +78,9 @@ Closed:
   fabric reset swept over a step's last beat) and the partition's own port-level bench (seven
   runs), each the design bench of its level.
 - Both levels from RTL to GDS in one clean `make signoff`: SIGNOFF PASS at both and the release
-  bars at both (run `clean_1_0_1`).
+  bars at both (run `clean_1_1`), the top on 4.98 mm2 with its die goal met.
+- The top's floorplan of release 1.1 and its review (cases R10 to R12 and A1 to A5), with the
+  partition shown equal to release 1.0.1's by checksum in every run of `make signoff`.
 - Hand-off views of both levels (`make handoff`) on the parasitics that sign-off uses at each
   corner, each GDS with one top cell, and every budgeted port of the top's views compared with
   the top's sign-off figures (no port more than 50 ps kinder).
@@ -84,8 +88,9 @@ Closed:
 
 Open:
 
-- Metal fill and the density rules at both levels, and the kit's extra DRC rules at the top, which
-  sign-off leaves out above 10,000 cells. Both are left to the chip (`doc/integration.rst`).
+- Metal fill and the density rules at both levels, left to the chip (`doc/integration.rst`). The
+  kit's extra DRC rules, which the top's sign-off leaves out above 10,000 cells, were run once on
+  the release 1.1 GDS of the top, with no marker, but are not part of `make signoff`.
 - Extraction rules are nominal only, so the corner parasitics rest on scaling by 1.12 and 0.88,
   and the hand-off SPEF is nominal. Current density in the supply grid was not judged.
 - Mutant survivors: two at the partition (the accumulate enable and `valid_s3` without reset) and
