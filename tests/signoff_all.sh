@@ -90,6 +90,7 @@ step floorplan_rcu_gemv make THREADS="$threads" gemv-check-final
 step floorplan_rcu_top make THREADS="$threads" top-check-final
 step partition_unchanged bash tests/partition_sums_bad.sh
 step hub_cuts make THREADS="$threads" top-cuts
+step hub_cuts_bad make THREADS="$threads" top-cuts-bad
 step clock_trees make THREADS="$threads" top-clocks
 step scan_shift bash tests/scan_shift.sh --gemv build/rcu_gemv/8_eco.v --top build/rcu_top/8_eco.v
 step scan_reset bash tests/scan_reset.sh --gemv build/rcu_gemv/8_eco.v --top build/rcu_top/8_eco.v
