@@ -84,8 +84,8 @@ Open at this release:
 ---
 
 ========================  ==================================================================
-commit                    ``82b1a1f``, with documents and run records after it that change no
-                          layout, view or netlist
+commit                    ``82b1a1f``, with documents, run records and two test scripts after
+                          it that change no layout, view or netlist
 sign-off runs             ``clean_1_1`` (``runs/clean_1_1.rst``), from a clean checkout of
                           ``82b1a1f``: SIGNOFF PASS at both levels with ``--record``, 26 of
                           26 own checks; the release bars passed at both levels
@@ -118,3 +118,5 @@ Open at this release:
 * Mutant survivors: two at the partition and three at the top, each shown by runs to change no
   port, ``beat_valid`` only between two outcomes that the interface note allows.
 * The top's IR check draws the partitions' power only because the configuration names it.
+* The hub cut count reads 73.6% of the tracks, over its 70% limit, on the early placement that CI
+  makes (63.2% on the routed layout's). It runs in ``make signoff`` only.

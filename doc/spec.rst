@@ -444,7 +444,9 @@ the first route of release 1.0 on upright pairs, which is 67% of the 1,591 track
 pair. Release 1.0.1 put 797 wires across the same cut. After global placement the flow counts the
 nets that cross each cut of the hub against that cut's tracks (``make top-cuts``,
 ``scripts/hub_cuts.tcl``), and a layout goes to routing only where no cut needs more than 70% of
-its tracks.
+its tracks. ``make signoff`` holds the placement of the routed layout to that limit. A placement on
+the early partition views, as CI makes it, needed 73.6% and still routed with no violation, so the
+limit is conservative and the margin under it depends on the placement.
 
 Pins
 ^^^^

@@ -185,6 +185,23 @@ extra rules on its GDS. A first attempt of the same target stopped at once, beca
 while the partition's sign-off was emptying the run folder that the top's configuration reads.
 The excerpt is ``runs/excerpts/extra_drc_rcu_top.txt``.
 
+Hub cuts on early views
+-----------------------
+
+A CI trial on the commit after this run placed the top, as CI does, on early partition views
+written from the placed partition, whose clocks are ideal. There the worst cut of the hub needs
+73.6% of its tracks (1,172 nets at y = 833.49 um, through the lower part of the north pair),
+against 63.2% (1,006 nets) on the routed partition's views, so CI's ``top_cuts`` step failed. The
+extra nets come from a different timing-driven placement, not from the floorplan. The same early
+placement was then taken through the tree and both routes in the trial's folder: the global route
+left 10 gcell edges over the adjusted capacity, all with free tracks, and the detailed route ended
+with no violation. The 70% limit is therefore conservative, but the margin under it depends on the
+placement.
+
+The count judges the placement that goes to routing, which CI never builds, so the count and its
+bad case now run in ``make signoff`` only (the bad case on this run's layout: 63.2% clean, 144.6%
+with upright pairs), and CI names the reason. The early-view figure stays listed as a weakness.
+
 Release bars
 ------------
 
@@ -209,4 +226,5 @@ Unchecked
 * The survivor comparison starts every run from all-ones registers and uses hand-written patches
   equal to the mutants, so it shows the runs, not a proof.
 * The hub cut count takes a net's pins' bounding box as the net's span; it counts a net once per
-  cut and does not follow the router's detours.
+  cut and does not follow the router's detours. On CI's early placement it reads 73.6%, over its
+  limit, though that placement routed with no violation.

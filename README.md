@@ -98,6 +98,9 @@ Open:
   reset). `tests/survivors.sh` plays every bench run of the level on each and finds every port
   identical; `beat_valid` reaches a port only in a case that moves a step between the two outcomes
   that the interface note allows (`runs/survivors.rst`). The bars are met at both levels.
+- The hub cut count (`make top-cuts`) reads 63.2% of the tracks on the routed layout's placement,
+  but 73.6%, over its 70% limit, on the early placement that CI makes, which then routed with no
+  violation. It runs in `make signoff` only (`runs/clean_1_1.rst`).
 - The top's sign-off IR check drew no current into the partitions unless their power is named, so
   `signoff/rcu_top_supply.toml` names it from the partition's run. Its power figure counted them
   either way.
