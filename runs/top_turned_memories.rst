@@ -36,8 +36,9 @@ with TopMetal1 at every second track::
 
 The busiest cuts lie through the lower half of the north pair and the upper half of the south pair,
 where the broadcast and drain nets of the far row and the memories' own nets pass. The same netlist
-with each pair upright across the hub, as in release 1.0, needs 118.8% at its worst cut (the bad
-case of ``make top-cuts-bad``).
+with each pair upright across the hub, as in release 1.0, needs 144.6% at its worst cut (the bad
+case of ``make top-cuts-bad``). The first count of this trial took TopMetal1 at every track of its
+2.28 um grid and read 56.8% (118.8% upright); review case A1 corrected that to every second track.
 
 Route
 -----
