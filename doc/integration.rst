@@ -326,8 +326,9 @@ file                                                  contents
 ``rcu_top.gds``                                       merged layout, partitions, cells and memories
                                                       included
 ``rcu_gemv.gds``                                      partition alone
-``rcu_top.lef``                                       abstract: signal pins, TopMetal2 supply pins,
-                                                      keep-out obstruction on every layer
+``rcu_top.lef``                                       abstract of 2,733.12 x 1,821.96 um: signal
+                                                      pins, TopMetal2 supply pins, keep-out
+                                                      obstruction on every layer
 ``rcu_gemv.lef``                                      partition abstract
 ``rcu_top_slow.lib``, ``_typ.lib``, ``_fast.lib``     timing views of the top, one corner each
 ``rcu_gemv_slow.lib``, ``_typ.lib``, ``_fast.lib``    timing views of the partition, one corner each
