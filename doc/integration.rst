@@ -327,8 +327,9 @@ file                                                  contents
                                                       included
 ``rcu_gemv.gds``                                      partition alone
 ``rcu_top.lef``                                       abstract of 2,733.12 x 1,821.96 um: signal
-                                                      pins, TopMetal2 supply pins, keep-out
-                                                      obstruction on every layer
+                                                      pins, TopMetal2 supply pins, one obstruction
+                                                      over the whole block on every layer, the
+                                                      keep-out included
 ``rcu_gemv.lef``                                      partition abstract
 ``rcu_top_slow.lib``, ``_typ.lib``, ``_fast.lib``     timing views of the top, one corner each
 ``rcu_gemv_slow.lib``, ``_typ.lib``, ``_fast.lib``    timing views of the partition, one corner each
@@ -376,5 +377,7 @@ Known limits
 
 * Metal fill and density are open, and the kit's extra DRC rules at the top were run once, outside
   sign-off, as listed above.
+* The abstract obstructs the keep-out square like the rest of the block, so a chip that places the
+  monitor there must take that part out of the obstruction in its own copy of the abstract.
 * The corner parasitics rest on the scaling of nominal extraction.
 * The memories have no test access at the block's ports.
