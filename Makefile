@@ -192,6 +192,14 @@ top-check-final: $(TOP_DIR)/8_eco.odb
 	--lef $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_MACRO_LEF) $(GEMV_VIEWS_DIR)/rcu_gemv.lef \
 	--settings flow/rcu_top/setup.tcl
 
+# RELEASE 1.2 ECO
+# The bad-command alarm, as a patched copy of the RTL and bench and a script on release 1.1's
+# routed top.
+ECO_DIR := $(BUILD)/rcu_top_eco
+ECO_SRC := $(ECO_DIR)/src
+-include eco/eco.mk
+-include flow/rcu_top/alarm_eco.mk
+
 # HAND-OFF
 # Read last, since its rules name the folders and flows of both levels.
 include flow/handoff.mk

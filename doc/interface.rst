@@ -89,8 +89,9 @@ checksum load, and the entry of a scale load, go up by one for each payload beat
 0 (scale entries from 3 to 0). A state word is ``{h[15:0], c[15:0]}``, with h in Q0.15 and c in Q4.11.
 
 A header whose opcode is 0x0 or 0x8 to 0xF, or whose length differs from the fixed length of its
-opcode (configuration, state load, state unload, step), is a bad command. Its payload beats, as many as
-its length field gives, are taken and discarded, and an error report is sent.
+opcode (configuration, state load, state unload, step), is a bad command. It sets ``alarm`` as soon as
+the decoder takes it (see "Bad commands and the alarm"). Its payload beats, as many as its length
+field gives, are then taken and discarded, and an error report is sent.
 
 Output packets
 ~~~~~~~~~~~~~~
@@ -118,13 +119,13 @@ bits     status
 [14]     bad command (error report)
 [15]     aborted: the packet was cut by a core reset and completed with zero words
 [16]     committed: the step's new state was written
-[17]     ``alarm`` as it stands after this packet's step
+[17]     ``alarm`` as it stands after this packet's step; set in every error report
 =======  ===========================================================================
 
 A step result carries the h values that the state holds for its track after the step, read back
 from the state memory as the packet is sent. After a failed step these are the old values. A
-state unload's trailer status is 0, an error report's has only the bad-command bit and an aborted
-packet's only the aborted bit.
+state unload's trailer status is 0, an error report's has the bad-command and alarm bits and an
+aborted packet's only the aborted bit.
 
 Configuration
 -------------
@@ -136,8 +137,8 @@ register                 reset   set by
 =======================  ======  ==========================================================
 cell type                LSTM    configuration packet
 shadow tolerance         0       configuration packet
-``alarm``                0       set by a failed check; cleared by a configuration packet
-                                 with alarm clear set
+``alarm``                0       set by a failed check or a bad command; cleared by a
+                                 good configuration packet with alarm clear set
 weights loaded           0       any weight load packet
 checksums loaded         0       any checksum load packet
 scales loaded            0       any scale load packet
@@ -154,6 +155,39 @@ is not run: its step result has the not-configured status bit and no committed b
 not change. A track whose valid bit is clear reads as h = 0 and c = 0, in a step, an unload and a
 step result. The weight, checksum and state memories keep their contents through a reset, but they are
 only trusted once loaded again. Partial loads are allowed, and words not loaded hold what was there.
+
+Bad commands and the alarm
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A corrupted command stream is reported on ``alarm`` as well as by the error report, because the
+report travels on the output stream, which may itself be broken. This is the behaviour from release
+1.2. Release 1.1 reported a bad command only by its error report, with status bit 17 clear, and
+left ``alarm`` unchanged.
+
+* The decoder takes a header from the input FIFO on a core clock edge T when it is waiting for a
+  header. If the header is a bad command, ``alarm`` is set on edge T + 1 and is high at the port
+  from then on. The decoder takes a header 4 to 5 core cycles after the beat is taken on ``pkt_in``,
+  so ``alarm`` rises 5 to 6 core cycles after that beat when nothing is ahead of it in the decoder.
+* The alarm does not wait for the packet's turn, its payload or the output stream. Only the discard
+  of the payload and the error report wait for the unit to be idle, as for every packet other than
+  a step.
+* The decoder takes one packet at a time. A bad header behind a packet that waits for its turn (a
+  load behind a step in flight, or a step held by back-pressure on ``pkt_out``) is taken only when
+  that packet has been taken in full, and ``alarm`` rises one edge later.
+* ``alarm`` stays set until a core reset, or until a good configuration packet with alarm clear set
+  is executed. A configuration packet of the wrong length is a bad command: it sets ``alarm`` and
+  clears nothing.
+* A fabric reset that cuts a bad command's payload leaves ``alarm`` set and queues no error report.
+  A core reset clears ``alarm`` whatever else happens in that cycle.
+* A step that is not run because the unit is not configured leaves ``alarm`` as it is.
+* A set and a clear that reach the alarm register in the same cycle leave it set. A clear that
+  follows a bad command is executed only after the command's report has been sent, and a bad
+  command that follows a clear is taken later, so the result is right in either order.
+* Order is free for a step in flight. A bad header taken on ``pkt_in`` after a step's header and
+  before that step's result header is taken on ``pkt_out`` may or may not show in the step result's
+  status bit 17, depending on whether the decoder took it before the step's commit decision. A bad
+  header taken on ``pkt_in`` before the step's header always shows there, unless a configuration
+  packet between them clears the alarm, and one taken after the result header never does.
 
 Scale entry b is used for row block b. Its multiplier and shift requantize the block's accumulators
 (specification, "Arithmetic").

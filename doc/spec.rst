@@ -606,3 +606,67 @@ script                          checks
 Each was seen to fail on a bad input. All but flat timing keep a bad-input script beside them;
 flat timing failed on hold with the placed top's netlist (run record of the top's route). The
 reference model has its own tests.
+
+Release 1.2: bad-command alarm
+------------------------------
+
+Release 1.2 makes a bad command set ``alarm`` (interface note, "Bad commands and the alarm"). The
+change is made after hand-off as a functional ECO on release 1.1's routed top, so the partition,
+the release 1.1 RTL, constraints, flow scripts and bench stay as they are, and ``make`` still
+builds and signs off release 1.1 beside the ECO.
+
+Logic
+~~~~~
+
+* The decoder drives a new signal ``bad_command``, high while it holds a bad header (states
+  ``WAIT_TURN`` and ``TAKE_PAYLOAD`` with the registered ``bad`` flag set). The configuration
+  registers OR it into the alarm's set term, ahead of the alarm clear.
+* The error report's job status gets bit 17 beside bit 14.
+* The set is taken from registers that the decoder already has, so ``alarm`` rises one edge after
+  the header is taken rather than on the same edge. A set from the header beat itself would add a
+  path from the input FIFO's read data to the alarm register and need the decoder's combinational
+  nets, which synthesis does not name. The alarm register and its output path are unchanged.
+* No register, port, memory, clock or scan chain is added. The netlist change is two gates at the
+  alarm register's D input and one gate on the decoder's status bit 17 term, plus any buffers that
+  the new net from the decoder's ``bad`` register needs.
+
+Method
+~~~~~~
+
+* The RTL, model, case generator and bench changes are patches in ``eco/bad_command_alarm/``. Make
+  applies them to a copy in the build folder and regenerates the bench cases there from the
+  patched model, so the tree keeps release 1.1.
+* The reference for equivalence is the patched copy synthesized with release 1.1's synthesis
+  script and settings. The ECO's netlist is proved equal to the patched RTL with the partition
+  compared at its pins.
+* The ECO script, ``flow/rcu_top/alarm_eco.tcl``, reads release 1.1's final database and finds the
+  registers by their RTL names. It removes the fill cells where the new gates go, places the gates
+  on free sites next to their loads with every other cell locked, connects them, buffers the new
+  net where its length needs it, clears the wires of the touched nets only, routes them
+  incrementally (global, then detailed), fills the gaps again and writes the database, DEF,
+  netlist and GDS.
+* The ECO has its own sign-off configuration, ``signoff/rcu_top_eco.toml``, with the top's limits
+  and feed points, the patched copy's design file, bench and synthesis, and a ``[frozen]`` table
+  against release 1.1's final DEF.
+
+Frozen and targets
+~~~~~~~~~~~~~~~~~~
+
+The ``[frozen]`` table keeps the ports, pins, pin order, outline, placement and clock tree of
+release 1.1. Fill cells removed to make room for the new gates are the only exception, because
+they carry no function and the new gates need their sites.
+
+==================  =======  ====================================================================
+target              limit    derivation
+==================  =======  ====================================================================
+``cells_moved``     0        the gates go on sites freed from fill, so no start cell moves
+``cells_added``     20       3 gates, at most 2 buffers on the new net across the hub (about
+                             900 um at most), at most 2 new fill cells beside each gate and
+                             buffer to fill the rest of the freed sites, and 5 cells of margin
+                             for hold buffers on the short new paths
+``nets_rerouted``   100      about 12 nets change (the new nets, the registers' Q nets that gain
+                             loads, the alarm register's old D net and the status term), and the
+                             detailed router may move some neighbours to fit them in
+==================  =======  ====================================================================
+
+Every target, limit and own check of release 1.1 applies to the ECO top as well.
