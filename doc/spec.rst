@@ -590,7 +590,8 @@ script                          checks
                                 routing layers
 ``make top-cuts``               nets across every horizontal cut of the hub after placement,
                                 at most 70% of the cut's vertical tracks
-``scripts/partition_sums.sh``   the partition's DEF, views and GDS equal release 1.0.1's
+``scripts/release_sums.sh``     the partition's DEF, views and GDS equal release 1.0.1's, and
+                                the top's DEF, netlist and GDS equal release 1.1's
 ``tests/antenna_strict.sh``     the kit's antenna deck with diodes counted only below the summed
                                 layer, on both GDS, within 1.1 times the limit
 ``make handoff-check``          the top's hand-off views against the top's sign-off figures, per
