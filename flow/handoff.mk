@@ -1,7 +1,7 @@
 # HAND-OFF VIEWS
 # Views of both levels from their final databases, for the integration of the top. HANDOFF_WORK
 # holds the stamps, logs and check results, so that the hand-off folder holds the views alone.
-.PHONY: handoff handoff-check
+.PHONY: handoff handoff-check abstract-check abstract-check-bad
 
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(TOP_DIR)/handoff
@@ -31,15 +31,30 @@ $(HANDOFF_DIR)/rcu_top.spef: $(HANDOFF_SPEF)
 	$(handoff_copy)
 
 # TIMING VIEWS AND ABSTRACT
-# Each corner's timing view is written in a session of its own.
+# Each corner's timing view is written in a session of its own. The slow session also writes the
+# abstract, which obstructs the whole block and is kept in HANDOFF_WORK as the router wrote it.
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/rcu_top_$(corner).lib)
+HANDOFF_RAW_LEF := $(HANDOFF_WORK)/rcu_top_raw.lef
 $(HANDOFF_WORK)/stamps/views.sum: $(HANDOFF_DB) $(HANDOFF_SPEF) FORCE
 	@$(call record_inputs,$(HANDOFF_DB) $(HANDOFF_SPEF) $(rcu_top_FLOW) flow/rcu_top/handoff.tcl flow/corner_spef.tcl \
 	$(foreach corner,$(HANDOFF_CORNERS),$(RCU_GEMV_VIEWS)/rcu_gemv_$(corner).lib),$(HANDOFF_DIR))
-$(HANDOFF_LIBS) $(HANDOFF_DIR)/rcu_top.lef &: $(HANDOFF_WORK)/stamps/views.sum
+$(HANDOFF_LIBS) $(HANDOFF_RAW_LEF) &: $(HANDOFF_WORK)/stamps/views.sum
 	mkdir -p $(HANDOFF_WORK)/logs
 	$(foreach corner,$(HANDOFF_CORNERS),VIEW_CORNER=$(corner) $(HANDOFF_INPUTS) \
 	$(call run_script,flow/rcu_top/handoff.tcl,$(HANDOFF_WORK)/logs/views_$(corner).log) &&) true
+	mv $(HANDOFF_DIR)/rcu_top.lef $(HANDOFF_RAW_LEF)
+
+# The hand-off abstract leaves the keep-out open on every layer and covers the rest of the block
+# with OVERLAP obstructions, so that a chip can place the monitor in the corner. The keep-out is
+# read from the blockages of the final layout.
+HANDOFF_LAYOUT := $(HANDOFF_DB:.odb=.def)
+$(HANDOFF_WORK)/stamps/abstract.sum: $(HANDOFF_RAW_LEF) $(HANDOFF_LAYOUT) FORCE
+	@$(call record_inputs,$(HANDOFF_RAW_LEF) $(HANDOFF_LAYOUT) $(KIT_TECH_LEF) scripts/abstract_keepout.py,)
+$(HANDOFF_DIR)/rcu_top.lef: $(HANDOFF_WORK)/stamps/abstract.sum
+	mkdir -p $(HANDOFF_WORK)/logs
+	$(PIN) python3 scripts/abstract_keepout.py --raw $(HANDOFF_RAW_LEF) --layout $(HANDOFF_LAYOUT) \
+	--tech $(KIT_TECH_LEF) --out $@ > $(HANDOFF_WORK)/logs/abstract.log 2>&1 || { cat $(HANDOFF_WORK)/logs/abstract.log; exit 1; }
+	cat $(HANDOFF_WORK)/logs/abstract.log
 
 # STANDALONE CONSTRAINTS
 HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/rcu_top_$(mode).sdc $(HANDOFF_DIR)/rcu_top_$(mode)_inner.sdc)
@@ -73,6 +88,22 @@ HANDOFF_VIEWS := $(HANDOFF_GEMV) $(HANDOFF_DIR)/rcu_gemv.gds $(HANDOFF_DIR)/rcu_
 	$(HANDOFF_DIR)/rcu_top.v $(HANDOFF_DIR)/rcu_top.spef $(HANDOFF_LIBS) $(HANDOFF_DIR)/rcu_top.lef \
 	$(HANDOFF_SDC) $(HANDOFF_DIR)/README.txt
 handoff: $(HANDOFF_VIEWS)
+
+# ABSTRACT CHECK
+# A chip of the top's abstract and a 250 um monitor in the keep-out, which must place without
+# overlap and over no obstruction. ABSTRACT_LEF names another abstract to check, as the bad-input
+# test does.
+ABSTRACT_LEF ?= $(HANDOFF_DIR)/rcu_top.lef
+ABSTRACT_CHECK_OUT ?= $(HANDOFF_WORK)/abstract_check
+abstract-check: $(ABSTRACT_LEF) $(HANDOFF_RAW_LEF)
+	mkdir -p $(ABSTRACT_CHECK_OUT)
+	FLOW_KIT=$(KIT) ABSTRACT_LEF=$(ABSTRACT_LEF) ABSTRACT_RAW_LEF=$(HANDOFF_RAW_LEF) ABSTRACT_WORK=$(ABSTRACT_CHECK_OUT) \
+	$(call run_script,scripts/check_abstract.tcl,$(ABSTRACT_CHECK_OUT)/check.log)
+	grep '^abstract check' $(ABSTRACT_CHECK_OUT)/check.log
+
+abstract-check-bad: $(HANDOFF_DIR)/rcu_top.lef $(HANDOFF_RAW_LEF)
+	ROUTER='$(ROUTER)' FLOW_KIT=$(KIT) bash tests/check_abstract_bad.sh $(HANDOFF_DIR)/rcu_top.lef $(HANDOFF_RAW_LEF) \
+	$(HANDOFF_LAYOUT) $(KIT_TECH_LEF) $(HANDOFF_WORK)/abstract_check_bad
 
 # READ-BACK CHECK
 # For each mode, setup at slow and hold at fast: the ports on the abstract and timing view of the

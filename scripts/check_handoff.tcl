@@ -143,26 +143,13 @@ dict for {key names} $pin_layers {
 }
 
 # KEEP-OUT OF THE ABSTRACT
-foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getType] ne "ROUTING"} {
-        continue
-    }
-    set covered 0
-    foreach box [$master getObstructions] {
-        if {[$box getTechLayer] ne $layer} {
-            continue
-        }
-        lassign [microns $box] x0 y0 x1 y1
-        lassign $keepout_box kx0 ky0 kx1 ky1
-        if {$x0 <= $kx0 && $y0 <= $ky0 && $x1 >= $kx1 && $y1 >= $ky1} {
-            set covered 1
-        }
-    }
-    if {!$covered} {
-        fail "the keep-out is not obstructed on [$layer getName]"
+# The keep-out stays open on every layer, so that a chip can place the monitor there.
+foreach box [$master getObstructions] {
+    if {[overlaps [microns $box] $keepout_box]} {
+        fail "the abstract has a [[$box getTechLayer] getName] obstruction in the keep-out"
     }
 }
-puts [format "lef keep-out %.2f %.2f %.2f %.2f checked on every routing layer" {*}$keepout_box]
+puts [format "lef keep-out %.2f %.2f %.2f %.2f open on every layer" {*}$keepout_box]
 
 # WRAPPER
 # One instance of the top, with the hand-off netlist's ports.
