@@ -43,6 +43,8 @@ def main():
     parser.add_argument("--folder", required=True)
     parser.add_argument("--threads", default="8")
     parser.add_argument("--budget", default="1800")
+    parser.add_argument("--blackboxes", default="")
+    parser.add_argument("--clocks", default="core_clk")
     args = parser.parse_args()
 
     # The checker refuses paths through links and inputs in its own folder, so it runs in the
@@ -65,6 +67,8 @@ def main():
     ]
     for lib in libs:
         reference += ["--lib", lib]
+    for module in args.blackboxes.split():
+        reference += ["--blackbox", module]
     if run(reference + files):
         sys.exit("equiv: the reference was not written")
 
@@ -78,6 +82,7 @@ def main():
     loose = any(re.match(rf"\s*{kind}\b", line)
                 for kind in ("x", "undriven", "full_case", "parallel_case")
                 for line in found.splitlines())
+    clocks = args.clocks.split()
     job = [
         "input_paths:",
         "  - ['in/ref.v', 'in/ref.v.boxes']",
@@ -88,8 +93,11 @@ def main():
         "mode: replace",
         f"golden_x: {'dont_care' if loose else 'free'}",
         "coarse_cells: true",
-        "clock: ['core_clk']",
+        "clock: [" + ", ".join(f"'{clock}'" for clock in clocks) + "]",
         "constants: {scan_en: 0}",
+        # With a second clock the checker's pulse guards must be off, so glitches and crossings
+        # are left to the crossings check of sign-off.
+        *(["control_rule: off"] if len(clocks) > 1 else []),
         "hints: ['in/stages']",
         f"threads: {args.threads}",
         f"budget_wall_s: {args.budget}",
