@@ -169,18 +169,21 @@ ci-flow: gemv-place gemv-equiv
 ci-early: gemv-early
 
 # SIGN-OFF
-# Both levels to their final layouts, the sign-off command on each, then the project's own checks
-# of what the command does not measure. Every step runs; the script ends with the count.
+# Both levels of release 1.1 and the ECO top of release 1.2 to their final layouts, the sign-off
+# command on each, then the project's own checks of what the command does not measure. Every step
+# runs; the script ends with the count.
 signoff: $(GEMV_DIR)/rcu_gemv.gds $(GEMV_VIEWS) $(GEMV_DIR)/equiv_final/passed \
-	$(TOP_DIR)/rcu_top.gds $(TOP_DIR)/1_synth.v $(TOP_DIR)/rcu_top.spef
+	$(TOP_DIR)/rcu_top.gds $(TOP_DIR)/1_synth.v $(TOP_DIR)/rcu_top.spef \
+	eco-src $(ECO_DIR)/rcu_top.gds $(ECO_DIR)/1_synth.v $(ECO_DIR)/rcu_top.spef $(ECO_DIR)/equiv_final/passed
 	THREADS=$(THREADS) $(PIN) bash tests/signoff_all.sh
 
 # RELEASE
-# The release bars on the layouts that make signoff built and judged, each level in its own
-# folder, the top reading the partition's run from its default folder.
+# The release bars on the layouts that make signoff built and judged, each configuration in its
+# own folder, both tops reading the partition's run from its default folder.
 release:
 	$(PIN) signoff run signoff/rcu_gemv.toml --release -j $(THREADS) --out $(BUILD)/signoff/release_rcu_gemv
 	$(PIN) signoff run signoff/rcu_top.toml --release -j $(THREADS) --out $(BUILD)/signoff/release_rcu_top
+	$(PIN) signoff run signoff/rcu_top_eco.toml --release -j $(THREADS) --out $(BUILD)/signoff/release_rcu_top_eco
 
 # Floorplan and scan targets held on the final layouts.
 gemv-check-final: $(GEMV_DIR)/8_eco.odb

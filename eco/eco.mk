@@ -1,7 +1,7 @@
 # PATCHED COPY
 # The release's RTL, bench, model and tests stay as they are. The change's patches are applied to a
 # copy, whose cases are then written again by the copy's own generator from the copy's model.
-.PHONY: eco-src eco-synth eco-equiv eco-bench eco-ref-synth eco-traces
+.PHONY: eco-src eco-synth eco-equiv eco-equiv-bad eco-bench eco-ref-synth eco-traces eco-four-state
 
 ECO_CHANGE := eco/bad_command_alarm
 ECO_PATCHES := $(sort $(wildcard $(ECO_CHANGE)/*.patch))
@@ -70,6 +70,18 @@ $(ECO_DIR)/equiv_final/passed: $(ECO_DIR)/stamps/equiv_final.sum
 	touch $@
 eco-equiv: $(ECO_DIR)/equiv_final/passed
 
+# Release 1.1's routed top must fail against the patched RTL, at the alarm output.
+eco-equiv-bad: $(ECO_DIR)/1_synth.v $(TOP_DIR)/8_eco.v
+	rm -rf $(ECO_DIR)/equiv_bad
+	mkdir -p $(ECO_DIR)/equiv_bad $(ECO_DIR)/logs
+	if $(PIN) python3 tools/equiv.py --top rcu_top --files '$(ECO_FILES)' --libs '$(KIT_SLOW_LIBS)' \
+	--netlist $(TOP_DIR)/8_eco.v --stages $(ECO_DIR)/1_synth --folder $(ECO_DIR)/equiv_bad --threads $(THREADS) \
+	--blackboxes '$(rcu_top_BLACKBOXES)' --clocks 'core_clk fab_clk' > $(ECO_DIR)/logs/equiv_bad.log 2>&1; then \
+	echo "eco-equiv-bad: release 1.1's top passed against the patched RTL"; exit 1; fi
+	grep -q 'NOT-EQUIVALENT' $(ECO_DIR)/logs/equiv_bad.log || { tail -20 $(ECO_DIR)/logs/equiv_bad.log; \
+	echo "eco-equiv-bad: the check failed without a verdict"; exit 1; }
+	grep -m 3 -i 'difference\|NOT-EQUIVALENT' $(ECO_DIR)/logs/equiv_bad.log
+
 # BENCH
 $(ECO_DIR)/stamps/bench.sum: $(ECO_SRC)/design.json FORCE
 	@$(call record_inputs,$(ECO_COPY),)
@@ -102,15 +114,26 @@ eco-ref-synth: $(ECO_DIR)/ref/ihp/synth.v $(ECO_DIR)/ref/sky130/synth.v
 # the project root. It therefore runs from a folder of links into the copy that holds the copy's
 # own design file under that name.
 ECO_KITS := $(ECO_DIR)/kits
+$(ECO_KITS)/design.json: $(ECO_SRC)/design.json
+	rm -rf $(ECO_KITS)
+	mkdir -p $(ECO_KITS)
+	for folder in rtl tb tests; do ln -s ../src/$$folder $(ECO_KITS)/$$folder; done
+	cp $(ECO_SRC)/designs/rcu_top.json $@
+
 $(ECO_DIR)/stamps/traces.sum: $(ECO_SRC)/design.json FORCE
 	@$(call record_inputs,$(ECO_COPY),)
-$(ECO_DIR)/traces/passed: $(ECO_DIR)/stamps/traces.sum
-	rm -rf $(ECO_KITS) $@
-	mkdir -p $(ECO_KITS) $(ECO_DIR)/logs
-	for folder in rtl tb tests; do ln -s ../src/$$folder $(ECO_KITS)/$$folder; done
-	cp $(ECO_SRC)/designs/rcu_top.json $(ECO_KITS)/design.json
+$(ECO_DIR)/traces/passed: $(ECO_DIR)/stamps/traces.sum $(ECO_KITS)/design.json
+	rm -f $@
+	mkdir -p $(ECO_DIR)/logs
 	$(PIN) bash $(ECO_KITS)/tests/compare_traces.sh --jobs $(THREADS) --out $(abspath $(ECO_DIR))/traces \
 	> $(ECO_DIR)/logs/traces.log 2>&1 || { tail -40 $(ECO_DIR)/logs/traces.log; exit 1; }
 	tail -1 $(ECO_DIR)/logs/traces.log
 	touch $@
 eco-traces: $(ECO_DIR)/traces/passed
+
+# FOUR-STATE RESET
+# The copy's probe case from an unknown start and eight random starts, run from the same folder of
+# links, since the check reads the design file at its root.
+eco-four-state: $(ECO_KITS)/design.json
+	$(PIN) bash $(ECO_KITS)/tests/four_state_reset.sh --simulator $(abspath tools/four_state_sim.sh) \
+	--out $(abspath $(ECO_DIR))/four_state

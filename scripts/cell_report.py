@@ -143,6 +143,8 @@ def main():
     parser.add_argument("--build", default="build", help="build folder with each level's 8_eco.def and 1_synth.v")
     parser.add_argument("--lef", nargs="+", help="LEFs; by default the kit's and the partition's views")
     parser.add_argument("--out", default="build/reports", help="folder for cells.csv and cells.txt")
+    parser.add_argument("--top-layout", help="the top's final DEF, by default BUILD/rcu_top/8_eco.def")
+    parser.add_argument("--top-netlist", help="the top's synthesized netlist, by default BUILD/rcu_top/1_synth.v")
     args = parser.parse_args()
 
     build = Path(args.build)
@@ -159,6 +161,9 @@ def main():
     for level in ("rcu_gemv", "rcu_top"):
         layout = build / level / "8_eco.def"
         netlist = build / level / "1_synth.v"
+        if level == "rcu_top":
+            layout = Path(args.top_layout) if args.top_layout else layout
+            netlist = Path(args.top_netlist) if args.top_netlist else netlist
         for path in (layout, netlist):
             if not path.is_file():
                 sys.exit(f"cell_report: {path} is missing")
