@@ -68,8 +68,18 @@ Keep-out
 The monitor's keep-out is the square from (2,483.12, 1,571.96) to (2,733.12, 1,821.96) um, 250 um
 on a side at the northeast corner. It has a placement blockage, a routing obstruction on each of the
 seven routing layers (Metal1 to TopMetal2) and no rows, so the block has no cell and no wire there.
-The supply straps stop 2 um short of it. The monitor's own wires must therefore enter the square
-from the north or east edge of the die, and the chip keeps its other wires and fill out of it.
+The supply straps stop 2 um short of it.
+
+From release 1.2 the block's abstract leaves the square open. Its OVERLAP obstructions cover the
+block less the square, and its obstructions on every routing layer stop at the square's edges, so a
+chip placer that reads OVERLAP shapes places the monitor in the square without an overlap. The
+monitor goes inside the square, up to the block's north and east edges. Its own wires and supply
+must enter the square from the north or east, outside the block, because the block has signal
+wires and supply straps up to the square's west and south edges on every layer. The chip keeps its
+other wires and fill out of the square. ``make abstract-check`` places a 250 um dummy macro in the
+square beside the abstract and checks that the placement is legal and that no obstruction or pin of
+the block lies under it. Release 1.1's abstract obstructs the whole block, square included, and
+fails that check.
 
 Supply
 ------
@@ -327,9 +337,9 @@ file                                                  contents
                                                       included
 ``rcu_gemv.gds``                                      partition alone
 ``rcu_top.lef``                                       abstract of 2,733.12 x 1,821.96 um: signal
-                                                      pins, TopMetal2 supply pins, one obstruction
-                                                      over the whole block on every layer, the
-                                                      keep-out included
+                                                      pins, TopMetal2 supply pins, obstructions on
+                                                      every layer and OVERLAP obstructions over the
+                                                      block less the keep-out square
 ``rcu_gemv.lef``                                      partition abstract
 ``rcu_top_slow.lib``, ``_typ.lib``, ``_fast.lib``     timing views of the top, one corner each
 ``rcu_gemv_slow.lib``, ``_typ.lib``, ``_fast.lib``    timing views of the partition, one corner each
@@ -377,7 +387,7 @@ Known limits
 
 * Metal fill and density are open, and the kit's extra DRC rules at the top were run once, outside
   sign-off, as listed above.
-* The abstract obstructs the keep-out square like the rest of the block, so a chip that places the
-  monitor there must take that part out of the obstruction in its own copy of the abstract.
+* Release 1.1's abstract obstructs the keep-out square like the rest of the block. Release 1.2's
+  leaves it open.
 * The corner parasitics rest on the scaling of nominal extraction.
 * The memories have no test access at the block's ports.

@@ -547,6 +547,17 @@ bench run                content
                          of a transfer on both streams, followed by the probe case
 =======================  =======================================================================
 
+The ECO's bench is the patched copy of this bench, whose cases the patched model writes. Its
+``checks`` case expects ``alarm`` after each bad command, and it adds one run, ``bad_command``, for
+review cases R13 to R16, because the sign-off command takes at most 12 bench runs. The run's
+sections, in order, are a step header of length 2,056 followed by silence, the same header cut by a
+fabric reset, each reset alone and both together in a bad command's payload, a configuration of the
+wrong length on an unconfigured and on a configured unit, a bad header behind a result held by
+``pkt_out_ready``, an alarm clear followed at once by an all-zero beat, and a bad header while a step
+is in flight. A timed check samples ``alarm`` a given number of core edges after the last beat taken
+on ``pkt_in`` and fails unless it has risen by edge 6. Where the interface note leaves a step's
+status bit 17 free, the expected trailer marks that bit as not compared.
+
 The step latency is measured from the header taken on ``pkt_in`` to the result header taken on
 ``pkt_out``, in core cycles. The step rate is the time between the first and the last of 64 result
 headers, divided by 63.
@@ -602,7 +613,14 @@ script                          checks
                                 layout and the partition's run
 ``tests/survivors.sh``          every surviving mutant gives the same ports as the RTL in every
                                 bench run of its level
+``make abstract-check``         the top's abstract beside a 250 um dummy macro in the keep-out:
+                                legal placement, no obstruction or pin under it, pins unchanged
+``make eco-equiv-bad``          release 1.1's top is not equivalent to the ECO's patched RTL
 ==============================  ================================================================
+
+For the ECO top the same scripts run on its netlist, layout and sign-off run, and on its patched
+copy for the four-state reset and the trace comparison. The hub cut count judges a placement that
+the ECO does not change, so it runs on release 1.1's top only.
 
 Each was seen to fail on a bad input. All but flat timing keep a bad-input script beside them;
 flat timing failed on hold with the placed top's netlist (run record of the top's route). The
@@ -628,8 +646,10 @@ Logic
   path from the input FIFO's read data to the alarm register and need the decoder's combinational
   nets, which synthesis does not name. The alarm register and its output path are unchanged.
 * No register, port, memory, clock or scan chain is added. The netlist change is two gates at the
-  alarm register's D input and one gate on the decoder's status bit 17 term, plus any buffers that
-  the new net from the decoder's ``bad`` register needs.
+  alarm register's D input and one gate on the decoder's status bit 17 term, plus buffers where
+  the new loads need them. The decoder's ``state[1]`` register already drives the library's fanout
+  limit of 8, so one buffer takes over its scan-chain load and the new gate. The ``bad`` register's
+  new branch is about 115 um long and needs none.
 
 Method
 ~~~~~~
@@ -654,8 +674,10 @@ Frozen and targets
 ~~~~~~~~~~~~~~~~~~
 
 The ``[frozen]`` table keeps the ports, pins, pin order, outline, placement and clock tree of
-release 1.1. Fill cells removed to make room for the new gates are the only exception, because
-they carry no function and the new gates need their sites.
+release 1.1. Fill cells removed to make room for the new gates are the only cells allowed to go,
+because they carry no function and the new gates need their sites. The sign-off command's
+placement comparison does not count fill cells and refuses an exception that matches no change, so
+the table lists none, and the ECO's own report names the removed fill cells.
 
 ==================  =======  ====================================================================
 target              limit    derivation
