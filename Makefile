@@ -168,6 +168,14 @@ ci-flow: gemv-place gemv-equiv
 
 ci-early: gemv-early
 
+# RELEASE 1.2 ECO
+# The bad-command alarm, as a patched copy of the RTL and bench and a script on release 1.1's
+# routed top.
+ECO_DIR := $(BUILD)/rcu_top_eco
+ECO_SRC := $(ECO_DIR)/src
+-include eco/eco.mk
+-include flow/rcu_top/alarm_eco.mk
+
 # SIGN-OFF
 # Both levels of release 1.1 and the ECO top of release 1.2 to their final layouts, the sign-off
 # command on each, then the project's own checks of what the command does not measure. Every step
@@ -194,14 +202,6 @@ top-check-final: $(TOP_DIR)/8_eco.odb
 	python3 scripts/check_floorplan.py rcu_top --def $(TOP_DIR)/8_eco.def \
 	--lef $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_MACRO_LEF) $(GEMV_VIEWS_DIR)/rcu_gemv.lef \
 	--settings flow/rcu_top/setup.tcl
-
-# RELEASE 1.2 ECO
-# The bad-command alarm, as a patched copy of the RTL and bench and a script on release 1.1's
-# routed top.
-ECO_DIR := $(BUILD)/rcu_top_eco
-ECO_SRC := $(ECO_DIR)/src
--include eco/eco.mk
--include flow/rcu_top/alarm_eco.mk
 
 # HAND-OFF
 # Read last, since its rules name the folders and flows of both levels.
