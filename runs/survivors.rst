@@ -166,6 +166,44 @@ on four cores. The internal traces show where each change ends (original|mutant)
       edge 7851 at 65423.383 ns: write0=1  stage2_unit=29  word0=ffff|2f05  read0=ffff  commit_group=0  commit_h1=5c13
       edge 7852 at 65431.716 ns: write0=1  stage2_unit=2a  word0=2f05  read0=ffff  commit_group=0  commit_h1=5c13
 
+ECO of release 1.2
+------------------
+
+The ECO configuration draws its mutants from the patched copy of the top. In its first whole run
+(``runs/clean_1_2.rst``) the draw held no mutant in the new logic, and its survivors are release
+1.1's ``status_held[2]`` and the clock inversion on buffer word 41, with ``beat_valid`` without
+reset among the control mutants, as above.
+
+The new lines were therefore also mutated by hand, each on a copy of the patched copy, and played
+on the ECO's twelve bench runs in Verilator (scratch run ``hand_mutants_1_2``, not part of
+``make signoff``). Six of eight fail at least one run:
+
+==============================================================  =================================
+mutant                                                          runs that fail
+==============================================================  =================================
+``bad_command = bad`` (held after the packet too)               ``bad_command``
+``bad_command = state != TAKE_HEADER`` (any packet)             10 of 12
+``bad_command`` stuck at 0                                      5 of 12
+no bit 17 in the error report                                   5 of 12
+alarm set by ``alarm_set`` alone                                5 of 12
+alarm set by ``alarm_set && bad_command``                       6 of 12
+``bad_command = bad && state == WAIT_TURN``                     none
+clear ahead of set in the alarm register                        none
+==============================================================  =================================
+
+Both survivors are equivalent to the design for every input, by these arguments:
+
+* **Set in WAIT_TURN only.** A bad header always spends at least one cycle in ``WAIT_TURN`` before
+  ``TAKE_PAYLOAD``, and the alarm is set at the end of that cycle either way, also when a fabric
+  reset falls in it. By the time the decoder discards the payload the alarm is already set, and
+  no clear can come while the decoder holds the bad header.
+* **Clear ahead of the set.** The clear needs a good configuration packet at its turn, that is
+  ``bad`` clear in the decoder and no step in flight, while a bad command's set needs ``bad`` set
+  and a failed step's set needs a step's decision. The three never meet in one cycle, and the run
+  ``bad_command`` with its clear followed at once by an all-zero beat passes on both.
+
+These are arguments, not proofs, and both mutants stay listed.
+
 Unchecked
 ---------
 

@@ -15,6 +15,7 @@ CLASSES = ["logic", "ties", "repair", "clock", "diode", "tap", "fill", "decap", 
 CLOCK = re.compile(r"clkbuf_|clkinv_|clkload\d|cts_")
 REPAIR = re.compile(r"(rebuffer|fanout|hold|load_slew|max_cap|max_length|wire|split|input|output)\d+")
 REMAP = re.compile(r"remap\d+")
+ECO = re.compile(r"eco_\w+")
 DIODE_PREFIXES = ("port_diode_", "partition_diode_", "gate_diode_", "ANTENNA_")
 SYNTHESIS = re.compile(r"_\d+_|.*[./$\[].*")
 BUFFER = re.compile(r"(^|_)(buf|inv|dlygate\w*)_\d+$")
@@ -97,6 +98,10 @@ def classify(name, master, masters):
     # Timing repair names each gate that it rebuilds remapN. Its buffers and inverters count as
     # repair, the other gates as logic.
     if REMAP.fullmatch(name):
+        return "repair" if BUFFER.search(master) else "logic"
+
+    # A functional ECO names its cells eco_*. Its buffers count as repair, its gates as logic.
+    if ECO.fullmatch(name):
         return "repair" if BUFFER.search(master) else "logic"
     if SYNTHESIS.fullmatch(name):
         return "logic"
