@@ -65,14 +65,14 @@ eco-clocks: $(ECO_DIR)/rcu_top.spef
 	cat $(ECO_DIR)/reports/clock_report.txt
 
 # PICTURES
-# The whole routed top, and a close-up of the new cells and their nets.
+# The whole routed top for the README, and a close-up of the new cells and their nets.
 eco-picture: $(ECO_DIR)/9_alarm.odb
 	mkdir -p $(ECO_DIR)/logs
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_DIR)/9_alarm.def LAYOUT_PNG=$(ECO_DIR)/rcu_top_eco_routed.png \
-	LAYOUT_RESOLUTION=2 LAYOUT_LEFS='$(GEMV_VIEWS_DIR)/rcu_gemv.lef' FLOW_KIT=$(KIT) \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_DIR)/9_alarm.def LAYOUT_PNG=doc/rcu_top_final.png LAYOUT_RESOLUTION=3.5 \
+	LAYOUT_LEFS='$(GEMV_VIEWS_DIR)/rcu_gemv.lef' FLOW_KIT=$(KIT) \
 	$(PIN) openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl \
 	> $(ECO_DIR)/logs/picture_routed.log 2>&1 || { tail -20 $(ECO_DIR)/logs/picture_routed.log; exit 1; }
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_DIR)/9_alarm.def LAYOUT_PNG=$(ECO_DIR)/rcu_top_eco_closeup.png \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_DIR)/9_alarm.def LAYOUT_PNG=doc/rcu_top_eco_closeup.png \
 	LAYOUT_LEFS='$(GEMV_VIEWS_DIR)/rcu_gemv.lef' FLOW_KIT=$(KIT) \
 	$(PIN) openroad -no_init -no_splash -threads $(THREADS) -exit flow/rcu_top/alarm_eco_picture.tcl \
 	> $(ECO_DIR)/logs/picture_closeup.log 2>&1 || { tail -20 $(ECO_DIR)/logs/picture_closeup.log; exit 1; }
