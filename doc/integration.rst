@@ -5,10 +5,15 @@ The recurrent cell unit reaches the chip as one hard block, ``rcu_top``, built f
 holds the four hardened ``rcu_gemv`` partitions, the hub with the packet interface, nonlinearity
 lane and cell update, and the four state memories. It has one supply domain and two asynchronous
 clocks. The behaviour at the ports is given in the Solsona-RCU interface note, and this note covers
-what the chip needs to place, feed, clock, reset and test the block.
+what the chip needs to place, feed, clock, reset and test the block. From release 1.2 ``alarm`` also
+rises on a bad command in the input stream (interface note, "Bad commands and the alarm"), so the
+chip's safety logic sees a corrupted command stream without reading the output stream.
 
-The figures come from run ``clean_1_1`` (``runs/runs.csv``), one ``make signoff`` from a clean
-checkout of commit ``82b1a1f`` (release 1.1), which ran sign-off on both levels. Each table names its source, so that a later run can
+The figures come from run ``clean_1_2`` (``runs/runs.csv``), one ``make signoff`` from a clean
+checkout of commit ``f735571`` (release 1.2), which ran sign-off on the partition, release 1.1's top
+and the ECO top of release 1.2. The block handed off is the ECO top, release 1.1's routed top with
+the bad-command alarm added by four cells, so every figure of release 1.1 below holds for it unless
+a table says otherwise. Each table names its source, so that a later run can
 replace it as a whole. Power and IR drop are estimates. They are computed at the typical corner
 only, with the memories and partitions as black boxes that draw the power of their own Liberty
 views and runs.
@@ -16,7 +21,7 @@ views and runs.
 The block
 ---------
 
-Figures from the placement and routing checks of run ``clean_1_1``:
+Figures from the placement and routing checks of the ECO top in run ``clean_1_2``:
 
 ==========================  ==============================================================
 figure                      value
@@ -26,7 +31,7 @@ core                        2,712.96 x 1,799.28 um, inset 10.08 um west and east
                             11.34 um south and north
 partitions                  four of 910.56 x 759.78 um, 15.12 um apart in each column
 state memories              four ``RM_IHPSG13_2P_512x32_c2_bm_bist`` in the hub, turned
-placed cells of the top     34,906 cells, 698,733 um2
+placed cells of the top     34,910 cells, 698,767 um2 (release 1.1: 34,906 cells)
 signal layers               Metal2 to TopMetal2
 supply layers               Metal1 rails, TopMetal1 straps, TopMetal2 pins
 ==========================  ==============================================================
@@ -40,7 +45,8 @@ Pin map
 Every signal pin lies at the die edge. West pins are 0.72 um deep and 0.20 um wide, south pins
 0.20 um wide and 0.72 um deep. On the west edge, Metal3 and Metal5 pins are stacked at the same
 heights. The pitch is the smallest spacing of pins on one layer, and gaps within a group are
-irregular. Positions are pin centres in ``build/rcu_top/8_eco.def`` of run ``clean_1_1``.
+irregular. Positions are pin centres in ``build/rcu_top_eco/9_alarm.def`` of run ``clean_1_2``,
+which keeps release 1.1's pins.
 
 ==============  ===============================================  =====  ==============  =======  ========================
 group           ports                                            edge   layers          pitch    position (um)
@@ -121,8 +127,8 @@ specification's limits, and the sum of the two levels (``scripts/check_ir_sum.py
 =========  =======================  ==================  ==================
 level      run or script            VDD                 VSS
 =========  =======================  ==================  ==================
-top        ``clean_1_1``            0.435% (5.23 mV)    0.459% (5.51 mV)
-partition  ``clean_1_1``            0.112% (1.34 mV)    0.183% (2.19 mV)
+top        ``clean_1_2``            0.435% (5.23 mV)    0.459% (5.51 mV)
+partition  ``clean_1_2``            0.112% (1.34 mV)    0.183% (2.19 mV)
 sum        ``check_ir_sum.py``      0.547%              0.642%
 =========  =======================  ==================  ==================
 
@@ -145,15 +151,15 @@ the two packet FIFOs, a Gray count of the sent output packets and the resets, an
 bound each with one core period and use no clock group. They assume 250 ps of setup and 50 ps of
 hold uncertainty and 5% on-chip variation.
 
-In run ``clean_1_1`` the trees of both clocks have 2,497 buffers for 6,598 clock pins (the
+In run ``clean_1_2`` the trees of both clocks have 2,497 buffers for 6,598 clock pins (the
 partitions' and memories' clock pins among them). The trees have 0.168 ns of skew at the slow
 corner, and the worst clock slew is 52.7 ps at the typical corner. ``make top-clocks`` reports
 each tree's levels and its insertion delay at the partitions' clock pins, the top's registers and
-the state memories (``runs/clean_1_1.rst``).
+the state memories (``runs/clean_1_1.rst``); the ECO top's report equals release 1.1's.
 
 The table gives the insertion delay from the clock pin to the registers at the ports and their port
 skew (the largest distance of one port register's arrival from the mean), from the sign-off clock
-check of run ``clean_1_1``. Both modes have the same arrivals.
+check of run ``clean_1_2``, equal for both tops. Both modes have the same arrivals.
 
 ==============  ===================  ============  ==========  ==============
 clock           corner               mean arrival  port skew   port registers
@@ -223,14 +229,15 @@ The resets get no hold or removal check, because their release is retimed inside
 ``scan_en`` and ``scan_mode`` are static in each mode.
 
 The slack of the worst path from or to each port group, in func mode at the slow corner for setup
-and at the fast corner for hold, comes from the sign-off timing of run ``clean_1_1``:
+and at the fast corner for hold, comes from the sign-off timing of the ECO top in run
+``clean_1_2``:
 
 =================  ======================================  ======================================
 ports              setup (slow)                            hold (fast)
 =================  ======================================  ======================================
 packet inputs      +2.342 ns (``pkt_in_valid``)            +0.138 ns (``pkt_in_data[8]``)
 packet outputs     +2.850 ns (``pkt_out_data[49]``)        +0.285 ns (``pkt_out_data[32]``)
-``alarm``          +2.524 ns                               +0.591 ns
+``alarm``          +2.516 ns (release 1.1: +2.524 ns)      +0.591 ns (release 1.1)
 scan inputs        +3.130 ns, shift +26.797 ns             +0.164 ns, shift +0.164 ns
 scan outputs       +2.739 ns, shift +26.406 ns             +0.334 ns, shift +0.334 ns
 =================  ======================================  ======================================
@@ -307,7 +314,7 @@ Left to the chip
 Power
 -----
 
-Power at the workload comes from the sign-off power check of run ``clean_1_1``, at the
+Power at the workload comes from the sign-off power check of the ECO top in run ``clean_1_2``, at the
 typical corner (1.20 V, 25 C) in func mode, and is an estimate. The activity is that of the bench
 run ``workload`` (66 back-to-back LSTM steps, 358,268 ns) simulated without cell delays, so glitch
 power is left out. Each partition counts with the power of its own sign-off run, whose activity is
@@ -367,7 +374,7 @@ derate again, the clock-to-output arcs count the derates twice, so an output rea
 at sign-off. ``make handoff-check`` reads the top's abstract, timing views and standalone
 constraints around one instance and compares the slack of every budgeted port, setup at slow and
 hold at fast in both modes, with the top's sign-off run. A view may read at most 50 ps more slack
-than sign-off. In run ``clean_1_1`` the views read:
+than sign-off. In run ``clean_1_2`` the ECO top's views read:
 
 ======  =========  =========================================  =========================================
 corner  check      most slack over sign-off                   least slack under sign-off

@@ -120,3 +120,50 @@ Open at this release:
 * The top's IR check draws the partitions' power only because the configuration names it.
 * The hub cut count reads 73.6% of the tracks, over its 70% limit, on the early placement that CI
   makes (63.2% on the routed layout's). It runs in ``make signoff`` only.
+
+1.2
+---
+
+========================  ==================================================================
+commit                    ``f735571``, with the size report's class for ECO cells
+                          (``d27ab29``), the picture target, documents and run records after
+                          it, none of which changes a layout, view or netlist
+sign-off runs             ``clean_1_2`` (``runs/clean_1_2.rst``), from a clean checkout of
+                          ``f735571``: SIGNOFF PASS for the partition, release 1.1's top and
+                          the ECO top with ``--record``, 42 of 43 own checks, the 43rd (the
+                          ECO top's size report) mended in ``d27ab29`` and passed on the same
+                          build; the release bars passed on all three configurations
+========================  ==================================================================
+
+Release 1.2 is release 1.1's routed top with a functional ECO. The partition equals release 1.0.1's
+and release 1.1's top DEF, netlist and GDS equal that release's, both by checksum in every ``make
+signoff``. Release 1.1 stays buildable from its commit ``82b1a1f``, and ``make`` still builds and
+signs off its top beside the ECO. Its abstract obstructs the keep-out square.
+
+What changed:
+
+* A bad command sets ``alarm`` one core edge after the decoder takes its header, 5 to 6 core cycles
+  after the header on ``pkt_in``, and its error report carries status bit 17 (interface note, "Bad
+  commands and the alarm"). Review cases R13 to R17 are covered.
+* The RTL, model, case generator and bench changes are patches in ``eco/bad_command_alarm/``, applied
+  by make to a copy. The ECO's bench adds the run ``bad_command`` and a timed alarm check.
+* ``flow/rcu_top/alarm_eco.tcl`` changes release 1.1's routed database in place: 4 cells on the sites
+  of 7 fill cells, 11 nets rerouted, no start cell moved. The ECO netlist is proved equal to the
+  patched RTL.
+* ``signoff/rcu_top_eco.toml`` signs the ECO top off with a frozen table against release 1.1's
+  final DEF and the ECO's targets as goals.
+* The hand-off views are the ECO top's. The abstract leaves the keep-out square open on every layer
+  and covers the rest of the block with OVERLAP obstructions, and ``make abstract-check`` places a
+  250 um dummy monitor there.
+
+Open at this release:
+
+* Metal fill and density at both levels. The kit's extra DRC rules at the top are not part of
+  ``make signoff`` and were not run on the ECO top.
+* Nominal extraction only, scaled by 1.12 and 0.88 at the corners. Current density in the supply
+  grid was not judged.
+* Mutant survivors: the same five as release 1.1, and two hand mutants of the ECO's new lines,
+  argued equivalent.
+* The ECO's review scenarios are one bench run, since the sign-off command takes at most 12.
+* The top's IR check draws the partitions' power only because the configuration names it.
+* The hub cut count reads 73.6% of the tracks on the early placement that CI makes.

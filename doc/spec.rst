@@ -579,10 +579,11 @@ partition bench run      content
 ``reset_stopped``        the same with the reset asserted and released while the clock is stopped
 =======================  =======================================================================
 
-Sign-off is the installed ``signoff`` command, configured in ``signoff/rcu_gemv.toml`` and
-``signoff/rcu_top.toml``, which include the specification's limits. ``make signoff`` builds both
-levels from a clean checkout, runs the command on each and then the project's own scripts for what
-the command does not measure:
+Sign-off is the installed ``signoff`` command, configured in ``signoff/rcu_gemv.toml``,
+``signoff/rcu_top.toml`` and, for the ECO top of release 1.2, ``signoff/rcu_top_eco.toml``, which
+include the specification's limits. ``make signoff`` builds both levels and the ECO top from a clean
+checkout, runs the command on each and then the project's own scripts for what the command does not
+measure:
 
 ==============================  ================================================================
 script                          checks

@@ -39,3 +39,9 @@ clean_1_1,rcu_top,signoff (pass; clean make signoff at 82b1a1f; die 4.98 mm2),0.
 clean_1_1_release,rcu_gemv,release (pass),0.941,0.000,0.073,0,0,196946,clean_1_1.rst
 clean_1_1_release,rcu_top,release (pass),0.659,0.000,0.133,0,0,698733,clean_1_1.rst
 ci_early_views_1_1,rcu_top,route (trial on CI's early views; worst hub cut 73.6%; 0 violations),0.661,0.000,0.100,0,0,,clean_1_1.rst
+clean_1_2,rcu_gemv,signoff (pass; clean make signoff at f735571; equal to release 1.0.1),0.941,0.000,0.073,0,0,196946,clean_1_2.rst
+clean_1_2,rcu_top,signoff (pass; release 1.1's top on the locked bench; equal to release 1.1),0.659,0.000,0.133,0,0,698733,clean_1_2.rst
+clean_1_2,rcu_top_eco,signoff (pass; bad-command alarm ECO; 4 cells added; 0 moved; 11 nets rerouted),0.659,0.000,0.133,0,0,698767,clean_1_2.rst
+clean_1_2_release,rcu_gemv,release (pass),0.941,0.000,0.073,0,0,196946,clean_1_2.rst
+clean_1_2_release,rcu_top,release (pass),0.659,0.000,0.133,0,0,698733,clean_1_2.rst
+clean_1_2_release,rcu_top_eco,release (pass),0.659,0.000,0.133,0,0,698767,clean_1_2.rst

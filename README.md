@@ -6,27 +6,31 @@ packets on two 64-bit valid/ready streams. The gate GEMV runs in four hardened p
 INT8 MAC lanes, each with a checksum lane that predicts the exact sum of its row outputs, and every
 nonlinearity has an 8-bit table shadow. A step commits its state only when every check passes, and
 otherwise raises the safety alarm. The unit is built for IHP SG13G2 at 120 MHz, and the same RTL is
-synthesized for sky130 as the reference.
+synthesized for sky130 as the reference. From release 1.2 a bad command in the input stream also
+raises the alarm.
 
 ![Routed top level: four partitions around the hub with the state memories, keep-out at the northeast corner](doc/rcu_top_final.png)
 
-**Status: signed off, release 1.1.** One `make signoff` from a clean checkout of commit `82b1a1f`, with an empty build folder (run `clean_1_1`, `runs/clean_1_1.rst`), built both levels from the RTL to GDS and gave SIGNOFF PASS for the partition `rcu_gemv` and the top `rcu_top`, with the top on a die of 4.98 mm2 under its goal of 5.0 mm2. All 26 own checks passed, and `make release` then passed the release bars at both levels on the same layouts. The partition, the RTL and the bench are those of release 1.0.1, which stays buildable from its commit `f777bde`. The releases, each named by its commit, are listed in `doc/releases.rst`.
+**Status: signed off, release 1.2.** One `make signoff` from a clean checkout of commit `f735571`, with an empty build folder (run `clean_1_2`, `runs/clean_1_2.rst`), built the partition `rcu_gemv`, release 1.1's top `rcu_top` and the ECO top of release 1.2 from the RTL to GDS and gave SIGNOFF PASS for all three. The ECO top is release 1.1's routed top with the bad-command alarm added by a functional ECO (`eco/`, `flow/rcu_top/alarm_eco.tcl`): 4 cells added, none moved, 11 nets rerouted, under its own sign-off configuration with a frozen table against release 1.1's layout. 42 of 43 own checks passed in that run; the size report of the ECO top stopped on the ECO's cell names and passed on the same build after commit `d27ab29`. `make release` then passed the release bars on all three configurations, and the hand-off views are the ECO top's. The partition equals release 1.0.1's and release 1.1's top equals that release's, both by checksum in every `make signoff`. The releases, each named by its commit, are listed in `doc/releases.rst`.
 
 ## Targets and measured results
 
-Every figure below comes from run `clean_1_1` at commit `82b1a1f`: sign-off figures from its
-two sign-off runs (recorded in `runs/signoff.csv`), bench figures from the same runs, and the
-others from the own checks that `make signoff` ran.
+Every figure below comes from run `clean_1_2` at commit `f735571`: sign-off figures from its
+sign-off runs of the partition and the ECO top (recorded in `runs/signoff.csv`), bench figures from
+the same runs, and the others from the own checks that `make signoff` ran. Release 1.1's top, signed
+off in the same run, gives the same figures except where the table says.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | core clock, setup at slow (1.08 V, 125 C) | 8.333 ns | partition +0.941 ns, top +0.659 ns, with 5% OCV and 250 ps uncertainty | sign-off `slack` |
 | hold, fast corner | 50 ps uncertainty | partition +0.073 ns, top +0.133 ns | sign-off `slack` |
-| flat timing across the levels | both modes, slow and fast | func: setup +0.516 ns at slow, hold +0.063 ns at fast; shift: +2.105 ns, +0.063 ns; parasitics scaled 1.12 and 0.88 | `make top-flat` |
+| flat timing across the levels | both modes, slow and fast | func: setup +0.516 ns at slow, hold +0.063 ns at fast; shift: +2.105 ns, +0.063 ns; parasitics scaled 1.12 and 0.88 | `make eco-flat`, `make top-flat` |
 | fabric clock | 10 ns, asynchronous | included in the sign-off slack above; crossings bounded at 8.333 ns | sign-off `slack`, `crossings` |
 | scan shift | 25 MHz | top shift setup +2.842 ns; all 11 chains shift in simulation | sign-off `slack`, `tests/scan_shift.sh` |
 | packet input and output delays | 4.5 ns and 5.0 ns on `fab_clk` | met, counted from the mean clock arrival | sign-off `sdc`, `slack` |
-| alarm output delay | 3.3 ns on `core_clk` | met | sign-off `sdc`, `slack` |
+| alarm output delay | 3.3 ns on `core_clk` | met, +2.516 ns at slow | sign-off `sdc`, `slack` |
+| bad command raises `alarm` (release 1.2) | 5 to 6 core cycles after the header on `pkt_in` (interface note) | by edge 6 in every case of bench run `bad_command` | ECO bench |
+| ECO targets (release 1.2) | cells moved 0, cells added <= 20, nets rerouted <= 100, frozen ports, pins, outline, placement, clock tree | 0, 4, 11; frozen held | ECO sign-off `frozen`, `goals` |
 | step latency | <= 640 core cycles | 628 | bench `workload` |
 | sustained LSTM steps | <= 520 core cycles (512 GEMV cycles) | 512 | bench `workload` |
 | starting utilization, partitions | 53% | 52.7% | `make gemv-check-final` |
@@ -39,7 +43,7 @@ others from the own checks that `make signoff` ran.
 | kit's extra DRC rules at the top | no marker | 862 rules, no marker, run once outside sign-off on the same GDS | `make top-drc-extra` (run `extra_drc_1_1`) |
 | scan-mode reset | every reset register at its reset value | 680 register bits, from unknown, random and all-ones starts | `tests/scan_reset.sh` |
 | lanes | 16 (12 to 16 accepted) | 16; 15 is rejected at elaboration | `tests/check_lanes.sh` |
-| identical output traces of both kits | every output, every cycle | 11 of 11 runs identical in beats and in `alarm` and both streams' valid and ready at every edge | `tests/compare_traces.sh` |
+| identical output traces of both kits | every output, every cycle | ECO copy 12 of 12 runs, release 1.1 11 of 11, identical in beats and in `alarm` and both streams' valid and ready at every edge | `make eco-traces`, `tests/compare_traces.sh` |
 
 Size. Synthesis counts are the sign-off `size` figures; placed instances come from
 `scripts/cell_report.py` on the final layouts. The planned sizes are the specification's.
@@ -47,9 +51,12 @@ Size. Synthesis counts are the sign-off `size` figures; placed instances come fr
 | level | planned | synthesis | placed logic | tie cells | repair | clock tree | diodes | fill | decap | placed without fill |
 |---|---|---|---|---|---|---|---|---|---|---|
 | partition `rcu_gemv` | 16,000 | 9,175 | 8,951 | 462 | 1,513 | 388 | 103 | 12,462 | 0 | 11,417 |
-| top, own cells | 14,000 | 25,178 | 23,186 | 1,026 | 7,481 | 2,497 | 716 | 59,641 | 0 | 34,906 |
+| top, own cells, release 1.1 | 14,000 | 25,178 | 23,186 | 1,026 | 7,481 | 2,497 | 716 | 59,641 | 0 | 34,906 |
+| top, own cells, ECO top | 14,000 | 25,241 | 23,189 | 1,026 | 7,482 | 2,497 | 716 | 59,634 | 0 | 34,910 |
 
-The kit has no tap cells. Both kits at synthesis, from `make ref-synth area-report` in the same run:
+The kit has no tap cells. Both kits at synthesis, from `make ref-synth area-report` in the same run
+(release 1.1's RTL; the ECO's patched copy gives 25,242 cells on IHP and 20,901 on sky130, with
+6,586 flip-flops in both, `make eco-ref-synth`):
 
 | kit | level | cells | flip-flops | cell area (um2) | macro area (um2) |
 |---|---|---|---|---|---|
@@ -77,13 +84,19 @@ Closed:
 - Bit-exact reference model and the generated bench cases; the top's bench (eleven runs, with a
   fabric reset swept over a step's last beat) and the partition's own port-level bench (seven
   runs), each the design bench of its level.
-- Both levels from RTL to GDS in one clean `make signoff`: SIGNOFF PASS at both and the release
-  bars at both (run `clean_1_1`), the top on 4.98 mm2 with its die goal met.
+- Both levels from RTL to GDS in one clean `make signoff`, with the ECO top of release 1.2: SIGNOFF
+  PASS and the release bars for the partition, release 1.1's top and the ECO top (run
+  `clean_1_2`), the top on 4.98 mm2 with its die goal met.
+- Release 1.2's bad-command alarm: the interface note's rules, review cases R13 to R17, the
+  patches in `eco/` applied to a copy, the ECO script on release 1.1's routed database, equivalence
+  of the ECO netlist with the patched RTL, and every own check on the ECO top.
 - The top's floorplan of release 1.1 and its review (cases R10 to R12 and A1 to A5), with the
   partition shown equal to release 1.0.1's by checksum in every run of `make signoff`.
-- Hand-off views of both levels (`make handoff`) on the parasitics that sign-off uses at each
-  corner, each GDS with one top cell, and every budgeted port of the top's views compared with
-  the top's sign-off figures (no port more than 50 ps kinder).
+- Hand-off views of both levels (`make handoff`, the ECO top's from release 1.2) on the
+  parasitics that sign-off uses at each corner, each GDS with one top cell, and every budgeted port
+  of the top's views compared with the top's sign-off figures (no port more than 50 ps kinder).
+  The top's abstract leaves the monitor's keep-out open, with OVERLAP obstructions over the rest,
+  and `make abstract-check` places a 250 um dummy macro there.
 - IR drop of the top from the feed points at its strap ends, with the partitions' power.
 
 Open:
@@ -95,12 +108,15 @@ Open:
   and the hand-off SPEF is nominal. Current density in the supply grid was not judged.
 - Mutant survivors: two at the partition (the accumulate enable and `valid_s3` without reset) and
   three at the top (`status_held[2]`, a clock inversion on one cell-update word, `beat_valid` without
-  reset). `tests/survivors.sh` plays every bench run of the level on each and finds every port
+  reset), the same three in the ECO's draw. Of eight hand mutants of the ECO's new lines, two
+  survive and are argued equivalent to the design (`runs/survivors.rst`). `tests/survivors.sh` plays every bench run of the level on each and finds every port
   identical; `beat_valid` reaches a port only in a case that moves a step between the two outcomes
   that the interface note allows (`runs/survivors.rst`). The bars are met at both levels.
 - The hub cut count (`make top-cuts`) reads 63.2% of the tracks on the routed layout's placement,
   but 73.6%, over its 70% limit, on the early placement that CI makes, which then routed with no
   violation. It runs in `make signoff` only (`runs/clean_1_1.rst`).
+- The ECO's seven review scenarios are one bench run, `bad_command`, because the sign-off command
+  takes at most 12 bench runs. The kit's extra DRC rules were not run on the ECO top's GDS.
 - The top's sign-off IR check drew no current into the partitions unless their power is named, so
   `signoff/rcu_top_supply.toml` names it from the partition's run. Its power figure counted them
   either way.
@@ -112,12 +128,14 @@ The test command, which CI runs, is
     bash tests/ci.sh
 
 It runs the model's tests, the lanes check, the sign-off command's lock, design, bench, coverage
-and mutant checks of both levels, the partition and the top through placement with their flow
+and mutant checks of both levels, the ECO's patches on a copy with its lock, design and bench
+checks, the partition and the top through placement with their flow
 checks, equivalence of the placed partition with its RTL, the early sign-off runs, the floorplan
 checks and the project's own simulation checks, and ends with a passed/failed count. `make signoff`
-builds both levels from the RTL to GDS and their hand-off views, runs the sign-off command on each
-with `--record` and then the own checks (`tests/signoff_all.sh`), and `make release` then applies the
-release bars to both levels. `make ref-synth area-report` gives the sky130 reference synthesis and the
+builds both levels from the RTL to GDS, the ECO top from release 1.1's routed top, and the hand-off
+views, runs the sign-off command on the partition, release 1.1's top and the ECO top with
+`--record` and then the own checks (`tests/signoff_all.sh`), and `make release` then applies the
+release bars to all three. `make ref-synth area-report` gives the sky130 reference synthesis and the
 size table, and `bash tests/run_bench.sh` the bench alone. Make `build/` a link to a folder with
 room for the layouts before a full run.
 
@@ -140,6 +158,7 @@ which CI installs.
 | `constraints/` | constraints of both levels and both modes |
 | `flow/` | the flow library, one folder of settings per level |
 | `scripts/` | kit setup, table generator, floorplan check, IR drop sum, flat timing, size report |
+| `eco/` | the functional change of release 1.2 as patches, and the make rules that apply them to a copy |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `runs/` | table of runs, a record of each run that decided something, report excerpts |
 | `tools/` | tool-specific scripts and their README |
