@@ -161,6 +161,14 @@ leaves the keep-out open::
     abstract check: PASS
     PASS raw: FAIL: the placement check finds the monitor overlapping the block (DPL-0033)
 
+CI
+--
+
+``.ci/run`` passed 23 of 23 steps on ``f735571`` and on the head that carries this record, each in a
+fresh clone with an empty build folder and an empty ``HOME``, in about 390 s at 4 threads. Its new
+steps apply the ECO's patches (9 s) and run the ECO configuration's lock, design and bench checks
+(18 s).
+
 Not checked
 -----------
 
