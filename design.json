@@ -77,7 +77,8 @@
       "+test=reset_fab",
       "+test=reset_random +seed=1",
       "+test=reset_random +seed=2",
-      "+test=scan_mode"
+      "+test=scan_mode",
+      "+test=bad_command"
     ]
   },
   "spec": "doc/spec.rst",

@@ -182,6 +182,8 @@ class InputPacket:
         self.payload = []
         self.started = False
         self.consumed = 0
+        self.decoded = False
+        self.alarm_free = False
 
     @property
     def is_step(self):
@@ -193,10 +195,12 @@ class InputPacket:
 
 
 class OutputPacket:
-    def __init__(self, beats, track=None):
+    def __init__(self, beats, track=None, alarm_open=False, alarm_free=False):
         self.beats = beats
         self.track = track
         self.taken = 0
+        self.alarm_open = alarm_open                # a step's status bit 17 that a bad header may set
+        self.alarm_free = alarm_free
 
 
 class StepReport:
@@ -222,6 +226,8 @@ class RcuModel:
         self.checksums = [[0] * MEMORY_WORDS for _ in range(PARTITIONS)]
         self.state = [[0] * MEMORY_WORDS for _ in range(4)]
         self.expected = []
+        self.order_free = {}
+        self.unconfirmed = []
         self.packets_received = 0
         self.grant = None
         self.reports = []
@@ -310,8 +316,7 @@ class RcuModel:
         self.reports.append(report)
         old = [self.read_state(track, unit) for unit in range(UNITS)]
         if not (self.weights_loaded and self.checksums_loaded and self.scales_loaded):
-            # The alarm is always clear here, since only a core reset clears the loaded flags.
-            report.status = ST_NOT_CONFIGURED
+            report.status = ST_NOT_CONFIGURED | (ST_ALARM if self.alarm else 0)
             return report
         h = [pair[0] for pair in old]
         c = [pair[1] for pair in old]
@@ -367,7 +372,7 @@ class RcuModel:
 
     # OUTPUT PACKETS
 
-    def step_result(self, track, status):
+    def step_result(self, track, status, alarm_free=False):
         beats = [header(OP_STEP, RESULT_BEATS, track)]
         for beat in range(RESULT_BEATS):
             word = 0
@@ -376,7 +381,9 @@ class RcuModel:
                 word |= (h & 0xFFFF) << (16 * index)
             beats.append(word)
         beats.append(trailer(status))
-        return OutputPacket(beats, track)
+        # Only a step that runs reads the alarm after its header, and a set bit stays set.
+        alarm_open = not status & (ST_NOT_CONFIGURED | ST_ALARM)
+        return OutputPacket(beats, track, alarm_open, alarm_open and alarm_free)
 
     def unload_result(self, track):
         beats = [header(OP_STATE_UNLOAD, STATE_BEATS, track)]
@@ -389,7 +396,7 @@ class RcuModel:
 
     def error_report(self, bad_header):
         fields = ((bad_header >> 60) << 8) | (bad_header & 0x1F)
-        return OutputPacket([header(OP_ERROR, 0, fields), trailer(ST_BAD_COMMAND)])
+        return OutputPacket([header(OP_ERROR, 0, fields), trailer(ST_BAD_COMMAND | ST_ALARM)])
 
     # DECODER
 
@@ -446,7 +453,7 @@ class RcuModel:
         elif packet.opcode == OP_STEP:
             x = [signed(packet.payload[column // 8] >> (8 * (column % 8)), 8) for column in range(UNITS)]
             report = self.step(packet.track, x)
-            self.outgoing.append(self.step_result(packet.track, report.status))
+            self.outgoing.append(self.step_result(packet.track, report.status, packet.alarm_free))
 
     def _settle(self):
         progress = True
@@ -454,6 +461,12 @@ class RcuModel:
             progress = False
             while self.incoming:
                 packet = self.incoming[0]
+                if not packet.decoded:
+                    # The decoder holds the header while the packet waits for its turn, and a bad
+                    # one sets the alarm from then on.
+                    packet.decoded = True
+                    if packet.bad:
+                        self.alarm = 1
                 if not packet.started:
                     if not self._may_start(packet):
                         break
@@ -476,6 +489,10 @@ class RcuModel:
                 if packet.taken == len(packet.beats):
                     self.outgoing.pop(0)
                     self.packets_received += 1
+                    if packet.alarm_open:
+                        self.unconfirmed.append((self.packets_received, len(self.expected) - 1))
+                        if packet.alarm_free:
+                            self.order_free[len(self.expected) - 1] = ST_ALARM
                 progress = True
 
     # PORT EVENTS
@@ -487,10 +504,23 @@ class RcuModel:
         elif self.incoming and not self.incoming[-1].complete:
             self.incoming[-1].payload.append(data)
         else:
-            self.incoming.append(InputPacket(data))
+            packet = InputPacket(data)
+            if packet.bad:
+                self._free_alarm_bits()
+            self.incoming.append(packet)
         self._settle()
         if self.unconsumed_beats() > FIFO_DEPTH:
             raise StimulusError("the input FIFO would stay full and stall the sender")
+
+    def _free_alarm_bits(self):
+        # A bad header that arrives after a step's header and before the receiver is known to have
+        # its result may or may not show in that result's status bit 17.
+        for packet in self.incoming:
+            packet.alarm_free = packet.alarm_free or packet.is_step
+        for packet in self.outgoing:
+            packet.alarm_free = packet.alarm_free or packet.alarm_open
+        for _, index in self.unconfirmed:
+            self.order_free[index] = ST_ALARM
 
     def unconsumed_beats(self):
         return sum(1 + len(packet.payload) for packet in self.incoming if not packet.started)
@@ -502,6 +532,7 @@ class RcuModel:
     def wait_out(self, count):
         if self.packets_received < count:
             raise StimulusError(f"only {self.packets_received} of {count} output packets can arrive")
+        self.unconfirmed = [entry for entry in self.unconfirmed if entry[0] > count]
 
     def pending_input(self):
         """Complete packets that were taken on pkt_in but not executed."""
@@ -516,6 +547,8 @@ class RcuModel:
         cut = self.cut_input()
         if cut is not None and not cut.bad and cut.opcode == OP_STATE_LOAD:
             raise StimulusError("a cut state load leaves its words undefined in this model")
+        # A reset meets a quiet unit, so every result that had been sent is with the receiver.
+        self.unconfirmed = []
         if core and fab:
             self._clear_core()
             self._clear_input()

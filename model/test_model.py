@@ -202,11 +202,99 @@ def test_bad_commands():
     send(model, [rcu.header(0x9, 2, 0x35)] + [rcu.state_unload(1)[0]] * 2)
     send(model, [rcu.header(rcu.OP_STEP, 5, 0x13)] + [0] * 5)
     send(model, rcu.state_unload(1))
+    bad = rcu.ST_BAD_COMMAND | rcu.ST_ALARM
     assert model.expected[:4] == [
-        (0xE << 60) | (0x9 << 8) | 0x15, rcu.trailer(rcu.ST_BAD_COMMAND),
-        (0xE << 60) | (0x7 << 8) | 0x13, rcu.trailer(rcu.ST_BAD_COMMAND)]
+        (0xE << 60) | (0x9 << 8) | 0x15, rcu.trailer(bad),
+        (0xE << 60) | (0x7 << 8) | 0x13, rcu.trailer(bad)]
     assert model.expected[4] == rcu.header(rcu.OP_STATE_UNLOAD, 32, 1)
     assert len(model.expected) == 4 + 34
+    assert model.alarm == 1
+
+
+# ALARM FROM BAD COMMANDS
+
+def test_bad_header_sets_alarm_while_waiting():
+    model = rcu.RcuModel()
+    model.ready(0)
+    send(model, rcu.state_unload(1))
+    model.beat(rcu.header(0x0, 1, 0))
+    assert model.alarm == 1 and len(model.expected) == 0
+    model.beat(0)
+    model.ready(UNLIMITED)
+    assert model.expected[-2:] == [rcu.header(rcu.OP_ERROR), rcu.trailer(rcu.ST_BAD_COMMAND | rcu.ST_ALARM)]
+
+
+def test_bad_header_behind_waiting_packet():
+    model = rcu.RcuModel()
+    model.ready(0)
+    send(model, rcu.state_unload(1))
+    send(model, rcu.state_unload(2))
+    model.beat(rcu.header(0xC, 0, 0))
+    assert model.alarm == 0
+    model.ready(UNLIMITED)
+    assert model.alarm == 1
+
+
+def test_resets_in_bad_payload():
+    model = rcu.RcuModel()
+    send(model, [rcu.header(0xA, 6, 0)] + [0] * 3)
+    assert model.alarm == 1
+    model.reset(core=False, fab=True)
+    assert model.alarm == 1 and model.expected == []
+    send(model, [rcu.header(0xA, 6, 0)] + [0] * 3)
+    model.reset(core=True, fab=False)
+    assert model.alarm == 0
+    send(model, [0] * 3)
+    assert model.alarm == 0 and model.expected == []
+    send(model, rcu.state_unload(0))
+    assert len(model.expected) == 34
+
+
+def test_wrong_length_configuration():
+    model = configured(empty_weights(), tolerance=4)
+    send(model, [rcu.header(rcu.OP_CONFIG, 1, 0x10001)] + [0])
+    assert model.alarm == 1
+    assert (model.cell_type, model.tolerance) == (LSTM, 4)
+    send(model, rcu.configuration(LSTM, 4, alarm_clear=True))
+    assert model.alarm == 0
+
+
+def test_clear_followed_by_bad_header():
+    model = rcu.RcuModel()
+    send(model, [rcu.header(0xF, 0, 0)])
+    send(model, rcu.configuration(LSTM, 0, alarm_clear=True) + [0])
+    assert model.alarm == 1
+    assert trailer_status(model) == rcu.ST_BAD_COMMAND | rcu.ST_ALARM
+
+
+def test_not_configured_step_keeps_alarm():
+    model = rcu.RcuModel()
+    send(model, [rcu.header(0x8, 0, 0)])
+    send(model, rcu.step_packet(1, [0] * 64))
+    assert trailer_status(model) == rcu.ST_NOT_CONFIGURED | rcu.ST_ALARM
+    send(model, rcu.configuration(LSTM, 0, alarm_clear=True))
+    send(model, rcu.step_packet(1, [0] * 64))
+    send(model, [rcu.header(0x8, 0, 0)])
+    assert model.expected[-3] == rcu.trailer(rcu.ST_NOT_CONFIGURED)
+    assert model.order_free == {}
+
+
+def test_alarm_bit_order_free():
+    model = configured(empty_weights(), tolerance=4)
+    send(model, rcu.step_packet(1, [0] * 64))
+    model.wait_out(1)
+    send(model, rcu.step_packet(2, [0] * 64))
+    model.ready(0)
+    send(model, rcu.step_packet(3, [0] * 64))
+    send(model, rcu.step_packet(4, [0] * 64))
+    send(model, [rcu.header(0x9, 0, 0)])
+    model.ready(UNLIMITED)
+    send(model, rcu.step_packet(5, [0] * 64))
+    trailers = [index for index, beat in enumerate(model.expected) if beat >> 60 == rcu.OP_TRAILER]
+    assert len(trailers) == 6
+    assert sorted(model.order_free) == trailers[1:4]
+    assert all(model.expected[index] & rcu.ST_ALARM == 0 for index in trailers[:4])
+    assert model.expected[trailers[5]] == rcu.trailer(rcu.ST_COMMITTED | rcu.ST_ALARM)
 
 
 def test_not_configured_step():

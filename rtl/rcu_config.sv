@@ -31,6 +31,7 @@ module rcu_config
 
   // ALARM
   input  logic alarm_set,
+  input  logic bad_command,
 
   output logic gru,
   output logic [7:0] tolerance,
@@ -74,11 +75,12 @@ module rcu_config
 
   // ALARM
   // A failed step and an alarm clear never meet, because a configuration packet waits until
-  // no step is in flight.
+  // no step is in flight. A bad command never meets a clear either, since the decoder holds one
+  // packet at a time.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       alarm <= 1'b0;
-    end else if (alarm_set) begin
+    end else if (alarm_set || bad_command) begin
       alarm <= 1'b1;
     end else if (config_write && config_alarm_clear) begin
       alarm <= 1'b0;

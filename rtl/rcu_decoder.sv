@@ -57,7 +57,10 @@ module rcu_decoder
   output logic [1:0] job_kind,
   output logic [4:0] job_field,
   output logic [3:0] job_opcode,
-  output logic [STATUS_WIDTH-1:0] job_status
+  output logic [STATUS_WIDTH-1:0] job_status,
+
+  // ALARM
+  output logic bad_command
 );
 
   localparam logic [1:0] KIND_RESULT = 2'd0;
@@ -255,6 +258,7 @@ module rcu_decoder
     if (bad) begin
       job_kind = KIND_ERROR;
       job_status[ST_BAD_COMMAND] = 1'b1;
+      job_status[ST_ALARM] = 1'b1;
     end else if (opcode == OP_STEP) begin
       job_kind = KIND_RESULT;
       job_status[ST_NOT_CONFIGURED] = 1'b1;
@@ -263,5 +267,10 @@ module rcu_decoder
       job_kind = KIND_UNLOAD;
     end
   end
+
+  // ALARM
+  // A bad header sets the alarm from the cycle after the decoder takes it, also while it waits
+  // for its turn. TAKE_STEP never holds a bad header.
+  assign bad_command = bad && (state != TAKE_HEADER);
 
 endmodule

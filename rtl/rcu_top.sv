@@ -121,6 +121,7 @@ module rcu_top
   logic [4:0] decoder_field;
   logic [3:0] decoder_opcode;
   logic [STATUS_WIDTH-1:0] decoder_status;
+  logic bad_command;
 
   rcu_decoder u_decoder (
     .core_clk(core_clk),
@@ -164,7 +165,8 @@ module rcu_top
     .job_kind(decoder_kind),
     .job_field(decoder_field),
     .job_opcode(decoder_opcode),
-    .job_status(decoder_status)
+    .job_status(decoder_status),
+    .bad_command(bad_command)
   );
 
   // CONFIGURATION
@@ -197,6 +199,7 @@ module rcu_top
     .commit_valid_set(commit_valid_set),
     .commit_track(drain_track),
     .alarm_set(alarm_set),
+    .bad_command(bad_command),
     .gru(gru),
     .tolerance(tolerance),
     .configured(configured),

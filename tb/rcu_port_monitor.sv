@@ -117,8 +117,8 @@ module rcu_port_monitor (
       fail($sformatf("step result trailer %h is committed with a failed check", data));
     else if (opcode == 4'h6 && status != '0)
       fail($sformatf("state unload trailer %h has status bits", data));
-    else if (opcode == 4'hE && status != 18'h04000)
-      fail($sformatf("error report trailer %h has other status than the bad-command bit", data));
+    else if (opcode == 4'hE && status != 18'h24000)
+      fail($sformatf("error report trailer %h has other status than the bad-command and alarm bits", data));
   endfunction
 
   // FABRIC EDGE CHECKS
