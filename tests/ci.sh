@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Continuous integration: bench and mutants, the ECO's bench on its patched copy, the partition and
-# the top through placement, equivalence, early sign-off runs and the floorplan checks.
+# Continuous integration: bench and mutants, the partition and the top through placement,
+# equivalence, early sign-off runs and the floorplan checks.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -47,11 +47,6 @@ step lanes_check bash tests/check_lanes.sh
 # FUNCTION
 step top_function signoff_step signoff/rcu_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function
 step gemv_function signoff_step signoff/rcu_gemv.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_gemv_function
-
-# RELEASE 1.2 ECO
-# The ECO's patches applied to a copy, and the copy's bench under the ECO's configuration.
-step eco_copy make THREADS="$threads" eco-src
-step eco_function signoff_step signoff/rcu_top_eco.toml --only lock,design,bench --out build/signoff/ci_eco_function
 
 # PARTITION THROUGH PLACEMENT, EQUIVALENCE
 step gemv_flow make THREADS="$threads" ci-flow

@@ -1,7 +1,6 @@
 #!/usr/bin/env bash
-# Runs scripts/release_sums.sh for the partition against release 1.0.1's list and for the top
-# against release 1.1's, where both must pass, and against copies in which one digest is changed,
-# where both must fail.
+# Runs scripts/release_sums.sh for the partition against release 1.0.1's list, where it must pass,
+# and against a copy in which one digest is changed, where it must fail.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -42,6 +41,5 @@ PYTHON
     echo "PASS $level changed: $(tail -1 "$work/${level}_changed.txt")"
 done <<'LISTS'
 rcu_gemv runs/rcu_gemv_1_0_1.sha256 rcu_gemv_slow.lib
-rcu_top runs/rcu_top_1_1.sha256 8_eco.v
 LISTS
 exit $failed

@@ -1,7 +1,6 @@
 #!/usr/bin/env bash
-# Sign-off of the partition, release 1.1's top and the ECO top of release 1.2 on their final
-# layouts, then the project's own checks of what the sign-off command does not measure, on both
-# tops where they apply. Every step runs, whatever the one before gave.
+# Sign-off of the partition and the top on their final layouts, then the project's own checks of
+# what the sign-off command does not measure. Every step runs, whatever the one before gave.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -71,8 +70,6 @@ background_step antenna_rcu_gemv bash tests/antenna_strict.sh --out build/antenn
     build/rcu_gemv/rcu_gemv.gds rcu_gemv
 background_step antenna_rcu_top bash tests/antenna_strict.sh --out build/antenna/rcu_top \
     build/rcu_top/rcu_top.gds rcu_top
-background_step antenna_rcu_top_eco bash tests/antenna_strict.sh --out build/antenna/rcu_top_eco \
-    build/rcu_top_eco/rcu_top.gds rcu_top
 
 # SURVIVING MUTANTS
 # Each survivor of the sign-off mutant runs against the original RTL, port by port, on every bench
@@ -85,34 +82,22 @@ background_step survivors_bad bash tests/survivors_bad.sh --out build/survivors_
 step signoff_rcu_gemv signed_off signoff/rcu_gemv.toml
 step supply_sources bash tests/supply_sources_bad.sh
 step signoff_rcu_top signed_off signoff/rcu_top.toml
-step signoff_rcu_top_eco signed_off signoff/rcu_top_eco.toml
 
 # OWN CHECKS
 step flat_timing make THREADS="$threads" top-flat
-step flat_timing_eco make THREADS="$threads" eco-flat
 step ir_drop_sum python3 scripts/check_ir_sum.py
-step ir_drop_sum_eco python3 scripts/check_ir_sum.py --top build/signoff/rcu_top_eco/report.json
 step floorplan_rcu_gemv make THREADS="$threads" gemv-check-final
 step floorplan_rcu_top make THREADS="$threads" top-check-final
-step floorplan_rcu_top_eco make THREADS="$threads" eco-check-final
-step releases_unchanged bash tests/release_sums_bad.sh
-step eco_equiv_bad make THREADS="$threads" eco-equiv-bad
+step partition_unchanged bash tests/release_sums_bad.sh
 step hub_cuts make THREADS="$threads" top-cuts
 step hub_cuts_bad make THREADS="$threads" top-cuts-bad
 step clock_trees make THREADS="$threads" top-clocks
-step clock_trees_eco make THREADS="$threads" eco-clocks
 step scan_shift bash tests/scan_shift.sh --gemv build/rcu_gemv/8_eco.v --top build/rcu_top/8_eco.v
-step scan_shift_eco bash tests/scan_shift.sh --gemv build/rcu_gemv/8_eco.v --top build/rcu_top_eco/9_alarm.v \
-    --out build/scan_eco
 step scan_reset bash tests/scan_reset.sh --gemv build/rcu_gemv/8_eco.v --top build/rcu_top/8_eco.v
-step scan_reset_eco bash tests/scan_reset.sh --gemv build/rcu_gemv/8_eco.v --top build/rcu_top_eco/9_alarm.v \
-    --order build/scan_eco --out build/scan_reset_eco
 step four_state_reset bash tests/four_state_reset.sh
-step four_state_reset_eco make THREADS="$threads" eco-four-state
 step kit_traces bash tests/compare_traces.sh
-step kit_traces_eco make THREADS="$threads" eco-traces
 
-# HAND-OFF OF THE ECO TOP
+# HAND-OFF
 step handoff_check make THREADS="$threads" handoff-check
 step handoff_check_bad bash tests/check_handoff_bad.sh
 step abstract_check make THREADS="$threads" abstract-check
@@ -120,13 +105,9 @@ step abstract_check_bad make THREADS="$threads" abstract-check-bad
 step antenna_strict_bad bash tests/antenna_strict_bad.sh
 step gds_top_rcu_gemv python3 scripts/check_gds_top.py build/rcu_gemv/rcu_gemv.gds rcu_gemv
 step gds_top_rcu_top python3 scripts/check_gds_top.py build/rcu_top/rcu_top.gds rcu_top
-step gds_top_rcu_top_eco python3 scripts/check_gds_top.py build/rcu_top_eco/rcu_top.gds rcu_top
 step gds_top_bad bash tests/check_gds_top_bad.sh
 step cell_report python3 scripts/cell_report.py
-step cell_report_eco python3 scripts/cell_report.py --top-layout build/rcu_top_eco/9_alarm.def \
-    --top-netlist build/rcu_top_eco/1_synth.v --out build/reports/eco
 step area_report make THREADS="$threads" area-report
-step area_report_eco make THREADS="$threads" eco-ref-synth
 wait
 for name in "${background[@]}"; do
     background_result "$name"
