@@ -7,7 +7,7 @@ KIT := $(BUILD)/kit
 
 .DELETE_ON_ERROR:
 .SUFFIXES:
-.PHONY: FORCE all kit ci-flow ci-early signoff release ref-synth area-report tool_versions clean-gemv \
+.PHONY: FORCE all kit packages ci-flow ci-early signoff release ref-synth area-report tool_versions clean-gemv \
 	gemv-synth gemv-floorplan gemv-scan gemv-pdn gemv-place gemv-cts gemv-route gemv-eco gemv-gds \
 	gemv-views gemv-equiv gemv-equiv-final gemv-early gemv-picture gemv-picture-routed gemv-signoff \
 	gemv-check-final top-check-final
@@ -168,30 +168,24 @@ ci-flow: gemv-place gemv-equiv
 
 ci-early: gemv-early
 
-# RELEASE 1.2 ECO
-# The bad-command alarm, as a patched copy of the RTL and bench and a script on release 1.1's
-# routed top.
-ECO_DIR := $(BUILD)/rcu_top_eco
-ECO_SRC := $(ECO_DIR)/src
--include eco/eco.mk
--include flow/rcu_top/alarm_eco.mk
-
 # SIGN-OFF
-# Both levels of release 1.1 and the ECO top of release 1.2 to their final layouts, the sign-off
-# command on each, then the project's own checks of what the command does not measure. Every step
-# runs; the script ends with the count.
-signoff: $(GEMV_DIR)/rcu_gemv.gds $(GEMV_VIEWS) $(GEMV_DIR)/equiv_final/passed \
-	$(TOP_DIR)/rcu_top.gds $(TOP_DIR)/1_synth.v $(TOP_DIR)/rcu_top.spef \
-	eco-src $(ECO_DIR)/rcu_top.gds $(ECO_DIR)/1_synth.v $(ECO_DIR)/rcu_top.spef $(ECO_DIR)/equiv_final/passed
+# Both levels to their final layouts, the sign-off command on each, then the project's own checks
+# of what the command does not measure. Every step runs; the script ends with the count. The
+# packages that these need are looked for before anything is built.
+packages:
+	bash scripts/check_packages.sh
+
+# Prerequisites are made in order, so a missing package stops the target first.
+signoff: packages $(GEMV_DIR)/rcu_gemv.gds $(GEMV_VIEWS) $(GEMV_DIR)/equiv_final/passed \
+	$(TOP_DIR)/rcu_top.gds $(TOP_DIR)/1_synth.v $(TOP_DIR)/rcu_top.spef handoff
 	THREADS=$(THREADS) $(PIN) bash tests/signoff_all.sh
 
 # RELEASE
-# The release bars on the layouts that make signoff built and judged, each configuration in its
-# own folder, both tops reading the partition's run from its default folder.
+# The release bars on the layouts that make signoff built and judged, each level in its own folder,
+# the top reading the partition's run from its default folder.
 release:
 	$(PIN) signoff run signoff/rcu_gemv.toml --release -j $(THREADS) --out $(BUILD)/signoff/release_rcu_gemv
 	$(PIN) signoff run signoff/rcu_top.toml --release -j $(THREADS) --out $(BUILD)/signoff/release_rcu_top
-	$(PIN) signoff run signoff/rcu_top_eco.toml --release -j $(THREADS) --out $(BUILD)/signoff/release_rcu_top_eco
 
 # Floorplan and scan targets held on the final layouts.
 gemv-check-final: $(GEMV_DIR)/8_eco.odb
@@ -206,4 +200,3 @@ top-check-final: $(TOP_DIR)/8_eco.odb
 # HAND-OFF
 # Read last, since its rules name the folders and flows of both levels.
 include flow/handoff.mk
-signoff: handoff

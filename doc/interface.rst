@@ -156,13 +156,15 @@ not change. A track whose valid bit is clear reads as h = 0 and c = 0, in a step
 step result. The weight, checksum and state memories keep their contents through a reset, but they are
 only trusted once loaded again. Partial loads are allowed, and words not loaded hold what was there.
 
+Scale entry b is used for row block b. Its multiplier and shift requantize the block's accumulators
+(specification, "Arithmetic").
+
 Bad commands and the alarm
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A corrupted command stream is reported on ``alarm`` as well as by the error report, because the
-report travels on the output stream, which may itself be broken. This is the behaviour from release
-1.2. Release 1.1 reported a bad command only by its error report, with status bit 17 clear, and
-left ``alarm`` unchanged.
+report travels on the output stream, which may itself be broken. Releases before 1.2 reported a bad
+command only by its error report, with status bit 17 clear, and left ``alarm`` unchanged.
 
 * The decoder takes a header from the input FIFO on a core clock edge T when it is waiting for a
   header. If the header is a bad command, ``alarm`` is set on edge T + 1 and is high at the port
@@ -188,9 +190,6 @@ left ``alarm`` unchanged.
   status bit 17, depending on whether the decoder took it before the step's commit decision. A bad
   header taken on ``pkt_in`` before the step's header always shows there, unless a configuration
   packet between them clears the alarm, and one taken after the result header never does.
-
-Scale entry b is used for row block b. Its multiplier and shift requantize the block's accumulators
-(specification, "Arithmetic").
 
 Order and collisions
 --------------------

@@ -4,7 +4,13 @@ Releases
 Each release of the recurrent cell unit is one commit of this repository, signed off by one
 ``make signoff`` from a clean checkout of that commit with an empty build folder, followed by
 ``make release`` on the same layouts. The run records in ``runs/`` hold the figures. A release has
-no tag; the commit names it.
+no tag, and the commit names it.
+
+Every release builds from a checkout of its commit, as release 1.0 does. The sign-off command's
+``lock`` check compares that checkout with the project's current lock, not with the lock of the
+day the release was signed off. From the merge of release 1.2's change into the RTL on, the lock
+holds release 1.2's bench, so the ``lock`` check fails at the commits of releases 1.1 and 1.2. Their
+sign-off stands on the recorded runs ``clean_1_1`` and ``clean_1_2``.
 
 1.0
 ---
@@ -167,3 +173,21 @@ Open at this release:
 * The ECO's review scenarios are one bench run, since the sign-off command takes at most 12.
 * The top's IR check draws the partitions' power only because the configuration names it.
 * The hub cut count reads 73.6% of the tracks on the early placement that CI makes.
+
+In work
+-------
+
+The next release lays the top out again from the RTL that holds release 1.2's change, with spare
+cells. The change was merged into the RTL, model, model tests, bench, case generator and cases, and
+the alarm ECO then left the tree:
+
+* the patches in ``eco/``, ``flow/rcu_top/alarm_eco.tcl`` with its make rules
+  (``flow/rcu_top/alarm_eco.mk``), ``flow/rcu_top/alarm_eco_picture.tcl`` and
+  ``signoff/rcu_top_eco.toml``;
+* the checks that only the ECO had, which are the equivalence of the ECO netlist and its bad case,
+  the frozen table and goals of its sign-off configuration, and the top's half of the release
+  checksums in ``scripts/release_sums.sh``.
+
+The flow's own post-route repair stage, stage 8 (``flow/rcu_top/eco.tcl``, ``8_eco.def``), stays,
+and so do the partition's checksums against release 1.0.1. Release 1.2's commit ``f735571`` still
+holds everything listed above.

@@ -76,7 +76,17 @@ Top
   through two-flop synchronizers. Packet boundaries are tracked on both sides of each FIFO.
 * Packet decoder. It takes headers and payload beats from the input FIFO, executes loads and
   configuration, hands state unloads and bad commands to the encoder, and writes the x half of the
-  vector buffer for steps.
+  vector buffer for steps. A bad header sets the registered ``bad`` flag as it is taken, and the
+  decoder drives ``bad_command`` high while it holds that header (states ``WAIT_TURN`` and
+  ``TAKE_PAYLOAD``). The status of a bad command's error report has bit 14 and bit 17 set.
+* Configuration registers. They hold the cell type, the shadow tolerance, the three loaded flags,
+  the scale table, the track valid bits and the sticky ``alarm``. The alarm is set by a failed
+  step's commit decision or by ``bad_command``, and a set wins over an alarm clear in the same
+  cycle. Because ``bad_command`` comes from registers, ``alarm`` rises one edge after the decoder
+  takes the bad header. A set taken from the header beat itself would add a path from the input
+  FIFO's read data to the alarm register. Releases before 1.2 set ``alarm`` only on a failed step,
+  and release 1.2 added the bad-command set as a change on release 1.1's routed layout (release
+  list, "1.2").
 * Vector buffer of 128 x 8 bits. The x half is written for the next step from column 64 of the last
   block of the step in flight, and the h half is filled from the state memory in the first 16 cycles of
   a step's first block.
@@ -545,11 +555,13 @@ bench run                content
                          each point either committed with its result or not run, changing once
 ``reset_random``         both resets at minimum length, alone and together, swept over every cycle
                          of a transfer on both streams, followed by the probe case
+``scan_mode``            traffic and resets with ``scan_mode`` = 1 and ``scan_en`` = 0, with the
+                         ready and valid outputs checked at each reset
+``bad_command``          the alarm of bad commands (review cases R13 to R16)
 =======================  =======================================================================
 
-The ECO's bench is the patched copy of this bench, whose cases the patched model writes. Its
-``checks`` case expects ``alarm`` after each bad command, and it adds one run, ``bad_command``, for
-review cases R13 to R16, because the sign-off command takes at most 12 bench runs. The run's
+The ``checks`` run expects ``alarm`` after each of its bad commands. The ``bad_command`` run holds
+every bad-command scenario in one run, because the sign-off command takes at most 12 bench runs. Its
 sections, in order, are a step header of length 2,056 followed by silence, the same header cut by a
 fabric reset, each reset alone and both together in a bad command's payload, a configuration of the
 wrong length on an unconfigured and on a configured unit, a bad header behind a result held by
@@ -579,11 +591,10 @@ partition bench run      content
 ``reset_stopped``        the same with the reset asserted and released while the clock is stopped
 =======================  =======================================================================
 
-Sign-off is the installed ``signoff`` command, configured in ``signoff/rcu_gemv.toml``,
-``signoff/rcu_top.toml`` and, for the ECO top of release 1.2, ``signoff/rcu_top_eco.toml``, which
-include the specification's limits. ``make signoff`` builds both levels and the ECO top from a clean
-checkout, runs the command on each and then the project's own scripts for what the command does not
-measure:
+Sign-off is the installed ``signoff`` command, configured in ``signoff/rcu_gemv.toml`` and
+``signoff/rcu_top.toml``, which include the specification's limits. ``make signoff`` builds both
+levels from a clean checkout, runs the command on each and then the project's own scripts for what
+the command does not measure:
 
 ==============================  ================================================================
 script                          checks
@@ -602,8 +613,7 @@ script                          checks
                                 routing layers
 ``make top-cuts``               nets across every horizontal cut of the hub after placement,
                                 at most 70% of the cut's vertical tracks
-``scripts/release_sums.sh``     the partition's DEF, views and GDS equal release 1.0.1's, and
-                                the top's DEF, netlist and GDS equal release 1.1's
+``scripts/release_sums.sh``     the partition's DEF, views and GDS equal release 1.0.1's
 ``tests/antenna_strict.sh``     the kit's antenna deck with diodes counted only below the summed
                                 layer, on both GDS, within 1.1 times the limit
 ``make handoff-check``          the top's hand-off views against the top's sign-off figures, per
@@ -616,81 +626,8 @@ script                          checks
                                 bench run of its level
 ``make abstract-check``         the top's abstract beside a 250 um dummy macro in the keep-out:
                                 legal placement, no obstruction or pin under it, pins unchanged
-``make eco-equiv-bad``          release 1.1's top is not equivalent to the ECO's patched RTL
 ==============================  ================================================================
-
-For the ECO top the same scripts run on its netlist, layout and sign-off run, and on its patched
-copy for the four-state reset and the trace comparison. The hub cut count judges a placement that
-the ECO does not change, so it runs on release 1.1's top only.
 
 Each was seen to fail on a bad input. All but flat timing keep a bad-input script beside them;
 flat timing failed on hold with the placed top's netlist (run record of the top's route). The
 reference model has its own tests.
-
-Release 1.2: bad-command alarm
-------------------------------
-
-Release 1.2 makes a bad command set ``alarm`` (interface note, "Bad commands and the alarm"). The
-change is made after hand-off as a functional ECO on release 1.1's routed top, so the partition,
-the release 1.1 RTL, constraints, flow scripts and bench stay as they are, and ``make`` still
-builds and signs off release 1.1 beside the ECO.
-
-Logic
-~~~~~
-
-* The decoder drives a new signal ``bad_command``, high while it holds a bad header (states
-  ``WAIT_TURN`` and ``TAKE_PAYLOAD`` with the registered ``bad`` flag set). The configuration
-  registers OR it into the alarm's set term, ahead of the alarm clear.
-* The error report's job status gets bit 17 beside bit 14.
-* The set is taken from registers that the decoder already has, so ``alarm`` rises one edge after
-  the header is taken rather than on the same edge. A set from the header beat itself would add a
-  path from the input FIFO's read data to the alarm register and need the decoder's combinational
-  nets, which synthesis does not name. The alarm register and its output path are unchanged.
-* No register, port, memory, clock or scan chain is added. The netlist change is two gates at the
-  alarm register's D input and one gate on the decoder's status bit 17 term, plus buffers where
-  the new loads need them. The decoder's ``state[1]`` register already drives the library's fanout
-  limit of 8, so one buffer takes over its scan-chain load and the new gate. The ``bad`` register's
-  new branch is about 115 um long and needs none.
-
-Method
-~~~~~~
-
-* The RTL, model, case generator and bench changes are patches in ``eco/bad_command_alarm/``. Make
-  applies them to a copy in the build folder and regenerates the bench cases there from the
-  patched model, so the tree keeps release 1.1.
-* The reference for equivalence is the patched copy synthesized with release 1.1's synthesis
-  script and settings. The ECO's netlist is proved equal to the patched RTL with the partition
-  compared at its pins.
-* The ECO script, ``flow/rcu_top/alarm_eco.tcl``, reads release 1.1's final database and finds the
-  registers by their RTL names. It removes the fill cells where the new gates go, places the gates
-  on free sites next to their loads with every other cell locked, connects them, buffers the new
-  net where its length needs it, clears the wires of the touched nets only, routes them
-  incrementally (global, then detailed), fills the gaps again and writes the database, DEF,
-  netlist and GDS.
-* The ECO has its own sign-off configuration, ``signoff/rcu_top_eco.toml``, with the top's limits
-  and feed points, the patched copy's design file, bench and synthesis, and a ``[frozen]`` table
-  against release 1.1's final DEF.
-
-Frozen and targets
-~~~~~~~~~~~~~~~~~~
-
-The ``[frozen]`` table keeps the ports, pins, pin order, outline, placement and clock tree of
-release 1.1. Fill cells removed to make room for the new gates are the only cells allowed to go,
-because they carry no function and the new gates need their sites. The sign-off command's
-placement comparison does not count fill cells and refuses an exception that matches no change, so
-the table lists none, and the ECO's own report names the removed fill cells.
-
-==================  =======  ====================================================================
-target              limit    derivation
-==================  =======  ====================================================================
-``cells_moved``     0        the gates go on sites freed from fill, so no start cell moves
-``cells_added``     20       3 gates, at most 2 buffers on the new net across the hub (about
-                             900 um at most), at most 2 new fill cells beside each gate and
-                             buffer to fill the rest of the freed sites, and 5 cells of margin
-                             for hold buffers on the short new paths
-``nets_rerouted``   100      about 12 nets change (the new nets, the registers' Q nets that gain
-                             loads, the alarm register's old D net and the status term), and the
-                             detailed router may move some neighbours to fit them in
-==================  =======  ====================================================================
-
-Every target, limit and own check of release 1.1 applies to the ECO top as well.

@@ -44,11 +44,10 @@ through                         setup, slow (ns)     hold, fast (ns)
 ==============================  ===================  ===================================
 
 The stage ran in the team's place-and-route tool at every step, in about 8 s. The same DEF came
-out of a trial at 4 threads and of this run at 8. The ECO netlist is equivalent to the patched RTL
-(partitions compared at their pins), and release 1.1's netlist is not, at ``alarm``::
-
-    eqcheck: Found difference for PO: alarm (index 0)
-    eqcheck: Verdict: NOT-EQUIVALENT (exit 1)
+out of a trial at 4 threads and of this run at 8. The proof found the ECO netlist and the patched
+RTL equivalent at every compared point, with the partitions compared at their pins. Its bad case,
+release 1.1's netlist against the same RTL, failed as it must, with a difference at the ``alarm``
+output. The tool's lines are in ``tools/logs/rcu_top_clean_1_2.txt``.
 
 Sign-off
 --------
@@ -159,7 +158,9 @@ leaves the keep-out open::
     abstract keep-out: 2483.12 1571.96 2733.12 1821.96 um from the blockages of build/rcu_top_eco/9_alarm.def
     abstract keep-out: 7 obstructions on 7 layers cut, OVERLAP covers the rest of 2733.12 x 1821.96 um
     abstract check: PASS
-    PASS raw: FAIL: the placement check finds the monitor overlapping the block (DPL-0033)
+
+The bad case failed the router's own abstract, which closes the keep-out, because the placement
+check found the monitor overlapping the block (line in ``tools/logs/rcu_top_clean_1_2.txt``).
 
 CI
 --

@@ -24,7 +24,7 @@ off in the same run, gives the same figures except where the table says.
 |---|---|---|---|
 | core clock, setup at slow (1.08 V, 125 C) | 8.333 ns | partition +0.941 ns, top +0.659 ns, with 5% OCV and 250 ps uncertainty | sign-off `slack` |
 | hold, fast corner | 50 ps uncertainty | partition +0.073 ns, top +0.133 ns | sign-off `slack` |
-| flat timing across the levels | both modes, slow and fast | func: setup +0.516 ns at slow, hold +0.063 ns at fast; shift: +2.105 ns, +0.063 ns; parasitics scaled 1.12 and 0.88 | `make eco-flat`, `make top-flat` |
+| flat timing across the levels | both modes, slow and fast | func: setup +0.516 ns at slow, hold +0.063 ns at fast; shift: +2.105 ns, +0.063 ns; parasitics scaled 1.12 and 0.88 | `make top-flat` on both tops |
 | fabric clock | 10 ns, asynchronous | included in the sign-off slack above; crossings bounded at 8.333 ns | sign-off `slack`, `crossings` |
 | scan shift | 25 MHz | top shift setup +2.842 ns; all 11 chains shift in simulation | sign-off `slack`, `tests/scan_shift.sh` |
 | packet input and output delays | 4.5 ns and 5.0 ns on `fab_clk` | met, counted from the mean clock arrival | sign-off `sdc`, `slack` |
@@ -43,7 +43,7 @@ off in the same run, gives the same figures except where the table says.
 | kit's extra DRC rules at the top | no marker | 862 rules, no marker, run once outside sign-off on the same GDS | `make top-drc-extra` (run `extra_drc_1_1`) |
 | scan-mode reset | every reset register at its reset value | 680 register bits, from unknown, random and all-ones starts | `tests/scan_reset.sh` |
 | lanes | 16 (12 to 16 accepted) | 16; 15 is rejected at elaboration | `tests/check_lanes.sh` |
-| identical output traces of both kits | every output, every cycle | ECO copy 12 of 12 runs, release 1.1 11 of 11, identical in beats and in `alarm` and both streams' valid and ready at every edge | `make eco-traces`, `tests/compare_traces.sh` |
+| identical output traces of both kits | every output, every cycle | ECO copy 12 of 12 runs, release 1.1 11 of 11, identical in beats and in `alarm` and both streams' valid and ready at every edge | `tests/compare_traces.sh` on both RTL versions |
 
 Size. Synthesis counts are the sign-off `size` figures; placed instances come from
 `scripts/cell_report.py` on the final layouts. The planned sizes are the specification's.
@@ -56,7 +56,7 @@ Size. Synthesis counts are the sign-off `size` figures; placed instances come fr
 
 The kit has no tap cells. Both kits at synthesis, from `make ref-synth area-report` in the same run
 (release 1.1's RTL; the ECO's patched copy gives 25,242 cells on IHP and 20,901 on sky130, with
-6,586 flip-flops in both, `make eco-ref-synth`):
+6,586 flip-flops in both, from its own reference synthesis in that run):
 
 | kit | level | cells | flip-flops | cell area (um2) | macro area (um2) |
 |---|---|---|---|---|---|
@@ -128,24 +128,41 @@ The test command, which CI runs, is
     bash tests/ci.sh
 
 It runs the model's tests, the lanes check, the sign-off command's lock, design, bench, coverage
-and mutant checks of both levels, the ECO's patches on a copy with its lock, design and bench
-checks, the partition and the top through placement with their flow
+and mutant checks of both levels, the partition and the top through placement with their flow
 checks, equivalence of the placed partition with its RTL, the early sign-off runs, the floorplan
-checks and the project's own simulation checks, and ends with a passed/failed count. `make signoff`
-builds both levels from the RTL to GDS, the ECO top from release 1.1's routed top, and the hand-off
-views, runs the sign-off command on the partition, release 1.1's top and the ECO top with
-`--record` and then the own checks (`tests/signoff_all.sh`), and `make release` then applies the
-release bars to all three. `make ref-synth area-report` gives the sky130 reference synthesis and the
-size table, and `bash tests/run_bench.sh` the bench alone. Make `build/` a link to a folder with
-room for the layouts before a full run.
+checks and the project's own simulation checks, and ends with a passed/failed count.
+
+`make signoff` builds both levels from the RTL to GDS and the hand-off views, runs the sign-off
+command on the partition and the top with `--record` and then the own checks
+(`tests/signoff_all.sh`). `make release` then applies the release bars to both levels.
+`make ref-synth area-report` gives the sky130 reference synthesis and the size table, and
+`bash tests/run_bench.sh` the bench alone. Make `build/` a link to a folder with room for the
+layouts before a full run.
+
+`make signoff` needs these packages:
+
+- the sign-off command `signoff`
+- the installed synthesis, place-and-route, simulation and equivalence tools named in
+  `tools/README.rst`
+- KLayout (`klayout`), and its Python module `klayout` for `python3` (PyPI package `klayout`)
+- OpenSTA (`sta`, as installed with OpenROAD)
+- Verilator 5 (`verilator`) and `g++`, which builds its simulations
+- Yosys (`yosys`) with the `read_slang` front end (yosys-slang)
+- Python 3 (`python3`)
+- make, bash, coreutils, diffutils, gawk or mawk, sed, grep and util-linux (`taskset`)
+
+`make signoff` first runs `scripts/check_packages.sh` (also `make packages`). Where a command or
+module is missing, it prints a plain line for each, such as
+`make signoff needs the command verilator (package verilator 5)`, and make stops before the flow
+starts.
 
 ## Tools
 
 The project needs the installed sign-off command `signoff`: only its SIGNOFF PASS signs a level
 off. Synthesis, place and route, simulation and equivalence run on the installed tools named in
 `tools/README.rst`, which also says which tool runs each step. The open tools of the machine do the
-rest (pictures, the GDS merge and the checks of the sign-off command). The Python tests use pytest,
-which CI installs.
+rest (pictures, the GDS merge and the checks of the sign-off command). The model's tests use
+pytest, which CI installs and `make signoff` does not need.
 
 ## Layout of the repository
 
@@ -157,8 +174,7 @@ which CI installs.
 | `model/` | reference model and its tests |
 | `constraints/` | constraints of both levels and both modes |
 | `flow/` | the flow library, one folder of settings per level |
-| `scripts/` | kit setup, table generator, floorplan check, IR drop sum, flat timing, size report |
-| `eco/` | the functional change of release 1.2 as patches, and the make rules that apply them to a copy |
+| `scripts/` | kit setup, package check, table generator, floorplan check, IR drop sum, flat timing, size report |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `runs/` | table of runs, a record of each run that decided something, report excerpts |
 | `tools/` | tool-specific scripts and their README |
