@@ -297,6 +297,108 @@ not in the scan chains and their contents are not reset. Timing uses the kit's m
 all three corners. Note that the kit characterizes the fast memory view at -55 C, against the
 -40 C of the standard cells.
 
+Spare cells
+-----------
+
+From release 1.3 the top carries 47 clusters of spare cells, so that a later fix in the top can be
+made in metal and vias only. The partitions carry none, so a fix inside a partition still needs
+its base layers. Every standard-cell site of the top lies within 200 um (Manhattan) of a cluster's
+centre. The clusters are fixed on their sites in the flow's power-grid stage, before any other
+cell is placed, so the positions below, from that stage's layout (``build/rcu_top/4_pdn.def``),
+hold in the final layout. The specification's section "Spare cells" derives the lattice, the count and the area.
+
+==========================  ========  ===========  ====================================================
+area                        clusters  numbers      positions
+==========================  ========  ===========  ====================================================
+hub, x 925.64 to 1,807.48   28        00 to 27     along the core's south edge, in the columns beside
+um, below the strip                                both memory pairs, in the pairs' channels, in the
+                                                   band between the pairs and above the north pair
+north strip, y 1,551.02 to  19        28 to 46     along the strip's south edge, its middle and the
+1,810.62 um                                        core's north edge, from the west core edge to the
+                                                   keep-out, with cluster 32 in the rows under the
+                                                   keep-out
+==========================  ========  ===========  ====================================================
+
+Each cluster is a block of two rows, 33.12 x 7.56 um, and holds the same 17 cells. Every gate
+input is tied to one of the cluster's three tie nets, and every gate output is open.
+
+=========  ========================  =====  ==================================================
+label      cell                      count  connections
+=========  ========================  =====  ==================================================
+flop       ``sg13g2_sdfrbpq_1``      1      D on ``low0``, clock, reset, ``scan_en`` and chain
+                                            connected (below)
+mux        ``sg13g2_mux2_2``         1      inputs on ``low0``
+delay      ``sg13g2_dlygate4sd3_1``  1      input on ``low0``
+xor        ``sg13g2_xor2_1``         1      inputs on ``low0``
+buffer     ``sg13g2_buf_4``          1      input on ``low0``
+nand       ``sg13g2_nand2_2``        1      inputs on ``high0``
+aoi        ``sg13g2_a21oi_2``        1      inputs on ``high0``
+oai        ``sg13g2_o21ai_1``        1      inputs on ``high0``
+inverter   ``sg13g2_inv_2``          3      inputs on ``low1``
+nor        ``sg13g2_nor2_2``         1      inputs on ``low1``
+tielo      ``sg13g2_tielo``          2      drive ``low0`` (index 0) and ``low1`` (index 1)
+tiehi      ``sg13g2_tiehi``          1      drives ``high0``
+diode      ``sg13g2_antennanp``      2      pin open
+=========  ========================  =====  ==================================================
+
+``low0`` and ``high0`` carry 8 loads each and ``low1`` carries 5. Each spare flip-flop has its
+clock on a free-running leaf of its area's clock tree, its reset on that clock's reset after the
+scan bypass and its scan enable on ``scan_en``, and it sits in a chain of its clock (chains 8 and 9
+for ``core_clk``, chain 10 for ``fab_clk``). The flip-flops of clusters 28, 33, 35 and 41, in the
+strip west of the hub, are on ``fab_clk``, and the other 43 on ``core_clk``. With D tied low, a
+spare flip-flop holds 0 after reset.
+
+Names
+~~~~~
+
+Cells are named ``spare_<cluster>_<label>_<index>``, with the cluster in two digits, numbered from
+south to north and from west to east at one height, and the index counting the cells of one label
+in the cluster from 0. The tie nets are ``spare_<cluster>_low0``, ``_high0`` and ``_low1``, and a
+flip-flop's Q net is ``spare_<cluster>_q``. In the timer:
+
+=====================================  ======================================================
+query                                  result
+=====================================  ======================================================
+``get_cells spare_*``                  all 799 spare cells
+``get_cells spare_12_*``               the 17 cells of cluster 12
+``get_cells spare_*_flop_0``           the 47 spare flip-flops
+``get_cells spare_*_inverter_*``       the 141 spare inverters
+``get_nets spare_12_*``                the three tie nets and the Q net of cluster 12
+=====================================  ======================================================
+
+The clock, reset and scan nets of a spare flip-flop belong to the trees and the chains, so they
+are found from its pins (``get_nets -of_objects [get_pins spare_12_flop_0/CLK]``).
+
+Metal-only fixes
+~~~~~~~~~~~~~~~~
+
+A fix uses the nearest cluster that holds the cells it needs, and changes connections only. No cell
+is added, moved, resized or removed, and the fill stays.
+
+* A spare gate is used by lifting the inputs that the fix needs off the tie nets and connecting its
+  output. An input that the fix does not use keeps a tie of its own cluster, at the value that
+  gives the wanted function (a ``nand`` with one input left on ``high0`` is an inverter).
+* No net may have more than 8 loads, the library's fanout limit that sign-off applies to every net.
+  This holds for the tie nets as well. ``low0`` and ``high0`` are full, so an input moves onto one
+  of them only after another has left it. A long wire or a larger fanout goes through the spare
+  buffer.
+* A spare flip-flop is used by changing only its D (off ``low0``) and its Q (new loads beside the
+  next scan input, which stays). Its clock, reset, scan enable and place in the chain are kept, so
+  the chains keep their order and length. A fix on ``fab_clk`` must use one of the four
+  ``fab_clk`` flip-flops.
+* A new net that a partition output drives needs an antenna diode at the spare gate's input,
+  because the partition's abstract shows no driver behind its pins, and a new diode would need the
+  base layers. One of the cluster's two diodes is connected to that net beside the gate.
+* A short new path that needs hold delay at the fast corner goes through the cluster's delay cell.
+  The buffer adds only about 50 ps there.
+* Spare cells carry no timing exception, so a used cell is timed like any other.
+
+After the fix the flow's checks and sign-off are run again on the changed layout: the floorplan
+check, scan shift through every chain, the four-state reset check, the strict antenna deck and
+sign-off. The floorplan check's spare items report each cell that the fix has used (a gate
+output that drives a net, a D off its tie), and each cell so reported must be one that the fix
+meant to use.
+
 Left to the chip
 ----------------
 

@@ -505,6 +505,217 @@ allows. The hub alone, between the partitions' pin edges and less the memories a
 has 965,459 um2, and the placer fills it to about 52% and takes the rest of the cells into the
 strip (review case A2).
 
+Spare cells
+-----------
+
+The top carries clusters of spare cells, so that a small fix after tape-out can be made in metal
+and vias only. The clusters stand on a staggered lattice over the top's standard-cell area, which
+is the hub and the north strip with the rows under the keep-out. Every standard-cell site of the top
+lies within 200 um (Manhattan) of a cluster's centre. The partitions carry no spare cells, so a
+change inside a partition still needs its base layers. The logic that a late fix most often touches
+(decoder, configuration registers, encoder, drain receiver and commit) is all in the top.
+
+Lattice
+~~~~~~~
+
+* Lattice points stand in rows 190 um apart, 380 um apart within a row, and alternate rows are
+  offset by 190 um. Each point then covers a square turned by 45 degrees with a half-diagonal of
+  190 um, and these squares tile an open plane, so every point of the plane lies within 190 um of a
+  lattice point.
+* The lattice is anchored on the hub's centre line and the strip's middle. The flow tries the 16
+  offsets on a grid of 95 um in x and 47.5 um in y within one period and keeps the one that needs
+  the fewest clusters, the first of equal ones. The current layout uses 95 um in x and 0 in y.
+* A lattice point whose nearest free spot for a cluster lies more than 100 um away stands deep
+  inside a partition or a memory and is dropped. Every other point puts a cluster on that spot.
+* The lattice alone leaves sites beyond 200 um along the strip's north and south edges and beside
+  the memories. In the strip, 259.60 um high, two lattice rows 190 um apart stand about 35 um inside
+  the edges, so a site on an edge midway between two points of the nearer row lies about 225 um
+  from either of them.
+* To close these gaps each row is sampled every 10 um and at its east end, and each sample is
+  held to 195 um, which leaves 5 um for the spacing of the samples. While a sample is uncovered, a
+  cluster goes on the free spot near the first uncovered sample that covers the most uncovered
+  samples. Then each cluster whose removal leaves all samples covered is removed, the least used
+  first.
+
+==============================  ========
+clusters in the current layout  count
+==============================  ========
+on the lattice                  45
+added for coverage              4
+removed as redundant            2
+total                           47
+==============================  ========
+
+Cluster
+~~~~~~~
+
+Every cluster holds the same cells. Gates have drive 2 where the library has it, so that they can
+drive the longer wires of a fix. The library has no XOR or O21AI of drive 2.
+
+=========  ========================  =====  ===========  =========================================
+label      cell                      count  width (um)   use
+=========  ========================  =====  ===========  =========================================
+flop       ``sg13g2_sdfrbpq_1``      1      16.80        scan flip-flop with reset, as in the design
+mux        ``sg13g2_mux2_2``         1      5.28
+delay      ``sg13g2_dlygate4sd3_1``  1      4.32         hold delay on a short new path
+xor        ``sg13g2_xor2_1``         1      3.84
+buffer     ``sg13g2_buf_4``          1      3.84         long wires and fanout
+nand       ``sg13g2_nand2_2``        1      2.88
+aoi        ``sg13g2_a21oi_2``        1      3.84
+oai        ``sg13g2_o21ai_1``        1      2.40
+inverter   ``sg13g2_inv_2``          3      5.76
+nor        ``sg13g2_nor2_2``         1      2.88
+tielo      ``sg13g2_tielo``          2      3.84         ties
+tiehi      ``sg13g2_tiehi``          1      1.92         ties
+diode      ``sg13g2_antennanp``      2      2.88         pin left open
+all                                  17     60.48
+=========  ========================  =====  ===========  =========================================
+
+The twelve cells from ``flop`` to ``nor`` are the cluster's logic cells. The cells stand in two
+stacked rows, and a cluster reserves 33.12 x 7.56 um (69 sites by two rows). That is six sites more
+than half the cells' width, because no cell is split between the rows.
+
+Ties
+~~~~
+
+Every input of a spare gate is tied to a tie cell of its own cluster, and every gate output is left
+open. A cluster has 21 tied inputs, the 20 gate inputs and the flip-flop's D. The library's fanout
+limit of 8, which sign-off applies to every net, lets one tie-low and one tie-high cell take only 16
+of them, so a cluster has two tie-low cells and one tie-high cell.
+
+==========================  ==================  ===============================================  =====
+net                         driver              loads                                            loads
+==========================  ==================  ===============================================  =====
+``spare_<cluster>_low0``    first tie-low       flip-flop D, mux A0, A1 and S, delay A, xor A    8
+                                                and B, buffer A
+``spare_<cluster>_high0``   tie-high            nand A and B, aoi A1, A2 and B1, oai A1, A2      8
+                                                and B1
+``spare_<cluster>_low1``    second tie-low      the three inverters' A, nor A and B              5
+==========================  ==================  ===============================================  =====
+
+The spare gates, the tie cells and their nets are marked dont-touch, so that buffer removal,
+design and timing repair and resizing leave them as they are. The constant inputs block every
+timing arc through a spare gate, so no timing exception is written for the spare cells. An
+exception that matches no path is an error in sign-off and in the flow's strict constraint reading.
+Sign-off's structure check reports nothing on the spare cells, so the top's configuration lists no
+allowance for them. An allowance that matches nothing would fail the check.
+
+Spare flip-flops
+~~~~~~~~~~~~~~~~
+
+A metal-only fix cannot add a clock, reset, scan-enable or chain connection where the trees and
+the buffered nets are full, so each spare flip-flop is connected when it is inserted:
+
+=========  ===================================================================================
+pin        connection
+=========  ===================================================================================
+CLK        the port net of its area's clock, before the clock tree is built, so that the tree
+           builder hangs it on a free-running (ungated) leaf
+RESET_B    that clock's reset after the scan bypass (``core_rst_core_n`` or ``fab_rst_fab_n``)
+SCE        ``scan_en``
+SCD        the chain, by the top's chain stitcher
+D          ``spare_<cluster>_low0``, so the flip-flop holds 0 after reset and in functional mode
+Q          ``spare_<cluster>_q``, which the stitcher takes to the next scan input
+=========  ===================================================================================
+
+* In the strip west of the hub, where the input FIFO's write side meets the decoder, the clusters
+  take ``fab_clk`` and ``core_clk`` in turn. Everywhere else the spare flip-flops are on
+  ``core_clk``. The current layout has 4 spare flip-flops on ``fab_clk`` and 43 on ``core_clk``.
+* The reset net is found by query as the scan-bypass multiplexer that reads both the reset port and
+  the synchronizer's output (``u_reset.u_core_core.q`` or ``u_reset.u_fab_fab.q``). The insertion
+  stops unless it finds exactly one.
+* The stitcher puts each spare flip-flop into a chain of its clock, chains 8 and 9 for ``core_clk``
+  and chain 10 for ``fab_clk``. A flip-flop whose D comes from a tie cell does not end a chain, so
+  no spare flip-flop drives a scan output.
+* The spare flip-flops are not marked dont-touch, because the clock-tree builder refuses
+  dont-touch sinks. The clock trees, the reset and ``scan_en`` buffering and the chain lengths
+  include them.
+
+A later fix changes only D and Q of a spare flip-flop.
+
+Insertion and names
+~~~~~~~~~~~~~~~~~~~
+
+The clusters are inserted by ``flow/rcu_top/spares.tcl`` at the end of the flow's power-grid
+stage, after the macros, the cut rows and the grid and before the first global placement. The
+floorplan already cuts the rows at the macros' 5 um halos, at the channels and at the keep-out, so
+every site of a row is legal, and a cluster takes the same span of two stacked rows. Clusters in
+one row are kept at least four sites apart. The spare cells are placed FIRM (fixed) on their sites,
+and the placer fills around them. They are not in the synthesized netlist.
+
+* Cells are named ``spare_<cluster>_<label>_<index>``, with the labels of the table above and the
+  index counting the cells of one label in the cluster from 0 (``spare_07_inverter_2``,
+  ``spare_12_flop_0``).
+* Clusters are numbered with two digits from south to north, and from west to east among clusters
+  at the same height.
+* Tie nets are ``spare_<cluster>_low0``, ``spare_<cluster>_high0`` and ``spare_<cluster>_low1``,
+  and the flip-flop's Q net is ``spare_<cluster>_q``.
+
+Checks
+~~~~~~
+
+The floorplan check (``scripts/check_floorplan.py``) judges the spare cells on CI's placement of the
+top and, in ``make signoff``, on the final layout:
+
+==========================  ==================================================================
+item                        rule
+==========================  ==================================================================
+``spare cells``             each cluster holds the cells of the cluster table, by type
+``spare logic share``       the spare logic cells are 1% to 3% of the placed logic cells
+``spare reach``             every point of every row's centre line lies within 200 um of a
+                            cluster's centre, measured exactly along each row segment
+``spare ties``              each tied input is on a tie net of its own cluster, with at most
+                            8 loads
+``spare placement``         every spare cell is fixed
+``spare flip-flops``        clock on a free-running leaf of the right domain, reset, scan
+                            enable, chain and D as in the spare flip-flops' table
+``spare outputs``           no spare gate drives a net
+==========================  ==================================================================
+
+The check's bad cases (``tests/check_floorplan_bad.sh``) fail ``spare cells`` with one cluster
+removed and ``spare flip-flops`` with a spare flip-flop's clock moved to its tie-low net. The size
+report (``scripts/cell_report.py``) counts the spare cells in a class ``spare`` of their own. Scan
+shift runs through every chain with the spare flip-flops in it. The scan-mode reset check
+(``tests/scan_reset.sh``) runs on the final netlists and holds every spare flip-flop at 0 after the
+functional reset and after the scan procedure, and its bad case holds one at 1. The four-state reset
+check plays the RTL, which has no spare flip-flops.
+
+Count and area
+~~~~~~~~~~~~~~
+
+The spare logic cells must number between 1% and 3% of the top's own placed logic cells, 23,189
+in release 1.2, and the ties and diodes are outside that count. At 12 logic cells a cluster this
+allows 20 to 57 clusters, and coverage sets the number within that range. A square grid meets the
+200 um rule only at a pitch of 200 um, which gives each point 40,000 um2, and would need about 62
+clusters (744 logic cells, 3.2%). The staggered lattice gives each point 72,200 um2 (380 x 190 um),
+because its squares of 190 um half-diagonal tile the plane without overlap.
+
+======================================  ==========================================
+quantity                                value
+======================================  ==========================================
+clusters                                47
+spare logic cells                       564, 2.4% of 23,189
+tie cells and diodes                    235
+cell area of a cluster                  60.48 x 3.78 um = 228.6 um2
+cell area of all clusters               10,745 um2
+reserved blocks                         47 x 33.12 x 7.56 um = 11,768 um2
+share of the free core (1,426,678 um2)  0.82% reserved, 0.75% in cells
+======================================  ==========================================
+
+Changes from the plan
+~~~~~~~~~~~~~~~~~~~~~
+
+* Ties. The plan gave each cluster one tie-low and one tie-high cell. Those can drive 16 inputs
+  within the fanout limit of 8, against 21 tied inputs in a cluster, so a second tie-low cell was
+  added.
+* Lattice and count. The plan expected the staggered lattice alone to meet the 200 um rule with
+  about 49 clusters, which assumes the 190 um radius of an open plane. Along the strip's edges and
+  beside the memories the lattice leaves sites about 225 um from the nearest cluster, so the
+  insertion adds clusters where row samples are uncovered and then removes those that are no longer
+  needed. The current layout has 47 clusters, 45 from the lattice, 4 added and 2 removed.
+* Area. The plan estimated about 190 um2 of cells a cluster and 0.66% of the free core. The cells as
+  built take 228.6 um2 a cluster and 0.75% of the free core.
+
 Constraints
 -----------
 
