@@ -1,7 +1,7 @@
 # TOP LEVEL
 .PHONY: top-views top-synth top-floorplan top-scan top-pdn top-place top-cts top-route top-eco \
 	top-gds top-signoff top-flat top-check gemv-check top-early top-early-netlist top-picture \
-	top-picture-routed clean-top top-drc-extra top-cuts top-cuts-bad top-clocks
+	top-picture-routed top-picture-spares clean-top top-drc-extra top-cuts top-cuts-bad top-clocks
 
 TOP_DIR := $(BUILD)/rcu_top
 TOP_VIEWS := $(TOP_DIR)/views
@@ -33,7 +33,7 @@ top-views: $(TOP_VIEWS)/rcu_gemv.lef
 # The partition's abstract and timing views count as settings of every stage, so that a new
 # partition layout starts the top again.
 GEMV_BUILD := $(BUILD)/rcu_gemv
-rcu_top_SETUP_FILES := flow/rcu_top/scan.tcl flow/rcu_top/diodes.tcl $(GEMV_VIEWS_DIR)/rcu_gemv.lef \
+rcu_top_SETUP_FILES := flow/rcu_top/scan.tcl flow/rcu_top/diodes.tcl flow/rcu_top/spares.tcl $(GEMV_VIEWS_DIR)/rcu_gemv.lef \
 	$(GEMV_VIEWS_DIR)/rcu_gemv_slow.lib $(GEMV_VIEWS_DIR)/rcu_gemv_fast.lib
 rcu_top_BLACKBOXES := rcu_gemv
 rcu_top_EXTRA_LIBS := $(GEMV_VIEWS_DIR)/rcu_gemv_slow.lib
@@ -166,6 +166,15 @@ top-picture-routed: $(TOP_DIR)/8_eco.odb
 	LAYOUT_LEFS='$(GEMV_VIEWS_DIR)/rcu_gemv.lef' FLOW_KIT=$(KIT) \
 	$(PIN) openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl \
 	> $(TOP_DIR)/logs/picture_routed.log 2>&1 || { tail -20 $(TOP_DIR)/logs/picture_routed.log; exit 1; }
+
+# The final layout with each spare cluster marked by a square.
+top-picture-spares: $(TOP_DIR)/8_eco.odb
+	mkdir -p $(TOP_DIR)/logs
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(TOP_DIR)/8_eco.def LAYOUT_PNG=doc/rcu_top_spares.png LAYOUT_RESOLUTION=2 \
+	LAYOUT_LEFS='$(GEMV_VIEWS_DIR)/rcu_gemv.lef' FLOW_KIT=$(KIT) \
+	$(PIN) openroad -no_init -no_splash -threads $(THREADS) -exit flow/rcu_top/spare_picture.tcl \
+	> $(TOP_DIR)/logs/picture_spares.log 2>&1 || { tail -20 $(TOP_DIR)/logs/picture_spares.log; exit 1; }
+	grep '^picture:' $(TOP_DIR)/logs/picture_spares.log
 
 clean-top:
 	rm -rf $(TOP_DIR)

@@ -5,6 +5,12 @@ flow_open pdn
 source flow/$flow(block)/pdn.tcl
 pdngen
 
+# SPARE CELLS
+# A level that carries spare cells fixes them on the rows that the macros and the grid leave.
+if {[file exists flow/$flow(block)/spares.tcl]} {
+    source flow/$flow(block)/spares.tcl
+}
+
 # CHECKS
 flow_check_supply
 flow_check_grid
