@@ -33,10 +33,15 @@ run_script = $(PIN) laypnr -exit -no_init -no_splash -threads $(THREADS) $(1) > 
 ROUTER = $(PIN) laypnr -exit -no_init -no_splash -threads $(THREADS)
 
 # EQUIVALENCE
-# $(call check_equivalence,TOP,FILES,LIBS,NETLIST,STAGES,FOLDER,LOG)
+# $(call check_equivalence,TOP,FILES,LIBS,NETLIST,STAGES,FOLDER,LOG[,BLACKBOXES,CLOCKS])
 check_equivalence = mkdir -p $(6) $(dir $(7)) && \
 	$(PIN) python3 tools/equiv.py --top '$(1)' --files '$(2)' --libs '$(3)' --netlist $(4) \
-	--stages $(5) --folder $(6) --threads $(THREADS) > $(7) 2>&1 || { tail -30 $(7); exit 1; }
+	--stages $(5) --folder $(6) --threads $(THREADS) $(if $(8),--blackboxes '$(8)') $(if $(9),--clocks '$(9)') \
+	> $(7) 2>&1 || { tail -30 $(7); exit 1; }
+
+# $(call equivalence_refuted,LOG): the proof ran to a verdict and found a difference, which tells a
+# bad case's expected failure from a crash.
+equivalence_refuted = grep -q 'Verdict: NOT-EQUIVALENT' $(1) && grep -m 3 -i 'difference\|NOT-EQUIVALENT' $(1)
 
 # VERSIONS
 tool_versions:
