@@ -177,7 +177,7 @@ packages:
 
 # Prerequisites are made in order, so a missing package stops the target first.
 signoff: packages $(GEMV_DIR)/rcu_gemv.gds $(GEMV_VIEWS) $(GEMV_DIR)/equiv_final/passed \
-	$(TOP_DIR)/rcu_top.gds $(TOP_DIR)/1_synth.v $(TOP_DIR)/rcu_top.spef handoff
+	$(TOP_DIR)/rcu_top.gds $(TOP_DIR)/1_synth.v $(TOP_DIR)/rcu_top.spef $(TOP_DIR)/equiv_final/passed handoff
 	THREADS=$(THREADS) $(PIN) bash tests/signoff_all.sh
 
 # RELEASE

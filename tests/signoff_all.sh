@@ -89,6 +89,7 @@ step ir_drop_sum python3 scripts/check_ir_sum.py
 step floorplan_rcu_gemv make THREADS="$threads" gemv-check-final
 step floorplan_rcu_top make THREADS="$threads" top-check-final
 step partition_unchanged bash tests/release_sums_bad.sh
+step top_equiv_bad make THREADS="$threads" top-equiv-bad
 step hub_cuts make THREADS="$threads" top-cuts
 step hub_cuts_bad make THREADS="$threads" top-cuts-bad
 step clock_trees make THREADS="$threads" top-clocks

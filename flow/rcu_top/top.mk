@@ -1,7 +1,7 @@
 # TOP LEVEL
 .PHONY: top-views top-synth top-floorplan top-scan top-pdn top-place top-cts top-route top-eco \
 	top-gds top-signoff top-flat top-check gemv-check top-early top-early-netlist top-picture \
-	top-picture-routed top-picture-spares clean-top top-drc-extra top-cuts top-cuts-bad top-clocks
+	top-picture-routed top-picture-spares top-equiv-final top-equiv-bad clean-top top-drc-extra top-cuts top-cuts-bad top-clocks
 
 TOP_DIR := $(BUILD)/rcu_top
 TOP_VIEWS := $(TOP_DIR)/views
@@ -74,6 +74,32 @@ top-gds: $(TOP_DIR)/rcu_top.gds
 GEMV_RUN ?= $(BUILD)/signoff/rcu_gemv
 top-signoff: $(TOP_DIR)/rcu_top.gds $(TOP_DIR)/1_synth.v
 	$(PIN) signoff run signoff/rcu_top.toml -j $(THREADS) -D gemv_run=$(GEMV_RUN)
+
+# EQUIVALENCE OF THE FINAL NETLIST
+# The top's final netlist against the RTL, with the partitions compared at their pins and scan held
+# off. Both clocks are named, since the FIFOs and the resets cross between them. The spare cells
+# drive nothing that the proof compares. The bad case moves the alarm register's data input to a
+# spare tie-low net and must fail.
+$(TOP_DIR)/stamps/equiv_final.sum: $(TOP_DIR)/8_eco.v $(TOP_DIR)/1_synth.v FORCE
+	@$(call record_inputs,$(TOP_DIR)/8_eco.v $(TOP_DIR)/1_synth.v $(rcu_top_FILES) tools/equiv.py,)
+$(TOP_DIR)/equiv_final/passed: $(TOP_DIR)/stamps/equiv_final.sum
+	rm -f $@
+	$(call check_equivalence,rcu_top,$(rcu_top_FILES),$(KIT_SLOW_LIBS),$(TOP_DIR)/8_eco.v,$(TOP_DIR)/1_synth,$(TOP_DIR)/equiv_final,$(TOP_DIR)/logs/equiv_final.log,$(rcu_top_BLACKBOXES),core_clk fab_clk)
+	touch $@
+top-equiv-final: $(TOP_DIR)/equiv_final/passed
+
+top-equiv-bad: $(TOP_DIR)/8_eco.v $(TOP_DIR)/1_synth.v
+	rm -rf $(TOP_DIR)/equiv_bad
+	mkdir -p $(TOP_DIR)/equiv_bad
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	cell = re.search(r"\\u_config\.alarm\S* +\(.*?\);", text, re.S).group(0); \
+	open(sys.argv[2], "w").write(text.replace(cell, re.sub(r"\.D\([^)]*\)", ".D(spare_00_low0)", cell)))' \
+	$(TOP_DIR)/8_eco.v $(TOP_DIR)/equiv_bad/8_eco_alarm_tied.v
+	! cmp -s $(TOP_DIR)/8_eco.v $(TOP_DIR)/equiv_bad/8_eco_alarm_tied.v
+	if ( $(call check_equivalence,rcu_top,$(rcu_top_FILES),$(KIT_SLOW_LIBS),$(TOP_DIR)/equiv_bad/8_eco_alarm_tied.v,$(TOP_DIR)/1_synth,$(TOP_DIR)/equiv_bad/proof,$(TOP_DIR)/logs/equiv_bad.log,$(rcu_top_BLACKBOXES),core_clk fab_clk) ); then \
+	echo "top-equiv-bad: the netlist with the alarm register's data tied low passed"; exit 1; fi
+	$(call equivalence_refuted,$(TOP_DIR)/logs/equiv_bad.log) || { tail -20 $(TOP_DIR)/logs/equiv_bad.log; \
+	echo "top-equiv-bad: the proof failed without a verdict"; exit 1; }
 
 # CLOCK TREES
 # Buffers, levels, insertion delay and skew of both clocks at the partitions' clock pins, the top's
