@@ -153,6 +153,12 @@ judged = {}
 for (chain, position), name in members.items():
     if name in reset_bits:
         judged[(chain, lengths[chain] - 1 - position)] = name
+# The layout's spare flip-flops are not in the RTL. Each takes its domain's reset, so it must
+# unload 0 after the functional reset and after the procedure.
+spares = {}
+for (chain, position), name in members.items():
+    if re.fullmatch(r"spare_\d+_flop_\d+", name):
+        spares[(chain, lengths[chain] - 1 - position)] = name
 found = {reset_bits[name] for name in judged.values()}
 missing = sorted({bit: name for name, bit in reset_bits.items() if bit not in found}.values())
 with open(f"{out}/not_in_chains.txt", "w") as handle:
@@ -192,6 +198,12 @@ if unknown:
     print(f"RESET FAIL: the functional reset leaves {len(unknown)} registers unknown, such as {unknown[0]}")
     sys.exit(1)
 print(f"reference: functional reset, {len(judged)} register bits at known values ({seconds} s)")
+held = [name for (chain, cycle), name in spares.items() if reference[chain][cycle] != "0"]
+if held:
+    print(f"RESET FAIL: the functional reset leaves {len(held)} spare flip-flops other than 0, such as {held[0]}")
+    sys.exit(1)
+print(f"spare flip-flops: {len(spares)} in the chains, all 0 after the functional reset")
+judged.update(spares)
 
 failed = 0
 for start in ("unknown", "random", "ones"):
