@@ -9,13 +9,15 @@ from pathlib import Path
 # A class is found from the master's LEF class and name, then from the name that the flow's tools
 # give an instance. A repair buffer is named by a prefix and a number alone, so a register of
 # synthesis that is named after a signal (input_q$_DFF_P_) stays logic. A clock buffer's name ends
-# in its net's, which can hold any character, so its master must be a buffer or an inverter. An
-# instance that fits no class fails the report.
-CLASSES = ["logic", "ties", "repair", "clock", "diode", "tap", "fill", "decap", "macro", "unclassified"]
+# in its net's, which can hold any character, so its master must be a buffer or an inverter. Spare
+# cells, their ties and diodes included, are counted apart from the logic. An instance that fits no
+# class fails the report.
+CLASSES = ["logic", "spare", "ties", "repair", "clock", "diode", "tap", "fill", "decap", "macro", "unclassified"]
 CLOCK = re.compile(r"clkbuf_|clkinv_|clkload\d|cts_")
 REPAIR = re.compile(r"(rebuffer|fanout|hold|load_slew|max_cap|max_length|wire|split|input|output)\d+")
 REMAP = re.compile(r"remap\d+")
 ECO = re.compile(r"eco_\w+")
+SPARE = re.compile(r"spare_\d+_[a-z]+_\d+")
 DIODE_PREFIXES = ("port_diode_", "partition_diode_", "gate_diode_", "ANTENNA_")
 SYNTHESIS = re.compile(r"_\d+_|.*[./$\[].*")
 BUFFER = re.compile(r"(^|_)(buf|inv|dlygate\w*)_\d+$")
@@ -80,6 +82,8 @@ def classify(name, master, masters):
     kind = masters[master]["class"]
     if kind.startswith("BLOCK"):
         return "macro"
+    if SPARE.fullmatch(name):
+        return "spare"
     if "decap" in master:
         return "decap"
     if "fill" in master or kind == "CORE SPACER":

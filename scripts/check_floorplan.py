@@ -1,8 +1,12 @@
 #!/usr/bin/env python3
 import argparse
+import bisect
+import itertools
 import re
 import sys
 from pathlib import Path
+
+import cell_report
 
 # TARGETS
 UTILIZATION_PCT = 53.0          # partitions, at the start of placement
@@ -23,6 +27,34 @@ SUPPLY_NETS = {"VDD", "VSS"}
 WEST_PORTS = ("core_clk", "fab_clk", "core_rst_n", "fab_rst_n", "pkt_in_", "pkt_out_")
 SOUTH_PORTS = ("alarm", "scan_en", "scan_mode", "scan_in", "scan_out")
 EDGES = {(0, -1): "south", (0, 1): "north", (-1, 0): "west", (1, 0): "east"}
+
+# SPARE CELLS OF THE TOP
+SPARE_NAME = re.compile(r"spare_(\d{2})_([a-z]+)_(\d+)")
+SPARE_MIX = {                   # label: masters, count per cluster
+    "flop": (("sg13g2_sdfrbpq_1", "sg13g2_sdfrbpq_2"), 1),
+    "mux": (("sg13g2_mux2_2",), 1),
+    "delay": (("sg13g2_dlygate4sd3_1",), 1),
+    "xor": (("sg13g2_xor2_1",), 1),
+    "buffer": (("sg13g2_buf_4",), 1),
+    "nand": (("sg13g2_nand2_2",), 1),
+    "aoi": (("sg13g2_a21oi_2",), 1),
+    "oai": (("sg13g2_o21ai_1",), 1),
+    "inverter": (("sg13g2_inv_2",), 3),
+    "nor": (("sg13g2_nor2_2",), 1),
+    "tielo": (("sg13g2_tielo",), 2),
+    "tiehi": (("sg13g2_tiehi",), 1),
+    "diode": (("sg13g2_antennanp",), 2),
+}
+SPARE_TIE_NETS = {"low0": "tielo", "high0": "tiehi", "low1": "tielo"}
+SPARE_PASSIVE = ("tielo", "tiehi", "diode")
+SPARE_SHARE_PCT = (1.0, 3.0)    # spare logic cells against the top's placed logic cells
+SPARE_REACH_UM = 200.0          # Manhattan, from every site to a cluster's centre
+TIE_LOADS_MAX = 8
+SPARE_DOMAINS = {"core_clk": ("u_reset.u_core_core.q", "core_rst_n"),
+                 "fab_clk": ("u_reset.u_fab_fab.q", "fab_rst_n")}
+CLOCK_GATES = ("sg13g2_slgcp_1", "sg13g2_lgcp_1")
+INVERTER = re.compile(r"(^|_)(clk)?inv_\d+$")
+MUX2 = re.compile(r"(^|_)mux2_\d+$")
 
 
 # LEF
@@ -63,6 +95,21 @@ class Master:
             gaps = {(0, -1): y0, (0, 1): self.height - y1, (-1, 0): x0, (1, 0): self.width - x1}
             votes[min(gaps, key=gaps.get)] += 1
         return max(votes, key=votes.get)
+
+
+def read_sites(paths):
+    sites = {}
+    for path in paths:
+        site = None
+        for line in Path(path).read_text(errors="replace").splitlines():
+            words = line.replace(";", " ").split()
+            if len(words) > 1 and words[0] == "SITE":
+                site = words[1]
+            elif site and len(words) > 3 and words[0] == "SIZE":
+                sites[site] = (float(words[1]), float(words[3]))
+            elif site and words[:1] == ["END"]:
+                site = None
+    return sites
 
 
 def read_lef(paths):
@@ -116,6 +163,9 @@ class Design:
         self.die = (0.0, 0.0, 0.0, 0.0)
         self.core = None
         self.components = {}    # name: (master, x, y, orient)
+        self.status = {}        # name: PLACED, FIXED or COVER
+        self.rows = []          # (site, x, y, columns, lines, step x, step y) in um
+        self.unread_rows = []
         self.pins = {}          # name: (direction, use, layer, box)
         self.placement_blockages = []
         self.routing_blockages = []     # (layer, box)
@@ -197,6 +247,15 @@ def read_def(path, masters):
                   max(p[0] for p in corners) / u, max(p[1] for p in corners) / u)
 
     rows = re.findall(r"^\s*ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)", text, re.M)
+    for line in re.findall(r"^\s*ROW\s.*$", text, re.M):
+        match = re.match(r"\s*ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)"
+                         r"(?:\s+STEP\s+(\d+)\s+(\d+))?\s*;\s*$", line)
+        if not match:
+            design.unread_rows.append(line.strip())
+            continue
+        site, x, y, columns, lines, step_x, step_y = match.groups()
+        design.rows.append((site, int(x) / u, int(y) / u, int(columns), int(lines),
+                            int(step_x or 0) / u, int(step_y or 0) / u))
     if rows:
         height = max((m.height for m in masters.values() if m.kind.startswith("CORE") and m.height), default=0.0)
         design.core = (min(int(r[1]) for r in rows) / u, min(int(r[2]) for r in rows) / u,
@@ -212,6 +271,7 @@ def read_def(path, masters):
             at = words.index(status)
             x, y, orient = float(words[at + 2]) / u, float(words[at + 3]) / u, words[at + 5]
         design.components[words[1]] = (words[2], x, y, orient)
+        design.status[words[1]] = status
 
     for item in section(text, "PINS"):
         words = item.split()
@@ -519,13 +579,13 @@ def check_scan(report, design, masters, settings, unstitched):
     chains_out = settings.get("scan_out", "").split()
     if not chains_in or len(chains_in) != len(chains_out):
         report.line(False, "scan chains", "flow(scan_in) and flow(scan_out) are missing or differ in length")
-        return
+        return {}
     # Chains that the level does not stitch itself run through its blocks, scan_in[i] to scan_out[i].
     for name in sorted(design.pins, key=lambda pin: [int(n) for n in re.findall(r"\d+", pin)]):
         if name.startswith("scan_in[") and name not in chains_in and name.replace("in", "out", 1) in design.pins:
             chains_in.append(name)
             chains_out.append(name.replace("in", "out", 1))
-    on_chain = set()
+    on_chain = {}               # flop: the chain's scan input
     lengths = []
     broken = []
     for start, end in zip(chains_in, chains_out):
@@ -548,7 +608,7 @@ def check_scan(report, design, masters, settings, unstitched):
                 problem = f"meets {instance} a second time"
                 break
             if pin == "SCD":
-                on_chain.add(instance)
+                on_chain[instance] = start
                 count += 1
                 net = net_of.get((instance, "Q")) or net_of.get((instance, "Q_N"))
             else:
@@ -560,12 +620,317 @@ def check_scan(report, design, masters, settings, unstitched):
 
     if broken and unstitched:
         print(f"OPEN scan chains: not stitched in this database ({'; '.join(broken[:3])})")
-        return
+        return on_chain
     scan_flops = [name for name in flops if name not in plain]
     missing = [name for name in scan_flops if name not in on_chain]
     report.line(not broken and not missing, "scan chains",
                 f"{len(chains_in)} chains of {', '.join(lengths)} flops, {len(missing)} scan flops on no chain"
                 + (f"; {'; '.join(broken[:3])}" if broken else ""))
+    return on_chain
+
+
+# SPARE CELLS
+class Connections:
+    """Drivers and loads of the DEF's nets, by the pin directions of the LEF."""
+
+    def __init__(self, design, masters):
+        self.design = design
+        self.masters = masters
+        self.net_of = {}
+        for net, connections in design.nets.items():
+            for key in connections:
+                self.net_of[key] = net
+
+    def master(self, instance):
+        component = self.design.components.get(instance)
+        return self.masters.get(component[0]) if component else None
+
+    def drives(self, instance, pin):
+        if instance == "PIN":
+            return self.design.pins.get(pin, ("",))[0] == "INPUT"
+        master = self.master(instance)
+        return bool(master) and master.pins.get(pin, [""])[0] == "OUTPUT"
+
+    def drivers(self, net):
+        return [key for key in self.design.nets.get(net, []) if self.drives(*key)]
+
+    def loads(self, net):
+        return [key for key in self.design.nets.get(net, []) if not self.drives(*key)]
+
+    def source(self, net):
+        """The nets back from a net through buffers and inverters, the first other driver and the
+        number of inversions on the way."""
+        passed = []
+        inversions = 0
+        while net is not None and net not in passed:
+            passed.append(net)
+            drivers = self.drivers(net)
+            if len(drivers) != 1:
+                return passed, None, inversions
+            instance, _ = drivers[0]
+            master = self.master(instance)
+            if instance == "PIN" or master is None or not master.is_repeater():
+                return passed, drivers[0], inversions
+            inversions += bool(INVERTER.search(master.name))
+            net = self.net_of.get((instance, master.inputs()[0]))
+        return passed, None, inversions
+
+
+def traced(driver, inversions):
+    if not driver:
+        return "from no single driver"
+    return f"from {driver[0]} {driver[1]}" + (" through an odd number of inverters" if inversions % 2 else "")
+
+
+def spare_clusters(design):
+    clusters = {}               # cluster: [(instance, label, master)]
+    unread = []
+    for name, (master, *_) in design.components.items():
+        if not name.startswith("spare_"):
+            continue
+        match = SPARE_NAME.fullmatch(name)
+        if not match or match.group(2) not in SPARE_MIX:
+            unread.append(name)
+            continue
+        clusters.setdefault(match.group(1), []).append((name, match.group(2), master))
+    return clusters, unread
+
+
+def check_spare_mix(report, design, clusters, unread):
+    wrong = []
+    for cluster, cells in sorted(clusters.items()):
+        counts = {label: 0 for label in SPARE_MIX}
+        for name, label, master in cells:
+            counts[label] += 1
+            if master not in SPARE_MIX[label][0]:
+                wrong.append(f"cluster {cluster} {name} is {master}")
+        for label, (_, wanted) in SPARE_MIX.items():
+            if counts[label] < wanted:
+                wrong.append(f"cluster {cluster} misses {wanted - counts[label]} {label}")
+            elif counts[label] > wanted:
+                wrong.append(f"cluster {cluster} has {counts[label] - wanted} extra {label}")
+    numbers = sorted(int(cluster) for cluster in clusters)
+    gaps = sorted(set(range(numbers[-1] + 1)) - set(numbers))
+    if gaps:
+        wrong.append("no cluster " + " ".join(f"{number:02d}" for number in gaps))
+    if unread:
+        wrong.append(f"{len(unread)} spare instances with names out of the pattern ({unread[0]})")
+    per_cluster = sum(count for _, count in SPARE_MIX.values())
+    report.line(not wrong, "spare cells",
+                f"{len(clusters)} clusters numbered 00 to {numbers[-1]:02d}, {sum(map(len, clusters.values()))} cells,"
+                f" {per_cluster} per cluster" + ("; " + "; ".join(wrong[:6]) if wrong else ""))
+
+    names = [name for cells in clusters.values() for name, *_ in cells] + unread
+    loose = [name for name in names if design.status.get(name) != "FIXED"]
+    report.line(not loose, "spare placement", f"{len(names) - len(loose)} of {len(names)} spare instances FIXED"
+                + (f" ({loose[0]} {design.status.get(loose[0]) or 'unplaced'})" if loose else ""))
+
+
+def check_spare_share(report, design, clusters, lef_paths):
+    """Spare logic against the logic that the size report counts on the same layout."""
+    classes = cell_report.read_lefs(lef_paths)
+    logic = 0
+    strays = []
+    for name, (master, *_) in design.components.items():
+        kind = cell_report.classify(name.replace("\\", ""), master, classes)
+        logic += kind == "logic"
+        if kind == "unclassified":
+            strays.append(name)
+    spare = sum(label not in SPARE_PASSIVE for cells in clusters.values() for _, label, _ in cells)
+    share = 100.0 * spare / logic if logic else 0.0
+    low, high = SPARE_SHARE_PCT
+    report.line(bool(logic) and not strays and low <= share <= high, "spare logic share",
+                f"{spare} spare logic cells, {share:.2f}% of {logic} placed logic cells, between {low:g}% and {high:g}%"
+                + (f"; {len(strays)} instances fit no class of the size report ({strays[0]})" if strays else ""))
+
+
+def farthest_point(rows, sites, centres):
+    """The point of the rows' centre lines farthest from its nearest centre, as (distance, x, y).
+
+    Along a row the distance to the nearest centre is the lower envelope of lines of slope +1 and
+    -1, so between two centres' x it peaks where the nearest centre to the west and the nearest to
+    the east are equally far, or else at an end."""
+    order = sorted(centres, key=lambda centre: centre[0])
+    xs = [x for x, _ in order]
+    worst = (-1.0, 0.0, 0.0)
+    for site, x0, y0, columns, lines, step_x, step_y in rows:
+        width, height = sites[site]
+        left = x0
+        right = x0 + (columns - 1) * step_x + width
+        for line in range(lines):
+            y = y0 + line * step_y + height / 2
+            offsets = [abs(y - cy) for _, cy in order]
+            west = list(itertools.accumulate((offset - x for offset, x in zip(offsets, xs)), min))
+            east = list(itertools.accumulate((offset + x for offset, x in zip(offsets[::-1], xs[::-1])), min))[::-1]
+            cuts = [left] + [x for x in xs if left < x < right] + [right]
+            for a, b in zip(cuts, cuts[1:]):
+                index = bisect.bisect_right(xs, (a + b) / 2)
+                rise = west[index - 1] if index > 0 else float("inf")
+                fall = east[index] if index < len(xs) else float("inf")
+                x = min(max((fall - rise) / 2, a), b)
+                distance = min(x + rise, fall - x)
+                if distance > worst[0]:
+                    worst = (distance, x, y)
+    return worst
+
+
+def check_spare_reach(report, design, masters, clusters, sites):
+    if design.unread_rows or not design.rows:
+        report.line(False, "spare reach", f"{len(design.rows)} rows read, {len(design.unread_rows)} ROW lines unread"
+                    + (f" ({design.unread_rows[0]})" if design.unread_rows else ""))
+        return
+    unknown = sorted({row[0] for row in design.rows if row[0] not in sites})
+    if unknown:
+        report.line(False, "spare reach", f"site {unknown[0]} of the rows is in no LEF given")
+        return
+    centres = {}
+    for cluster, cells in clusters.items():
+        boxes = [instance_box(design, masters, name) for name, *_ in cells]
+        centres[cluster] = ((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
+                            (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2)
+    distance, x, y = farthest_point(design.rows, sites, list(centres.values()))
+    nearest = min(centres, key=lambda cluster: abs(centres[cluster][0] - x) + abs(centres[cluster][1] - y))
+    report.line(distance <= SPARE_REACH_UM, "spare reach",
+                f"worst {distance:.2f} um, at ({x:.2f}, {y:.2f}) on the centre line of a row, from cluster {nearest},"
+                f" over {len(design.rows)} rows; at most {SPARE_REACH_UM:g}")
+
+
+def check_spare_ties(report, connections, clusters):
+    wrong = []
+    nets = 0
+    most = 0
+    inputs = 0
+    for cluster, cells in sorted(clusters.items()):
+        labels = {name: label for name, label, _ in cells}
+        ties = set()
+        for suffix, tie in SPARE_TIE_NETS.items():
+            net = f"spare_{cluster}_{suffix}"
+            if net not in connections.design.nets:
+                wrong.append(f"no net {net}")
+                continue
+            ties.add(net)
+            nets += 1
+            drivers = connections.drivers(net)
+            if len(drivers) != 1 or labels.get(drivers[0][0]) != tie:
+                wrong.append(f"{net} driven by {' '.join(name for name, _ in drivers) or 'nothing'}")
+            loads = connections.loads(net)
+            most = max(most, len(loads))
+            if len(loads) > TIE_LOADS_MAX:
+                wrong.append(f"{net} has {len(loads)} loads")
+            strangers = [name for name, _ in loads if name not in labels]
+            if strangers:
+                wrong.append(f"{net} reaches {strangers[0]}")
+        for name, label, _ in cells:
+            master = connections.master(name)
+            if label == "diode":
+                wrong += [f"{name} {pin} on {connections.net_of[(name, pin)]}" for pin in master.inputs()
+                          if (name, pin) in connections.net_of]
+                continue
+            pins = ["D"] if label == "flop" else [] if label in SPARE_PASSIVE else master.inputs()
+            for pin in pins:
+                inputs += 1
+                net = connections.net_of.get((name, pin))
+                if net not in ties:
+                    wrong.append(f"{name} {pin} on {net or 'no net'}")
+    report.line(not wrong, "spare ties",
+                f"{inputs} spare inputs on {nets} tie nets, up to {most} loads per tie net against at most {TIE_LOADS_MAX}"
+                + ("; " + "; ".join(wrong[:6]) if wrong else ""))
+
+
+def check_spare_flops(report, design, masters, connections, clusters, on_chain, settings):
+    partitions = [instance_box(design, masters, name) for name, (master, *_) in design.components.items()
+                  if master == "rcu_gemv"]
+    centre_x = (design.die[0] + design.die[2]) / 2
+    strip_bottom = max((box[3] for box in partitions), default=None)
+    west_right = max((box[2] for box in partitions if box[0] < centre_x), default=None)
+    chain_clocks = dict(zip(settings.get("scan_in", "").split(), settings.get("scan_clocks", "").split()))
+    scan_enable = settings.get("scan_enable", "scan_en")
+    wrong = []
+    domains = {domain: 0 for domain in SPARE_DOMAINS}
+    flops = [(cluster, name) for cluster, cells in sorted(clusters.items()) for name, label, _ in cells if label == "flop"]
+    net_of = connections.net_of
+    for cluster, name in flops:
+        # Clock
+        _, driver, _ = connections.source(net_of.get((name, "CLK")))
+        domain = driver[1] if driver and driver[0] == "PIN" and driver[1] in SPARE_DOMAINS else None
+        if domain is None:
+            gate = driver and connections.master(driver[0])
+            wrong.append(f"{name} CLK " + ("from no single driver" if not driver else
+                                           f"through clock gate {driver[0]}" if gate and gate.name in CLOCK_GATES else
+                                           f"from {driver[0]} {driver[1]}"))
+            continue
+        domains[domain] += 1
+        synchronizer, port = SPARE_DOMAINS[domain]
+
+        # Reset after the scan bypass
+        _, driver, inversions = connections.source(net_of.get((name, "RESET_B")))
+        bypass = driver and connections.master(driver[0])
+        reads = set()
+        if bypass and MUX2.search(bypass.name):
+            for pin in bypass.inputs():
+                passed, start, _ = connections.source(net_of.get((driver[0], pin)))
+                reads |= set(passed) | ({start[1]} if start and start[0] == "PIN" else set())
+        if not bypass or not MUX2.search(bypass.name) or {synchronizer, port} - reads or inversions % 2:
+            wrong.append(f"{name} RESET_B {traced(driver, inversions)}, not the {domain} bypass of {synchronizer}"
+                         f" and {port}")
+
+        # Scan enable
+        _, driver, inversions = connections.source(net_of.get((name, "SCE")))
+        if driver != ("PIN", scan_enable) or inversions % 2:
+            wrong.append(f"{name} SCE {traced(driver, inversions)}")
+
+        # Chain
+        chain = on_chain.get(name)
+        if chain is None:
+            wrong.append(f"{name} on no chain")
+        elif chain_clocks.get(chain) != domain:
+            wrong.append(f"{name} on {domain} in chain {chain} of {chain_clocks.get(chain, 'no clock')}")
+
+        # Data and area
+        if net_of.get((name, "D")) != f"spare_{cluster}_low0":
+            wrong.append(f"{name} D on {net_of.get((name, 'D'), 'no net')}")
+        if domain == "fab_clk":
+            box = instance_box(design, masters, name)
+            if strip_bottom is None or west_right is None:
+                wrong.append(f"{name} on fab_clk, but no partitions bound the strip")
+            elif box[1] < strip_bottom - 1e-6 or box[2] > west_right + 1e-6:
+                wrong.append(f"{name} on fab_clk at ({box[0]:.2f}, {box[1]:.2f}), out of the strip west of the hub")
+    report.line(bool(flops) and not wrong, "spare flip-flops",
+                f"{len(flops)} flip-flops, {domains['core_clk']} on core_clk and {domains['fab_clk']} on fab_clk,"
+                f" {len(wrong)} faults of clock, reset, scan enable, chain, data or area"
+                + ("; " + "; ".join(wrong[:6]) if wrong else ""))
+
+
+def check_spare_outputs(report, connections, clusters):
+    outputs = 0
+    driving = []
+    for cells in clusters.values():
+        for name, label, _ in cells:
+            if label in ("flop",) + SPARE_PASSIVE:
+                continue
+            for pin in connections.master(name).outputs():
+                outputs += 1
+                net = connections.net_of.get((name, pin))
+                if net and connections.loads(net):
+                    driving.append(f"{name} {pin} drives {net}")
+    report.line(not driving, "spare outputs", f"{len(driving)} of {outputs} spare gate outputs drive a net"
+                + (f" ({driving[0]})" if driving else ""))
+
+
+def check_spares(report, design, masters, lef_paths, on_chain, settings):
+    clusters, unread = spare_clusters(design)
+    if not clusters:
+        for name in ("spare cells", "spare placement", "spare logic share", "spare reach", "spare ties",
+                     "spare flip-flops", "spare outputs"):
+            report.line(False, name, "no spare cells found" + (f", {len(unread)} unread names" if unread else ""))
+        return
+    connections = Connections(design, masters)
+    check_spare_mix(report, design, clusters, unread)
+    check_spare_share(report, design, clusters, lef_paths)
+    check_spare_reach(report, design, masters, clusters, read_sites(lef_paths))
+    check_spare_ties(report, connections, clusters)
+    check_spare_flops(report, design, masters, connections, clusters, on_chain, settings)
+    check_spare_outputs(report, connections, clusters)
 
 
 def main():
@@ -599,7 +964,9 @@ def main():
         check_memories(report, design, masters)
         check_keepout(report, design, masters)
     check_layers(report, design, settings, args.level)
-    check_scan(report, design, masters, settings, args.unstitched)
+    on_chain = check_scan(report, design, masters, settings, args.unstitched)
+    if args.level == "rcu_top":
+        check_spares(report, design, masters, args.lef, on_chain, settings)
     print(f"{'FAIL' if report.failed else 'PASS'} floorplan {args.level}: {report.failed} checks failed")
     return 1 if report.failed else 0
 

@@ -1,14 +1,15 @@
 #!/usr/bin/env bash
-# Usage: tests/check_floorplan_bad.sh [PLACED_DEF]
+# Usage: tests/check_floorplan_bad.sh [PLACED_DEF [WORK_DIR]]
 #
 # Runs scripts/check_floorplan.py on broken copies of the top's placed DEF and passes only if the
-# check fails on each of them with the expected line, after passing on the DEF as it is.
+# check fails on each of them with the expected line, after passing on the DEF as it is. The copies
+# go to WORK_DIR, by default build/rcu_top/bad_floorplan.
 
 set -u
 cd "$(dirname "$0")/.."
 
 placed=${1:-build/rcu_top/5_place.def}
-work=build/rcu_top/bad_floorplan
+work=${2:-build/rcu_top/bad_floorplan}
 mkdir -p "$work"
 eval "$(sed -n 's/^\(KIT_[A-Z_]*LEF\) := \(.*\)$/\1="\2"/p' build/kit/kit.mk)"
 lefs="$KIT_TECH_LEF $KIT_CELL_LEF $KIT_MACRO_LEF ${GEMV_VIEWS_DIR:-build/rcu_gemv/views}/rcu_gemv.lef"
@@ -27,7 +28,7 @@ fi
 echo "PASS clean: the check passes on $placed"
 
 # BROKEN COPIES
-# Each case edits one line of the DEF with Python and names the check that must fail.
+# Each case edits the DEF with Python and names the check that must fail.
 break_def() {
     python3 - "$placed" "$work/$1.def" "$2" <<'EOF'
 import re
@@ -57,6 +58,24 @@ elif case == "die_area":
     text, count = re.subn(r"DIEAREA \( 0 0 \) \( (\d+) (\d+) \)",
                           lambda m: f"DIEAREA ( 0 0 ) ( {int(m.group(1)) * 101 // 100} {int(m.group(2)) * 101 // 100} )",
                           text, count=1)
+elif case == "spare_cluster":
+    # the middle cluster of spare cells goes, with its pins in the nets and its own nets
+    clusters = sorted(set(re.findall(r"^\s*- spare_(\d+)_[a-z]+_\d+ sg13g2_", text, re.M)))
+    cluster = clusters[len(clusters) // 2] if clusters else "none"
+    text, cells = re.subn(rf"^\s*- spare_{cluster}_[a-z]+_\d+ sg13g2_[^;]*;\n", "", text, flags=re.M)
+    text, nets = re.subn(rf"^\s*- spare_{cluster}_\w+ \([^;]*;\n", "", text, flags=re.M)
+    text = re.sub(rf"\( spare_{cluster}_[a-z]+_\d+ \w+ \) ?", "", text)
+    text = re.sub(r"^COMPONENTS (\d+) ;", lambda m: f"COMPONENTS {int(m.group(1)) - cells} ;", text, flags=re.M)
+    text = re.sub(r"^NETS (\d+) ;", lambda m: f"NETS {int(m.group(1)) - nets} ;", text, flags=re.M)
+    count = int(cells > 0)
+elif case == "spare_clock":
+    # one spare flip-flop's clock pin moves from its clock net to its cluster's tie-low net
+    found = re.search(r"\( spare_(\d+)_flop_0 CLK \) ?", text)
+    count = 0
+    if found:
+        text = text[:found.start()] + text[found.end():]
+        text, count = re.subn(rf"^(\s*- spare_{found.group(1)}_low0 )", rf"\1( spare_{found.group(1)}_flop_0 CLK ) ",
+                              text, count=1, flags=re.M)
 else:
     sys.exit(f"unknown case {case}")
 if count != 1:
@@ -88,5 +107,7 @@ expect_fail keepout_cell "keep-out cells"
 expect_fail keepout_blockage "keep-out routing blockage"
 expect_fail memory_upright "state memories"
 expect_fail die_area "die area"
+expect_fail spare_cluster "spare cells"
+expect_fail spare_clock "spare flip-flops"
 
 exit $((failures > 0))
