@@ -43,6 +43,7 @@ signoff_step() {
 # MODEL AND ELABORATION
 step model_tests python3 -m pytest -q model
 step lanes_check bash tests/check_lanes.sh
+step packages_bad bash tests/check_packages_bad.sh
 
 # FUNCTION
 step top_function signoff_step signoff/rcu_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function
