@@ -45,3 +45,7 @@ clean_1_2,rcu_top_eco,signoff (pass; bad-command alarm ECO; 4 cells added; 0 mov
 clean_1_2_release,rcu_gemv,release (pass),0.941,0.000,0.073,0,0,196946,clean_1_2.rst
 clean_1_2_release,rcu_top,release (pass),0.659,0.000,0.133,0,0,698733,clean_1_2.rst
 clean_1_2_release,rcu_top_eco,release (pass),0.659,0.000,0.133,0,0,698767,clean_1_2.rst
+clean_1_3,rcu_gemv,signoff (pass; equal to release 1.0.1 by checksum),0.941,0.000,0.073,0,0,196946,clean_1_3.rst
+clean_1_3,rcu_top,signoff (pass; merged alarm; 47 spare clusters; new layout),0.582,0.000,0.129,0,0,718909,clean_1_3.rst
+clean_1_3_release,rcu_gemv,release (pass),0.941,0.000,0.073,0,0,196946,clean_1_3.rst
+clean_1_3_release,rcu_top,release (pass),0.582,0.000,0.129,0,0,718909,clean_1_3.rst
