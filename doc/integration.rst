@@ -9,19 +9,18 @@ what the chip needs to place, feed, clock, reset and test the block. From releas
 rises on a bad command in the input stream (interface note, "Bad commands and the alarm"), so the
 chip's safety logic sees a corrupted command stream without reading the output stream.
 
-The figures come from run ``clean_1_2`` (``runs/runs.csv``), one ``make signoff`` from a clean
-checkout of commit ``f735571`` (release 1.2), which ran sign-off on the partition, release 1.1's top
-and the ECO top of release 1.2. The block handed off is the ECO top, release 1.1's routed top with
-the bad-command alarm added by four cells, so every figure of release 1.1 below holds for it unless
-a table says otherwise. Each table names its source, so that a later run can
-replace it as a whole. Power and IR drop are estimates. They are computed at the typical corner
-only, with the memories and partitions as black boxes that draw the power of their own Liberty
-views and runs.
+The figures come from run ``clean_1_3`` (``runs/runs.csv``), one ``make signoff`` from a clean
+checkout of commit ``341dcaf`` (release 1.3), which signed off the partition and the top. The block
+handed off is the release 1.3 top. It is built by the flow from the RTL that holds the bad-command
+alarm, carries spare cells and has a placement and routing of its own. The partition equals release
+1.0.1's. Each table names its source, so that a later run can replace it as a whole. Power and IR
+drop are estimates. They are computed at the typical corner only, with the memories and partitions
+as black boxes that draw the power of their own Liberty views and runs.
 
 The block
 ---------
 
-Figures from the placement and routing checks of the ECO top in run ``clean_1_2``:
+Figures from the placement and routing checks of the top in run ``clean_1_3``:
 
 ==========================  ==============================================================
 figure                      value
@@ -31,7 +30,7 @@ core                        2,712.96 x 1,799.28 um, inset 10.08 um west and east
                             11.34 um south and north
 partitions                  four of 910.56 x 759.78 um, 15.12 um apart in each column
 state memories              four ``RM_IHPSG13_2P_512x32_c2_bm_bist`` in the hub, turned
-placed cells of the top     34,910 cells, 698,767 um2 (release 1.1: 34,906 cells)
+placed cells of the top     36,300 cells, 718,909 um2, the 799 spare cells included
 signal layers               Metal2 to TopMetal2
 supply layers               Metal1 rails, TopMetal1 straps, TopMetal2 pins
 ==========================  ==============================================================
@@ -45,22 +44,24 @@ Pin map
 Every signal pin lies at the die edge. West pins are 0.72 um deep and 0.20 um wide, south pins
 0.20 um wide and 0.72 um deep. On the west edge, Metal3 and Metal5 pins are stacked at the same
 heights. The pitch is the smallest spacing of pins on one layer, and gaps within a group are
-irregular. Positions are pin centres in ``build/rcu_top_eco/9_alarm.def`` of run ``clean_1_2``,
-which keeps release 1.1's pins.
+irregular. Positions are pin centres in the final layout of run ``clean_1_3``
+(``build/rcu_top/8_eco.def``). The new layout moved ``alarm``, the scan control pins, the middle
+scan group and all but four of the packet pins. The clock and reset pins and the scan pins at the
+hub's west and east ends keep the positions of release 1.2.
 
 ==============  ===============================================  =====  ==============  =======  ========================
 group           ports                                            edge   layers          pitch    position (um)
 ==============  ===============================================  =====  ==============  =======  ========================
-packet input    ``pkt_in_valid``, ``pkt_in_ready``,              west   Metal3, Metal5  0.84 um  y 1,687.14 to 1,793.82
+packet input    ``pkt_in_valid``, ``pkt_in_ready``,              west   Metal3, Metal5  0.84 um  y 1,687.14 to 1,755.18
                 ``pkt_in_data[63:0]``
 clocks, resets  ``core_clk``, ``fab_clk``, ``core_rst_n``,       west   Metal3, Metal5  0.84 um  y 1,676.22 to 1,681.26
                 ``fab_rst_n``
-packet output   ``pkt_out_valid``, ``pkt_out_ready``,            west   Metal3, Metal5  0.84 um  y 1,587.18 to 1,674.54
+packet output   ``pkt_out_valid``, ``pkt_out_ready``,            west   Metal3, Metal5  0.84 um  y 1,582.14 to 1,674.54
                 ``pkt_out_data[63:0]``
-alarm           ``alarm``                                        south  Metal4                   x 1,157.28
-scan control    ``scan_mode``, ``scan_en``                       south  Metal4                   x 1,050.72 and 1,404.96
+alarm           ``alarm``                                        south  Metal4                   x 1,070.88
+scan control    ``scan_mode``, ``scan_en``                       south  Metal4                   x 977.76 and 1,399.20
 scan, west      ``scan_in[0,1,4,5,10]``, ``scan_out[0,1,4,5]``   south  Metal4          0.96 um  x 925.92 to 933.60
-scan, middle    ``scan_out[8,9,10]``                             south  Metal4          0.96 um  x 1,448.16 to 1,452.00
+scan, middle    ``scan_out[8,9,10]``                             south  Metal4          0.96 um  x 1,456.80 to 1,460.64
 scan, east      ``scan_in[2,3,6,7,8,9]``, ``scan_out[2,3,6,7]``  south  Metal4          0.96 um  x 1,794.72 to 1,807.20
 supply          ``VDD``, ``VSS``                                 both   TopMetal2       37.8 um  see "Supply"
 ==============  ===============================================  =====  ==============  =======  ========================
@@ -114,7 +115,7 @@ from the east only, and the short ``VDD`` strap along the south edge of the hub 
 Beneath them, the top's TopMetal1 straps (2.2 um at 75.6 um, and 37.8 um over the state memories)
 tie all straps of one rail together.
 
-The workload draws 169.46 mW at 1.20 V (see "Power"), about 141 mA for each rail (estimate).
+The workload draws 170.16 mW at 1.20 V (see "Power"), about 142 mA for each rail (estimate).
 
 The specification's 3% of static drop per rail is the block's, counted from these feed points down
 to the cells. The chip's own drop up to the feed points is the chip's. The top's sign-off feeds
@@ -127,9 +128,9 @@ specification's limits, and the sum of the two levels (``scripts/check_ir_sum.py
 =========  =======================  ==================  ==================
 level      run or script            VDD                 VSS
 =========  =======================  ==================  ==================
-top        ``clean_1_2``            0.435% (5.23 mV)    0.459% (5.51 mV)
-partition  ``clean_1_2``            0.112% (1.34 mV)    0.183% (2.19 mV)
-sum        ``check_ir_sum.py``      0.547%              0.642%
+top        ``clean_1_3``            0.472% (5.67 mV)    0.472% (5.67 mV)
+partition  ``clean_1_3``            0.112% (1.34 mV)    0.183% (2.19 mV)
+sum        ``check_ir_sum.py``      0.584%              0.655%
 =========  =======================  ==================  ==================
 
 Release 1.0 judged the top with every TopMetal2 strap held ideal, and its IR check then drew no
@@ -151,25 +152,38 @@ the two packet FIFOs, a Gray count of the sent output packets and the resets, an
 bound each with one core period and use no clock group. They assume 250 ps of setup and 50 ps of
 hold uncertainty and 5% on-chip variation.
 
-In run ``clean_1_2`` the trees of both clocks have 2,497 buffers for 6,598 clock pins (the
-partitions' and memories' clock pins among them). The trees have 0.168 ns of skew at the slow
-corner, and the worst clock slew is 52.7 ps at the typical corner. ``make top-clocks`` reports
-each tree's levels and its insertion delay at the partitions' clock pins, the top's registers and
-the state memories (``runs/clean_1_1.rst``); the ECO top's report equals release 1.1's.
+In run ``clean_1_3`` the trees of both clocks have 2,768 buffers for 6,645 clock pins (the
+partitions' and memories' clock pins and the 47 spare flip-flops among them). The trees have
+0.154 ns of skew at the slow corner, and the worst clock slew is 52.0 ps at the typical corner.
+``make top-clocks`` reports each tree at the slow corner in func mode, with each partition as a
+black box, so the insertion delay at a partition ends at its clock pin:
+
+============  =========================  =======  =================  =================  =================
+clock         tree cells                 levels   partitions' pins   top registers      state memories
+============  =========================  =======  =================  =================  =================
+``core_clk``  2,667 (209 clock gates)    5 to 11  1.124 to 1.203 ns  2.054 to 2.253 ns  2.033 to 2.163 ns
+``fab_clk``   318 (8 clock gates)        6        none               1.031 to 1.087 ns  none
+============  =========================  =======  =================  =================  =================
+
+Each partition has a tree of its own, with 388 buffers for 1,577 clock pins. The partition's
+sign-off run gives it 0.108 ns of skew at the slow corner and a worst clock slew of 50.6 ps at the
+typical corner.
 
 The table gives the insertion delay from the clock pin to the registers at the ports and their port
 skew (the largest distance of one port register's arrival from the mean), from the sign-off clock
-check of run ``clean_1_2``, equal for both tops. Both modes have the same arrivals.
+check of the top in run ``clean_1_3``. Both modes have the same arrivals. The first register of
+chain 8 is a spare flip-flop (``spare_00_flop_0``), so it counts among the five ``core_clk`` port
+registers.
 
 ==============  ===================  ============  ==========  ==============
 clock           corner               mean arrival  port skew   port registers
 ==============  ===================  ============  ==========  ==============
-``core_clk``    slow, 1.08 V, 125 C  1.887 ns      0.048 ns    5
-``core_clk``    typ, 1.20 V, 25 C    1.184 ns      0.034 ns    5
-``core_clk``    fast, 1.32 V, -40 C  0.788 ns      0.021 ns    5
-``fab_clk``     slow, 1.08 V, 125 C  1.053 ns      0.033 ns    628
-``fab_clk``     typ, 1.20 V, 25 C    0.669 ns      0.018 ns    628
-``fab_clk``     fast, 1.32 V, -40 C  0.447 ns      0.012 ns    628
+``core_clk``    slow, 1.08 V, 125 C  2.017 ns      0.041 ns    5
+``core_clk``    typ, 1.20 V, 25 C    1.263 ns      0.023 ns    5
+``core_clk``    fast, 1.32 V, -40 C  0.835 ns      0.013 ns    5
+``fab_clk``     slow, 1.08 V, 125 C  1.023 ns      0.030 ns    628
+``fab_clk``     typ, 1.20 V, 25 C    0.649 ns      0.020 ns    628
+``fab_clk``     fast, 1.32 V, -40 C  0.434 ns      0.015 ns    628
 ==============  ===================  ============  ==========  ==============
 
 The port budgets below count from this mean arrival, not from the clock pin, so the chip's
@@ -229,39 +243,40 @@ The resets get no hold or removal check, because their release is retimed inside
 ``scan_en`` and ``scan_mode`` are static in each mode.
 
 The slack of the worst path from or to each port group, in func mode at the slow corner for setup
-and at the fast corner for hold, comes from the sign-off timing of the ECO top in run
-``clean_1_2``:
+and at the fast corner for hold, comes from the sign-off timing of the top in run ``clean_1_3``:
 
 =================  ======================================  ======================================
 ports              setup (slow)                            hold (fast)
 =================  ======================================  ======================================
-packet inputs      +2.342 ns (``pkt_in_valid``)            +0.138 ns (``pkt_in_data[8]``)
-packet outputs     +2.850 ns (``pkt_out_data[49]``)        +0.285 ns (``pkt_out_data[32]``)
-``alarm``          +2.516 ns (release 1.1: +2.524 ns)      +0.591 ns (release 1.1)
-scan inputs        +3.130 ns, shift +26.797 ns             +0.164 ns, shift +0.164 ns
-scan outputs       +2.739 ns, shift +26.406 ns             +0.334 ns, shift +0.334 ns
+packet inputs      +1.948 ns (``pkt_in_valid``)            +0.133 ns (``pkt_in_data[47]``)
+packet outputs     +2.877 ns (``pkt_out_data[36]``)        +0.252 ns (``pkt_out_data[28]``)
+``alarm``          +3.435 ns                               +0.374 ns
+scan inputs        +3.303 ns, shift +26.970 ns             +0.184 ns, shift +0.184 ns
+scan outputs       +3.107 ns, shift +26.774 ns             +0.351 ns, shift +0.351 ns
 =================  ======================================  ======================================
 
 Scan
 ----
 
-Every flip-flop is scanned, 12,882 in all, in eleven chains of one clock each. The partitions'
-chains are wired in their RTL, and the top's are stitched by location after placement. The lengths
-come from the placement logs of the signed-off layouts.
+Every flip-flop is scanned, 12,929 in all, in eleven chains of one clock each. The partitions'
+chains are wired in their RTL, and the top's are stitched by location after placement. The 47
+spare flip-flops are stitched with the other flip-flops of their clock. The lengths come from the
+placement logs of the signed-off layouts, and the spare flip-flops of each chain from the final
+netlist.
 
-========  ========================  ============  ===================  ===============
-chain     ports                     clock         flip-flops           level
-========  ========================  ============  ===================  ===============
-0, 1      ``scan_in/out[0,1]``      ``core_clk``  787 each             partition 0
-2, 3      ``scan_in/out[2,3]``      ``core_clk``  787 each             partition 1
-4, 5      ``scan_in/out[4,5]``      ``core_clk``  787 each             partition 2
-6, 7      ``scan_in/out[6,7]``      ``core_clk``  787 each             partition 3
-8, 9      ``scan_in/out[8,9]``      ``core_clk``  2,968 and 2,967      top
-10        ``scan_in/out[10]``       ``fab_clk``   651                  top
-========  ========================  ============  ===================  ===============
+========  ========================  ============  ===========================  ===============
+chain     ports                     clock         flip-flops                   level
+========  ========================  ============  ===========================  ===============
+0, 1      ``scan_in/out[0,1]``      ``core_clk``  787 each                     partition 0
+2, 3      ``scan_in/out[2,3]``      ``core_clk``  787 each                     partition 1
+4, 5      ``scan_in/out[4,5]``      ``core_clk``  787 each                     partition 2
+6, 7      ``scan_in/out[6,7]``      ``core_clk``  787 each                     partition 3
+8, 9      ``scan_in/out[8,9]``      ``core_clk``  2,989 each, 22 and 21 spare  top
+10        ``scan_in/out[10]``       ``fab_clk``   655, 4 spare                 top
+========  ========================  ============  ===========================  ===============
 
 Shift runs with ``scan_mode`` = 1, ``scan_en`` = 1 and both clocks at 40 ns (25 MHz). The longest
-chain takes 2,968 cycles (118.7 us) to load. ``scan_en`` is also the test enable of the clock gates,
+chain takes 2,989 cycles (119.6 us) to load. ``scan_en`` is also the test enable of the clock gates,
 and ``scan_mode`` = 1 bypasses the four reset synchronizers, so that the reset ports reach every
 register directly. To reset the block in scan mode:
 
@@ -276,9 +291,10 @@ They run the functional paths, which are signed off at 8.333 ns and 10 ns. ``tes
 shifted a pattern through all 11 chains of the placed netlists in simulation.
 ``tests/scan_reset.sh`` runs this reset procedure on the final netlists from unknown, random and
 all-ones registers, unloads the chains and finds every register that the RTL resets at its reset
-value, with ``pkt_in_ready``, ``pkt_out_valid`` and ``alarm`` low. The same procedure without the
-clock cycles leaves the FIFO write pointers and the sent-packet count at their old values. The equivalence
-checks of sign-off compared the netlists with ``scan_en`` = 0 only.
+value and every spare flip-flop at 0, with ``pkt_in_ready``, ``pkt_out_valid`` and ``alarm`` low.
+The same procedure without the clock cycles leaves the FIFO write pointers and the sent-packet
+count at their old values. The equivalence checks of sign-off compared the netlists with
+``scan_en`` = 0 only.
 
 Memories
 --------
@@ -304,8 +320,10 @@ From release 1.3 the top carries 47 clusters of spare cells, so that a later fix
 made in metal and vias only. The partitions carry none, so a fix inside a partition still needs
 its base layers. Every standard-cell site of the top lies within 200 um (Manhattan) of a cluster's
 centre. The clusters are fixed on their sites in the flow's power-grid stage, before any other
-cell is placed, so the positions below, from that stage's layout (``build/rcu_top/4_pdn.def``),
-hold in the final layout. The specification's section "Spare cells" derives the lattice, the count and the area.
+cell is placed, and stay there. The positions below come from the final layout of run
+``clean_1_3`` (``build/rcu_top/8_eco.def``), in which every cluster has the sites that the
+power-grid stage gave it. The specification's section "Spare cells" derives the lattice, the count
+and the area.
 
 ==========================  ========  ===========  ====================================================
 area                        clusters  numbers      positions
@@ -385,7 +403,9 @@ is added, moved, resized or removed, and the fill stays.
 * A spare flip-flop is used by changing only its D (off ``low0``) and its Q (new loads beside the
   next scan input, which stays). Its clock, reset, scan enable and place in the chain are kept, so
   the chains keep their order and length. A fix on ``fab_clk`` must use one of the four
-  ``fab_clk`` flip-flops.
+  ``fab_clk`` flip-flops. Note that ``spare_00_flop_0`` is the first register of chain 8, right
+  behind ``scan_in[8]``, so it is one of the ``core_clk`` port registers. A fix that uses it changes
+  a port register's load, and the port timing of "Port budgets" must be checked again.
 * A new net that a partition output drives needs an antenna diode at the spare gate's input,
   because the partition's abstract shows no driver behind its pins, and a new diode would need the
   base layers. One of the cluster's two diodes is connected to that net beside the gate.
@@ -416,7 +436,7 @@ Left to the chip
 Power
 -----
 
-Power at the workload comes from the sign-off power check of the ECO top in run ``clean_1_2``, at the
+Power at the workload comes from the sign-off power check of the top in run ``clean_1_3``, at the
 typical corner (1.20 V, 25 C) in func mode, and is an estimate. The activity is that of the bench
 run ``workload`` (66 back-to-back LSTM steps, 358,268 ns) simulated without cell delays, so glitch
 power is left out. Each partition counts with the power of its own sign-off run, whose activity is
@@ -425,11 +445,11 @@ the partition bench's workload of blocks streamed back to back.
 ===================================================  =============
 part                                                 power
 ===================================================  =============
-whole block, both levels                             169.46 mW
+whole block, both levels                             170.16 mW
 one partition                                        35.33 mW
-top's own cells and state memories (difference)      28.14 mW
-clock network of the top's own cells                 7.33 mW
-leakage of the top's own cells                       0.010 mW
+top's own cells and state memories (difference)      28.84 mW
+clock network of the top's own cells                 7.81 mW
+leakage of the top's own cells                       0.011 mW
 ===================================================  =============
 
 Views
@@ -476,27 +496,28 @@ derate again, the clock-to-output arcs count the derates twice, so an output rea
 at sign-off. ``make handoff-check`` reads the top's abstract, timing views and standalone
 constraints around one instance and compares the slack of every budgeted port, setup at slow and
 hold at fast in both modes, with the top's sign-off run. A view may read at most 50 ps more slack
-than sign-off. In run ``clean_1_2`` the ECO top's views read:
+than sign-off. In run ``clean_1_3`` the top's views read:
 
 ======  =========  =========================================  =========================================
 corner  check      most slack over sign-off                   least slack under sign-off
 ======  =========  =========================================  =========================================
-slow    setup      +0.025 ns (``scan_in[1]``)                 -0.592 ns (``pkt_in_data[54]``)
-fast    hold       +0.005 ns (``scan_in[7]``)                 -0.102 ns (``scan_out[9]``)
+slow    setup      +0.023 ns (``scan_in[10]``)                -0.661 ns (``pkt_in_data[53]``)
+fast    hold       +0.035 ns (``scan_in[9]``)                 -0.086 ns (``alarm``)
 ======  =========  =========================================  =========================================
 
 Sign-off's timing table gives each endpoint's worst path only, so an input whose worst path ends
 at a register that another startpoint reaches later shows a looser figure there than in the views.
-For ``pkt_in_data[54]`` the timer on the routed top gives +3.214 ns to ``u_fifo_in.expect_header``
-and the view +3.220 ns, while sign-off's table lists that input only at the FIFO words, with
-+3.812 ns. Both modes give the same differences.
+For ``pkt_in_data[53]`` a timer session on the routed top, with the slow parasitics and the
+hand-off constraints, gives +3.246 ns to ``u_fifo_in.expect_header`` and the view +3.251 ns, while
+sign-off's table lists that input only at the FIFO words, with +3.912 ns. Both modes give the same
+differences.
 
 Known limits
 ------------
 
 * Metal fill and density are open, and the kit's extra DRC rules at the top were run once, outside
   sign-off, as listed above.
-* Release 1.1's abstract obstructs the keep-out square like the rest of the block. Release 1.2's
-  leaves it open.
+* Release 1.1's abstract, unlike later ones, obstructs the keep-out square like the rest of the
+  block.
 * The corner parasitics rest on the scaling of nominal extraction.
 * The memories have no test access at the block's ports.

@@ -323,16 +323,17 @@ top, own logic             25,149  6,518        500,619           602,601
 =========================  ======  ===========  ================  =================
 
 After layout the levels hold these placed instances (``scripts/cell_report.py`` on the final
-layouts of run ``clean_1_1``). Repair buffers are the buffers, inverters and delay cells that
-timing, slew, fanout, hold and port repair added. The kit has no tap cells.
+layouts of run ``clean_1_3``). Repair buffers are the buffers, inverters and delay cells that
+timing, slew, fanout, hold and port repair added. Spare cells are the top's clusters with their
+ties and diodes (section "Spare cells"). The kit has no tap cells.
 
-==========  =======  =========  ======  =====  ======  =====  ======  =======  =====  =============
-level       planned  synthesis  logic   ties   repair  clock  diodes  fill     decap  without fill
-                                                       tree
-==========  =======  =========  ======  =====  ======  =====  ======  =======  =====  =============
-partition   16,000   9,175      8,951   462    1,513   388    103     12,462   0      11,417
-top, own    14,000   25,178     23,186  1,026  7,481   2,497  716     59,641   0      34,906
-==========  =======  =========  ======  =====  ======  =====  ======  =======  =====  =============
+==========  =======  =========  ======  =====  =====  ======  =====  ======  =======  =====  =============
+level       planned  synthesis  logic   spare  ties   repair  clock  diodes  fill     decap  without fill
+                                                              tree
+==========  =======  =========  ======  =====  =====  ======  =====  ======  =======  =====  =============
+partition   16,000   9,175      8,951   0      462    1,513   388    103     12,462   0      11,417
+top, own    14,000   25,241     23,202  799    1,026  7,792   2,768  713     58,002   0      36,300
+==========  =======  =========  ======  =====  =====  ======  =====  ======  =======  =====  =============
 
 The partition is smaller than estimated because its lanes are plain 8 x 8 multipliers with one
 accumulator each. The top is larger, because its 6,518 flip-flops include the two 64 x 16
@@ -524,7 +525,7 @@ Lattice
   lattice point.
 * The lattice is anchored on the hub's centre line and the strip's middle. The flow tries the 16
   offsets on a grid of 95 um in x and 47.5 um in y within one period and keeps the one that needs
-  the fewest clusters, the first of equal ones. The current layout uses 95 um in x and 0 in y.
+  the fewest clusters, the first of equal ones. The layout of run ``clean_1_3`` uses 95 um in x and 0 in y.
 * A lattice point whose nearest free spot for a cluster lies more than 100 um away stands deep
   inside a partition or a memory and is dropped. Every other point puts a cluster on that spot.
 * The lattice alone leaves sites beyond 200 um along the strip's north and south edges and beside
@@ -538,7 +539,7 @@ Lattice
   first.
 
 ==============================  ========
-clusters in the current layout  count
+clusters of run ``clean_1_3``   count
 ==============================  ========
 on the lattice                  45
 added for coverage              4
@@ -620,7 +621,7 @@ Q          ``spare_<cluster>_q``, which the stitcher takes to the next scan inpu
 
 * In the strip west of the hub, where the input FIFO's write side meets the decoder, the clusters
   take ``fab_clk`` and ``core_clk`` in turn. Everywhere else the spare flip-flops are on
-  ``core_clk``. The current layout has 4 spare flip-flops on ``fab_clk`` and 43 on ``core_clk``.
+  ``core_clk``. The layout of run ``clean_1_3`` has 4 spare flip-flops on ``fab_clk`` and 43 on ``core_clk``.
 * The reset net is found by query as the scan-bypass multiplexer that reads both the reset port and
   the synchronizer's output (``u_reset.u_core_core.q`` or ``u_reset.u_fab_fab.q``). The insertion
   stops unless it finds exactly one.
@@ -694,7 +695,7 @@ because its squares of 190 um half-diagonal tile the plane without overlap.
 quantity                                value
 ======================================  ==========================================
 clusters                                47
-spare logic cells                       564, 2.4% of 23,189
+spare logic cells                       564, 2.43% of the layout's 23,202
 tie cells and diodes                    235
 cell area of a cluster                  60.48 x 3.78 um = 228.6 um2
 cell area of all clusters               10,745 um2
@@ -712,7 +713,7 @@ Changes from the plan
   about 49 clusters, which assumes the 190 um radius of an open plane. Along the strip's edges and
   beside the memories the lattice leaves sites about 225 um from the nearest cluster, so the
   insertion adds clusters where row samples are uncovered and then removes those that are no longer
-  needed. The current layout has 47 clusters, 45 from the lattice, 4 added and 2 removed.
+  needed. The layout of run ``clean_1_3`` has 47 clusters, 45 from the lattice, 4 added and 2 removed.
 * Area. The plan estimated about 190 um2 of cells a cluster and 0.66% of the free core. The cells as
   built take 228.6 um2 a cluster and 0.75% of the free core.
 
@@ -812,7 +813,7 @@ script                          checks
 ==============================  ================================================================
 ``tests/scan_shift.sh``         every chain of the final netlists traced and shifted through
 ``tests/scan_reset.sh``         the scan-mode reset procedure leaves every reset register at its
-                                reset value, control outputs low
+                                reset value and every spare flip-flop at 0, control outputs low
 ``tests/four_state_reset.sh``   no control output unknown after reset, in four-state simulation
                                 from an unknown start and eight random starts
 ``tests/compare_traces.sh``     identical beats and port values at every edge in both kits
@@ -820,8 +821,10 @@ script                          checks
                                 parasitics scaled as sign-off scales them
 ``scripts/check_ir_sum.py``     the two levels' static IR drop added per rail
 ``scripts/check_floorplan.py``  utilization, outline, die area, turned state memory pairs,
-                                channels, keep-out, pin sides, macro orientation, chains and
-                                routing layers
+                                channels, keep-out, pin sides, macro orientation, chains,
+                                routing layers and the spare cells (section "Spare cells")
+``make top-equiv-final``        the top's final netlist equal to the RTL, the partitions
+                                compared at their pins
 ``make top-cuts``               nets across every horizontal cut of the hub after placement,
                                 at most 70% of the cut's vertical tracks
 ``scripts/release_sums.sh``     the partition's DEF, views and GDS equal release 1.0.1's
@@ -837,6 +840,8 @@ script                          checks
                                 bench run of its level
 ``make abstract-check``         the top's abstract beside a 250 um dummy macro in the keep-out:
                                 legal placement, no obstruction or pin under it, pins unchanged
+``scripts/check_packages.sh``   every command and Python module that ``make signoff`` needs,
+                                run first by ``make signoff``
 ==============================  ================================================================
 
 Each was seen to fail on a bad input. All but flat timing keep a bad-input script beside them;
