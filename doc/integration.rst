@@ -424,8 +424,8 @@ Left to the chip
 
 * Metal fill and the density rules. Neither level has fill, and density was not checked.
 * The kit's extra DRC rules at this level are left out of the top's sign-off, which ran 590 rules,
-  while the partition's own run keeps them (862 rules). They were run once on the release 1.1
-  GDS of the top (``make top-drc-extra``, run ``extra_drc_1_1``): 862 rules, no marker.
+  while the partition's own run keeps them (862 rules). They were run once on the release 1.3
+  GDS of the top (``make top-drc-extra``, run ``clean_1_3``): 862 rules, no marker.
 * Antenna rules across the block edge. Each of the 83 inputs has an ``sg13g2_antennanp`` diode
   beside its pin, and the block's antenna check covers only its own wires, so the chip's wires to
   the pins must be checked on the merged layout.

@@ -174,20 +174,58 @@ Open at this release:
 * The top's IR check draws the partitions' power only because the configuration names it.
 * The hub cut count reads 73.6% of the tracks on the early placement that CI makes.
 
-In work
--------
+1.3
+---
 
-The next release lays the top out again from the RTL that holds release 1.2's change, with spare
-cells. The change was merged into the RTL, model, model tests, bench, case generator and cases, and
-the alarm ECO then left the tree:
+========================  ==================================================================
+commit                    ``341dcaf``, with the package check's bad case, documents, pictures
+                          and run records after it, none of which changes a layout, view or
+                          netlist
+sign-off runs             ``clean_1_3`` (``runs/clean_1_3.rst``), from a clean checkout of
+                          ``341dcaf``: SIGNOFF PASS for the partition and the top with
+                          ``--record``, 30 of 30 own checks; the release bars passed on both
+                          levels
+========================  ==================================================================
 
-* the patches in ``eco/``, ``flow/rcu_top/alarm_eco.tcl`` with its make rules
-  (``flow/rcu_top/alarm_eco.mk``), ``flow/rcu_top/alarm_eco_picture.tcl`` and
-  ``signoff/rcu_top_eco.toml``;
-* the checks that only the ECO had, which are the equivalence of the ECO netlist and its bad case,
-  the frozen table and goals of its sign-off configuration, and the top's half of the release
-  checksums in ``scripts/release_sums.sh``.
+Release 1.3 is the top for the next tape-out: release 1.2's change merged into the RTL, spare cells
+placed by design, and a new layout of the top around the released partition, on release 1.1's
+floorplan. The partition equals release 1.0.1's by checksum in every ``make signoff``.
 
-The flow's own post-route repair stage, stage 8 (``flow/rcu_top/eco.tcl``, ``8_eco.def``), stays,
-and so do the partition's checksums against release 1.0.1. Release 1.2's commit ``f735571`` still
-holds everything listed above.
+What changed:
+
+* Release 1.2's RTL, model, model tests, bench, case generator and cases are the tree's, and its
+  bench is the locked bench. The alarm ECO left the tree: the patches in ``eco/``,
+  ``flow/rcu_top/alarm_eco.tcl`` with its make rules (``flow/rcu_top/alarm_eco.mk``),
+  ``flow/rcu_top/alarm_eco_picture.tcl`` and ``signoff/rcu_top_eco.toml``, and with them the checks
+  that only the ECO had: the equivalence of the ECO netlist and its bad case, the frozen table and
+  goals of its sign-off configuration, and the top's half of the release checksums in
+  ``scripts/release_sums.sh``. Release 1.2's commit ``f735571`` still holds them.
+* The flow's own post-route repair stage, stage 8 (``flow/rcu_top/eco.tcl``, ``8_eco.def``), stays.
+  It is not the retired alarm ECO.
+* 47 clusters of spare cells, 799 cells with 564 of logic, are fixed on the top's rows before
+  placement, each within 200 um of every site that it serves, with every spare flip-flop on a
+  free-running clock leaf, its domain's reset, ``scan_en`` and a chain of its clock (specification,
+  "Spare cells"; integration notes, "Spare cells"). Review cases R18 to R22 are covered.
+* The floorplan check counts and connects the spare cells, the scan-mode reset check holds the spare
+  flip-flops at 0, and the size report gives them a class. ``make top-equiv-final`` proves the top's
+  final netlist equal to the RTL, with a bad case.
+* ``make signoff`` looks for the packages that it needs first (``scripts/check_packages.sh``).
+* The kit's extra DRC rules were run once on the new top's GDS (``make top-drc-extra``): 862 rules,
+  no marker.
+
+Open at this release:
+
+* Metal fill and density at both levels. The kit's extra DRC rules at the top are not part of
+  ``make signoff``.
+* Nominal extraction only, scaled by 1.12 and 0.88 at the corners. Current density in the supply
+  grid was not judged.
+* Mutant survivors: the same five as release 1.1, and two hand mutants of the alarm's set term,
+  argued equivalent.
+* The bad-command review scenarios are one bench run, since the sign-off command takes at most 12.
+* The four-state reset check plays the RTL, which has no spare flip-flops. After a metal-only fix
+  the floorplan check will report the spare cells that the fix used, and nothing yet lets the fix
+  name them.
+* The top's IR check draws the partitions' power only because the configuration names it.
+* The hub cut count runs in ``make signoff`` only. On CI's early placement it read 73.6% of the
+  tracks in release 1.1 and 66.5% on this release's (limit 70%), too close to the limit for a check
+  whose placement may differ with the thread count.

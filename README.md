@@ -5,70 +5,68 @@ hidden units, 64 INT8 inputs and state for 32 resident tracks. Commands and resu
 packets on two 64-bit valid/ready streams. The gate GEMV runs in four hardened partitions of 16
 INT8 MAC lanes, each with a checksum lane that predicts the exact sum of its row outputs, and every
 nonlinearity has an 8-bit table shadow. A step commits its state only when every check passes, and
-otherwise raises the safety alarm. The unit is built for IHP SG13G2 at 120 MHz, and the same RTL is
-synthesized for sky130 as the reference. From release 1.2 a bad command in the input stream also
-raises the alarm.
+otherwise raises the safety alarm, which a bad command in the input stream also raises. The unit is
+built for IHP SG13G2 at 120 MHz, and the same RTL is synthesized for sky130 as the reference. The
+top carries 47 clusters of spare cells, so that a later fix in the top can be made in metal only.
 
-![Routed top level: four partitions around the hub with the state memories, keep-out at the northeast corner](doc/rcu_top_final.png)
+![Routed top level: four partitions around the hub with the state memories, keep-out at the northeast corner](doc/rcu_top_routed.png)
 
-**Status: signed off, release 1.2.** One `make signoff` from a clean checkout of commit `f735571`, with an empty build folder (run `clean_1_2`, `runs/clean_1_2.rst`), built the partition `rcu_gemv`, release 1.1's top `rcu_top` and the ECO top of release 1.2 from the RTL to GDS and gave SIGNOFF PASS for all three. The ECO top is release 1.1's routed top with the bad-command alarm added by a functional ECO (`eco/`, `flow/rcu_top/alarm_eco.tcl`): 4 cells added, none moved, 11 nets rerouted, under its own sign-off configuration with a frozen table against release 1.1's layout. 42 of 43 own checks passed in that run; the size report of the ECO top stopped on the ECO's cell names and passed on the same build after commit `d27ab29`. `make release` then passed the release bars on all three configurations, and the hand-off views are the ECO top's. The partition equals release 1.0.1's and release 1.1's top equals that release's, both by checksum in every `make signoff`. The releases, each named by its commit, are listed in `doc/releases.rst`.
+**Status: signed off, release 1.3.** One `make signoff` from a clean checkout of commit `341dcaf`, with an empty build folder (run `clean_1_3`, `runs/clean_1_3.rst`), built the partition `rcu_gemv` and the top `rcu_top` from the RTL to GDS and gave SIGNOFF PASS for both, and all 30 own checks passed. `make release` then passed the release bars on both levels, and `make handoff-check abstract-check` passed on the new top's views. The top is laid out anew from the RTL that holds release 1.2's bad-command alarm, with the spare clusters fixed before placement (`doc/rcu_top_spares.png` marks them); the partition equals release 1.0.1's by checksum in every `make signoff`. The releases, each named by its commit, are listed in `doc/releases.rst`.
 
 ## Targets and measured results
 
-Every figure below comes from run `clean_1_2` at commit `f735571`: sign-off figures from its
-sign-off runs of the partition and the ECO top (recorded in `runs/signoff.csv`), bench figures from
-the same runs, and the others from the own checks that `make signoff` ran. Release 1.1's top, signed
-off in the same run, gives the same figures except where the table says.
+Every figure below comes from run `clean_1_3` at commit `341dcaf`: sign-off figures from its
+sign-off runs of the partition and the top (recorded in `runs/signoff.csv`), bench figures from the
+same runs, and the others from the own checks that `make signoff` ran.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup at slow (1.08 V, 125 C) | 8.333 ns | partition +0.941 ns, top +0.659 ns, with 5% OCV and 250 ps uncertainty | sign-off `slack` |
-| hold, fast corner | 50 ps uncertainty | partition +0.073 ns, top +0.133 ns | sign-off `slack` |
-| flat timing across the levels | both modes, slow and fast | func: setup +0.516 ns at slow, hold +0.063 ns at fast; shift: +2.105 ns, +0.063 ns; parasitics scaled 1.12 and 0.88 | `make top-flat` on both tops |
+| core clock, setup at slow (1.08 V, 125 C) | 8.333 ns | partition +0.941 ns, top +0.582 ns, with 5% OCV and 250 ps uncertainty | sign-off `slack` |
+| hold, fast corner | 50 ps uncertainty | partition +0.073 ns, top +0.129 ns | sign-off `slack` |
+| flat timing across the levels | both modes, slow and fast | func: setup +0.616 ns at slow, hold +0.063 ns at fast; shift: +2.408 ns, +0.063 ns; parasitics scaled 1.12 and 0.88 | `make top-flat` |
 | fabric clock | 10 ns, asynchronous | included in the sign-off slack above; crossings bounded at 8.333 ns | sign-off `slack`, `crossings` |
-| scan shift | 25 MHz | top shift setup +2.842 ns; all 11 chains shift in simulation | sign-off `slack`, `tests/scan_shift.sh` |
+| scan shift | 25 MHz | top shift setup +3.130 ns; all 11 chains shift in simulation, the 47 spare flip-flops among them | sign-off `slack`, `tests/scan_shift.sh` |
 | packet input and output delays | 4.5 ns and 5.0 ns on `fab_clk` | met, counted from the mean clock arrival | sign-off `sdc`, `slack` |
-| alarm output delay | 3.3 ns on `core_clk` | met, +2.516 ns at slow | sign-off `sdc`, `slack` |
-| bad command raises `alarm` (release 1.2) | 5 to 6 core cycles after the header on `pkt_in` (interface note) | by edge 6 in every case of bench run `bad_command` | ECO bench |
-| ECO targets (release 1.2) | cells moved 0, cells added <= 20, nets rerouted <= 100, frozen ports, pins, outline, placement, clock tree | 0, 4, 11; frozen held | ECO sign-off `frozen`, `goals` |
+| alarm output delay | 3.3 ns on `core_clk` | met, +3.435 ns at slow | sign-off `sdc`, `slack` |
+| bad command raises `alarm` | 5 to 6 core cycles after the header on `pkt_in` (interface note) | by edge 6 in every case of bench run `bad_command` | bench |
 | step latency | <= 640 core cycles | 628 | bench `workload` |
 | sustained LSTM steps | <= 520 core cycles (512 GEMV cycles) | 512 | bench `workload` |
 | starting utilization, partitions | 53% | 52.7% | `make gemv-check-final` |
 | outlines | top 1.5:1, partition 1.2:1 | 1.500 (2,733.12 x 1,821.96 um), 1.198 (910.56 x 759.78 um); both within the outline goals | floorplan check, sign-off `goals` |
 | top die area (release 1.1 goal) | <= 5,000,000 um2 | 4,979,635 um2, the hub 881.84 um wide; the worst hub cut needs 63.2% of its tracks after placement | sign-off `goals`, `make top-cuts` |
+| spare cells (release 1.3) | every top site within 200 um of a cluster; spare logic 1% to 3% of the top's logic | 47 clusters, worst site 195.33 um; 564 logic cells, 2.43% of 23,202 | floorplan check |
 | plain channels between partitions | <= 25 um | 15.12 um | floorplan check |
 | routing layers | partition Metal1-Metal5 + TopMetal1 grid, top to TopMetal2 | held | sign-off `routing`, floorplan check |
-| static IR drop | 3% per rail, 1.5% per level | partition 0.183%, top 0.459% fed at the strap ends; sum 0.547% (VDD) and 0.642% (VSS) | sign-off `ir`, `scripts/check_ir_sum.py` |
+| static IR drop | 3% per rail, 1.5% per level | partition 0.183%, top 0.472% fed at the strap ends; sum 0.584% (VDD) and 0.655% (VSS) | sign-off `ir`, `scripts/check_ir_sum.py` |
 | antennas, stricter deck | ratio within 1.1 times the limit | no marker on either GDS | `tests/antenna_strict.sh` |
-| kit's extra DRC rules at the top | no marker | 862 rules, no marker, run once outside sign-off on the same GDS | `make top-drc-extra` (run `extra_drc_1_1`) |
-| scan-mode reset | every reset register at its reset value | 680 register bits, from unknown, random and all-ones starts | `tests/scan_reset.sh` |
+| kit's extra DRC rules at the top | no marker | 862 rules, no marker, run once outside sign-off on the same GDS | `make top-drc-extra` (run `clean_1_3`) |
+| scan-mode reset | every reset register at its reset value | 680 register bits and the 47 spare flip-flops, from unknown, random and all-ones starts | `tests/scan_reset.sh` |
 | lanes | 16 (12 to 16 accepted) | 16; 15 is rejected at elaboration | `tests/check_lanes.sh` |
-| identical output traces of both kits | every output, every cycle | ECO copy 12 of 12 runs, release 1.1 11 of 11, identical in beats and in `alarm` and both streams' valid and ready at every edge | `tests/compare_traces.sh` on both RTL versions |
+| identical output traces of both kits | every output, every cycle | 12 of 12 runs identical in beats and in `alarm` and both streams' valid and ready at every edge | `tests/compare_traces.sh` |
 
 Size. Synthesis counts are the sign-off `size` figures; placed instances come from
 `scripts/cell_report.py` on the final layouts. The planned sizes are the specification's.
 
-| level | planned | synthesis | placed logic | tie cells | repair | clock tree | diodes | fill | decap | placed without fill |
+| level | planned | synthesis | placed logic | spare cells | tie cells | repair | clock tree | diodes | fill | placed without fill |
 |---|---|---|---|---|---|---|---|---|---|---|
-| partition `rcu_gemv` | 16,000 | 9,175 | 8,951 | 462 | 1,513 | 388 | 103 | 12,462 | 0 | 11,417 |
-| top, own cells, release 1.1 | 14,000 | 25,178 | 23,186 | 1,026 | 7,481 | 2,497 | 716 | 59,641 | 0 | 34,906 |
-| top, own cells, ECO top | 14,000 | 25,241 | 23,189 | 1,026 | 7,482 | 2,497 | 716 | 59,634 | 0 | 34,910 |
+| partition `rcu_gemv` | 16,000 | 9,175 | 8,951 | 0 | 462 | 1,513 | 388 | 103 | 12,462 | 11,417 |
+| top, own cells | 14,000 | 25,241 | 23,202 | 799 | 1,026 | 7,792 | 2,768 | 713 | 58,002 | 36,300 |
 
-The kit has no tap cells. Both kits at synthesis, from `make ref-synth area-report` in the same run
-(release 1.1's RTL; the ECO's patched copy gives 25,242 cells on IHP and 20,901 on sky130, with
-6,586 flip-flops in both, from its own reference synthesis in that run):
+The kit has no tap cells and no decap cells are placed. Both kits at synthesis, from
+`make ref-synth area-report` in the same run:
 
 | kit | level | cells | flip-flops | cell area (um2) | macro area (um2) |
 |---|---|---|---|---|---|
 | IHP SG13G2 | partition `rcu_gemv` | 9,175 | 1,574 | 153,028 | 345,514 |
-| IHP SG13G2 | top, own logic | 25,223 | 6,586 | 505,844 | 602,601 |
+| IHP SG13G2 | top, own logic | 25,238 | 6,586 | 505,342 | 602,601 |
 | sky130 (reference) | partition `rcu_gemv` | 7,544 | 1,574 | 77,415 | 1,422,692 |
-| sky130 (reference) | top, own logic | 21,075 | 6,586 | 238,776 | 1,138,154 |
+| sky130 (reference) | top, own logic | 20,897 | 6,586 | 238,191 | 1,138,154 |
 
 ## RTL freeze
 
-The RTL is frozen at commit `3684721`. Later RTL changes need a reason from a report, a review
-or a failing test. The outline figures at freeze:
+The RTL was frozen at commit `3684721`. Later RTL changes need a reason from a report, a review
+or a failing test, as release 1.2's bad-command alarm had, which release 1.3 merged into the RTL.
+The outline figures at freeze:
 
 | level | standard-cell area after scan replacement | macro area | outline |
 |---|---|---|---|
@@ -81,42 +79,46 @@ Closed:
 
 - Specification, interface note, design review and integration notes (`doc/`), with every review
   case covered by a bench run, a layout run or an own check, and the kit comparison.
-- Bit-exact reference model and the generated bench cases; the top's bench (eleven runs, with a
-  fabric reset swept over a step's last beat) and the partition's own port-level bench (seven
-  runs), each the design bench of its level.
-- Both levels from RTL to GDS in one clean `make signoff`, with the ECO top of release 1.2: SIGNOFF
-  PASS and the release bars for the partition, release 1.1's top and the ECO top (run
-  `clean_1_2`), the top on 4.98 mm2 with its die goal met.
-- Release 1.2's bad-command alarm: the interface note's rules, review cases R13 to R17, the
-  patches in `eco/` applied to a copy, the ECO script on release 1.1's routed database, equivalence
-  of the ECO netlist with the patched RTL, and every own check on the ECO top.
-- The top's floorplan of release 1.1 and its review (cases R10 to R12 and A1 to A5), with the
-  partition shown equal to release 1.0.1's by checksum in every run of `make signoff`.
-- Hand-off views of both levels (`make handoff`, the ECO top's from release 1.2) on the
-  parasitics that sign-off uses at each corner, each GDS with one top cell, and every budgeted port
-  of the top's views compared with the top's sign-off figures (no port more than 50 ps kinder).
-  The top's abstract leaves the monitor's keep-out open, with OVERLAP obstructions over the rest,
-  and `make abstract-check` places a 250 um dummy macro there.
+- Bit-exact reference model and the generated bench cases; the top's bench (twelve runs, with the
+  bad-command scenarios in `bad_command`) and the partition's own port-level bench (seven runs),
+  each the design bench of its level. The top's bench is the locked bench of release 1.2.
+- Both levels from RTL to GDS in one clean `make signoff`: SIGNOFF PASS and the release bars for
+  the partition and the top (run `clean_1_3`), the top on 4.98 mm2 with its die goal met, its final
+  netlist proved equal to the RTL with the partitions as boxes, and the partition shown equal to
+  release 1.0.1's by checksum.
+- Spare cells (release 1.3, review cases R18 to R22): 47 clusters fixed before placement, their
+  flip-flops on free-running clock leaves, their domains' resets, `scan_en` and the chains, and the
+  floorplan check's spare items with their bad cases.
+- The bad-command alarm (review cases R13 to R17), merged into the RTL from release 1.2's ECO.
+- The top's floorplan of release 1.1 and its review (cases R10 to R12 and A1 to A5).
+- Hand-off views of both levels (`make handoff`) on the parasitics that sign-off uses at each
+  corner, each GDS with one top cell, and every budgeted port of the top's views compared with the
+  top's sign-off figures (no port more than 50 ps kinder). The top's abstract leaves the monitor's
+  keep-out open, with OVERLAP obstructions over the rest, and `make abstract-check` places a 250 um
+  dummy macro there.
 - IR drop of the top from the feed points at its strap ends, with the partitions' power.
 
 Open:
 
 - Metal fill and the density rules at both levels, left to the chip (`doc/integration.rst`). The
   kit's extra DRC rules, which the top's sign-off leaves out above 10,000 cells, were run once on
-  the release 1.1 GDS of the top, with no marker, but are not part of `make signoff`.
+  the release 1.3 GDS of the top (`runs/clean_1_3.rst`), but are not part of `make signoff`.
 - Extraction rules are nominal only, so the corner parasitics rest on scaling by 1.12 and 0.88,
   and the hand-off SPEF is nominal. Current density in the supply grid was not judged.
 - Mutant survivors: two at the partition (the accumulate enable and `valid_s3` without reset) and
   three at the top (`status_held[2]`, a clock inversion on one cell-update word, `beat_valid` without
-  reset), the same three in the ECO's draw. Of eight hand mutants of the ECO's new lines, two
-  survive and are argued equivalent to the design (`runs/survivors.rst`). `tests/survivors.sh` plays every bench run of the level on each and finds every port
+  reset). `tests/survivors.sh` plays every bench run of the level on each and finds every port
   identical; `beat_valid` reaches a port only in a case that moves a step between the two outcomes
-  that the interface note allows (`runs/survivors.rst`). The bars are met at both levels.
-- The hub cut count (`make top-cuts`) reads 63.2% of the tracks on the routed layout's placement,
-  but 73.6%, over its 70% limit, on the early placement that CI makes, which then routed with no
-  violation. It runs in `make signoff` only (`runs/clean_1_1.rst`).
-- The ECO's seven review scenarios are one bench run, `bad_command`, because the sign-off command
-  takes at most 12 bench runs. The kit's extra DRC rules were not run on the ECO top's GDS.
+  that the interface note allows (`runs/survivors.rst`). Two hand mutants of the alarm's set term
+  survive and are argued equivalent, not proved. The bars are met at both levels.
+- The hub cut count (`make top-cuts`) reads 63.2% of the tracks on the routed layout's placement.
+  On the early placement that CI makes it read 73.6%, over its 70% limit, in release 1.1
+  (`runs/clean_1_1.rst`) and 66.5% in release 1.3, so it runs in `make signoff` only.
+- The seven bad-command review scenarios are one bench run, `bad_command`, because the sign-off
+  command takes at most 12 bench runs.
+- The four-state reset check plays the RTL, which has no spare flip-flops; the scan-mode reset
+  check holds them at 0 on the final netlist. After a metal-only fix the floorplan check will report
+  the spare cells that the fix used, and nothing yet lets a fix name them.
 - The top's sign-off IR check drew no current into the partitions unless their power is named, so
   `signoff/rcu_top_supply.toml` names it from the partition's run. Its power figure counted them
   either way.
