@@ -178,8 +178,8 @@ Open at this release:
 ---
 
 ========================  ==================================================================
-commit                    ``341dcaf``, with the package check's bad case, documents, pictures
-                          and run records after it, none of which changes a layout, view or
+commit                    ``341dcaf``, with documents, pictures, run records and a comment in
+                          ``tests/ci.sh`` after it, none of which changes a layout, view or
                           netlist
 sign-off runs             ``clean_1_3`` (``runs/clean_1_3.rst``), from a clean checkout of
                           ``341dcaf``: SIGNOFF PASS for the partition and the top with

@@ -157,8 +157,8 @@ marker. The lines are in ``runs/excerpts/extra_drc_clean_1_3.txt``.
 CI
 --
 
-``.ci/run`` passed 22 of 22 steps on ``341dcaf`` in a fresh clone with an empty build folder and
-an empty ``HOME``, in about 445 s at 4 threads, with the spare cells in CI's placement of the top
+``.ci/run`` passed 22 of 22 steps on ``341dcaf``, and again on ``cc00e75`` after the documents,
+each in a fresh clone with an empty build folder and an empty ``HOME``, in about 445 s at 4 threads, with the spare cells in CI's placement of the top
 and the floorplan check's spare items and bad cases on it. On that early placement the hub cut count
 reads 66.5% of the tracks at the worst cut (73.6% in release 1.1, limit 70%). It stays in
 ``make signoff`` only, because its margin on CI's placement is small.
