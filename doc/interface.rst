@@ -119,7 +119,8 @@ bits     status
 [14]     bad command (error report)
 [15]     aborted: the packet was cut by a core reset and completed with zero words
 [16]     committed: the step's new state was written
-[17]     ``alarm`` as it stands after this packet's step; set in every error report
+[17]     ``alarm`` as it stands after this packet's step; set in every error report and,
+         from release 1.4, in every step result with bit 13
 =======  ===========================================================================
 
 A step result carries the h values that the state holds for its track after the step, read back
@@ -137,8 +138,9 @@ register                 reset   set by
 =======================  ======  ==========================================================
 cell type                LSTM    configuration packet
 shadow tolerance         0       configuration packet
-``alarm``                0       set by a failed check or a bad command; cleared by a
-                                 good configuration packet with alarm clear set
+``alarm``                0       set by a failed check, a bad command or a
+                                 not-configured step; cleared by a good configuration
+                                 packet with alarm clear set
 weights loaded           0       any weight load packet
 checksums loaded         0       any checksum load packet
 scales loaded            0       any scale load packet
@@ -151,9 +153,10 @@ does a load that a reset cut. A state load writes each word as its beat arrives 
 valid bit with its last beat.
 
 A step that arrives while weights, checksums or scales have not been loaded since the last core reset
-is not run: its step result has the not-configured status bit and no committed bit, and ``alarm`` does
-not change. A track whose valid bit is clear reads as h = 0 and c = 0, in a step, an unload and a
-step result. The weight, checksum and state memories keep their contents through a reset, but they are
+is not run. The step result of such a not-configured step has the not-configured status bit and no
+committed bit, and from release 1.4 the step also sets ``alarm`` (see "Bad commands and the
+alarm"). A track whose valid bit is clear reads as h = 0 and c = 0, in a step, an unload and a step
+result. The weight, checksum and state memories keep their contents through a reset, but they are
 only trusted once loaded again. Partial loads are allowed, and words not loaded hold what was there.
 
 Scale entry b is used for row block b. Its multiplier and shift requantize the block's accumulators
@@ -166,30 +169,43 @@ A corrupted command stream is reported on ``alarm`` as well as by the error repo
 report travels on the output stream, which may itself be broken. Releases before 1.2 reported a bad
 command only by its error report, with status bit 17 clear, and left ``alarm`` unchanged.
 
+From release 1.4 the header of a not-configured step (a good step header, opcode 0x7 and length 8,
+that the decoder takes while the unit is not configured) sets ``alarm`` in the same way. The step is
+not run, so its track keeps the old state while the host takes it as updated, and the step result
+is the only other sign of that. Releases before 1.4 reported such a step only by status bit 13 and
+left ``alarm`` as it was. In the rules below, an alarm header is a bad header or the header of a
+not-configured step.
+
 * The decoder takes a header from the input FIFO on a core clock edge T when it is waiting for a
-  header. If the header is a bad command, ``alarm`` is set on edge T + 1 and is high at the port
-  from then on. The decoder takes a header 4 to 5 core cycles after the beat is taken on ``pkt_in``,
+  header. If it is an alarm header, ``alarm`` is set on edge T + 1 and is high at the port from
+  then on. The decoder takes a header 4 to 5 core cycles after the beat is taken on ``pkt_in``,
   so ``alarm`` rises 5 to 6 core cycles after that beat when nothing is ahead of it in the decoder.
 * The alarm does not wait for the packet's turn, its payload or the output stream. Only the discard
-  of the payload and the error report wait for the unit to be idle, as for every packet other than
-  a step.
-* The decoder takes one packet at a time. A bad header behind a packet that waits for its turn (a
-  load behind a step in flight, or a step held by back-pressure on ``pkt_out``) is taken only when
-  that packet has been taken in full, and ``alarm`` rises one edge later.
+  of the payload and the packet's report (the error report, or the step result with bit 13) wait
+  for the unit to be idle, as every packet other than a step that runs does.
+* The decoder takes one packet at a time. An alarm header behind a packet that waits for its turn
+  (a load behind a step in flight, or a step held by back-pressure on ``pkt_out``) is taken only
+  when that packet has been taken in full, and ``alarm`` rises one edge later. An alarm header
+  behind a packet that has been taken in full, such as a state unload whose report is held by
+  back-pressure, is taken as soon as it reaches the decoder.
 * ``alarm`` stays set until a core reset, or until a good configuration packet with alarm clear set
   is executed. A configuration packet of the wrong length is a bad command: it sets ``alarm`` and
   clears nothing.
-* A fabric reset that cuts a bad command's payload leaves ``alarm`` set and queues no error report.
-  A core reset clears ``alarm`` whatever else happens in that cycle.
-* A step that is not run because the unit is not configured leaves ``alarm`` as it is.
+* A fabric reset that cuts the payload behind an alarm header leaves ``alarm`` set and queues no
+  error report or step result. A core reset clears ``alarm`` whatever else happens in that cycle.
+* The result of a not-configured step always has status bit 17 set, with bit 13 set and bit 16
+  clear. The configuration cannot change while the decoder holds the step's header, because loads
+  queue behind it.
 * A set and a clear that reach the alarm register in the same cycle leave it set. A clear that
-  follows a bad command is executed only after the command's report has been sent, and a bad
-  command that follows a clear is taken later, so the result is right in either order.
+  follows an alarm header is executed only after that packet's report has been sent, and an alarm
+  header that follows a clear is taken later, so the result is right in either order.
 * Order is free for a step in flight. A bad header taken on ``pkt_in`` after a step's header and
   before that step's result header is taken on ``pkt_out`` may or may not show in the step result's
-  status bit 17, depending on whether the decoder took it before the step's commit decision. A bad
-  header taken on ``pkt_in`` before the step's header always shows there, unless a configuration
-  packet between them clears the alarm, and one taken after the result header never does.
+  status bit 17, depending on whether the decoder took it before the step's commit decision. An
+  alarm header taken on ``pkt_in`` before the step's header always shows there, unless a
+  configuration packet between them clears the alarm, and one taken after the result header never
+  does. A not-configured step never follows a step in flight, because the unit stays configured
+  until a core reset.
 
 Order and collisions
 --------------------
@@ -197,10 +213,11 @@ Order and collisions
 Packets are executed in the order in which they arrive, with these rules where requests meet on one
 resource.
 
-* Every packet other than a step (loads, configuration, unload, bad commands) waits until no step is in
-  flight and no output packet is waiting or being sent. A step that follows it waits for it. This
-  keeps weight, checksum and scale loads away from the single-port memories and from the blocks of a
-  running step, and stops a state load from overwriting h before a waiting result has been read out.
+* Every packet other than a step that runs (loads, configuration, unload, bad commands and
+  not-configured steps) waits until no step is in flight and no output packet is waiting or being
+  sent. A step that follows it waits for it. This keeps weight, checksum and scale loads away from
+  the single-port memories and from the blocks of a running step, and stops a state load from
+  overwriting h before a waiting result has been read out.
 * A step is in flight from the moment the decoder takes its last vector beat from the input FIFO,
   4 to 5 core cycles after that beat is taken on ``pkt_in``, until its result is queued after its
   last state write. A step is issued only while the steps in flight plus the output packets waiting

@@ -86,7 +86,8 @@ Top
   takes the bad header. A set taken from the header beat itself would add a path from the input
   FIFO's read data to the alarm register. Releases before 1.2 set ``alarm`` only on a failed step,
   and release 1.2 added the bad-command set as a change on release 1.1's routed layout (release
-  list, "1.2").
+  list, "1.2"). From release 1.4 the alarm is also set while the decoder holds the header of a
+  not-configured step (section "Release 1.4: alarm on a not-configured step").
 * Vector buffer of 128 x 8 bits. The x half is written for the next step from column 64 of the last
   block of the step in flight, and the h half is filled from the state memory in the first 16 cycles of
   a step's first block.
@@ -717,6 +718,170 @@ Changes from the plan
 * Area. The plan estimated about 190 um2 of cells a cluster and 0.66% of the free core. The cells as
   built take 228.6 um2 a cluster and 0.75% of the free core.
 
+Release 1.4: alarm on a not-configured step
+-------------------------------------------
+
+Release 1.4 makes a not-configured step set ``alarm`` (interface note, "Bad commands and the
+alarm"). Such a step is not run, so its track keeps the old state while the host takes it as
+updated, and the radar tracker's safety concept counts that as a fault. Before release 1.4 the step
+was reported only by status bit 13 of its result and left ``alarm`` as it was.
+
+This is the first fix after the tape-out of release 1.3. We make it in metal and vias only, on
+release 1.3's routed top and its spare cells, with release 1.3's partition unchanged, so that the
+next tape-out re-spins only the masks that the fix touches.
+
+Logic
+~~~~~
+
+* The alarm register's set condition gains one term. It is high while the decoder holds a header
+  (its state is not ``TAKE_HEADER``), the held opcode is a step (0x7) and ``configured`` is low. A
+  bad header already sets the alarm in those states, so the term need not exclude it.
+* The term does not wait for the step's turn. A not-configured step waits for an idle unit, and
+  back-pressure on ``pkt_out`` can hold that off without limit. The configuration cannot change
+  while the decoder holds the header, because loads queue behind it, so the term may read
+  ``configured`` as it stands in every cycle of the hold.
+* No register, port, memory, clock or scan chain is added, removed or renamed. The alarm register
+  keeps its clock, reset, scan connections and output net, so the port timing of ``alarm`` is
+  unchanged.
+* The RTL, model, model tests, bench, case generator and cases change only as patches in
+  ``eco/not_configured_alarm/``, which ``make metal-src`` applies to a copy in
+  ``build/rcu_top_metal/src``. The tree stays release 1.3's, so make still rebuilds release 1.3
+  from it and the sign-off command's ``lock`` check passes.
+* The copy's bench adds two sections to the run ``bad_command`` rather than a new run, because the
+  sign-off command takes at most 12 bench runs. In the first, a state unload (which runs on an
+  unconfigured unit) is held by ``pkt_out_ready`` low and a not-configured step follows it, and the
+  timed check requires ``alarm`` by edge 6 after the step's header. In the second, a fabric reset
+  cuts a not-configured step's payload, and ``alarm`` must stay set.
+
+Base
+~~~~
+
+The new masks must fit the base layers of the release 1.3 tape-out, not only those of a rebuild.
+A rebuild can differ from the tape-out (another thread count, a tool update, a placement
+tie-break), and the fix would then be metal-only against the wrong base while sign-off still
+passed.
+
+* Release 1.3's top DEF, netlist and GDS are recorded by checksum in ``runs/rcu_top_1_3.sha256``,
+  from the release run ``clean_1_3``. The GDS is summed without its header dates, because the GDS
+  writer stamps the date.
+* ``make signoff`` checks the rebuilt top against that list before the fix stage and stops on any
+  difference. A bad case with one changed byte must stop it.
+* The fix stage and its ``[frozen]`` table start from that checked database.
+
+Gates
+~~~~~
+
+Synthesis keeps only register names, so the term is built from registers. The fix is stage 9 of
+the top's flow (``flow/rcu_top/metal_fix.tcl``, output ``9_metal``). It finds these registers by
+query on the checked database. ``configured`` is the AND of the three loaded flags.
+
+============================================  ===============================================
+register                                      role
+============================================  ===============================================
+``u_decoder.state[1:0]``                      a header is held (state not 0, ``TAKE_HEADER``)
+``u_decoder.opcode[3:0]``                     the held opcode is 0x7
+``u_config.weights_loaded``                   weights loaded
+``u_config.checksums_loaded``                 checksums loaded
+``u_config.scales_loaded``                    scales loaded
+``u_config.alarm``                            its D pin moves to gate 7
+============================================  ===============================================
+
+The term takes seven gates. Cells are named by their labels in the cluster table (section "Spare
+cells").
+
+====  =====  ============================================================  =============================
+gate  cell   inputs                                                        output
+====  =====  ============================================================  =============================
+1     nand   A ``opcode[2]``, B ``opcode[1]``                              NOT (opcode[2] AND opcode[1])
+2     nor    A ``opcode[3]``, B gate 1                                     high for opcode 0x6 or 0x7
+3     oai    A1 and A2 gate 2, B1 ``opcode[0]``                            low for opcode 0x7
+4     mux    A0 tied low, A1 ``weights_loaded``, S ``checksums_loaded``    weights and checksums loaded
+5     aoi    A1 gate 4, A2 ``scales_loaded``, B1 gate 3                    high for opcode 0x7 while
+                                                                           not configured
+6     oai    A1 ``state[0]``, A2 ``state[1]``, B1 gate 5                   low while the term holds
+7     mux    A0 tied high, A1 the old D net, S gate 6                      the old D, or 1 while the
+                                                                           term holds
+====  =====  ============================================================  =============================
+
+* A cluster has one mux, one oai and one aoi, so the term needs two clusters. Gates 1 to 4 go into
+  the decode cluster, the one nearest the opcode and loaded-flag registers, and gates 5 to 7 into
+  the alarm cluster, the one nearest the state registers, the alarm register and the decode
+  cluster. Gate 3 takes both A inputs from gate 2, so that it needs no tie.
+* Cluster 19 is nearer than the cluster that the stage takes, but its aoi output lies under a
+  Metal2 wire of another net, and the router could reach it only through a short. The stage leaves
+  that cluster out.
+* Inputs that the term does not use stay on their tie nets. Gate 7's A0 moves from ``low0`` to
+  ``high0``, which keeps the nand's two inputs. No tie net is left without a load.
+* Nine register nets gain one load each. They drive 2 to 7 loads today, so all stay within the
+  fanout limit of 8.
+* A spare buffer goes on any register wire longer than 400 um to its gate, and a spare delay cell
+  in front of the alarm register's D pin on a hold slack under 0.1 ns at the fast corner (placement
+  estimate). Neither is needed at the chosen clusters.
+* No new net is driven by a partition output, so no spare diode is needed.
+
+The changed nets are counted as follows. The run will set the exact number.
+
+========================================================================  ========
+nets                                                                      count
+========================================================================  ========
+new, the outputs of gates 1 to 7                                          7
+register nets that gain a load                                            9
+the alarm register's old D net, which moves to gate 7                     1
+tie nets ``low0`` and ``high0`` of both clusters, ``low1`` of the first   5
+all                                                                       about 22
+========================================================================  ========
+
+Routing
+~~~~~~~
+
+* Only the changed nets are routed, on Metal1 to Metal3 with Via1 and Via2. The router runs in a
+  session that holds every other net as fixed wiring.
+* A net that gains a load keeps its old wiring, and only the new branch is routed, because two of
+  those nets (``opcode[0]`` and ``opcode[3]``) use Metal4 today.
+* Via3 and every layer above it keep release 1.3's wires, vias and fill. The fix therefore
+  re-spins five masks: Metal1, Via1, Metal2, Via2 and Metal3. Clock and power wiring are unchanged.
+* Note that a branch which joins the old wiring of ``opcode[0]`` or ``opcode[3]`` on a piece that
+  reaches the register only through Metal4 sees no driver until Metal4 is made. The strict antenna
+  deck counts that piece against the new gate input.
+
+Sign-off
+~~~~~~~~
+
+The fix has its own configuration, ``signoff/rcu_top_metal.toml`` (level ``rcu_top_metal``), with
+the top's locked limits and supply file and the patched copy's design and bench. Its ``[frozen]``
+table starts from the checked release 1.3 DEF and keeps the ports, pins, pin order, outline,
+placement, clock tree and base layers, and the wires, vias and fill of every layer from Via3 up
+(Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2).
+
+=================  =====  =============================================================
+goal               limit  reason
+=================  =====  =============================================================
+``cells_added``    0      the term uses spare cells only
+``cells_removed``  0      spare and fill cells stay
+``cells_moved``    0      the placement is frozen
+``cells_resized``  0      a cell of another size needs new base layers
+``nets_rerouted``  40     about 22 changed nets, with room for a spare buffer or delay
+                          cell and its nets
+=================  =====  =============================================================
+
+* Sign-off's equivalence compares the fixed netlist with the patched RTL's synthesis. The
+  project's own proof (``make metal-equiv``) compares it with the patched RTL, and release 1.3's
+  top must fail that proof (``make metal-equiv-bad``).
+* Every own check of release 1.3 runs on the fixed top as well, each with its bad cases: flat
+  timing in both modes at both corners, the IR-drop sum, the floorplan check, scan shift, the
+  scan-mode reset check, the four-state reset check and the kits' trace comparison on the patched
+  copy, the strict antenna deck, the check for one top cell in the GDS, the size report, the hub
+  cut count, and the hand-off and abstract checks.
+* The floorplan check reads the fix's list of used spare cells and nets
+  (``build/rcu_top_metal/reports/fix_list.txt``). Every listed cell must be used as listed, and
+  every other spare cell must still meet release 1.3's rules (section "Spare cells"). Its bad case
+  leaves one used cell off the list and must fail.
+* The kit's extra DRC rules run once on the fixed GDS.
+
+``make signoff`` rebuilds the partition and release 1.3's top from the tree, checks the top against
+its checksums, applies the fix and signs off the partition, release 1.3's top and the fixed top.
+``make release`` applies the release bars to all three. The hand-off views are the fixed top's.
+
 Constraints
 -----------
 
@@ -847,3 +1012,6 @@ script                          checks
 Each was seen to fail on a bad input. All but flat timing keep a bad-input script beside them;
 flat timing failed on hold with the placed top's netlist (run record of the top's route). The
 reference model has its own tests.
+
+From release 1.4 these scripts run on the fixed top as well, and ``make signoff`` adds the checks of
+the fix (section "Release 1.4: alarm on a not-configured step").
