@@ -168,6 +168,14 @@ ci-flow: gemv-place gemv-equiv
 
 ci-early: gemv-early
 
+# RELEASE 1.4 CHANGE
+# The alarm of a step that finds the unit unconfigured, as a patched copy of the RTL and bench, and
+# the metal-only fix that builds it on release 1.3's top.
+METAL_DIR := $(BUILD)/rcu_top_metal
+METAL_SRC := $(METAL_DIR)/src
+include eco/eco.mk
+include flow/rcu_top/metal.mk
+
 # SIGN-OFF
 # Both levels to their final layouts, the sign-off command on each, then the project's own checks
 # of what the command does not measure. Every step runs; the script ends with the count. The
