@@ -795,11 +795,12 @@ def check_spare_reach(report, design, masters, clusters, sites):
                 f" over {len(design.rows)} rows; at most {SPARE_REACH_UM:g}")
 
 
-def check_spare_ties(report, connections, clusters):
+def check_spare_ties(report, connections, clusters, used):
     wrong = []
     nets = 0
     most = 0
     inputs = 0
+    exempt = 0
     for cluster, cells in sorted(clusters.items()):
         labels = {name: label for name, label, _ in cells}
         ties = set()
@@ -822,6 +823,9 @@ def check_spare_ties(report, connections, clusters):
                 wrong.append(f"{net} reaches {strangers[0]}")
         for name, label, _ in cells:
             master = connections.master(name)
+            if name in used:
+                exempt += 1
+                continue
             if label == "diode":
                 wrong += [f"{name} {pin} on {connections.net_of[(name, pin)]}" for pin in master.inputs()
                           if (name, pin) in connections.net_of]
@@ -834,10 +838,11 @@ def check_spare_ties(report, connections, clusters):
                     wrong.append(f"{name} {pin} on {net or 'no net'}")
     report.line(not wrong, "spare ties",
                 f"{inputs} spare inputs on {nets} tie nets, up to {most} loads per tie net against at most {TIE_LOADS_MAX}"
+                + (f", {exempt} cells of the fix list left out" if used else "")
                 + ("; " + "; ".join(wrong[:6]) if wrong else ""))
 
 
-def check_spare_flops(report, design, masters, connections, clusters, on_chain, settings):
+def check_spare_flops(report, design, masters, connections, clusters, on_chain, settings, used):
     partitions = [instance_box(design, masters, name) for name, (master, *_) in design.components.items()
                   if master == "rcu_gemv"]
     centre_x = (design.die[0] + design.die[2]) / 2
@@ -887,7 +892,8 @@ def check_spare_flops(report, design, masters, connections, clusters, on_chain, 
             wrong.append(f"{name} on {domain} in chain {chain} of {chain_clocks.get(chain, 'no clock')}")
 
         # Data and area
-        if net_of.get((name, "D")) != f"spare_{cluster}_low0":
+        # A flip-flop that the fix used keeps everything but its D and Q.
+        if name not in used and net_of.get((name, "D")) != f"spare_{cluster}_low0":
             wrong.append(f"{name} D on {net_of.get((name, 'D'), 'no net')}")
         if domain == "fab_clk":
             box = instance_box(design, masters, name)
@@ -901,9 +907,10 @@ def check_spare_flops(report, design, masters, connections, clusters, on_chain, 
                 + ("; " + "; ".join(wrong[:6]) if wrong else ""))
 
 
-def check_spare_outputs(report, connections, clusters):
+def check_spare_outputs(report, connections, clusters, used):
     outputs = 0
     driving = []
+    listed = 0
     for cells in clusters.values():
         for name, label, _ in cells:
             if label in ("flop",) + SPARE_PASSIVE:
@@ -912,25 +919,139 @@ def check_spare_outputs(report, connections, clusters):
                 outputs += 1
                 net = connections.net_of.get((name, pin))
                 if net and connections.loads(net):
-                    driving.append(f"{name} {pin} drives {net}")
-    report.line(not driving, "spare outputs", f"{len(driving)} of {outputs} spare gate outputs drive a net"
-                + (f" ({driving[0]})" if driving else ""))
+                    if name in used:
+                        listed += 1
+                    else:
+                        driving.append(f"{name} {pin} drives {net}")
+    report.line(not driving, "spare outputs",
+                f"{len(driving)} of {outputs} spare gate outputs drive a net"
+                + (f" outside the fix list, {listed} inside it" if used else "")
+                + (": " + "; ".join(driving[:6]) + (f" and {len(driving) - 6} more" if len(driving) > 6 else "")
+                   if driving else ""))
 
 
-def check_spares(report, design, masters, lef_paths, on_chain, settings):
+# FIX LIST
+# A metal-only fix lists each spare cell that it used, with every signal pin as connected after the
+# fix, and each net whose wiring it changed. Names may keep the DEF's escapes or drop them.
+FIX_NET_KINDS = ("new", "branch", "rerouted")
+SPARE_TIE = re.compile(r"spare_\d{2}_(?:low0|high0|low1)")
+
+
+class FixList:
+    def __init__(self):
+        self.cells = {}         # instance: (master, {pin: net})
+        self.nets = {}          # net: new, branch or rerouted
+        self.faults = []
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def read_fix_list(path):
+    fix = FixList()
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        fix.faults.append(f"{path} cannot be read ({error.strerror})")
+        return fix
+    for number, line in enumerate(lines, 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        if words[0] == "cell" and len(words) > 3 and all(re.fullmatch(r"[^=]+=[^=]+", word) for word in words[3:]):
+            name = plain(words[1])
+            pins = {}
+            for word in words[3:]:
+                pin, net = word.split("=")
+                if pin in pins:
+                    fix.faults.append(f"line {number} gives {name} {pin} twice")
+                pins[pin] = plain(net)
+            if name in fix.cells:
+                fix.faults.append(f"line {number} gives {name} a second time")
+            fix.cells[name] = (words[2], pins)
+        elif words[0] == "net" and len(words) == 3 and words[2] in FIX_NET_KINDS:
+            name = plain(words[1])
+            if name in fix.nets:
+                fix.faults.append(f"line {number} gives net {name} a second time")
+            fix.nets[name] = words[2]
+        else:
+            fix.faults.append(f"line {number} unread ({' '.join(words)[:60]})")
+    return fix
+
+
+def check_fix_list(report, connections, clusters, fix):
+    """Holds the fix list to the layout and returns the spare cells that it names."""
+    design = connections.design
+    labels = {name: label for cells in clusters.values() for name, label, _ in cells}
+    components = {plain(name): name for name in design.components}
+    nets = {plain(net) for net in design.nets}
+    wrong = list(fix.faults)
+    used = set()
+    changed = {}                # net at a pin that the fix moved: that pin
+    for name, (listed_master, pins) in sorted(fix.cells.items()):
+        instance = components.get(name)
+        if instance is None:
+            wrong.append(f"{name} is not in the layout")
+            continue
+        if instance not in labels:
+            wrong.append(f"{name} is no spare cell")
+            continue
+        used.add(instance)
+        master = connections.master(instance)
+        if master.name != listed_master:
+            wrong.append(f"{name} is {master.name}, not {listed_master}")
+        signal = master.inputs() + master.outputs()
+        for pin, net in pins.items():
+            if pin not in signal:
+                wrong.append(f"{name} has no signal pin {pin}")
+                continue
+            actual = connections.net_of.get((instance, pin))
+            if actual is None or plain(actual) != net:
+                wrong.append(f"{name} {pin} on {plain(actual) if actual else 'no net'}, listed on {net}")
+        missing = [pin for pin in signal if pin not in pins]
+        if missing:
+            wrong.append(f"{name} {' '.join(missing)} not listed")
+
+        # A used flip-flop keeps its clock, reset, scan enable and chain input, and a tie cell
+        # drives its tie net as before.
+        label = labels[instance]
+        moved = ["D", "Q"] if label == "flop" else [] if label in ("tielo", "tiehi") else signal
+        for pin in moved:
+            actual = connections.net_of.get((instance, pin))
+            if actual and not SPARE_TIE.fullmatch(actual):
+                changed.setdefault(plain(actual), f"{name} {pin}")
+    for net in sorted(fix.nets):
+        if net not in nets:
+            wrong.append(f"net {net} is not in the layout")
+    for net, pin in sorted(changed.items()):
+        if net not in fix.nets:
+            wrong.append(f"net {net} at {pin} not listed")
+    kinds = ", ".join(f"{list(fix.nets.values()).count(kind)} {kind}" for kind in FIX_NET_KINDS)
+    report.line(bool(fix.cells or fix.nets) and not wrong, "fix list",
+                f"{len(fix.cells)} cells and {len(fix.nets)} nets ({kinds}) against the layout"
+                + ("; " + "; ".join(wrong[:6]) + (f" and {len(wrong) - 6} more" if len(wrong) > 6 else "")
+                   if wrong else "" if fix.cells or fix.nets else "; the list names nothing"))
+    return used
+
+
+def check_spares(report, design, masters, lef_paths, on_chain, settings, fix):
     clusters, unread = spare_clusters(design)
     if not clusters:
         for name in ("spare cells", "spare placement", "spare logic share", "spare reach", "spare ties",
-                     "spare flip-flops", "spare outputs"):
+                     "spare flip-flops", "spare outputs") + (("fix list",) if fix else ()):
             report.line(False, name, "no spare cells found" + (f", {len(unread)} unread names" if unread else ""))
         return
     connections = Connections(design, masters)
+    used = set()
+    if fix:
+        used = check_fix_list(report, connections, clusters, fix)
     check_spare_mix(report, design, clusters, unread)
     check_spare_share(report, design, clusters, lef_paths)
     check_spare_reach(report, design, masters, clusters, read_sites(lef_paths))
-    check_spare_ties(report, connections, clusters)
-    check_spare_flops(report, design, masters, connections, clusters, on_chain, settings)
-    check_spare_outputs(report, connections, clusters)
+    check_spare_ties(report, connections, clusters, used)
+    check_spare_flops(report, design, masters, connections, clusters, on_chain, settings, used)
+    check_spare_outputs(report, connections, clusters, used)
 
 
 def main():
@@ -942,7 +1063,10 @@ def main():
     parser.add_argument("--settings", required=True, help="the level's setup.tcl")
     parser.add_argument("--unstitched", action="store_true",
                         help="list unstitched chains as open instead of failing, for a database from before stitching")
+    parser.add_argument("--fix-list", help="the spare cells and nets that a metal-only fix of the top used")
     args = parser.parse_args()
+    if args.fix_list and args.level != "rcu_top":
+        parser.error("--fix-list is for rcu_top")
 
     masters = read_lef(args.lef)
     design = read_def(args.def_file, masters)
@@ -966,7 +1090,8 @@ def main():
     check_layers(report, design, settings, args.level)
     on_chain = check_scan(report, design, masters, settings, args.unstitched)
     if args.level == "rcu_top":
-        check_spares(report, design, masters, args.lef, on_chain, settings)
+        fix = read_fix_list(args.fix_list) if args.fix_list else None
+        check_spares(report, design, masters, args.lef, on_chain, settings, fix)
     print(f"{'FAIL' if report.failed else 'PASS'} floorplan {args.level}: {report.failed} checks failed")
     return 1 if report.failed else 0
 

@@ -2,9 +2,10 @@
 # Usage: scripts/release_sums.sh LEVEL [--check LIST] [BUILD]
 #
 # Prints the SHA-256 of a level's released files: for rcu_gemv its final DEF, hand-off views and
-# GDS. A GDS is summed without its header dates (scripts/gds_digest.py). With --check, compares them
-# with LIST and fails on any difference or missing file. Lines of LIST that begin with # are
-# comments. The partition is the only level that a release keeps unchanged.
+# GDS, for rcu_top its final DEF, netlist and GDS. A GDS is summed without its header dates
+# (scripts/gds_digest.py). With --check, compares them with LIST and fails on any difference or
+# missing file. Lines of LIST that begin with # are comments. The partition stays unchanged from
+# release to release, and a metal-only fix of the top starts from a top that equals its release.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -17,8 +18,11 @@ case "$level" in
             rcu_gemv/views/rcu_gemv_typ.lib rcu_gemv/views/rcu_gemv_fast.lib rcu_gemv/views/rcu_gemv.v
             rcu_gemv/views/rcu_gemv.spef"
         ;;
+    rcu_top)
+        files="rcu_top/8_eco.def rcu_top/8_eco.v"
+        ;;
     *)
-        echo "usage: scripts/release_sums.sh rcu_gemv [--check LIST] [BUILD]" >&2
+        echo "usage: scripts/release_sums.sh rcu_gemv|rcu_top [--check LIST] [BUILD]" >&2
         exit 2
         ;;
 esac

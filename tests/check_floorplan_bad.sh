@@ -1,23 +1,65 @@
 #!/usr/bin/env bash
 # Usage: tests/check_floorplan_bad.sh [PLACED_DEF [WORK_DIR]]
+#        tests/check_floorplan_bad.sh --fix-list FIXED_DEF FIX_LIST [WORK_DIR]
 #
 # Runs scripts/check_floorplan.py on broken copies of the top's placed DEF and passes only if the
 # check fails on each of them with the expected line, after passing on the DEF as it is. The copies
-# go to WORK_DIR, by default build/rcu_top/bad_floorplan.
+# go to WORK_DIR, by default build/rcu_top/bad_floorplan. With --fix-list, the check runs on the
+# final DEF of a metal-only fix, first with its fix list, where it must pass, and then with a copy of
+# the list that leaves out the first spare gate, which must fail by that gate's name.
 
 set -u
 cd "$(dirname "$0")/.."
 
-placed=${1:-build/rcu_top/5_place.def}
-work=${2:-build/rcu_top/bad_floorplan}
+fixed=
+if [ "${1:-}" = "--fix-list" ]; then
+    [ $# -ge 3 ] || { echo "usage: tests/check_floorplan_bad.sh --fix-list FIXED_DEF FIX_LIST [WORK_DIR]"; exit 2; }
+    fixed=$2
+    fix_list=$3
+    work=${4:-build/rcu_top_metal/bad_floorplan}
+else
+    placed=${1:-build/rcu_top/5_place.def}
+    work=${2:-build/rcu_top/bad_floorplan}
+fi
 mkdir -p "$work"
 eval "$(sed -n 's/^\(KIT_[A-Z_]*LEF\) := \(.*\)$/\1="\2"/p' build/kit/kit.mk)"
 lefs="$KIT_TECH_LEF $KIT_CELL_LEF $KIT_MACRO_LEF ${GEMV_VIEWS_DIR:-build/rcu_gemv/views}/rcu_gemv.lef"
 failures=0
 
 check() {
-    python3 scripts/check_floorplan.py rcu_top --def "$1" --lef $lefs --settings flow/rcu_top/setup.tcl
+    local layout=$1
+    shift
+    python3 scripts/check_floorplan.py rcu_top --def "$layout" --lef $lefs --settings flow/rcu_top/setup.tcl "$@"
 }
+
+# FIX LIST
+if [ -n "$fixed" ]; then
+    if ! check "$fixed" --fix-list "$fix_list" > "$work/fix_clean.txt"; then
+        echo "FAIL fix clean: the check does not pass on $fixed with $fix_list"
+        grep '^FAIL' "$work/fix_clean.txt"
+        exit 1
+    fi
+    echo "PASS fix clean: the check passes on $fixed with $fix_list"
+
+    gate=$(sed -n -E 's/^[[:space:]]*cell[[:space:]]+(spare_[0-9]+_(mux|delay|xor|buffer|nand|aoi|oai|inverter|nor)_[0-9]+)[[:space:]].*/\1/p' \
+        "$fix_list" | head -n 1)
+    if [ -z "$gate" ]; then
+        echo "FAIL fix gate left off: $fix_list names no spare gate"
+        exit 1
+    fi
+    grep -v -E "^[[:space:]]*cell[[:space:]]+$gate[[:space:]]" "$fix_list" > "$work/fix_list_short.txt"
+    if check "$fixed" --fix-list "$work/fix_list_short.txt" > "$work/fix_short.txt"; then
+        echo "FAIL fix gate left off: the check passed with $gate left off the list"
+        exit 1
+    fi
+    if ! grep -q -E "^FAIL spare outputs: .*\b$gate\b" "$work/fix_short.txt"; then
+        echo "FAIL fix gate left off: the check failed, but 'FAIL spare outputs' does not name $gate"
+        grep '^FAIL' "$work/fix_short.txt"
+        exit 1
+    fi
+    echo "PASS fix gate left off: $(grep '^FAIL spare outputs' "$work/fix_short.txt")"
+    exit 0
+fi
 
 # CLEAN INPUT
 if ! check "$placed" > "$work/clean.txt"; then
