@@ -1,5 +1,5 @@
 # CHECKS OF THE METAL-ONLY FIX
-.PHONY: metal-flat metal-check-final metal-check-bad metal-clocks metal-cuts metal-cells
+.PHONY: metal-flat metal-check-final metal-check-bad metal-clocks metal-cuts metal-cells metal-drc-extra
 
 METAL_FIX_LIST := $(METAL_DIR)/reports/fix_list.txt
 METAL_SYNTH ?= $(METAL_DIR)/1_synth.v
@@ -56,3 +56,13 @@ metal-cuts: $(METAL_DIR)/9_metal.odb
 metal-cells: $(METAL_DIR)/9_metal.def $(METAL_SYNTH) $(METAL_FIX_LIST)
 	python3 scripts/cell_report.py --top-layout $(METAL_DIR)/9_metal.def --top-netlist $(METAL_SYNTH) \
 	--fix-list $(METAL_FIX_LIST) --out $(METAL_DIR)/reports/cells
+
+# EXTRA DRC RULES
+# As top-drc-extra, on the fixed top's GDS.
+METAL_EXTRA_DRC_DIR := $(BUILD)/signoff/extra_drc_rcu_top_metal
+metal-drc-extra: $(METAL_DIR)/rcu_top.gds
+	mkdir -p $(BUILD)/signoff
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/rcu_top_metal.toml > $(BUILD)/signoff/rcu_top_metal_extra_drc.toml
+	grep -q '^extra_rules = true$$' $(BUILD)/signoff/rcu_top_metal_extra_drc.toml
+	$(PIN) signoff run $(BUILD)/signoff/rcu_top_metal_extra_drc.toml --only drc -j $(THREADS) -D gemv_run=$(GEMV_RUN) \
+	--out $(METAL_EXTRA_DRC_DIR)
