@@ -873,9 +873,17 @@ goal               limit  reason
   copy, the strict antenna deck, the check for one top cell in the GDS, the size report, the hub
   cut count, and the hand-off and abstract checks.
 * The floorplan check reads the fix's list of used spare cells and nets
-  (``build/rcu_top_metal/reports/fix_list.txt``). Every listed cell must be used as listed, and
-  every other spare cell must still meet release 1.3's rules (section "Spare cells"). Its bad case
-  leaves one used cell off the list and must fail.
+  (``build/rcu_top_metal/reports/fix_list.txt``, written by the fix stage). Its item ``fix list``
+  requires every listed cell to be a spare cell of the listed master with every signal pin on the
+  listed net, and every net at a moved pin to be listed. Listed cells are left out of ``spare
+  ties`` and ``spare outputs``, and every other spare cell must still meet release 1.3's rules
+  (section "Spare cells"). Its bad case leaves one used cell off the list and must fail ``spare
+  outputs`` by name. The size report counts the listed cells in a class ``spare used``.
+* The fix stage's splice of the new wires fails on a new wire or via on Via3 or above, on a change
+  to a net that the list does not name and on a branch net whose old wires changed
+  (``tests/metal_splice_bad.sh``), and the stage reads the result back and fails on any design rule
+  violation of the router's check over the fix's area, an antenna violation, a broken slew,
+  capacitance or fanout limit, or a negative slack through the term.
 * The kit's extra DRC rules run once on the fixed GDS.
 
 ``make signoff`` rebuilds the partition and release 1.3's top from the tree, checks the top against
