@@ -7,13 +7,16 @@ lane and cell update, and the four state memories. It has one supply domain and 
 clocks. The behaviour at the ports is given in the Solsona-RCU interface note, and this note covers
 what the chip needs to place, feed, clock, reset and test the block. From release 1.2 ``alarm`` also
 rises on a bad command in the input stream (interface note, "Bad commands and the alarm"), so the
-chip's safety logic sees a corrupted command stream without reading the output stream.
+chip's safety logic sees a corrupted command stream without reading the output stream. From
+release 1.4 it also rises on a step that finds the unit not configured.
 
-The figures come from run ``clean_1_3`` (``runs/runs.csv``), one ``make signoff`` from a clean
-checkout of commit ``341dcaf`` (release 1.3), which signed off the partition and the top. The block
-handed off is the release 1.3 top. It is built by the flow from the RTL that holds the bad-command
-alarm, carries spare cells and has a placement and routing of its own. The partition equals release
-1.0.1's. Each table names its source, so that a later run can replace it as a whole. Power and IR
+The block handed off is the release 1.4 top: release 1.3's top with a fix made in metal and vias
+only, from its spare cells. Its cells, pins, clock tree, supply grid and every layer from Via3 up
+are release 1.3's exactly, so the figures of run ``clean_1_3`` (``runs/runs.csv``, commit
+``341dcaf``) for placement, pins, grid, clocks, IR drop and power stand for it, and run
+``clean_1_4`` (commit ``8efe1cf``, release 1.4) gave the same figures for the rebuilt release 1.3
+top and for the fixed top. Where the fix moved a figure, the table says so and gives run
+``clean_1_4``'s. The partition equals release 1.0.1's. Each table names its source, so that a later run can replace it as a whole. Power and IR
 drop are estimates. They are computed at the typical corner only, with the memories and partitions
 as black boxes that draw the power of their own Liberty views and runs.
 
@@ -243,14 +246,16 @@ The resets get no hold or removal check, because their release is retimed inside
 ``scan_en`` and ``scan_mode`` are static in each mode.
 
 The slack of the worst path from or to each port group, in func mode at the slow corner for setup
-and at the fast corner for hold, comes from the sign-off timing of the top in run ``clean_1_3``:
+and at the fast corner for hold, comes from the sign-off timing of the top in run ``clean_1_3``.
+The fixed top's sign-off in run ``clean_1_4`` gives every port path the same slack to within
+0.1 ps, except those from the alarm register, which moved by up to 3 ps:
 
 =================  ======================================  ======================================
 ports              setup (slow)                            hold (fast)
 =================  ======================================  ======================================
 packet inputs      +1.948 ns (``pkt_in_valid``)            +0.133 ns (``pkt_in_data[47]``)
 packet outputs     +2.877 ns (``pkt_out_data[36]``)        +0.252 ns (``pkt_out_data[28]``)
-``alarm``          +3.435 ns                               +0.374 ns
+``alarm``          +3.432 ns (+3.435 ns in release 1.3)    +0.375 ns (+0.374 ns in release 1.3)
 scan inputs        +3.303 ns, shift +26.970 ns             +0.184 ns, shift +0.184 ns
 scan outputs       +3.107 ns, shift +26.774 ns             +0.351 ns, shift +0.351 ns
 =================  ======================================  ======================================
@@ -366,6 +371,29 @@ for ``core_clk``, chain 10 for ``fab_clk``). The flip-flops of clusters 28, 33, 
 strip west of the hub, are on ``fab_clk``, and the other 43 on ``core_clk``. With D tied low, a
 spare flip-flop holds 0 after reset.
 
+Cells used by release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4's fix (the alarm of a not-configured step, specification section "Release 1.4: alarm
+on a not-configured step") uses seven spare gates of two clusters. Every other cluster is as
+release 1.3 left it. The fix's list of used cells and nets is written by the fix stage
+(``build/rcu_top_metal/reports/fix_list.txt``), and the floorplan check holds the fixed top to it.
+
+=======  =================================  ==============================================  ==========================
+cluster  used                               spare logic cells left                          tie nets after the fix
+=======  =================================  ==============================================  ==========================
+22       ``nand_0``, ``nor_0``, ``oai_0``,  flop, delay, xor, buffer, aoi, 3 inverters      ``low0`` 6, ``high0`` 3,
+         ``mux_0``                                                                          ``low1`` 3 loads
+25       ``aoi_0``, ``oai_0``, ``mux_0``    flop, delay, xor, buffer, nand, nor,            ``low0`` 5, ``high0`` 3,
+                                            3 inverters                                     ``low1`` 5 loads
+others   none                               all 12                                          as above
+=======  =================================  ==============================================  ==========================
+
+After release 1.4, 557 spare logic cells are left in 47 clusters, and every site of the top still
+lies within 200 um of a cluster, because no cluster is gone. The fix stage found that the a21oi
+output of cluster 19 lies under a Metal2 wire of another net, where the router could reach it only
+through a short, so a later fix should take that cell from another cluster.
+
 Names
 ~~~~~
 
@@ -415,9 +443,10 @@ is added, moved, resized or removed, and the fill stays.
 
 After the fix the flow's checks and sign-off are run again on the changed layout: the floorplan
 check, scan shift through every chain, the four-state reset check, the strict antenna deck and
-sign-off. The floorplan check's spare items report each cell that the fix has used (a gate
-output that drives a net, a D off its tie), and each cell so reported must be one that the fix
-meant to use.
+sign-off. The fix writes its list of used cells (each with every signal pin and its net) and of
+changed nets, and the floorplan check takes it: every listed cell must be connected as listed, and
+every other spare cell must still have its inputs on its ties and its output open. A used cell
+left off the list fails the check. Release 1.4 is built so (``flow/rcu_top/metal_fix.tcl``).
 
 Left to the chip
 ----------------
@@ -425,7 +454,8 @@ Left to the chip
 * Metal fill and the density rules. Neither level has fill, and density was not checked.
 * The kit's extra DRC rules at this level are left out of the top's sign-off, which ran 590 rules,
   while the partition's own run keeps them (862 rules). They were run once on the release 1.3
-  GDS of the top (``make top-drc-extra``, run ``clean_1_3``): 862 rules, no marker.
+  GDS of the top (``make top-drc-extra``, run ``clean_1_3``) and once on the release 1.4 GDS
+  (``make metal-drc-extra``, run ``clean_1_4``): 862 rules, no marker either time.
 * Antenna rules across the block edge. Each of the 83 inputs has an ``sg13g2_antennanp`` diode
   beside its pin, and the block's antenna check covers only its own wires, so the chip's wires to
   the pins must be checked on the merged layout.
@@ -496,12 +526,12 @@ derate again, the clock-to-output arcs count the derates twice, so an output rea
 at sign-off. ``make handoff-check`` reads the top's abstract, timing views and standalone
 constraints around one instance and compares the slack of every budgeted port, setup at slow and
 hold at fast in both modes, with the top's sign-off run. A view may read at most 50 ps more slack
-than sign-off. In run ``clean_1_3`` the top's views read:
+than sign-off. In run ``clean_1_4`` the fixed top's views read:
 
 ======  =========  =========================================  =========================================
 corner  check      most slack over sign-off                   least slack under sign-off
 ======  =========  =========================================  =========================================
-slow    setup      +0.023 ns (``scan_in[10]``)                -0.661 ns (``pkt_in_data[53]``)
+slow    setup      +0.022 ns (``scan_in[10]``)                -0.661 ns (``pkt_in_data[53]``)
 fast    hold       +0.035 ns (``scan_in[9]``)                 -0.086 ns (``alarm``)
 ======  =========  =========================================  =========================================
 

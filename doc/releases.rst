@@ -229,3 +229,53 @@ Open at this release:
 * The hub cut count runs in ``make signoff`` only. On CI's early placement it read 73.6% of the
   tracks in release 1.1 and 66.5% on this release's (limit 70%), too close to the limit for a check
   whose placement may differ with the thread count.
+
+1.4
+---
+
+========================  ==================================================================
+commit                    ``8efe1cf``, with documents, pictures, run records, a report script
+                          (``scripts/wire_layers.py``) and ``tools/README.rst`` after it, none
+                          of which changes a layout, view or netlist
+sign-off runs             ``clean_1_4`` (``runs/clean_1_4.rst``), from a clean checkout of
+                          ``8efe1cf``: SIGNOFF PASS for the partition, release 1.3's top and the
+                          fixed top with ``--record``, 47 of 47 own checks; the release bars
+                          passed on all three
+========================  ==================================================================
+
+Release 1.4 is release 1.3's top with one fix made in metal and vias only: a good step header that
+the decoder takes while the unit is not configured raises ``alarm``, as a bad header does
+(interface note, "Bad commands and the alarm"). The partition and every cell of the top are
+release 1.3's, so only the masks of Metal1, Via1, Metal2, Via2 and Metal3 change.
+
+What changed:
+
+* The RTL, model, model tests, bench, case generator and cases of the change are patches in
+  ``eco/not_configured_alarm/``, which ``make metal-src`` applies to a copy. The tree stays release
+  1.3's, so ``make`` rebuilds release 1.3 and the ``lock`` check passes. The copy's ``bad_command``
+  run holds the review scenarios of R24.
+* ``make signoff`` holds the rebuilt top to release 1.3's checksums (``runs/rcu_top_1_3.sha256``,
+  from run ``clean_1_3``) before the fix, with a bad case.
+* The fix stage (``flow/rcu_top/metal.mk``) builds the term from seven spare gates of clusters 22
+  and 25, routes only the 22 changed nets on Metal1 to Metal3 with every other net held, keeps the
+  old wires of the nine register nets that gain a load, and writes its list of used cells and
+  nets. The floorplan check holds the layout to that list.
+* ``signoff/rcu_top_metal.toml`` (level ``rcu_top_metal``) freezes ports, pins, pin order, outline,
+  placement, clock tree, base layers and every layer from Via3 up, with goals of no cell changed
+  and at most 40 nets rerouted (22 were). Equivalence with the patched RTL is proved by sign-off
+  and by ``make metal-equiv``; release 1.3's top fails the latter.
+* Every own check of release 1.3 also runs on the fixed top. The hand-off views are the fixed
+  top's. The kit's extra DRC rules found no marker on the fixed GDS (``make metal-drc-extra``).
+* Timing, IR drop and power are those of release 1.3 to within 3 ps and 0.002 mW: the new paths
+  into the alarm register keep +1.465 ns of setup at slow and +0.413 ns of hold at fast.
+
+Open at this release:
+
+* Metal fill and density at both levels, nominal extraction only, and current density, as in
+  release 1.3.
+* The fix stage leaves cluster 19 out, because a trial found its a21oi output under another net's
+  Metal2 wire; the stage does not test pin access itself, and its buffer and delay-cell rules were
+  not exercised.
+* The four-state reset check plays the patched RTL, which has no spare cells.
+* Mutant survivors as in release 1.3. The bad-command and not-configured-step scenarios share one
+  bench run, since the sign-off command takes at most 12.

@@ -49,3 +49,9 @@ clean_1_3,rcu_gemv,signoff (pass; equal to release 1.0.1 by checksum),0.941,0.00
 clean_1_3,rcu_top,signoff (pass; merged alarm; 47 spare clusters; new layout),0.582,0.000,0.129,0,0,718909,clean_1_3.rst
 clean_1_3_release,rcu_gemv,release (pass),0.941,0.000,0.073,0,0,196946,clean_1_3.rst
 clean_1_3_release,rcu_top,release (pass),0.582,0.000,0.129,0,0,718909,clean_1_3.rst
+clean_1_4,rcu_gemv,signoff (pass; equal to release 1.0.1 by checksum),0.941,0.000,0.073,0,0,196946,clean_1_4.rst
+clean_1_4,rcu_top,signoff (pass; equal to release 1.3 by checksum),0.582,0.000,0.129,0,0,718909,clean_1_4.rst
+clean_1_4,rcu_top_metal,signoff (pass; metal-only fix; 7 spare gates; 22 nets rerouted),0.582,0.000,0.129,0,0,718909,clean_1_4.rst
+clean_1_4_release,rcu_gemv,release (pass),0.941,0.000,0.073,0,0,196946,clean_1_4.rst
+clean_1_4_release,rcu_top,release (pass),0.582,0.000,0.129,0,0,718909,clean_1_4.rst
+clean_1_4_release,rcu_top_metal,release (pass),0.582,0.000,0.129,0,0,718909,clean_1_4.rst

@@ -27,3 +27,18 @@ rcu_top,setup_slack_ns,0.581643
 rcu_top,synth_cells,25241
 rcu_top,timed_endpoints,29134
 rcu_top,wire_length_um,2.7843e+06
+rcu_top_metal,bench_step_cycles,512
+rcu_top_metal,bench_step_latency,628
+rcu_top_metal,cell_area_um2,718909
+rcu_top_metal,core_area_um2,4.88137e+06
+rcu_top_metal,die_area_um2,4.97964e+06
+rcu_top_metal,excepted_endpoints,1760
+rcu_top_metal,exceptions,20
+rcu_top_metal,hold_slack_ns,0.128752
+rcu_top_metal,max_delays_ns,8.333
+rcu_top_metal,period_ns,8.333
+rcu_top_metal,power_mw,170.158
+rcu_top_metal,setup_slack_ns,0.581642
+rcu_top_metal,synth_cells,25291
+rcu_top_metal,timed_endpoints,29134
+rcu_top_metal,wire_length_um,2.7874e+06

@@ -5,19 +5,23 @@ hidden units, 64 INT8 inputs and state for 32 resident tracks. Commands and resu
 packets on two 64-bit valid/ready streams. The gate GEMV runs in four hardened partitions of 16
 INT8 MAC lanes, each with a checksum lane that predicts the exact sum of its row outputs, and every
 nonlinearity has an 8-bit table shadow. A step commits its state only when every check passes, and
-otherwise raises the safety alarm, which a bad command in the input stream also raises. The unit is
+otherwise raises the safety alarm, which a bad command in the input stream and, from release 1.4,
+a step that finds the unit not configured also raise. The unit is
 built for IHP SG13G2 at 120 MHz, and the same RTL is synthesized for sky130 as the reference. The
-top carries 47 clusters of spare cells, so that a later fix in the top can be made in metal only.
+top carries 47 clusters of spare cells, and release 1.4 made its change in metal and vias only, with
+seven of them.
 
 ![Routed top level: four partitions around the hub with the state memories, keep-out at the northeast corner](doc/rcu_top_routed.png)
 
-**Status: signed off, release 1.3.** One `make signoff` from a clean checkout of commit `341dcaf`, with an empty build folder (run `clean_1_3`, `runs/clean_1_3.rst`), built the partition `rcu_gemv` and the top `rcu_top` from the RTL to GDS and gave SIGNOFF PASS for both, and all 30 own checks passed. `make release` then passed the release bars on both levels, and `make handoff-check abstract-check` passed on the new top's views. The top is laid out anew from the RTL that holds release 1.2's bad-command alarm, with the spare clusters fixed before placement (`doc/rcu_top_spares.png` marks them); the partition equals release 1.0.1's by checksum in every `make signoff`. The releases, each named by its commit, are listed in `doc/releases.rst`.
+**Status: signed off, release 1.4.** One `make signoff` from a clean checkout of commit `8efe1cf`, with an empty build folder (run `clean_1_4`, `runs/clean_1_4.rst`), built the partition `rcu_gemv` and release 1.3's top `rcu_top` from the RTL to GDS, held the rebuilt top to release 1.3's checksums, applied the metal-only fix of release 1.4 (`rcu_top_metal`) and gave SIGNOFF PASS for all three, and all 47 own checks passed. `make release` then passed the release bars on all three, and `make handoff-check abstract-check` passed on the fixed top's views. The fix makes a not-configured step raise `alarm` with seven spare gates and 22 rerouted nets, on Metal1 to Metal3 with Via1 and Via2 only; no cell moved and every layer from Via3 up is release 1.3's (`doc/rcu_top_metal_fix.png` shows its wires). The partition equals release 1.0.1's by checksum in every `make signoff`. The releases, each named by its commit, are listed in `doc/releases.rst`.
 
 ## Targets and measured results
 
-Every figure below comes from run `clean_1_3` at commit `341dcaf`: sign-off figures from its
-sign-off runs of the partition and the top (recorded in `runs/signoff.csv`), bench figures from the
-same runs, and the others from the own checks that `make signoff` ran.
+Every figure below comes from run `clean_1_4` at commit `8efe1cf`: sign-off figures from its
+sign-off runs of the partition and the fixed top `rcu_top_metal` (recorded in `runs/signoff.csv`),
+bench figures from the same runs, and the others from the own checks that `make signoff` ran on the
+fixed top. Release 1.3's top, rebuilt in the same run, gave the same timing, IR drop and DRC
+figures.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -27,19 +31,21 @@ same runs, and the others from the own checks that `make signoff` ran.
 | fabric clock | 10 ns, asynchronous | included in the sign-off slack above; crossings bounded at 8.333 ns | sign-off `slack`, `crossings` |
 | scan shift | 25 MHz | top shift setup +3.130 ns; all 11 chains shift in simulation, the 47 spare flip-flops among them | sign-off `slack`, `tests/scan_shift.sh` |
 | packet input and output delays | 4.5 ns and 5.0 ns on `fab_clk` | met, counted from the mean clock arrival | sign-off `sdc`, `slack` |
-| alarm output delay | 3.3 ns on `core_clk` | met, +3.435 ns at slow | sign-off `sdc`, `slack` |
+| alarm output delay | 3.3 ns on `core_clk` | met, +3.432 ns at slow (+3.435 ns before the fix) | sign-off `sdc`, `slack` |
 | bad command raises `alarm` | 5 to 6 core cycles after the header on `pkt_in` (interface note) | by edge 6 in every case of bench run `bad_command` | bench |
+| not-configured step raises `alarm` (release 1.4) | 5 to 6 core cycles after the header on `pkt_in`, also with `pkt_out_ready` held low | edge 6, behind a state unload with the output stalled; still set after a fabric reset cuts the payload | bench run `bad_command` of the patched copy |
+| metal-only fix (release 1.4) | no cell added, removed, moved or resized; at most 40 nets rerouted; Via3 and above unchanged | 0 cells changed, 22 nets rerouted, 7 spare gates of clusters 22 and 25; only Metal1, Via1, Metal2, Via2 and Metal3 changed | sign-off `frozen`, `goals` |
 | step latency | <= 640 core cycles | 628 | bench `workload` |
 | sustained LSTM steps | <= 520 core cycles (512 GEMV cycles) | 512 | bench `workload` |
 | starting utilization, partitions | 53% | 52.7% | `make gemv-check-final` |
 | outlines | top 1.5:1, partition 1.2:1 | 1.500 (2,733.12 x 1,821.96 um), 1.198 (910.56 x 759.78 um); both within the outline goals | floorplan check, sign-off `goals` |
 | top die area (release 1.1 goal) | <= 5,000,000 um2 | 4,979,635 um2, the hub 881.84 um wide; the worst hub cut needs 63.2% of its tracks after placement | sign-off `goals`, `make top-cuts` |
-| spare cells (release 1.3) | every top site within 200 um of a cluster; spare logic 1% to 3% of the top's logic | 47 clusters, worst site 195.33 um; 564 logic cells, 2.43% of 23,202 | floorplan check |
+| spare cells (release 1.3) | every top site within 200 um of a cluster; spare logic 1% to 3% of the top's logic | 47 clusters, worst site 195.33 um; 564 logic cells, 2.43% of 23,202, of which 7 used by release 1.4 and held to the fix's list | floorplan check |
 | plain channels between partitions | <= 25 um | 15.12 um | floorplan check |
 | routing layers | partition Metal1-Metal5 + TopMetal1 grid, top to TopMetal2 | held | sign-off `routing`, floorplan check |
 | static IR drop | 3% per rail, 1.5% per level | partition 0.183%, top 0.472% fed at the strap ends; sum 0.584% (VDD) and 0.655% (VSS) | sign-off `ir`, `scripts/check_ir_sum.py` |
 | antennas, stricter deck | ratio within 1.1 times the limit | no marker on either GDS | `tests/antenna_strict.sh` |
-| kit's extra DRC rules at the top | no marker | 862 rules, no marker, run once outside sign-off on the same GDS | `make top-drc-extra` (run `clean_1_3`) |
+| kit's extra DRC rules at the top | no marker | 862 rules, no marker, run once outside sign-off on the fixed top's GDS | `make metal-drc-extra` |
 | scan-mode reset | every reset register at its reset value | 680 register bits and the 47 spare flip-flops, from unknown, random and all-ones starts | `tests/scan_reset.sh` |
 | lanes | 16 (12 to 16 accepted) | 16; 15 is rejected at elaboration | `tests/check_lanes.sh` |
 | identical output traces of both kits | every output, every cycle | 12 of 12 runs identical in beats and in `alarm` and both streams' valid and ready at every edge | `tests/compare_traces.sh` |
@@ -50,7 +56,7 @@ Size. Synthesis counts are the sign-off `size` figures; placed instances come fr
 | level | planned | synthesis | placed logic | spare cells | tie cells | repair | clock tree | diodes | fill | placed without fill |
 |---|---|---|---|---|---|---|---|---|---|---|
 | partition `rcu_gemv` | 16,000 | 9,175 | 8,951 | 0 | 462 | 1,513 | 388 | 103 | 12,462 | 11,417 |
-| top, own cells | 14,000 | 25,241 | 23,202 | 799 | 1,026 | 7,792 | 2,768 | 713 | 58,002 | 36,300 |
+| top, own cells | 14,000 | 25,291 | 23,202 | 799 (7 used) | 1,026 | 7,792 | 2,768 | 713 | 58,002 | 36,300 |
 
 The kit has no tap cells and no decap cells are placed. Both kits at synthesis, from
 `make ref-synth area-report` in the same run:
@@ -81,11 +87,20 @@ Closed:
   case covered by a bench run, a layout run or an own check, and the kit comparison.
 - Bit-exact reference model and the generated bench cases; the top's bench (twelve runs, with the
   bad-command scenarios in `bad_command`) and the partition's own port-level bench (seven runs),
-  each the design bench of its level. The top's bench is the locked bench of release 1.2.
-- Both levels from RTL to GDS in one clean `make signoff`: SIGNOFF PASS and the release bars for
-  the partition and the top (run `clean_1_3`), the top on 4.98 mm2 with its die goal met, its final
-  netlist proved equal to the RTL with the partitions as boxes, and the partition shown equal to
-  release 1.0.1's by checksum.
+  each the design bench of its level. The top's bench is the locked bench of release 1.2; release
+  1.4's patched copy adds the not-configured step's scenarios to `bad_command`.
+- Both levels from RTL to GDS and release 1.4's fix in one clean `make signoff`: SIGNOFF PASS and
+  the release bars for the partition, release 1.3's top and the fixed top (run `clean_1_4`), the
+  top on 4.98 mm2 with its die goal met, both tops' final netlists proved equal to their RTL with
+  the partitions as boxes, the partition shown equal to release 1.0.1's and the rebuilt top equal
+  to release 1.3's by checksum.
+- The metal-only fix of release 1.4 (review cases R23 to R25): a scripted stage on release 1.3's
+  routed top (`flow/rcu_top/metal_fix.tcl` and the files beside it) that finds the term's
+  registers by query, takes seven spare gates of two clusters, routes only the 22 changed nets on
+  Metal1 to Metal3 with the rest held, keeps each branch net's old wires, and writes the list of
+  used cells and nets, which the floorplan check holds the layout to. Its sign-off configuration
+  freezes placement, clock tree, base layers and every layer from Via3 up. The kit's extra DRC
+  rules found no marker on the fixed GDS.
 - Spare cells (release 1.3, review cases R18 to R22): 47 clusters fixed before placement, their
   flip-flops on free-running clock leaves, their domains' resets, `scan_en` and the chains, and the
   floorplan check's spare items with their bad cases.
@@ -102,7 +117,7 @@ Open:
 
 - Metal fill and the density rules at both levels, left to the chip (`doc/integration.rst`). The
   kit's extra DRC rules, which the top's sign-off leaves out above 10,000 cells, were run once on
-  the release 1.3 GDS of the top (`runs/clean_1_3.rst`), but are not part of `make signoff`.
+  the fixed top's GDS (`runs/clean_1_4.rst`), but are not part of `make signoff`.
 - Extraction rules are nominal only, so the corner parasitics rest on scaling by 1.12 and 0.88,
   and the hand-off SPEF is nominal. Current density in the supply grid was not judged.
 - Mutant survivors: two at the partition (the accumulate enable and `valid_s3` without reset) and
@@ -114,11 +129,14 @@ Open:
 - The hub cut count (`make top-cuts`) reads 63.2% of the tracks on the routed layout's placement.
   On the early placement that CI makes it read 73.6%, over its 70% limit, in release 1.1
   (`runs/clean_1_1.rst`) and 66.5% in release 1.3, so it runs in `make signoff` only.
-- The seven bad-command review scenarios are one bench run, `bad_command`, because the sign-off
-  command takes at most 12 bench runs.
+- The seven bad-command review scenarios and release 1.4's not-configured step scenarios are one
+  bench run, `bad_command`, because the sign-off command takes at most 12 bench runs.
 - The four-state reset check plays the RTL, which has no spare flip-flops; the scan-mode reset
-  check holds them at 0 on the final netlist. After a metal-only fix the floorplan check will report
-  the spare cells that the fix used, and nothing yet lets a fix name them.
+  check holds them at 0 on the final netlist.
+- The fix stage picks clusters by distance and leaves out cluster 19, whose a21oi output a trial
+  found under another net's Metal2 wire; it does not test pin access itself. Its spare buffer and
+  delay cell rules were not needed and so not exercised. The router's check of the spliced layout
+  covers the fix's area; sign-off's DRC covers the whole GDS.
 - The top's sign-off IR check drew no current into the partitions unless their power is named, so
   `signoff/rcu_top_supply.toml` names it from the partition's run. Its power figure counted them
   either way.
@@ -130,13 +148,17 @@ The test command, which CI runs, is
     bash tests/ci.sh
 
 It runs the model's tests, the lanes check, the sign-off command's lock, design, bench, coverage
-and mutant checks of both levels, the partition and the top through placement with their flow
+and mutant checks of both levels and of release 1.4's patched copy (with the copy's model tests),
+the partition and the top through placement with their flow
 checks, equivalence of the placed partition with its RTL, the early sign-off runs, the floorplan
 checks and the project's own simulation checks, and ends with a passed/failed count.
 
-`make signoff` builds both levels from the RTL to GDS and the hand-off views, runs the sign-off
-command on the partition and the top with `--record` and then the own checks
-(`tests/signoff_all.sh`). `make release` then applies the release bars to both levels.
+`make signoff` builds both levels from the RTL to GDS, checks the top against release 1.3's
+checksums, applies release 1.4's metal-only fix (`make metal-fix`) and writes the hand-off views
+from the fixed top, runs the sign-off command on the partition, release 1.3's top and the fixed top
+with `--record` and then the own checks (`tests/signoff_all.sh`). `make release` then applies the
+release bars to all three. `make metal-picture` draws the fix's close-up, and `make
+metal-drc-extra` runs the kit's extra DRC rules on the fixed GDS.
 `make ref-synth area-report` gives the sky130 reference synthesis and the size table, and
 `bash tests/run_bench.sh` the bench alone. Make `build/` a link to a folder with room for the
 layouts before a full run.
@@ -151,7 +173,7 @@ layouts before a full run.
 - Verilator 5 (`verilator`) and `g++`, which builds its simulations
 - Yosys (`yosys`) with the `read_slang` front end (yosys-slang)
 - Python 3 (`python3`)
-- make, bash, coreutils, diffutils, gawk or mawk, sed, grep and util-linux (`taskset`)
+- make, bash, coreutils, diffutils, patch, gawk or mawk, sed, grep and util-linux (`taskset`)
 
 `make signoff` first runs `scripts/check_packages.sh` (also `make packages`). Where a command or
 module is missing, it prints a plain line for each, such as
@@ -175,6 +197,7 @@ pytest, which CI installs and `make signoff` does not need.
 | `tb/`, `tests/` | testbenches, generated cases (`tests/cases/`), the project's own checks |
 | `model/` | reference model and its tests |
 | `constraints/` | constraints of both levels and both modes |
+| `eco/` | release 1.4's change as patches that make applies to a copy of the RTL, model and bench |
 | `flow/` | the flow library, one folder of settings per level |
 | `scripts/` | kit setup, package check, table generator, floorplan check, IR drop sum, flat timing, size report |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
