@@ -6,10 +6,9 @@ packets on two 64-bit valid/ready streams. The gate GEMV runs in four hardened p
 INT8 MAC lanes, each with a checksum lane that predicts the exact sum of its row outputs, and every
 nonlinearity has an 8-bit table shadow. A step commits its state only when every check passes, and
 otherwise raises the safety alarm, which a bad command in the input stream and, from release 1.4,
-a step that finds the unit not configured also raise. The unit is
-built for IHP SG13G2 at 120 MHz, and the same RTL is synthesized for sky130 as the reference. The
-top carries 47 clusters of spare cells, and release 1.4 made its change in metal and vias only, with
-seven of them.
+a step that finds the unit not configured also raise. The unit is built for IHP SG13G2 at 120 MHz,
+and the same RTL is synthesized for sky130 as the reference. The top carries 47 clusters of spare
+cells, and release 1.4 made its change in metal and vias only, from seven spare gates.
 
 ![Routed top level: four partitions around the hub with the state memories, keep-out at the northeast corner](doc/rcu_top_routed.png)
 
