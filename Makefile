@@ -168,36 +168,24 @@ ci-flow: gemv-place gemv-equiv
 
 ci-early: gemv-early
 
-# RELEASE 1.4 CHANGE
-# The alarm of a step that finds the unit unconfigured, as a patched copy of the RTL and bench, and
-# the metal-only fix that builds it on release 1.3's top.
-METAL_DIR := $(BUILD)/rcu_top_metal
-METAL_SRC := $(METAL_DIR)/src
-include eco/eco.mk
-include flow/rcu_top/metal.mk
-include flow/rcu_top/metal_checks.mk
-
 # SIGN-OFF
-# Both levels of release 1.3 and the metal-only fix of release 1.4 on its top to their final
-# layouts, the sign-off command on each, then the project's own checks of what the command does not
-# measure. Every step runs; the script ends with the count. The packages that these need are looked
-# for before anything is built.
+# Both levels to their final layouts, the sign-off command on each, then the project's own checks
+# of what the command does not measure. Every step runs; the script ends with the count. The
+# packages that these need are looked for before anything is built.
 packages:
 	bash scripts/check_packages.sh
 
 # Prerequisites are made in order, so a missing package stops the target first.
 signoff: packages $(GEMV_DIR)/rcu_gemv.gds $(GEMV_VIEWS) $(GEMV_DIR)/equiv_final/passed \
-	$(TOP_DIR)/rcu_top.gds $(TOP_DIR)/1_synth.v $(TOP_DIR)/rcu_top.spef $(TOP_DIR)/equiv_final/passed \
-	$(METAL_DIR)/rcu_top.gds $(METAL_DIR)/rcu_top.spef $(METAL_DIR)/9_metal.v metal-equiv handoff
+	$(TOP_DIR)/rcu_top.gds $(TOP_DIR)/1_synth.v $(TOP_DIR)/rcu_top.spef $(TOP_DIR)/equiv_final/passed handoff
 	THREADS=$(THREADS) $(PIN) bash tests/signoff_all.sh
 
 # RELEASE
-# The release bars on the layouts that make signoff built and judged, each configuration in its own
-# folder, both tops reading the partition's run from its default folder.
+# The release bars on the layouts that make signoff built and judged, each level in its own folder,
+# the top reading the partition's run from its default folder.
 release:
 	$(PIN) signoff run signoff/rcu_gemv.toml --release -j $(THREADS) --out $(BUILD)/signoff/release_rcu_gemv
 	$(PIN) signoff run signoff/rcu_top.toml --release -j $(THREADS) --out $(BUILD)/signoff/release_rcu_top
-	$(PIN) signoff run signoff/rcu_top_metal.toml --release -j $(THREADS) --out $(BUILD)/signoff/release_rcu_top_metal
 
 # Floorplan and scan targets held on the final layouts.
 gemv-check-final: $(GEMV_DIR)/8_eco.odb

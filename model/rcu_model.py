@@ -251,6 +251,10 @@ class RcuModel:
         self.incoming = []
         self.discard = 0
 
+    @property
+    def configured(self):
+        return self.weights_loaded and self.checksums_loaded and self.scales_loaded
+
     # STATE MEMORY
 
     def read_state(self, track, unit):
@@ -315,7 +319,7 @@ class RcuModel:
         report = StepReport()
         self.reports.append(report)
         old = [self.read_state(track, unit) for unit in range(UNITS)]
-        if not (self.weights_loaded and self.checksums_loaded and self.scales_loaded):
+        if not self.configured:
             report.status = ST_NOT_CONFIGURED | (ST_ALARM if self.alarm else 0)
             return report
         h = [pair[0] for pair in old]
@@ -462,10 +466,10 @@ class RcuModel:
             while self.incoming:
                 packet = self.incoming[0]
                 if not packet.decoded:
-                    # The decoder holds the header while the packet waits for its turn, and a bad
-                    # one sets the alarm from then on.
+                    # The decoder holds the header while the packet waits for its turn. A bad one,
+                    # or a step that finds the unit unconfigured, sets the alarm from then on.
                     packet.decoded = True
-                    if packet.bad:
+                    if packet.bad or (packet.is_step and not self.configured):
                         self.alarm = 1
                 if not packet.started:
                     if not self._may_start(packet):

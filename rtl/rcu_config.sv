@@ -32,6 +32,7 @@ module rcu_config
   // ALARM
   input  logic alarm_set,
   input  logic bad_command,
+  input  logic unconfigured_step,
 
   output logic gru,
   output logic [7:0] tolerance,
@@ -75,12 +76,12 @@ module rcu_config
 
   // ALARM
   // A failed step and an alarm clear never meet, because a configuration packet waits until
-  // no step is in flight. A bad command never meets a clear either, since the decoder holds one
-  // packet at a time.
+  // no step is in flight. A bad command or a step that finds the unit unconfigured never meets a
+  // clear either, since the decoder holds one packet at a time.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       alarm <= 1'b0;
-    end else if (alarm_set || bad_command) begin
+    end else if (alarm_set || bad_command || unconfigured_step) begin
       alarm <= 1'b1;
     end else if (config_write && config_alarm_clear) begin
       alarm <= 1'b0;

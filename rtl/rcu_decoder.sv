@@ -60,7 +60,8 @@ module rcu_decoder
   output logic [STATUS_WIDTH-1:0] job_status,
 
   // ALARM
-  output logic bad_command
+  output logic bad_command,
+  output logic unconfigured_step
 );
 
   localparam logic [1:0] KIND_RESULT = 2'd0;
@@ -272,5 +273,9 @@ module rcu_decoder
   // A bad header sets the alarm from the cycle after the decoder takes it, also while it waits
   // for its turn. TAKE_STEP never holds a bad header.
   assign bad_command = bad && (state != TAKE_HEADER);
+
+  // A step header taken while the unit is not configured sets it in the same states. A bad step
+  // header sets it anyway, so the term leaves bad alone.
+  assign unconfigured_step = (state != TAKE_HEADER) && (opcode == OP_STEP) && !configured;
 
 endmodule

@@ -122,6 +122,7 @@ module rcu_top
   logic [3:0] decoder_opcode;
   logic [STATUS_WIDTH-1:0] decoder_status;
   logic bad_command;
+  logic unconfigured_step;
 
   rcu_decoder u_decoder (
     .core_clk(core_clk),
@@ -166,7 +167,8 @@ module rcu_top
     .job_field(decoder_field),
     .job_opcode(decoder_opcode),
     .job_status(decoder_status),
-    .bad_command(bad_command)
+    .bad_command(bad_command),
+    .unconfigured_step(unconfigured_step)
   );
 
   // CONFIGURATION
@@ -200,6 +202,7 @@ module rcu_top
     .commit_track(drain_track),
     .alarm_set(alarm_set),
     .bad_command(bad_command),
+    .unconfigured_step(unconfigured_step),
     .gru(gru),
     .tolerance(tolerance),
     .configured(configured),

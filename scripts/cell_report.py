@@ -10,11 +10,9 @@ from pathlib import Path
 # give an instance. A repair buffer is named by a prefix and a number alone, so a register of
 # synthesis that is named after a signal (input_q$_DFF_P_) stays logic. A clock buffer's name ends
 # in its net's, which can hold any character, so its master must be a buffer or an inverter. Spare
-# cells, their ties and diodes included, are counted apart from the logic, and those that a
-# metal-only fix of the top used (its fix list) apart from the rest. An instance that fits no class
-# fails the report.
-CLASSES = ["logic", "spare", "spare used", "ties", "repair", "clock", "diode", "tap", "fill", "decap", "macro",
-           "unclassified"]
+# cells, their ties and diodes included, are counted apart from the logic. An instance that fits no
+# class fails the report.
+CLASSES = ["logic", "spare", "ties", "repair", "clock", "diode", "tap", "fill", "decap", "macro", "unclassified"]
 CLOCK = re.compile(r"clkbuf_|clkinv_|clkload\d|cts_")
 REPAIR = re.compile(r"(rebuffer|fanout|hold|load_slew|max_cap|max_length|wire|split|input|output)\d+")
 REMAP = re.compile(r"remap\d+")
@@ -80,28 +78,12 @@ def read_netlist(path, masters):
     return instances
 
 
-def read_fix_list(path):
-    """The cells of a fix list: lines 'cell INSTANCE MASTER PIN=NET ...', with # for comments."""
-    try:
-        lines = Path(path).read_text().splitlines()
-    except OSError as error:
-        sys.exit(f"cell_report: fix list {path} cannot be read ({error.strerror})")
-    cells = set()
-    for line in lines:
-        words = line.split("#", 1)[0].split()
-        if words[:1] == ["cell"] and len(words) > 2:
-            cells.add(words[1].replace("\\", ""))
-        elif words and words[0] != "net":
-            sys.exit(f"cell_report: cannot read the line '{line.strip()[:60]}' of {path}")
-    return cells
-
-
-def classify(name, master, masters, used=frozenset()):
+def classify(name, master, masters):
     kind = masters[master]["class"]
     if kind.startswith("BLOCK"):
         return "macro"
     if SPARE.fullmatch(name):
-        return "spare used" if name in used else "spare"
+        return "spare"
     if "decap" in master:
         return "decap"
     if "fill" in master or kind == "CORE SPACER":
@@ -130,7 +112,7 @@ def classify(name, master, masters, used=frozenset()):
     return "unclassified"
 
 
-def count(instances, masters, used=frozenset()):
+def count(instances, masters):
     counts = {kind: [0, 0.0] for kind in CLASSES}
     flops = clock_gates = 0
     macros = {}
@@ -138,7 +120,7 @@ def count(instances, masters, used=frozenset()):
     for name, master in instances:
         if master not in masters:
             sys.exit(f"cell_report: {master} of {name} is in no LEF given")
-        kind = classify(name, master, masters, used)
+        kind = classify(name, master, masters)
         counts[kind][0] += 1
         counts[kind][1] += masters[master]["area"]
         if kind == "macro":
@@ -172,10 +154,7 @@ def main():
     parser.add_argument("--out", default="build/reports", help="folder for cells.csv and cells.txt")
     parser.add_argument("--top-layout", help="the top's final DEF, by default BUILD/rcu_top/8_eco.def")
     parser.add_argument("--top-netlist", help="the top's synthesized netlist, by default BUILD/rcu_top/1_synth.v")
-    parser.add_argument("--fix-list", help="fix list of a metal-only fix of the top, whose spare cells count as used")
     args = parser.parse_args()
-    used = read_fix_list(args.fix_list) if args.fix_list else set()
-    shown = [kind for kind in CLASSES if kind != "spare used" or args.fix_list]
 
     build = Path(args.build)
     lefs = args.lef or kit_lefs(build) + [str(build / "rcu_gemv" / "views" / "rcu_gemv.lef")]
@@ -197,15 +176,7 @@ def main():
         for path in (layout, netlist):
             if not path.is_file():
                 sys.exit(f"cell_report: {path} is missing")
-        placed_cells = read_def(layout)
-        level_used = used if level == "rcu_top" else set()
-        if level_used:
-            spares = {name for name, _ in placed_cells if SPARE.fullmatch(name)}
-            unknown = sorted(level_used - spares)
-            if unknown:
-                sys.exit(f"cell_report: {len(unknown)} cells of the fix list are no spare cells of {layout}"
-                         f" ({', '.join(unknown[:3])})")
-        placed, flops, clock_gates, macros, level_strays = count(placed_cells, masters, level_used)
+        placed, flops, clock_gates, macros, level_strays = count(read_def(layout), masters)
         synthesis = count(read_netlist(netlist, masters), masters)
         synthesized, synth_flops, synth_gates, synth_macros, synth_strays = synthesis
         strays += [f"{level}: {stray}" for stray in level_strays]
@@ -215,7 +186,7 @@ def main():
         planned = PLANNED[level]
         total += without_fill * COPIES[level]
 
-        for kind in shown:
+        for kind in CLASSES:
             synth = synthesized[kind][0] if kind in ("logic", "ties", "macro") else ""
             rows.append({"level": level, "class": kind, "placed": placed[kind][0],
                          "placed_area_um2": round(placed[kind][1], 1), "synthesized": synth, "planned": ""})
@@ -233,7 +204,7 @@ def main():
         # TEXT TABLE
         lines.append(f"{level} ({layout}; synthesis {netlist})")
         lines.append(f"  {'class':<34}{'placed':>9}{'area um2':>12}{'synthesis':>11}")
-        for kind in shown:
+        for kind in CLASSES:
             if kind == "unclassified" and not placed[kind][0]:
                 continue
             synth = synthesized[kind][0] if kind in ("logic", "ties", "macro") else ""

@@ -32,7 +32,6 @@ for command in timeout sha256sum mktemp realpath tee sort head tail wc cut tr da
 done
 need_command diff "package diffutils"
 need_command cmp "package diffutils"
-need_command patch "package patch, for the patched copy of release 1.4"
 need_command awk "package gawk or mawk"
 need_command sed "package sed"
 need_command grep "package grep"

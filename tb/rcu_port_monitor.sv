@@ -115,6 +115,8 @@ module rcu_port_monitor (
       fail($sformatf("trailer %h has the aborted bit although no core reset cut its packet", data));
     else if (opcode == 4'h7 && status[16] && status[13:0] != '0)
       fail($sformatf("step result trailer %h is committed with a failed check", data));
+    else if (opcode == 4'h7 && status[13] && !status[17])
+      fail($sformatf("step result trailer %h is not configured without the alarm bit", data));
     else if (opcode == 4'h6 && status != '0)
       fail($sformatf("state unload trailer %h has status bits", data));
     else if (opcode == 4'hE && status != 18'h24000)

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Continuous integration: bench and mutants (release 1.4 on its patched copy too), the partition and
-# the top through placement, equivalence, early sign-off runs and the floorplan checks.
+# Continuous integration: bench and mutants, the partition and the top through placement,
+# equivalence, early sign-off runs and the floorplan checks.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -48,11 +48,6 @@ step packages_bad bash tests/check_packages_bad.sh
 # FUNCTION
 step top_function signoff_step signoff/rcu_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function
 step gemv_function signoff_step signoff/rcu_gemv.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_gemv_function
-
-# RELEASE 1.4 CHANGE, ON THE PATCHED COPY
-step metal_copy make THREADS="$threads" metal-src
-step metal_model_tests make THREADS="$threads" metal-model-tests
-step metal_function signoff_step signoff/rcu_top_metal.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_metal_function
 
 # PARTITION THROUGH PLACEMENT, EQUIVALENCE
 step gemv_flow make THREADS="$threads" ci-flow

@@ -54,7 +54,7 @@ PYTHON
     echo "PASS $level changed: $(tail -1 "$work/${level}_changed.txt")"
 done <<'LISTS'
 rcu_gemv runs/rcu_gemv_1_0_1.sha256 rcu_gemv_slow.lib
-rcu_top runs/rcu_top_1_3.sha256 8_eco.def
+rcu_top runs/rcu_top_1_5.sha256 8_eco.def
 LISTS
 
 # CHANGED TOP

@@ -1,7 +1,6 @@
 #!/usr/bin/env bash
-# Sign-off of the partition, release 1.3's top and the metal-only fix of release 1.4 on that top, on
-# their final layouts, then the project's own checks of what the sign-off command does not measure,
-# on both tops where they apply. Every step runs, whatever the one before gave.
+# Sign-off of the partition and the top on their final layouts, then the project's own checks of
+# what the sign-off command does not measure. Every step runs, whatever the one before gave.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -71,8 +70,6 @@ background_step antenna_rcu_gemv bash tests/antenna_strict.sh --out build/antenn
     build/rcu_gemv/rcu_gemv.gds rcu_gemv
 background_step antenna_rcu_top bash tests/antenna_strict.sh --out build/antenna/rcu_top \
     build/rcu_top/rcu_top.gds rcu_top
-background_step antenna_rcu_top_metal bash tests/antenna_strict.sh --out build/antenna/rcu_top_metal \
-    build/rcu_top_metal/rcu_top.gds rcu_top
 
 # SURVIVING MUTANTS
 # Each survivor of the sign-off mutant runs against the original RTL, port by port, on every bench
@@ -85,50 +82,32 @@ background_step survivors_bad bash tests/survivors_bad.sh --out build/survivors_
 step signoff_rcu_gemv signed_off signoff/rcu_gemv.toml
 step supply_sources bash tests/supply_sources_bad.sh
 step signoff_rcu_top signed_off signoff/rcu_top.toml
-step signoff_rcu_top_metal signed_off signoff/rcu_top_metal.toml
 
 # OWN CHECKS
 step flat_timing make THREADS="$threads" top-flat
-step flat_timing_metal make THREADS="$threads" metal-flat
 step ir_drop_sum python3 scripts/check_ir_sum.py
-step ir_drop_sum_metal python3 scripts/check_ir_sum.py --top build/signoff/rcu_top_metal/report.json
 step floorplan_rcu_gemv make THREADS="$threads" gemv-check-final
 step floorplan_rcu_top make THREADS="$threads" top-check-final
-step floorplan_metal make THREADS="$threads" metal-check-final
-step floorplan_metal_bad make THREADS="$threads" metal-check-bad
 step partition_unchanged bash tests/release_sums_bad.sh rcu_gemv
-step base_unchanged bash tests/release_sums_bad.sh rcu_top
-step metal_splice_bad bash tests/metal_splice_bad.sh
 step top_equiv_bad make THREADS="$threads" top-equiv-bad
-step metal_equiv_bad make THREADS="$threads" metal-equiv-bad
 step hub_cuts make THREADS="$threads" top-cuts
 step hub_cuts_bad make THREADS="$threads" top-cuts-bad
-step hub_cuts_metal make THREADS="$threads" metal-cuts
 step clock_trees make THREADS="$threads" top-clocks
-step clock_trees_metal make THREADS="$threads" metal-clocks
 step scan_shift bash tests/scan_shift.sh --gemv build/rcu_gemv/8_eco.v --top build/rcu_top/8_eco.v
-step scan_shift_metal bash tests/scan_shift.sh --gemv build/rcu_gemv/8_eco.v --top build/rcu_top_metal/9_metal.v \
-    --out build/scan_metal
 step scan_reset bash tests/scan_reset.sh --gemv build/rcu_gemv/8_eco.v --top build/rcu_top/8_eco.v
-step scan_reset_metal bash tests/scan_reset.sh --gemv build/rcu_gemv/8_eco.v --top build/rcu_top_metal/9_metal.v \
-    --order build/scan_metal --out build/scan_reset_metal
 step four_state_reset bash tests/four_state_reset.sh
-step four_state_reset_metal make THREADS="$threads" metal-four-state
 step kit_traces bash tests/compare_traces.sh
-step kit_traces_metal make THREADS="$threads" metal-traces
 
-# HAND-OFF OF THE FIXED TOP
+# HAND-OFF
 step handoff_check make THREADS="$threads" handoff-check
-step handoff_check_bad env HANDOFF_WORK=build/rcu_top_metal/handoff bash tests/check_handoff_bad.sh
+step handoff_check_bad bash tests/check_handoff_bad.sh
 step abstract_check make THREADS="$threads" abstract-check
 step abstract_check_bad make THREADS="$threads" abstract-check-bad
 step antenna_strict_bad bash tests/antenna_strict_bad.sh
 step gds_top_rcu_gemv python3 scripts/check_gds_top.py build/rcu_gemv/rcu_gemv.gds rcu_gemv
 step gds_top_rcu_top python3 scripts/check_gds_top.py build/rcu_top/rcu_top.gds rcu_top
-step gds_top_rcu_top_metal python3 scripts/check_gds_top.py build/rcu_top_metal/rcu_top.gds rcu_top
 step gds_top_bad bash tests/check_gds_top_bad.sh
 step cell_report python3 scripts/cell_report.py
-step cell_report_metal make THREADS="$threads" metal-cells
 step area_report make THREADS="$threads" area-report
 wait
 for name in "${background[@]}"; do
