@@ -1,7 +1,7 @@
 # TOP LEVEL
 .PHONY: top-views top-synth top-floorplan top-scan top-pdn top-place top-cts top-route top-eco \
 	top-gds top-signoff top-flat top-check gemv-check top-early top-early-netlist top-picture \
-	top-picture-routed top-picture-spares top-equiv-final top-equiv-bad clean-top top-drc-extra top-cuts top-cuts-bad top-clocks
+	top-picture-routed top-picture-spares top-picture-chains top-equiv-final top-equiv-bad clean-top top-drc-extra top-cuts top-cuts-bad top-clocks
 
 TOP_DIR := $(BUILD)/rcu_top
 TOP_VIEWS := $(TOP_DIR)/views
@@ -201,6 +201,16 @@ top-picture-spares: $(TOP_DIR)/8_eco.odb
 	$(PIN) openroad -no_init -no_splash -threads $(THREADS) -exit flow/rcu_top/spare_picture.tcl \
 	> $(TOP_DIR)/logs/picture_spares.log 2>&1 || { tail -20 $(TOP_DIR)/logs/picture_spares.log; exit 1; }
 	grep '^picture:' $(TOP_DIR)/logs/picture_spares.log
+
+# The final layout with every chain drawn from port to port on a layer of its own, partitions and
+# memories as frames.
+top-picture-chains: $(TOP_DIR)/8_eco.odb
+	mkdir -p $(TOP_DIR)/logs
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(TOP_DIR)/8_eco.def LAYOUT_PNG=doc/rcu_top_chains.png LAYOUT_RESOLUTION=2 \
+	LAYOUT_LEFS='$(GEMV_VIEWS_DIR)/rcu_gemv.lef' FLOW_KIT=$(KIT) \
+	$(PIN) openroad -no_init -no_splash -threads $(THREADS) -exit flow/rcu_top/chain_picture.tcl \
+	> $(TOP_DIR)/logs/picture_chains.log 2>&1 || { tail -20 $(TOP_DIR)/logs/picture_chains.log; exit 1; }
+	grep '^picture:' $(TOP_DIR)/logs/picture_chains.log
 
 clean-top:
 	rm -rf $(TOP_DIR)
