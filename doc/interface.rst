@@ -35,9 +35,11 @@ may hold valid low between any two beats, and the unit may hold ready low at any
 high it must stay high, with the data unchanged, until the beat is taken. ``pkt_out_valid`` and
 ``pkt_out_data`` keep to the same rule.
 
-Scan chains: ``scan_in[2p]`` and ``scan_in[2p+1]`` feed the two chains of partition ``p`` (0 to 3),
-``scan_in[9:8]`` the top's two ``core_clk`` chains and ``scan_in[10]`` the top's ``fab_clk`` chain.
-Until the chains are stitched the scan outputs are driven low.
+Scan chains: chain k enters at ``scan_in[k]`` and leaves at ``scan_out[k]``. Chains 0 to 7 run
+through chain k mod 2 of partition k/2 and then through flip-flops of the top, chains 8 and 9 hold
+the rest of the top's ``core_clk`` flip-flops and chain 10 its ``fab_clk`` flip-flops. The
+specification ("Scan chains") gives the lengths. Until the chains are stitched the scan outputs
+are driven low.
 
 Modes
 -----
@@ -119,8 +121,8 @@ bits     status
 [14]     bad command (error report)
 [15]     aborted: the packet was cut by a core reset and completed with zero words
 [16]     committed: the step's new state was written
-[17]     ``alarm`` as it stands after this packet's step; set in every error report and,
-         from release 1.4, in every step result with bit 13
+[17]     ``alarm`` as it stands after this packet's step; set in every error report and in
+         every step result with bit 13
 =======  ===========================================================================
 
 A step result carries the h values that the state holds for its track after the step, read back
@@ -154,8 +156,7 @@ valid bit with its last beat.
 
 A step that arrives while weights, checksums or scales have not been loaded since the last core reset
 is not run. The step result of such a not-configured step has the not-configured status bit and no
-committed bit, and from release 1.4 the step also sets ``alarm`` (see "Bad commands and the
-alarm"). A track whose valid bit is clear reads as h = 0 and c = 0, in a step, an unload and a step
+committed bit, and the step also sets ``alarm`` (see "Bad commands and the alarm"). A track whose valid bit is clear reads as h = 0 and c = 0, in a step, an unload and a step
 result. The weight, checksum and state memories keep their contents through a reset, but they are
 only trusted once loaded again. Partial loads are allowed, and words not loaded hold what was there.
 
@@ -166,15 +167,13 @@ Bad commands and the alarm
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A corrupted command stream is reported on ``alarm`` as well as by the error report, because the
-report travels on the output stream, which may itself be broken. Releases before 1.2 reported a bad
-command only by its error report, with status bit 17 clear, and left ``alarm`` unchanged.
-
-From release 1.4 the header of a not-configured step (a good step header, opcode 0x7 and length 8,
-that the decoder takes while the unit is not configured) sets ``alarm`` in the same way. The step is
-not run, so its track keeps the old state while the host takes it as updated, and the step result
-is the only other sign of that. Releases before 1.4 reported such a step only by status bit 13 and
-left ``alarm`` as it was. In the rules below, an alarm header is a bad header or the header of a
-not-configured step.
+report travels on the output stream, which may itself be broken. The header of a not-configured
+step (a good step header, opcode 0x7 and length 8, that the decoder takes while the unit is not
+configured) sets ``alarm`` in the same way. Such a step is not run, so its track keeps the old state
+while the host takes it as updated, and the step result is the only other sign of that. Releases
+before 1.2 left ``alarm`` unchanged on a bad command, and releases before 1.4 on a not-configured
+step, which was reported only by status bit 13. In the rules below, an alarm header is a bad
+header or the header of a not-configured step.
 
 * The decoder takes a header from the input FIFO on a core clock edge T when it is waiting for a
   header. If it is an alarm header, ``alarm`` is set on edge T + 1 and is high at the port from

@@ -78,16 +78,20 @@ Top
   configuration, hands state unloads and bad commands to the encoder, and writes the x half of the
   vector buffer for steps. A bad header sets the registered ``bad`` flag as it is taken, and the
   decoder drives ``bad_command`` high while it holds that header (states ``WAIT_TURN`` and
-  ``TAKE_PAYLOAD``). The status of a bad command's error report has bit 14 and bit 17 set.
+  ``TAKE_PAYLOAD``). In the same states it drives ``unconfigured_step`` high while the held opcode
+  is a step (0x7) and ``configured`` is low. The status of a bad command's error report has bit 14
+  and bit 17 set, and the result of a not-configured step has bit 13 and bit 17 set.
 * Configuration registers. They hold the cell type, the shadow tolerance, the three loaded flags,
-  the scale table, the track valid bits and the sticky ``alarm``. The alarm is set by a failed
-  step's commit decision or by ``bad_command``, and a set wins over an alarm clear in the same
-  cycle. Because ``bad_command`` comes from registers, ``alarm`` rises one edge after the decoder
-  takes the bad header. A set taken from the header beat itself would add a path from the input
-  FIFO's read data to the alarm register. Releases before 1.2 set ``alarm`` only on a failed step,
-  and release 1.2 added the bad-command set as a change on release 1.1's routed layout (release
-  list, "1.2"). From release 1.4 the alarm is also set while the decoder holds the header of a
-  not-configured step (section "Release 1.4: alarm on a not-configured step").
+  the scale table, the track valid bits and the sticky ``alarm``. ``configured`` is the AND of the
+  three loaded flags. The alarm is set by a failed step's commit decision, by ``bad_command`` or by
+  ``unconfigured_step``, and a set wins over an alarm clear in the same cycle. Both decoder terms
+  come from registers, so ``alarm`` rises one edge after the decoder takes the header. A set taken
+  from the header beat itself would add a path from the input FIFO's read data to the alarm
+  register. The terms do not wait for the packet's turn, because a not-configured step waits for an
+  idle unit, which back-pressure on ``pkt_out`` can hold off without limit. Loads queue behind the
+  held header, so ``configured`` cannot change under it. A bad header already sets the alarm in the
+  same states, so ``unconfigured_step`` need not exclude it. Releases before 1.4 reported a
+  not-configured step only by status bit 13 and left ``alarm`` as it was (release list).
 * Vector buffer of 128 x 8 bits. The x half is written for the next step from column 64 of the last
   block of the step in flight, and the h half is filled from the state memory in the first 16 cycles of
   a step's first block.
@@ -306,8 +310,8 @@ the read port.
 
 Explicit clock gates (IHP ``sg13g2_slgcp_1``, sky130 ``sky130_fd_sc_hd__sdlclkp_1``, test enable on
 ``scan_en``) gate the drain registers, the vector buffer, the two cell-update buffers, the scale table and
-the FIFO storage. Every flip-flop is scanned, with chains per clock domain: two in each partition, two
-``core_clk`` chains and one ``fab_clk`` chain in the top.
+the FIFO storage. Every flip-flop is scanned, in eleven chains of one clock each, and each partition
+chain continues through flip-flops of the top (section "Scan chains").
 
 Sizes
 -----
@@ -507,6 +511,65 @@ allows. The hub alone, between the partitions' pin edges and less the memories a
 has 965,459 um2, and the placer fills it to about 52% and takes the rest of the cells into the
 strip (review case A2).
 
+Scan chains
+-----------
+
+Every flip-flop is scanned, and each of the eleven chains shifts on one clock. Tester time is set by
+the longest chain, so the ten ``core_clk`` chains are balanced. Each partition has two chains of 787
+flip-flops, stitched in its own layout. Chain k (0 to 7) enters at ``scan_in[k]``, runs through
+chain k mod 2 of partition ``g_partition[k/2]`` and then through a segment of the top's
+``core_clk`` flip-flops to ``scan_out[k]``. Chains 8 and 9 hold the rest of the top's ``core_clk``
+flip-flops, and chain 10 holds every ``fab_clk`` flip-flop.
+
+The lengths follow from the flip-flop counts of the database:
+
+======================================================  ==========
+flip-flops                                              count
+======================================================  ==========
+``core_clk``, in the eight partition chains (8 x 787)   6,296
+``core_clk``, in the top (43 spare among them)          5,978
+``core_clk``, all, over ten chains                      12,274
+``fab_clk``, in the top (4 spare among them)            655
+======================================================  ==========
+
+12,274 over ten chains is 1,227.4, so every ``core_clk`` chain holds 1,227 or 1,228 flip-flops, and
+exactly four of them hold 1,228. A segment behind a partition chain then holds 440 or 441.
+
+=====  ===============  ================  ============  ======================  =========  ===========  ==============
+chain  scan input       scan output       clock         partition chain         partition  top          total
+=====  ===============  ================  ============  ======================  =========  ===========  ==============
+0      ``scan_in[0]``   ``scan_out[0]``   ``core_clk``  ``g_partition[0]``, 0   787        440 or 441   1,227 or 1,228
+1      ``scan_in[1]``   ``scan_out[1]``   ``core_clk``  ``g_partition[0]``, 1   787        440 or 441   1,227 or 1,228
+2      ``scan_in[2]``   ``scan_out[2]``   ``core_clk``  ``g_partition[1]``, 0   787        440 or 441   1,227 or 1,228
+3      ``scan_in[3]``   ``scan_out[3]``   ``core_clk``  ``g_partition[1]``, 1   787        440 or 441   1,227 or 1,228
+4      ``scan_in[4]``   ``scan_out[4]``   ``core_clk``  ``g_partition[2]``, 0   787        440 or 441   1,227 or 1,228
+5      ``scan_in[5]``   ``scan_out[5]``   ``core_clk``  ``g_partition[2]``, 1   787        440 or 441   1,227 or 1,228
+6      ``scan_in[6]``   ``scan_out[6]``   ``core_clk``  ``g_partition[3]``, 0   787        440 or 441   1,227 or 1,228
+7      ``scan_in[7]``   ``scan_out[7]``   ``core_clk``  ``g_partition[3]``, 1   787        440 or 441   1,227 or 1,228
+8      ``scan_in[8]``   ``scan_out[8]``   ``core_clk``  none                    0          about 1,227  1,227 or 1,228
+9      ``scan_in[9]``   ``scan_out[9]``   ``core_clk``  none                    0          about 1,227  1,227 or 1,228
+10     ``scan_in[10]``  ``scan_out[10]``  ``fab_clk``   none                    0          655          655
+=====  ===============  ================  ============  ======================  =========  ===========  ==============
+
+The table gives the rule. The stitcher sets each chain's exact count from the flip-flops that it
+finds in the database, and the run record of each layout gives the counts. A pattern load or unload
+takes 1,228 shift cycles at most, 49.1 us at 25 MHz. Releases up to 1.4 kept all of the top's
+``core_clk`` flip-flops in chains 8 and 9, 2,989 each, which took 2,989 cycles (119.6 us).
+
+* The stitcher takes each segment's flip-flops by location, the nearest to the partition's scan
+  output first, working towards the chain's scan output, so that no segment wire runs back across
+  the hub.
+* No chain crosses a clock. The spare flip-flops stay in chains of their own clock.
+* The hand-over from a partition's last flip-flop to the first of its segment is a path between two
+  clock trees. No lock-up latch is used. The flow reads the shift constraints with the scan controls
+  free, so its hold repair covers the eight hand-overs, and flat timing in shift mode at the fast
+  corner, with 50 ps of hold uncertainty, reports each of them by name (review case R26). A latch,
+  if one were ever needed, would go in at all eight hand-overs from the first layout, with an
+  allowance in sign-off's structure check and both chain tracers taught to pass it.
+* The eleven scan ports keep the pins, layers and sides that release 1.3 gave them (section
+  "Pins"), so the chip's wiring to the block does not change.
+* The partition is unchanged. Its final DEF, views and GDS equal release 1.0.1's by checksum.
+
 Spare cells
 -----------
 
@@ -626,9 +689,9 @@ Q          ``spare_<cluster>_q``, which the stitcher takes to the next scan inpu
 * The reset net is found by query as the scan-bypass multiplexer that reads both the reset port and
   the synchronizer's output (``u_reset.u_core_core.q`` or ``u_reset.u_fab_fab.q``). The insertion
   stops unless it finds exactly one.
-* The stitcher puts each spare flip-flop into a chain of its clock, chains 8 and 9 for ``core_clk``
-  and chain 10 for ``fab_clk``. A flip-flop whose D comes from a tie cell does not end a chain, so
-  no spare flip-flop drives a scan output.
+* The stitcher puts each spare flip-flop into a chain of its clock, one of chains 0 to 9 for
+  ``core_clk`` and chain 10 for ``fab_clk`` (section "Scan chains"). A flip-flop whose D comes from
+  a tie cell does not end a chain, so no spare flip-flop drives a scan output.
 * The spare flip-flops are not marked dont-touch, because the clock-tree builder refuses
   dont-touch sinks. The clock trees, the reset and ``scan_en`` buffering and the chain lengths
   include them.
@@ -718,177 +781,41 @@ Changes from the plan
 * Area. The plan estimated about 190 um2 of cells a cluster and 0.66% of the free core. The cells as
   built take 228.6 um2 a cluster and 0.75% of the free core.
 
-Release 1.4: alarm on a not-configured step
--------------------------------------------
+Release 1.4 and its merge
+-------------------------
 
-Release 1.4 makes a not-configured step set ``alarm`` (interface note, "Bad commands and the
-alarm"). Such a step is not run, so its track keeps the old state while the host takes it as
-updated, and the radar tracker's safety concept counts that as a fault. Before release 1.4 the step
-was reported only by status bit 13 of its result and left ``alarm`` as it was.
+Release 1.4 was the first fix after the tape-out of release 1.3, made in metal and vias only on
+release 1.3's routed top (commit ``8efe1cf``, run ``clean_1_4``). It added the not-configured step
+to the alarm's set term. Because synthesis keeps only register names, the term was built from the
+decoder's state and opcode registers and the three loaded flags, with seven spare gates of clusters
+22 and 25. Only the 22 changed nets were routed, on Metal1 to Metal3 with every other net held, so
+the fix changed five masks (Metal1, Via1, Metal2, Via2 and Metal3). The RTL, model and bench changes
+stood as patches applied to a copy, so that the tree still rebuilt release 1.3, and the rebuilt top
+was checked against the checksums of release 1.3's top from run ``clean_1_3``
+(``runs/rcu_top_1_3.sha256``, which stays as a record).
 
-This is the first fix after the tape-out of release 1.3. We make it in metal and vias only, on
-release 1.3's routed top and its spare cells, with release 1.3's partition unchanged, so that the
-next tape-out re-spins only the masks that the fix touches.
+The merge (commit ``ece35bd``) applied those patches to the tree: RTL, model, model tests, bench,
+case generator and cases. The term is now part of the alarm rule (section "Top") and is
+synthesized with the rest of the top, so every spare cell of a new top layout is free. Release
+1.4's bench is the locked bench. The fix stage left the tree, with its own sign-off configuration,
+the check of the rebuilt top against release 1.3's checksums and the own checks that ran on the
+fixed top. ``make signoff`` signs off the partition and the top, and the hand-off views come from
+the top's own layout. The fix stage is kept in release 1.4's commit ``8efe1cf``, and commit
+``404494b``, the last before the merge, also holds its picture (``doc/rcu_top_metal_fix.png``).
 
-Logic
-~~~~~
+What release 1.4 found still holds for the next metal fix:
 
-* The alarm register's set condition gains one term. It is high while the decoder holds a header
-  (its state is not ``TAKE_HEADER``), the held opcode is a step (0x7) and ``configured`` is low. A
-  bad header already sets the alarm in those states, so the term need not exclude it.
-* The term does not wait for the step's turn. A not-configured step waits for an idle unit, and
-  back-pressure on ``pkt_out`` can hold that off without limit. The configuration cannot change
-  while the decoder holds the header, because loads queue behind it, so the term may read
-  ``configured`` as it stands in every cycle of the hold.
-* No register, port, memory, clock or scan chain is added, removed or renamed. The alarm register
-  keeps its clock, reset, scan connections and output net, so the port timing of ``alarm`` is
-  unchanged.
-* The RTL, model, model tests, bench, case generator and cases change only as patches in
-  ``eco/not_configured_alarm/``, which ``make metal-src`` applies to a copy in
-  ``build/rcu_top_metal/src``. The tree stays release 1.3's, so make still rebuilds release 1.3
-  from it and the sign-off command's ``lock`` check passes.
-* The copy's bench adds two sections to the run ``bad_command`` rather than a new run, because the
-  sign-off command takes at most 12 bench runs. In the first, a state unload (which runs on an
-  unconfigured unit) is held by ``pkt_out_ready`` low and a not-configured step follows it, and the
-  timed check requires ``alarm`` by edge 6 after the step's header. In the second, a fabric reset
-  cuts a not-configured step's payload, and ``alarm`` must stay set.
-
-Base
-~~~~
-
-The new masks must fit the base layers of the release 1.3 tape-out, not only those of a rebuild.
-A rebuild can differ from the tape-out (another thread count, a tool update, a placement
-tie-break), and the fix would then be metal-only against the wrong base while sign-off still
-passed.
-
-* Release 1.3's top DEF, netlist and GDS are recorded by checksum in ``runs/rcu_top_1_3.sha256``,
-  from the release run ``clean_1_3``. The GDS is summed without its header dates, because the GDS
-  writer stamps the date.
-* ``make signoff`` checks the rebuilt top against that list before the fix stage and stops on any
-  difference. A bad case with one changed byte must stop it.
-* The fix stage and its ``[frozen]`` table start from that checked database.
-
-Gates
-~~~~~
-
-Synthesis keeps only register names, so the term is built from registers. The fix is stage 9 of
-the top's flow (``flow/rcu_top/metal_fix.tcl``, output ``9_metal``). It finds these registers by
-query on the checked database. ``configured`` is the AND of the three loaded flags.
-
-============================================  ===============================================
-register                                      role
-============================================  ===============================================
-``u_decoder.state[1:0]``                      a header is held (state not 0, ``TAKE_HEADER``)
-``u_decoder.opcode[3:0]``                     the held opcode is 0x7
-``u_config.weights_loaded``                   weights loaded
-``u_config.checksums_loaded``                 checksums loaded
-``u_config.scales_loaded``                    scales loaded
-``u_config.alarm``                            its D pin moves to gate 7
-============================================  ===============================================
-
-The term takes seven gates. Cells are named by their labels in the cluster table (section "Spare
-cells").
-
-====  =====  ============================================================  =============================
-gate  cell   inputs                                                        output
-====  =====  ============================================================  =============================
-1     nand   A ``opcode[2]``, B ``opcode[1]``                              NOT (opcode[2] AND opcode[1])
-2     nor    A ``opcode[3]``, B gate 1                                     high for opcode 0x6 or 0x7
-3     oai    A1 and A2 gate 2, B1 ``opcode[0]``                            low for opcode 0x7
-4     mux    A0 tied low, A1 ``weights_loaded``, S ``checksums_loaded``    weights and checksums loaded
-5     aoi    A1 gate 4, A2 ``scales_loaded``, B1 gate 3                    high for opcode 0x7 while
-                                                                           not configured
-6     oai    A1 ``state[0]``, A2 ``state[1]``, B1 gate 5                   low while the term holds
-7     mux    A0 tied high, A1 the old D net, S gate 6                      the old D, or 1 while the
-                                                                           term holds
-====  =====  ============================================================  =============================
-
-* A cluster has one mux, one oai and one aoi, so the term needs two clusters. Gates 1 to 4 go into
-  the decode cluster, the one nearest the opcode and loaded-flag registers, and gates 5 to 7 into
-  the alarm cluster, the one nearest the state registers, the alarm register and the decode
-  cluster. Gate 3 takes both A inputs from gate 2, so that it needs no tie.
-* Cluster 19 is nearer than the cluster that the stage takes, but its aoi output lies under a
-  Metal2 wire of another net, and the router could reach it only through a short. The stage leaves
-  that cluster out.
-* Inputs that the term does not use stay on their tie nets. Gate 7's A0 moves from ``low0`` to
-  ``high0``, which keeps the nand's two inputs. No tie net is left without a load.
-* Nine register nets gain one load each. They drive 2 to 7 loads today, so all stay within the
-  fanout limit of 8.
-* A spare buffer goes on any register wire longer than 400 um to its gate, and a spare delay cell
-  in front of the alarm register's D pin on a hold slack under 0.1 ns at the fast corner (placement
-  estimate). Neither is needed at the chosen clusters.
-* No new net is driven by a partition output, so no spare diode is needed.
-
-The changed nets are counted as follows. The run will set the exact number.
-
-========================================================================  ========
-nets                                                                      count
-========================================================================  ========
-new, the outputs of gates 1 to 7                                          7
-register nets that gain a load                                            9
-the alarm register's old D net, which moves to gate 7                     1
-tie nets ``low0`` and ``high0`` of both clusters, ``low1`` of the first   5
-all                                                                       about 22
-========================================================================  ========
-
-Routing
-~~~~~~~
-
-* Only the changed nets are routed, on Metal1 to Metal3 with Via1 and Via2. The router runs in a
-  session that holds every other net as fixed wiring.
-* A net that gains a load keeps its old wiring, and only the new branch is routed, because two of
-  those nets (``opcode[0]`` and ``opcode[3]``) use Metal4 today.
-* Via3 and every layer above it keep release 1.3's wires, vias and fill. The fix therefore
-  re-spins five masks: Metal1, Via1, Metal2, Via2 and Metal3. Clock and power wiring are unchanged.
-* Note that a branch which joins the old wiring of ``opcode[0]`` or ``opcode[3]`` on a piece that
-  reaches the register only through Metal4 sees no driver until Metal4 is made. The strict antenna
-  deck counts that piece against the new gate input.
-
-Sign-off
-~~~~~~~~
-
-The fix has its own configuration, ``signoff/rcu_top_metal.toml`` (level ``rcu_top_metal``), with
-the top's locked limits and supply file and the patched copy's design and bench. Its ``[frozen]``
-table starts from the checked release 1.3 DEF and keeps the ports, pins, pin order, outline,
-placement, clock tree and base layers, and the wires, vias and fill of every layer from Via3 up
-(Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2).
-
-=================  =====  =============================================================
-goal               limit  reason
-=================  =====  =============================================================
-``cells_added``    0      the term uses spare cells only
-``cells_removed``  0      spare and fill cells stay
-``cells_moved``    0      the placement is frozen
-``cells_resized``  0      a cell of another size needs new base layers
-``nets_rerouted``  40     about 22 changed nets, with room for a spare buffer or delay
-                          cell and its nets
-=================  =====  =============================================================
-
-* Sign-off's equivalence compares the fixed netlist with the patched RTL's synthesis. The
-  project's own proof (``make metal-equiv``) compares it with the patched RTL, and release 1.3's
-  top must fail that proof (``make metal-equiv-bad``).
-* Every own check of release 1.3 runs on the fixed top as well, each with its bad cases: flat
-  timing in both modes at both corners, the IR-drop sum, the floorplan check, scan shift, the
-  scan-mode reset check, the four-state reset check and the kits' trace comparison on the patched
-  copy, the strict antenna deck, the check for one top cell in the GDS, the size report, the hub
-  cut count, and the hand-off and abstract checks.
-* The floorplan check reads the fix's list of used spare cells and nets
-  (``build/rcu_top_metal/reports/fix_list.txt``, written by the fix stage). Its item ``fix list``
-  requires every listed cell to be a spare cell of the listed master with every signal pin on the
-  listed net, and every net at a moved pin to be listed. Listed cells are left out of ``spare
-  ties`` and ``spare outputs``, and every other spare cell must still meet release 1.3's rules
-  (section "Spare cells"). Its bad case leaves one used cell off the list and must fail ``spare
-  outputs`` by name. The size report counts the listed cells in a class ``spare used``.
-* The fix stage's splice of the new wires fails on a new wire or via on Via3 or above, on a change
-  to a net that the list does not name and on a branch net whose old wires changed
-  (``tests/metal_splice_bad.sh``), and the stage reads the result back and fails on any design rule
-  violation of the router's check over the fix's area, an antenna violation, a broken slew,
-  capacitance or fanout limit, or a negative slack through the term.
-* The kit's extra DRC rules run once on the fixed GDS.
-
-``make signoff`` rebuilds the partition and release 1.3's top from the tree, checks the top against
-its checksums, applies the fix and signs off the partition, release 1.3's top and the fixed top.
-``make release`` applies the release bars to all three. The hand-off views are the fixed top's.
+* A spare gate's open output can end up under a Metal2 wire of another net, where the router can
+  reach it only through a short. The aoi output of cluster 19 in release 1.3's layout was one.
+* A net that gains a load keeps its old wiring, and only the new branch is routed, because the old
+  wiring may use Metal4 or above. A branch that joins the old wiring on a piece that reaches the
+  driver only through Metal4 sees no driver until Metal4 is made, and the strict antenna deck counts
+  that piece against the new gate input.
+* The parts of the fix stage that do not depend on the change stay as a library:
+  ``flow/rcu_top/metal_route.tcl`` routes listed nets on Metal1 to Metal3 with every other net held,
+  ``flow/rcu_top/metal_splice.py`` splices the new wires into a DEF and fails on a new wire or via on
+  Via3 or above, and ``scripts/check_floorplan.py --fix-list`` holds the used spare cells to a list
+  of cells and nets (integration notes, "Metal-only fixes").
 
 Constraints
 -----------
@@ -942,7 +869,8 @@ bench run                content
                          of a transfer on both streams, followed by the probe case
 ``scan_mode``            traffic and resets with ``scan_mode`` = 1 and ``scan_en`` = 0, with the
                          ready and valid outputs checked at each reset
-``bad_command``          the alarm of bad commands (review cases R13 to R16)
+``bad_command``          the alarm of bad commands and not-configured steps (review cases R13
+                         to R16 and R24)
 =======================  =======================================================================
 
 The ``checks`` run expects ``alarm`` after each of its bad commands. The ``bad_command`` run holds
@@ -950,9 +878,11 @@ every bad-command scenario in one run, because the sign-off command takes at mos
 sections, in order, are a step header of length 2,056 followed by silence, the same header cut by a
 fabric reset, each reset alone and both together in a bad command's payload, a configuration of the
 wrong length on an unconfigured and on a configured unit, a bad header behind a result held by
-``pkt_out_ready``, an alarm clear followed at once by an all-zero beat, and a bad header while a step
-is in flight. A timed check samples ``alarm`` a given number of core edges after the last beat taken
-on ``pkt_in`` and fails unless it has risen by edge 6. Where the interface note leaves a step's
+``pkt_out_ready``, an alarm clear followed at once by an all-zero beat, a bad header while a step
+is in flight, a not-configured step behind a state unload whose result is held by ``pkt_out_ready``,
+and the same step cut in its payload by a fabric reset and then by a core reset. A timed check
+samples ``alarm`` a given number of core edges after the last beat taken on ``pkt_in`` and fails
+unless it has risen by edge 6. Where the interface note leaves a step's
 status bit 17 free, the expected trailer marks that bit as not compared.
 
 The step latency is measured from the header taken on ``pkt_in`` to the result header taken on
@@ -1020,6 +950,3 @@ script                          checks
 Each was seen to fail on a bad input. All but flat timing keep a bad-input script beside them;
 flat timing failed on hold with the placed top's netlist (run record of the top's route). The
 reference model has its own tests.
-
-From release 1.4 these scripts run on the fixed top as well, and ``make signoff`` adds the checks of
-the fix (section "Release 1.4: alarm on a not-configured step").
