@@ -5,20 +5,19 @@ The recurrent cell unit reaches the chip as one hard block, ``rcu_top``, built f
 holds the four hardened ``rcu_gemv`` partitions, the hub with the packet interface, nonlinearity
 lane and cell update, and the four state memories. It has one supply domain and two asynchronous
 clocks. The behaviour at the ports is given in the Solsona-RCU interface note, and this note covers
-what the chip needs to place, feed, clock, reset and test the block. From release 1.2 ``alarm`` also
-rises on a bad command in the input stream (interface note, "Bad commands and the alarm"), so the
-chip's safety logic sees a corrupted command stream without reading the output stream. From
-release 1.4 it also rises on a step that finds the unit not configured.
+what the chip needs to place, feed, clock, reset and test the block. Besides a failed check,
+``alarm`` rises on a bad command in the input stream and on a step that finds the unit not
+configured (interface note, "Bad commands and the alarm"), so the chip's safety logic sees a
+corrupted command stream without reading the output stream.
 
-The block handed off is the release 1.4 top: release 1.3's top with a fix made in metal and vias
-only, from its spare cells. Its cells, pins, clock tree, supply grid and every layer from Via3 up
-are release 1.3's exactly, so the figures of run ``clean_1_3`` (``runs/runs.csv``, commit
-``341dcaf``) for placement, pins, grid, clocks, IR drop and power stand for it, and run
-``clean_1_4`` (commit ``8efe1cf``, release 1.4) gave the same figures for the rebuilt release 1.3
-top and for the fixed top. Where the fix moved a figure, the table says so and gives run
-``clean_1_4``'s. The partition equals release 1.0.1's. Each table names its source, so that a later run can replace it as a whole. Power and IR
-drop are estimates. They are computed at the typical corner only, with the memories and partitions
-as black boxes that draw the power of their own Liberty views and runs.
+The block that this tree builds is the top for the next full-mask tape-out: release 1.4's logic,
+merged into the RTL, in a new layout of the top with balanced scan chains around the released
+partition. Its layout has no recorded run yet. Until it has, the figures below are those of run
+``clean_1_3`` (``runs/runs.csv``, commit ``341dcaf``), release 1.3's top on the same floorplan,
+whose cells, pins, clock tree and grid release 1.4 kept exactly. Each table names its source, so
+that a later run can replace it as a whole. The partition equals release 1.0.1's. Power and IR drop
+are estimates. They are computed at the typical corner only, with the memories and partitions as
+black boxes that draw the power of their own Liberty views and runs.
 
 The block
 ---------
@@ -48,9 +47,9 @@ Every signal pin lies at the die edge. West pins are 0.72 um deep and 0.20 um wi
 0.20 um wide and 0.72 um deep. On the west edge, Metal3 and Metal5 pins are stacked at the same
 heights. The pitch is the smallest spacing of pins on one layer, and gaps within a group are
 irregular. Positions are pin centres in the final layout of run ``clean_1_3``
-(``build/rcu_top/8_eco.def``). The new layout moved ``alarm``, the scan control pins, the middle
-scan group and all but four of the packet pins. The clock and reset pins and the scan pins at the
-hub's west and east ends keep the positions of release 1.2.
+(``build/rcu_top/8_eco.def``). Release 1.3's layout moved ``alarm``, the scan control pins, the
+middle scan group and all but four of the packet pins. The clock and reset pins and the scan pins
+at the hub's west and east ends keep the positions of release 1.2.
 
 ==============  ===============================================  =====  ==============  =======  ========================
 group           ports                                            edge   layers          pitch    position (um)
@@ -246,16 +245,14 @@ The resets get no hold or removal check, because their release is retimed inside
 ``scan_en`` and ``scan_mode`` are static in each mode.
 
 The slack of the worst path from or to each port group, in func mode at the slow corner for setup
-and at the fast corner for hold, comes from the sign-off timing of the top in run ``clean_1_3``.
-The fixed top's sign-off in run ``clean_1_4`` gives every port path the same slack to within
-0.1 ps, except those from the alarm register, which moved by up to 3 ps:
+and at the fast corner for hold, comes from the sign-off timing of the top in run ``clean_1_3``:
 
 =================  ======================================  ======================================
 ports              setup (slow)                            hold (fast)
 =================  ======================================  ======================================
 packet inputs      +1.948 ns (``pkt_in_valid``)            +0.133 ns (``pkt_in_data[47]``)
 packet outputs     +2.877 ns (``pkt_out_data[36]``)        +0.252 ns (``pkt_out_data[28]``)
-``alarm``          +3.432 ns (+3.435 ns in release 1.3)    +0.375 ns (+0.374 ns in release 1.3)
+``alarm``          +3.435 ns                               +0.374 ns
 scan inputs        +3.303 ns, shift +26.970 ns             +0.184 ns, shift +0.184 ns
 scan outputs       +3.107 ns, shift +26.774 ns             +0.351 ns, shift +0.351 ns
 =================  ======================================  ======================================
@@ -264,26 +261,48 @@ Scan
 ----
 
 Every flip-flop is scanned, 12,929 in all, in eleven chains of one clock each. The partitions'
-chains are wired in their RTL, and the top's are stitched by location after placement. The 47
-spare flip-flops are stitched with the other flip-flops of their clock. The lengths come from the
-placement logs of the signed-off layouts, and the spare flip-flops of each chain from the final
-netlist.
+chains are stitched in their own layout, and each of them continues at the top through a segment of
+the top's ``core_clk`` flip-flops to its scan output. Chains 8 and 9 hold the rest of the top's
+``core_clk`` flip-flops and chain 10 every ``fab_clk`` flip-flop. The ten ``core_clk`` chains are
+balanced, because the longest chain sets the tester time:
 
-========  ========================  ============  ===========================  ===============
-chain     ports                     clock         flip-flops                   level
-========  ========================  ============  ===========================  ===============
-0, 1      ``scan_in/out[0,1]``      ``core_clk``  787 each                     partition 0
-2, 3      ``scan_in/out[2,3]``      ``core_clk``  787 each                     partition 1
-4, 5      ``scan_in/out[4,5]``      ``core_clk``  787 each                     partition 2
-6, 7      ``scan_in/out[6,7]``      ``core_clk``  787 each                     partition 3
-8, 9      ``scan_in/out[8,9]``      ``core_clk``  2,989 each, 22 and 21 spare  top
-10        ``scan_in/out[10]``       ``fab_clk``   655, 4 spare                 top
-========  ========================  ============  ===========================  ===============
+=====  ===============  ================  ============  ======================  =========  ===========  ==============
+chain  scan input       scan output       clock         partition chain         partition  top          total
+=====  ===============  ================  ============  ======================  =========  ===========  ==============
+0      ``scan_in[0]``   ``scan_out[0]``   ``core_clk``  ``g_partition[0]``, 0   787        440 or 441   1,227 or 1,228
+1      ``scan_in[1]``   ``scan_out[1]``   ``core_clk``  ``g_partition[0]``, 1   787        440 or 441   1,227 or 1,228
+2      ``scan_in[2]``   ``scan_out[2]``   ``core_clk``  ``g_partition[1]``, 0   787        440 or 441   1,227 or 1,228
+3      ``scan_in[3]``   ``scan_out[3]``   ``core_clk``  ``g_partition[1]``, 1   787        440 or 441   1,227 or 1,228
+4      ``scan_in[4]``   ``scan_out[4]``   ``core_clk``  ``g_partition[2]``, 0   787        440 or 441   1,227 or 1,228
+5      ``scan_in[5]``   ``scan_out[5]``   ``core_clk``  ``g_partition[2]``, 1   787        440 or 441   1,227 or 1,228
+6      ``scan_in[6]``   ``scan_out[6]``   ``core_clk``  ``g_partition[3]``, 0   787        440 or 441   1,227 or 1,228
+7      ``scan_in[7]``   ``scan_out[7]``   ``core_clk``  ``g_partition[3]``, 1   787        440 or 441   1,227 or 1,228
+8      ``scan_in[8]``   ``scan_out[8]``   ``core_clk``  none                    0          about 1,227  1,227 or 1,228
+9      ``scan_in[9]``   ``scan_out[9]``   ``core_clk``  none                    0          about 1,227  1,227 or 1,228
+10     ``scan_in[10]``  ``scan_out[10]``  ``fab_clk``   none                    0          655          655
+=====  ===============  ================  ============  ======================  =========  ===========  ==============
 
-Shift runs with ``scan_mode`` = 1, ``scan_en`` = 1 and both clocks at 40 ns (25 MHz). The longest
-chain takes 2,989 cycles (119.6 us) to load. ``scan_en`` is also the test enable of the clock gates,
-and ``scan_mode`` = 1 bypasses the four reset synchronizers, so that the reset ports reach every
-register directly. To reset the block in scan mode:
+The table gives the design rule, derived in the specification ("Scan chains"): 12,274 ``core_clk``
+flip-flops (6,296 in the partitions, 5,978 in the top with 43 spare ones among them) over ten
+chains, so that each holds 1,227 or 1,228. The stitcher sets each chain's exact count from the
+flip-flops in the database, and the run record of the layout gives the counts that the test
+program must use. A pattern load or unload takes at most 1,228 shift cycles, 49.1 us at 25 MHz.
+Releases up to 1.4 kept the top's ``core_clk`` flip-flops in chains 8 and 9 alone, 2,989 each,
+which took 2,989 cycles (119.6 us).
+
+* The top's segment of a chain takes its flip-flops by location, from the partition's scan output
+  towards the chain's scan output.
+* No chain crosses a clock, and the spare flip-flops are stitched into chains of their own clock.
+* The hand-over from a partition's last flip-flop to the top's first is a path between two clock
+  trees. It has no lock-up latch. The flow's hold repair covers the eight hand-overs, and flat
+  timing in shift mode at the fast corner reports each of them by name.
+* The pins, layers and sides of the eleven scan ports stay as release 1.3 placed them (see "Pin
+  map"). The partition is unchanged, equal to release 1.0.1 by checksum.
+
+Shift runs with ``scan_mode`` = 1, ``scan_en`` = 1 and both clocks at 40 ns (25 MHz). ``scan_en``
+is also the test enable of the clock gates, and ``scan_mode`` = 1 bypasses the four reset
+synchronizers, so that the reset ports reach every register directly. To reset the block in scan
+mode:
 
 1. Set ``scan_mode`` = 1 and ``scan_en`` = 0.
 2. Assert both resets.
@@ -293,7 +312,7 @@ register directly. To reset the block in scan mode:
 
 Capture cycles (``scan_mode`` = 1, ``scan_en`` = 0) have no mode of their own in the constraints.
 They run the functional paths, which are signed off at 8.333 ns and 10 ns. ``tests/scan_shift.sh``
-shifted a pattern through all 11 chains of the placed netlists in simulation.
+shifts a pattern through all 11 chains of the netlists in simulation.
 ``tests/scan_reset.sh`` runs this reset procedure on the final netlists from unknown, random and
 all-ones registers, unloads the chains and finds every register that the RTL resets at its reset
 value and every spare flip-flop at 0, with ``pkt_in_ready``, ``pkt_out_valid`` and ``alarm`` low.
@@ -366,33 +385,14 @@ diode      ``sg13g2_antennanp``      2      pin open
 
 ``low0`` and ``high0`` carry 8 loads each and ``low1`` carries 5. Each spare flip-flop has its
 clock on a free-running leaf of its area's clock tree, its reset on that clock's reset after the
-scan bypass and its scan enable on ``scan_en``, and it sits in a chain of its clock (chains 8 and 9
-for ``core_clk``, chain 10 for ``fab_clk``). The flip-flops of clusters 28, 33, 35 and 41, in the
-strip west of the hub, are on ``fab_clk``, and the other 43 on ``core_clk``. With D tied low, a
-spare flip-flop holds 0 after reset.
+scan bypass and its scan enable on ``scan_en``, and it sits in a chain of its clock (one of chains
+0 to 9 for ``core_clk``, chain 10 for ``fab_clk``). In run ``clean_1_3`` the flip-flops of clusters
+28, 33, 35 and 41, in the strip west of the hub, are on ``fab_clk``, and the other 43 on
+``core_clk``. With D tied low, a spare flip-flop holds 0 after reset.
 
-Cells used by release 1.4
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.4's fix (the alarm of a not-configured step, specification section "Release 1.4: alarm
-on a not-configured step") uses seven spare gates of two clusters. Every other cluster is as
-release 1.3 left it. The fix's list of used cells and nets is written by the fix stage
-(``build/rcu_top_metal/reports/fix_list.txt``), and the floorplan check holds the fixed top to it.
-
-=======  =================================  ==============================================  ==========================
-cluster  used                               spare logic cells left                          tie nets after the fix
-=======  =================================  ==============================================  ==========================
-22       ``nand_0``, ``nor_0``, ``oai_0``,  flop, delay, xor, buffer, aoi, 3 inverters      ``low0`` 6, ``high0`` 3,
-         ``mux_0``                                                                          ``low1`` 3 loads
-25       ``aoi_0``, ``oai_0``, ``mux_0``    flop, delay, xor, buffer, nand, nor,            ``low0`` 5, ``high0`` 3,
-                                            3 inverters                                     ``low1`` 5 loads
-others   none                               all 12                                          as above
-=======  =================================  ==============================================  ==========================
-
-After release 1.4, 557 spare logic cells are left in 47 clusters, and every site of the top still
-lies within 200 um of a cluster, because no cluster is gone. The fix stage found that the a21oi
-output of cluster 19 lies under a Metal2 wire of another net, where the router could reach it only
-through a short, so a later fix should take that cell from another cluster.
+Every spare cell of the top is free. Release 1.4 used seven spare gates of release 1.3's layout for
+its fix, and the merge put that change into the RTL, so the top that this tree builds has it in
+its synthesized logic.
 
 Names
 ~~~~~
@@ -431,9 +431,10 @@ is added, moved, resized or removed, and the fill stays.
 * A spare flip-flop is used by changing only its D (off ``low0``) and its Q (new loads beside the
   next scan input, which stays). Its clock, reset, scan enable and place in the chain are kept, so
   the chains keep their order and length. A fix on ``fab_clk`` must use one of the four
-  ``fab_clk`` flip-flops. Note that ``spare_00_flop_0`` is the first register of chain 8, right
-  behind ``scan_in[8]``, so it is one of the ``core_clk`` port registers. A fix that uses it changes
-  a port register's load, and the port timing of "Port budgets" must be checked again.
+  ``fab_clk`` flip-flops. Note that a spare flip-flop that stands first behind a scan input is a
+  port register of its clock (``spare_00_flop_0`` behind ``scan_in[8]`` in run ``clean_1_3``). A
+  fix that uses it changes a port register's load, and the port timing of "Port budgets" must be
+  checked again.
 * A new net that a partition output drives needs an antenna diode at the spare gate's input,
   because the partition's abstract shows no driver behind its pins, and a new diode would need the
   base layers. One of the cluster's two diodes is connected to that net beside the gate.
@@ -446,16 +447,28 @@ check, scan shift through every chain, the four-state reset check, the strict an
 sign-off. The fix writes its list of used cells (each with every signal pin and its net) and of
 changed nets, and the floorplan check takes it: every listed cell must be connected as listed, and
 every other spare cell must still have its inputs on its ties and its output open. A used cell
-left off the list fails the check. Release 1.4 is built so (``flow/rcu_top/metal_fix.tcl``).
+left off the list fails the check.
+
+The parts of release 1.4's fix stage that do not depend on its change are kept for the next fix:
+
+* ``flow/rcu_top/metal_route.tcl`` routes the listed nets on Metal1 to Metal3 in a session that
+  holds every other net as fixed wiring.
+* ``flow/rcu_top/metal_splice.py`` splices the new wires into the start DEF, and fails on a wire or
+  via above Metal3, on a change to a net that the list does not name and on a branch net whose old
+  wires changed.
+* ``scripts/check_floorplan.py --fix-list`` holds the spare cells to the fix's list.
+
+Release 1.4's commit ``8efe1cf`` holds the whole stage, with the seven-gate fix that used them
+(specification, "Release 1.4 and its merge").
 
 Left to the chip
 ----------------
 
 * Metal fill and the density rules. Neither level has fill, and density was not checked.
 * The kit's extra DRC rules at this level are left out of the top's sign-off, which ran 590 rules,
-  while the partition's own run keeps them (862 rules). They were run once on the release 1.3
-  GDS of the top (``make top-drc-extra``, run ``clean_1_3``) and once on the release 1.4 GDS
-  (``make metal-drc-extra``, run ``clean_1_4``): 862 rules, no marker either time.
+  while the partition's own run keeps them (862 rules). ``make top-drc-extra`` runs them on the
+  top's GDS outside sign-off. They found no marker on release 1.3's top (run ``clean_1_3``) or
+  on release 1.4's (run ``clean_1_4``).
 * Antenna rules across the block edge. Each of the 83 inputs has an ``sg13g2_antennanp`` diode
   beside its pin, and the block's antenna check covers only its own wires, so the chip's wires to
   the pins must be checked on the merged layout.
@@ -526,12 +539,12 @@ derate again, the clock-to-output arcs count the derates twice, so an output rea
 at sign-off. ``make handoff-check`` reads the top's abstract, timing views and standalone
 constraints around one instance and compares the slack of every budgeted port, setup at slow and
 hold at fast in both modes, with the top's sign-off run. A view may read at most 50 ps more slack
-than sign-off. In run ``clean_1_4`` the fixed top's views read:
+than sign-off. In run ``clean_1_3`` the top's views read:
 
 ======  =========  =========================================  =========================================
 corner  check      most slack over sign-off                   least slack under sign-off
 ======  =========  =========================================  =========================================
-slow    setup      +0.022 ns (``scan_in[10]``)                -0.661 ns (``pkt_in_data[53]``)
+slow    setup      +0.023 ns (``scan_in[10]``)                -0.661 ns (``pkt_in_data[53]``)
 fast    hold       +0.035 ns (``scan_in[9]``)                 -0.086 ns (``alarm``)
 ======  =========  =========================================  =========================================
 
