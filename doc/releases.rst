@@ -8,9 +8,11 @@ no tag, and the commit names it.
 
 Every release builds from a checkout of its commit, as release 1.0 does. The sign-off command's
 ``lock`` check compares that checkout with the project's current lock, not with the lock of the
-day the release was signed off. From the merge of release 1.2's change into the RTL on, the lock
-holds release 1.2's bench, so the ``lock`` check fails at the commits of releases 1.1 and 1.2. Their
-sign-off stands on the recorded runs ``clean_1_1`` and ``clean_1_2``.
+day the release was signed off. Since the merge of release 1.4's change into the RTL (commit
+``ece35bd``) the lock holds release 1.4's bench, so ``signoff lock`` fails at the commits of every
+earlier release, 1.3 and 1.4 included, whose tree bench is release 1.2's. The sign-off of each
+release stands on the recorded run that its table names: ``clean_signoff`` for 1.0, ``clean_1_0_1``,
+``clean_1_1``, ``clean_1_2``, ``clean_1_3`` and ``clean_1_4``, each with its record in ``runs/``.
 
 1.0
 ---
@@ -250,24 +252,29 @@ release 1.3's, so only the masks of Metal1, Via1, Metal2, Via2 and Metal3 change
 
 What changed:
 
-* The RTL, model, model tests, bench, case generator and cases of the change are patches in
-  ``eco/not_configured_alarm/``, which ``make metal-src`` applies to a copy. The tree stays release
-  1.3's, so ``make`` rebuilds release 1.3 and the ``lock`` check passes. The copy's ``bad_command``
-  run holds the review scenarios of R24.
-* ``make signoff`` holds the rebuilt top to release 1.3's checksums (``runs/rcu_top_1_3.sha256``,
+* The change's RTL, model, model tests, bench, case generator and cases stood as patches applied to
+  a copy, so that the tree still rebuilt release 1.3 and the ``lock`` check passed. The copy's
+  ``bad_command`` run held the review scenarios of R24.
+* ``make signoff`` held the rebuilt top to release 1.3's checksums (``runs/rcu_top_1_3.sha256``,
   from run ``clean_1_3``) before the fix, with a bad case.
-* The fix stage (``flow/rcu_top/metal.mk``) builds the term from seven spare gates of clusters 22
-  and 25, routes only the 22 changed nets on Metal1 to Metal3 with every other net held, keeps the
-  old wires of the nine register nets that gain a load, and writes its list of used cells and
-  nets. The floorplan check holds the layout to that list.
-* ``signoff/rcu_top_metal.toml`` (level ``rcu_top_metal``) freezes ports, pins, pin order, outline,
-  placement, clock tree, base layers and every layer from Via3 up, with goals of no cell changed
-  and at most 40 nets rerouted (22 were). Equivalence with the patched RTL is proved by sign-off
-  and by ``make metal-equiv``; release 1.3's top fails the latter.
-* Every own check of release 1.3 also runs on the fixed top. The hand-off views are the fixed
-  top's. The kit's extra DRC rules found no marker on the fixed GDS (``make metal-drc-extra``).
+* The fix stage built the term from seven spare gates of clusters 22 and 25, routed only the 22
+  changed nets on Metal1 to Metal3 with every other net held, kept the old wires of the nine
+  register nets that gain a load, and wrote its list of used cells and nets. The floorplan check
+  held the layout to that list.
+* The fix had its own sign-off configuration (level ``rcu_top_metal``), which froze ports, pins, pin
+  order, outline, placement, clock tree, base layers and every layer from Via3 up, with goals of no
+  cell changed and at most 40 nets rerouted (22 were). Equivalence with the patched RTL was proved
+  by sign-off and by the project's own proof, which release 1.3's top failed.
+* Every own check of release 1.3 also ran on the fixed top, and the hand-off views were the fixed
+  top's. The kit's extra DRC rules found no marker on the fixed GDS.
 * Timing, IR drop and power are those of release 1.3 to within 3 ps and 0.002 mW: the new paths
   into the alarm register keep +1.465 ns of setup at slow and +0.413 ns of hold at fast.
+
+The merge (commit ``ece35bd``) put the change into the RTL and retired the fix stage, so the tree
+no longer builds the fixed top. Release 1.4's commit ``8efe1cf`` holds the stage: the patches in
+``eco/not_configured_alarm/``, ``flow/rcu_top/metal.mk`` with its scripts,
+``signoff/rcu_top_metal.toml`` and the own checks on the fixed top. Commit ``404494b``, the last
+before the merge, also holds the fix's picture (``doc/rcu_top_metal_fix.png``).
 
 Open at this release:
 
