@@ -173,9 +173,10 @@ typical corner.
 
 The table gives the insertion delay from the clock pin to the registers at the ports and their port
 skew (the largest distance of one port register's arrival from the mean), from the sign-off clock
-check of the top in run ``clean_1_3``. Both modes have the same arrivals. The first register of
-chain 8 is a spare flip-flop (``spare_00_flop_0``), so it counts among the five ``core_clk`` port
-registers.
+check of the top in run ``clean_1_3``. Both modes have the same arrivals. In that layout the first
+register of chain 8 was a spare flip-flop (``spare_00_flop_0``), so it counted among the five
+``core_clk`` port registers. With the balanced chains the last flip-flop of each segment drives a
+scan output, so the new layout adds eight ``core_clk`` port registers.
 
 ==============  ===================  ============  ==========  ==============
 clock           corner               mean arrival  port skew   port registers
