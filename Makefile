@@ -192,10 +192,10 @@ gemv-check-final: $(GEMV_DIR)/8_eco.odb
 	python3 scripts/check_floorplan.py rcu_gemv --def $(GEMV_DIR)/8_eco.def --start $(GEMV_DIR)/4_pdn.def \
 	--lef $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_MACRO_LEF) --settings flow/rcu_gemv/setup.tcl
 
-top-check-final: $(TOP_DIR)/8_eco.odb
+top-check-final: $(TOP_DIR)/8_eco.odb $(GEMV_DIR)/8_eco.def
 	python3 scripts/check_floorplan.py rcu_top --def $(TOP_DIR)/8_eco.def \
 	--lef $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_MACRO_LEF) $(GEMV_VIEWS_DIR)/rcu_gemv.lef \
-	--settings flow/rcu_top/setup.tcl
+	--settings flow/rcu_top/setup.tcl --partition-def $(GEMV_DIR)/8_eco.def
 
 # HAND-OFF
 # Read last, since its rules name the folders and flows of both levels.

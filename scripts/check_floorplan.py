@@ -26,6 +26,7 @@ LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMet
 SUPPLY_NETS = {"VDD", "VSS"}
 WEST_PORTS = ("core_clk", "fab_clk", "core_rst_n", "fab_rst_n", "pkt_in_", "pkt_out_")
 SOUTH_PORTS = ("alarm", "scan_en", "scan_mode", "scan_in", "scan_out")
+BALANCED_CLOCK = "core_clk"    # its chains differ by at most one flip-flop, and none is longer
 EDGES = {(0, -1): "south", (0, 1): "north", (-1, 0): "west", (1, 0): "east"}
 
 # SPARE CELLS OF THE TOP
@@ -538,94 +539,255 @@ def check_layers(report, design, settings, level):
 
 
 # SCAN
-def check_scan(report, design, masters, settings, unstitched):
+class Chain:
+    def __init__(self, start, end):
+        self.start = start
+        self.end = end
+        self.flops = []         # the level's own scan flip-flops, in shift order
+        self.blocks = []        # (instance, scan input pin) of the block chains, in shift order
+        self.block_flops = 0
+        self.clocks = set()     # clock ports of its flip-flops and block chains, None where untraced
+        self.problem = ""
+
+    def length(self):
+        return len(self.flops) + self.block_flops
+
+
+def clock_port(connections, net, known):
+    """The port that a clock net comes from, back through buffers, inverters and clock gates."""
+    passed = []
+    port = None
+    while net is not None and net not in passed:
+        if net in known:
+            port = known[net]
+            break
+        passed.append(net)
+        drivers = connections.drivers(net)
+        if len(drivers) != 1:
+            break
+        instance, pin = drivers[0]
+        master = connections.master(instance)
+        if instance == "PIN":
+            port = pin
+            break
+        if master is None:
+            break
+        if master.is_repeater():
+            net = connections.net_of.get((instance, master.inputs()[0]))
+        elif "GCLK" in master.pins:
+            net = connections.net_of.get((instance, "CLK"))
+        else:
+            break
+    known.update(dict.fromkeys(passed, port))
+    return port
+
+
+def scan_successors(connections, net):
+    """Scan inputs of flip-flops and blocks, and scan output ports, that a net reaches through buffers
+    and inverters."""
+    found = []
+    seen = set()
+    todo = [net]
+    while todo:
+        current = todo.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        for instance, pin in connections.design.nets.get(current, []):
+            if instance == "PIN":
+                if pin.startswith("scan_out"):
+                    found.append(("PIN", pin))
+                continue
+            master = connections.master(instance)
+            if master.is_scan_flop() and pin == "SCD":
+                found.append((instance, pin))
+            elif master.is_block() and pin.startswith("scan_in"):
+                found.append((instance, pin))
+            elif master.is_repeater() and pin in master.inputs():
+                output = connections.net_of.get((instance, master.outputs()[0]))
+                if output:
+                    todo.append(output)
+    return found
+
+
+def trace_chains(connections, starts, ends, block_chains):
+    """Each chain from its scan input port to the first scan output port, through the chains of the
+    blocks, whose length and clock port block_chains gives by index."""
+    chains = []
+    on_chain = {}               # flip-flop: the chain's scan input
+    known = {}                  # clock net: its port
+    for start, end in zip(starts, ends):
+        chain = Chain(start, end)
+        chains.append(chain)
+        net = connections.net_of.get(("PIN", start))
+        if net is None:
+            chain.problem = "its input is not connected"
+        while net is not None:
+            following = scan_successors(connections, net)
+            if len(following) != 1:
+                chain.problem = (f"branches to {len(following)} scan inputs" if following else "ends") + \
+                    f" after {chain.length()} flops"
+                break
+            instance, pin = following[0]
+            if instance == "PIN":
+                if pin != end:
+                    chain.problem = f"reaches {pin} after {chain.length()} flops"
+                break
+            if instance in on_chain or (instance, pin) in chain.blocks:
+                chain.problem = f"meets {instance} a second time"
+                break
+            if pin == "SCD":
+                on_chain[instance] = start
+                chain.flops.append(instance)
+                chain.clocks.add(clock_port(connections, connections.net_of.get((instance, "CLK")), known))
+                net = connections.net_of.get((instance, "Q")) or connections.net_of.get((instance, "Q_N"))
+                continue
+            chain.blocks.append((instance, pin))
+            if block_chains is not None:
+                index = (port_order(pin) or [None])[0]
+                if index not in block_chains:
+                    chain.problem = f"enters {instance} {pin}, which starts no chain of the block"
+                    break
+                length, clock = block_chains[index]
+                chain.block_flops += length
+                chain.clocks.add(clock_port(connections, connections.net_of.get((instance, clock)), known))
+            net = connections.net_of.get((instance, pin.replace("scan_in", "scan_out", 1)))
+    return chains, on_chain
+
+
+def port_order(name):
+    return [int(number) for number in re.findall(r"\d+", name)]
+
+
+def chain_ports(design, settings):
+    """Scan input and output ports of every chain, those of the settings first."""
+    starts = settings.get("scan_in", "").split()
+    ends = settings.get("scan_out", "").split()
+    if not starts or len(starts) != len(ends):
+        return [], []
+    # Chains that the level does not stitch itself run through its blocks, scan_in[i] to scan_out[i].
+    for name in sorted(design.pins, key=port_order):
+        if name.startswith("scan_in[") and name not in starts and name.replace("in", "out", 1) in design.pins:
+            starts.append(name)
+            ends.append(name.replace("in", "out", 1))
+    return starts, ends
+
+
+def block_chains_of(partition, masters):
+    """The chains of a block's own layout, by their scan_in[i] ports."""
+    connections = Connections(partition, masters)
+    starts = sorted((name for name in partition.pins if re.fullmatch(r"scan_in\[\d+\]", name)), key=port_order)
+    ends = [name.replace("scan_in", "scan_out", 1) for name in starts]
+    return trace_chains(connections, starts, ends, {})
+
+
+def check_block_chains(report, partition, masters):
+    """The partition's own chains, read from its layout, as {index: (length, clock port)}."""
+    if partition is None:
+        report.line(False, "partition chains", "no layout of the partition given (--partition-def), so the chains"
+                    " through the partitions cannot be counted")
+        return None
+    chains, on_chain = block_chains_of(partition, masters)
+    wrong = [f"{chain.start} {chain.problem}" for chain in chains if chain.problem]
+    wrong += [f"{chain.start} on {' and '.join(sorted(map(str, chain.clocks)))}" for chain in chains
+              if len(chain.clocks) != 1 or None in chain.clocks]
+    scan_flops = [name for name, (master, *_) in partition.components.items() if masters[master].is_scan_flop()]
+    missing = len(scan_flops) - len(on_chain)
+    if missing:
+        wrong.append(f"{missing} scan flops on no chain")
+    report.line(bool(chains) and not wrong, "partition chains",
+                f"{len(chains)} chains of {' and '.join(str(chain.length()) for chain in chains) or 'no'} flip-flops"
+                f" on {' '.join(sorted({str(clock) for chain in chains for clock in chain.clocks})) or 'no clock'}"
+                + ("; " + "; ".join(wrong[:4]) if wrong else ""))
+    if wrong:
+        return None
+    return {port_order(chain.start)[0]: (chain.length(), next(iter(chain.clocks))) for chain in chains}
+
+
+def check_scan(report, design, masters, settings, unstitched, partition):
     flops = [name for name, (master, *_) in design.components.items() if masters[master].is_flop()]
     plain = [name for name in flops if not masters[design.components[name][0]].is_scan_flop()]
     report.line(bool(flops) and not plain, "scan flops",
                 f"{len(flops) - len(plain)} of {len(flops)} flip-flops are scan flops" + (f" ({plain[0]})" if plain else ""))
 
-    net_of = {}
-    for net, connections in design.nets.items():
-        for key in connections:
-            net_of[key] = net
-
-    def successors(net):
-        """Scan inputs and ports that a net reaches, through buffers and inverters."""
-        found = []
-        seen = set()
-        todo = [net]
-        while todo:
-            current = todo.pop()
-            if current in seen:
-                continue
-            seen.add(current)
-            for instance, pin in design.nets.get(current, []):
-                if instance == "PIN":
-                    if pin.startswith("scan_out"):
-                        found.append(("PIN", pin))
-                    continue
-                master = masters[design.components[instance][0]]
-                if master.is_scan_flop() and pin == "SCD":
-                    found.append((instance, pin))
-                elif master.is_block() and pin.startswith("scan_in"):
-                    found.append((instance, pin))
-                elif master.is_repeater() and pin in master.inputs():
-                    output = net_of.get((instance, master.outputs()[0]))
-                    if output:
-                        todo.append(output)
-        return found
-
-    chains_in = settings.get("scan_in", "").split()
-    chains_out = settings.get("scan_out", "").split()
-    if not chains_in or len(chains_in) != len(chains_out):
+    starts, ends = chain_ports(design, settings)
+    if not starts:
         report.line(False, "scan chains", "flow(scan_in) and flow(scan_out) are missing or differ in length")
         return {}
-    # Chains that the level does not stitch itself run through its blocks, scan_in[i] to scan_out[i].
-    for name in sorted(design.pins, key=lambda pin: [int(n) for n in re.findall(r"\d+", pin)]):
-        if name.startswith("scan_in[") and name not in chains_in and name.replace("in", "out", 1) in design.pins:
-            chains_in.append(name)
-            chains_out.append(name.replace("in", "out", 1))
-    on_chain = {}               # flop: the chain's scan input
-    lengths = []
-    broken = []
-    for start, end in zip(chains_in, chains_out):
-        net = net_of.get(("PIN", start))
-        count = 0
-        blocks = 0
-        problem = "its input is not connected" if net is None else ""
-        while net is not None:
-            following = successors(net)
-            if len(following) != 1:
-                problem = f"branches to {len(following)} scan inputs after {count} flops" if following else \
-                    f"ends after {count} flops"
-                break
-            instance, pin = following[0]
-            if instance == "PIN":
-                if pin != end:
-                    problem = f"reaches {pin} after {count} flops"
-                break
-            if instance in on_chain:
-                problem = f"meets {instance} a second time"
-                break
-            if pin == "SCD":
-                on_chain[instance] = start
-                count += 1
-                net = net_of.get((instance, "Q")) or net_of.get((instance, "Q_N"))
-            else:
-                blocks += 1
-                net = net_of.get((instance, pin.replace("scan_in", "scan_out")))
-        if problem:
-            broken.append(f"{start} {problem}")
-        lengths.append(f"{count}" + (f" and {blocks} block" if blocks else ""))
+    clocks = settings.get("scan_clocks", "").split()
+    block_settings = settings.get("scan_block_flops", "").split()
+    listed = len(settings["scan_in"].split())
 
+    # Partition chains
+    block_chains = {}
+    if any(masters[master].is_block() and any(pin.startswith("scan_in") for pin in masters[master].pins)
+           for master, *_ in design.components.values()):
+        block_chains = check_block_chains(report, partition, masters)
+    connections = Connections(design, masters)
+    chains, on_chain = trace_chains(connections, starts, ends, block_chains)
+    broken = [f"{chain.start} {chain.problem}" for chain in chains if chain.problem]
     if broken and unstitched:
         print(f"OPEN scan chains: not stitched in this database ({'; '.join(broken[:3])})")
         return on_chain
+
+    # Chain table
+    print(f"INFO chain {'ports':<25} {'clock':<9} {'partition':>9} {'own':>5} {'total':>6}  first and last own flip-flop")
+    for chain in chains:
+        ports = f"{chain.start} {chain.end}"
+        clock = " ".join(sorted(map(str, chain.clocks))) or "-"
+        ends_of = " ".join(chain.flops[index].replace("\\", "") for index in (0, -1)) if chain.flops else "-"
+        print(f"INFO chain {ports:<25} {clock:<9} {chain.block_flops:>9} {len(chain.flops):>5} {chain.length():>6}  {ends_of}")
+
     scan_flops = [name for name in flops if name not in plain]
     missing = [name for name in scan_flops if name not in on_chain]
     report.line(not broken and not missing, "scan chains",
-                f"{len(chains_in)} chains of {', '.join(lengths)} flops, {len(missing)} scan flops on no chain"
-                + (f"; {'; '.join(broken[:3])}" if broken else ""))
+                f"{len(chains)} chains of {', '.join(str(chain.length()) for chain in chains)} flops,"
+                f" {len(missing)} scan flops on no chain" + (f"; {'; '.join(broken[:3])}" if broken else ""))
+
+    # Clocks
+    wrong = []
+    for index, chain in enumerate(chains):
+        wanted = clocks[index] if index < listed and index < len(clocks) else None
+        if None in chain.clocks:
+            wrong.append(f"{chain.start} has a flip-flop of no traced clock")
+        elif len(chain.clocks) > 1:
+            wrong.append(f"{chain.start} mixes {' and '.join(sorted(chain.clocks))}")
+        elif wanted and chain.clocks != {wanted}:
+            wrong.append(f"{chain.start} on {' '.join(chain.clocks) or 'no clock'}, set to {wanted}")
+    if clocks and len(clocks) != listed:
+        wrong.append(f"flow(scan_clocks) has {len(clocks)} entries for {listed} chains")
+    report.line(not wrong, "scan chain clocks",
+                f"{len(chains) - len(wrong)} of {len(chains)} chains on one clock"
+                + (", as flow(scan_clocks) sets it" if clocks else "")
+                + ("; " + "; ".join(wrong[:4]) if wrong else ""))
+
+    # Partition flip-flops against the settings
+    if block_settings:
+        wrong = [f"{chain.start} set to {block_settings[index]}, {chain.block_flops} in the layout"
+                 for index, chain in enumerate(chains[:listed])
+                 if index < len(block_settings) and block_settings[index] != str(chain.block_flops)]
+        if len(block_settings) != listed:
+            wrong.append(f"flow(scan_block_flops) has {len(block_settings)} entries for {listed} chains")
+        report.line(block_chains is not None and not wrong, "scan block flops",
+                    f"flow(scan_block_flops) against the partition flip-flops of {listed} chains"
+                    + ("; " + "; ".join(wrong[:4]) if wrong else ""))
+
+    # Balance
+    balanced_chains = [chain for chain in chains if chain.clocks == {BALANCED_CLOCK}]
+    if block_chains is None or not balanced_chains:
+        report.line(False, "scan balance", "cannot be judged: " + ("the partition chains are unknown"
+                                                                     if block_chains is None else f"no chain on {BALANCED_CLOCK}"))
+        return on_chain
+    total = sum(chain.length() for chain in balanced_chains)
+    balanced = -(-total // len(balanced_chains))
+    lengths = [chain.length() for chain in balanced_chains]
+    wrong = [f"{chain.start} holds {chain.length()}" for chain in chains if chain.length() > balanced]
+    if max(lengths) - min(lengths) > 1:
+        wrong.append(f"{BALANCED_CLOCK} chains differ by {max(lengths) - min(lengths)}")
+    report.line(not wrong, "scan balance",
+                f"{len(balanced_chains)} {BALANCED_CLOCK} chains of {min(lengths)} to {max(lengths)} flip-flops,"
+                f" {total} in all, so at most {balanced} in any chain; longest {max(chain.length() for chain in chains)}"
+                + ("; " + "; ".join(wrong[:6]) if wrong else ""))
     return on_chain
 
 
@@ -1063,14 +1225,16 @@ def main():
     parser.add_argument("--settings", required=True, help="the level's setup.tcl")
     parser.add_argument("--unstitched", action="store_true",
                         help="list unstitched chains as open instead of failing, for a database from before stitching")
+    parser.add_argument("--partition-def", help="layout of the partition, for the length of its chains at the top")
     parser.add_argument("--fix-list", help="the spare cells and nets that a metal-only fix of the top used")
     args = parser.parse_args()
-    if args.fix_list and args.level != "rcu_top":
-        parser.error("--fix-list is for rcu_top")
+    if args.level != "rcu_top" and (args.fix_list or args.partition_def):
+        parser.error("--fix-list and --partition-def are for rcu_top")
 
     masters = read_lef(args.lef)
     design = read_def(args.def_file, masters)
     start = read_def(args.start, masters) if args.start else None
+    partition = read_def(args.partition_def, masters) if args.partition_def else None
     settings = read_settings(args.settings)
 
     report = Report()
@@ -1088,7 +1252,7 @@ def main():
         check_memories(report, design, masters)
         check_keepout(report, design, masters)
     check_layers(report, design, settings, args.level)
-    on_chain = check_scan(report, design, masters, settings, args.unstitched)
+    on_chain = check_scan(report, design, masters, settings, args.unstitched, partition)
     if args.level == "rcu_top":
         fix = read_fix_list(args.fix_list) if args.fix_list else None
         check_spares(report, design, masters, args.lef, on_chain, settings, fix)

@@ -138,10 +138,11 @@ top-drc-extra: $(TOP_DIR)/rcu_top.gds
 	--out $(EXTRA_DRC_DIR)
 
 # FLOORPLAN AND SCAN TARGETS
-top-check: $(TOP_DIR)/5_place.odb
+# The chains through the partitions take their length from the partition's own layout.
+top-check: $(TOP_DIR)/5_place.odb $(GEMV_BUILD)/5_place.def
 	python3 scripts/check_floorplan.py rcu_top --def $(TOP_DIR)/5_place.def \
 	--lef $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_MACRO_LEF) $(GEMV_VIEWS_DIR)/rcu_gemv.lef \
-	--settings flow/rcu_top/setup.tcl
+	--settings flow/rcu_top/setup.tcl --partition-def $(GEMV_BUILD)/5_place.def
 
 gemv-check: $(BUILD)/rcu_gemv/5_place.odb
 	python3 scripts/check_floorplan.py rcu_gemv --def $(BUILD)/rcu_gemv/5_place.def --start $(BUILD)/rcu_gemv/4_pdn.def \
