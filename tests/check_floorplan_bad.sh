@@ -6,7 +6,9 @@
 # check fails on each of them with the expected line, after passing on the DEF as it is. The copies
 # go to WORK_DIR, by default build/rcu_top/bad_floorplan. With --fix-list, the check runs on the
 # final DEF of a metal-only fix, first with its fix list, where it must pass, and then with a copy of
-# the list that leaves out the first spare gate, which must fail by that gate's name.
+# the list that leaves out the first spare gate, which must fail by that gate's name. The partition's
+# chains are counted on GEMV_DEF, by default the partition's placed DEF, or its final one with
+# --fix-list.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -16,10 +18,12 @@ if [ "${1:-}" = "--fix-list" ]; then
     [ $# -ge 3 ] || { echo "usage: tests/check_floorplan_bad.sh --fix-list FIXED_DEF FIX_LIST [WORK_DIR]"; exit 2; }
     fixed=$2
     fix_list=$3
-    work=${4:-build/rcu_top_metal/bad_floorplan}
+    work=${4:-build/rcu_top/bad_fix_list}
+    partition=${GEMV_DEF:-build/rcu_gemv/8_eco.def}
 else
     placed=${1:-build/rcu_top/5_place.def}
     work=${2:-build/rcu_top/bad_floorplan}
+    partition=${GEMV_DEF:-build/rcu_gemv/5_place.def}
 fi
 mkdir -p "$work"
 eval "$(sed -n 's/^\(KIT_[A-Z_]*LEF\) := \(.*\)$/\1="\2"/p' build/kit/kit.mk)"
@@ -29,7 +33,8 @@ failures=0
 check() {
     local layout=$1
     shift
-    python3 scripts/check_floorplan.py rcu_top --def "$layout" --lef $lefs --settings flow/rcu_top/setup.tcl "$@"
+    python3 scripts/check_floorplan.py rcu_top --def "$layout" --lef $lefs --settings flow/rcu_top/setup.tcl \
+        --partition-def "$partition" "$@"
 }
 
 # FIX LIST
@@ -72,7 +77,7 @@ echo "PASS clean: the check passes on $placed"
 # BROKEN COPIES
 # Each case edits the DEF with Python and names the check that must fail.
 break_def() {
-    python3 - "$placed" "$work/$1.def" "$2" <<'EOF'
+    python3 - "$placed" "$work/$1.def" "$2" "$partition" $lefs <<'EOF'
 import re
 import sys
 
@@ -118,6 +123,51 @@ elif case == "spare_clock":
         text = text[:found.start()] + text[found.end():]
         text, count = re.subn(rf"^(\s*- spare_{found.group(1)}_low0 )", rf"\1( spare_{found.group(1)}_flop_0 CLK ) ",
                               text, count=1, flags=re.M)
+elif case in ("chain_balance", "chain_clock"):
+    # A flip-flop from the middle of one chain moves to the middle of the longest core_clk chain:
+    # its successor takes its scan data net, it takes that of a flip-flop in the other chain, and
+    # that flip-flop takes the net that its successor had. The flip-flop leaves the shortest
+    # core_clk chain, or the fab_clk chain for a chain of mixed clocks.
+    sys.path.insert(0, "scripts")
+    import check_floorplan as floorplan
+
+    masters = floorplan.read_lef(sys.argv[5:])
+    design = floorplan.read_def(source, masters)
+    settings = floorplan.read_settings("flow/rcu_top/setup.tcl")
+    blocks, _ = floorplan.block_chains_of(floorplan.read_def(sys.argv[4], masters), masters)
+    blocks = {floorplan.port_order(chain.start)[0]: (chain.length(), next(iter(chain.clocks))) for chain in blocks}
+    connections = floorplan.Connections(design, masters)
+    net_of = connections.net_of
+    chains, _ = floorplan.trace_chains(connections, *floorplan.chain_ports(design, settings), blocks)
+    usable = [chain for chain in chains if len(chain.flops) > 2 and not chain.problem]
+    core = sorted((chain for chain in usable if chain.clocks == {"core_clk"}), key=lambda chain: chain.length())
+    donors = core if case == "chain_balance" else [chain for chain in usable if chain.clocks == {"fab_clk"}]
+    count = 0
+    if donors and len(core) > 1:
+        donor = donors[0]
+        taker = core[-1] if core[-1] is not donor else core[-2]
+        moved = donor.flops[len(donor.flops) // 2]
+        host = taker.flops[len(taker.flops) // 2]
+        successor, pin = floorplan.scan_successors(connections, net_of[(moved, "Q")])[0]
+        moves = [(successor, pin, net_of[(successor, pin)], net_of[(moved, "SCD")]),
+                 (moved, "SCD", net_of[(moved, "SCD")], net_of[(host, "SCD")]),
+                 (host, "SCD", net_of[(host, "SCD")], net_of[(successor, pin)])]
+
+        def statement(text, net):
+            found = re.compile(r"^\s*- " + re.escape(net) + r"\s", re.M).search(text, text.index("\nNETS "))
+            return found.end(), text.index(";", found.end())
+
+        for instance, pin, old, new in moves:
+            element = f"( {instance} {pin} )"
+            begin, end = statement(text, old)
+            body, found = re.subn(re.escape(element) + r"\s*", "", text[begin:end], count=1)
+            if not found:
+                sys.exit(f"case {case}: {element} is not on net {old}")
+            text = text[:begin] + body + text[end:]
+            begin, _ = statement(text, new)
+            text = text[:begin] + element + " " + text[begin:]
+        count = 1
+        print(f"{moved} moves from {donor.start} to {taker.start}, before {host}")
 else:
     sys.exit(f"unknown case {case}")
 if count != 1:
@@ -128,7 +178,7 @@ EOF
 
 expect_fail() {
     local case=$1 line=$2
-    if ! break_def "$case" "$case"; then
+    if ! break_def "$case" "$case" > "$work/$case.edit.txt"; then
         echo "FAIL $case: the broken copy could not be written"
         failures=$((failures + 1))
         return
@@ -151,5 +201,7 @@ expect_fail memory_upright "state memories"
 expect_fail die_area "die area"
 expect_fail spare_cluster "spare cells"
 expect_fail spare_clock "spare flip-flops"
+expect_fail chain_balance "scan balance"
+expect_fail chain_clock "scan chain clocks"
 
 exit $((failures > 0))
