@@ -112,7 +112,8 @@ def trace(instances, chains, sub_lengths):
         net = f"scan_in[{chain}]"
         length = 0
         inversions = 0
-        flops = []
+        flops = []              # (position, instance), the position counted from scan_in
+        blocks = []             # (position, instance, chain of the partition)
         problem = ""
         visited = set()
         while True:
@@ -128,15 +129,15 @@ def trace(instances, chains, sub_lengths):
             steps = []
             for master, name, pin, connections in sinks.get(net, []):
                 if FLOP.match(master) and pin == "SCD":
-                    steps.append(("flop", name, normal(connections["Q"]), 1, 0))
+                    steps.append(("flop", name, normal(connections["Q"]), 1, 0, None))
                 elif master == "rcu_gemv" and pin.startswith("scan_in["):
-                    index = pin[len("scan_in["):-1]
+                    index = int(pin[len("scan_in["):-1])
                     steps.append(("partition", name, normal(connections[f"scan_out[{index}]"]),
-                                  sub_lengths[int(index)], 0))
+                                  sub_lengths[index], 0, index))
                 elif re.match(r"sg13g2_(buf|dlygate)", master) and pin == "A":
-                    steps.append(("buffer", name, normal(connections["X"]), 0, 0))
+                    steps.append(("buffer", name, normal(connections["X"]), 0, 0, None))
                 elif re.match(r"sg13g2_inv", master) and pin == "A":
-                    steps.append(("inverter", name, normal(connections["Y"]), 0, 1))
+                    steps.append(("inverter", name, normal(connections["Y"]), 0, 1, None))
             # A buffer also serves logic, so only the branches that go on to the scan path count.
             useful = [step for step in steps if step[0] in ("flop", "partition")]
             if not useful:
@@ -144,12 +145,14 @@ def trace(instances, chains, sub_lengths):
             if len(useful) != 1:
                 problem = f"net {net} continues {len(useful)} ways"
                 break
-            kind, name, net, cycles, inverted = useful[0]
+            kind, name, net, cycles, inverted, index = useful[0]
+            if kind == "flop":
+                flops.append((length, name))
+            elif kind == "partition":
+                blocks.append((length, name, index))
             length += cycles
             inversions += inverted
-            if kind == "flop":
-                flops.append(name)
-        results.append((chain, length, inversions, problem, flops))
+        results.append((chain, length, inversions, problem, flops, blocks))
     return results
 
 
@@ -172,15 +175,20 @@ def reaches(sinks, net, chain, depth):
     return False
 
 
+# .chains: the level's flip-flop count, then per chain its length, own flip-flops, inverters and
+# trace result, and where it enters a partition. .order: each own flip-flop by chain and position.
 def write(level, instances, results):
     flops = sum(1 for master, _, _ in instances if FLOP.match(master))
     with open(f"{out}/{level}.chains", "w") as handle:
         handle.write(f"flops {flops}\n")
-        for chain, length, inversions, problem, members in results:
-            handle.write(f"chain {chain} {length} {inversions} {problem or 'ok'}\n")
+        for chain, length, inversions, problem, members, blocks in results:
+            handle.write(f"chain {chain} {length} {len(members)} {inversions} {problem or 'ok'}\n")
+        for chain, _, _, _, _, blocks in results:
+            for position, name, index in blocks:
+                handle.write(f"block {chain} {position} {name} {index}\n")
     with open(f"{out}/{level}.order", "w") as handle:
-        for chain, _, _, _, members in results:
-            for position, name in enumerate(members):
+        for chain, _, _, _, members, _ in results:
+            for position, name in members:
                 handle.write(f"{chain} {position} {name}\n")
 
 
@@ -189,14 +197,15 @@ gemv_results = trace(gemv, 2, [])
 write("rcu_gemv", gemv, gemv_results)
 if "rcu_top" in levels:
     top = parse(top_path)
-    top_results = trace(top, 11, [length for _, length, _, _, _ in gemv_results])
+    top_results = trace(top, 11, [length for _, length, _, _, _, _ in gemv_results])
     write("rcu_top", top, top_results)
 EOF
 [ $? -eq 0 ] || { echo "SCAN FAIL: the netlist trace did not run"; exit 1; }
 
 # EXPECTED LENGTHS
-# The placement log reports each chain's length by its place in flow(scan_in). A top chain
-# through a partition has that partition chain's length.
+# The placement log reports each chain's own flip-flops by its place in flow(scan_in). A top chain
+# through a partition holds that partition chain and the top's segment after it, none where the
+# top does not stitch the chain.
 reported() {
     local level=$1 chain=$2 list index=0 port
     list=$(sed -n 's/^set flow(scan_in) {\(.*\)}/\1/p' "flow/$level/setup.tcl")
@@ -207,6 +216,7 @@ reported() {
         fi
         index=$((index + 1))
     done
+    [ "$level" = rcu_top ] && [ "$chain" -lt 8 ] && echo 0
 }
 
 for level in $levels; do
@@ -216,15 +226,14 @@ for level in $levels; do
     [ "$level" = rcu_top ] && { chains=11; netlist=$top; defines=+define+SCAN_TOP; }
     flops=$(sed -n 's/^flops //p' "$out/$level.chains")
     lengths=()
-    total=0
     level_failed=0
 
     for chain in $(seq 0 $((chains - 1))); do
-        read -r _ _ traced inversions problem < <(grep "^chain $chain " "$out/$level.chains")
-        if [ "$level" = rcu_top ] && [ "$chain" -lt 8 ]; then
-            expected=$(reported rcu_gemv $((chain % 2)))
-        else
-            expected=$(reported "$level" "$chain")
+        read -r _ _ traced _ inversions problem < <(grep "^chain $chain " "$out/$level.chains")
+        expected=$(reported "$level" "$chain")
+        if [ "$level" = rcu_top ] && [ "$chain" -lt 8 ] && [ -n "$expected" ]; then
+            partition=$(reported rcu_gemv $((chain % 2)))
+            expected=${partition:+$((partition + expected))}
         fi
         if [ -z "$expected" ]; then
             echo "FAIL  $level chain $chain: no length in the placement log"
@@ -239,10 +248,8 @@ for level in $levels; do
             level_failed=1
         fi
         lengths+=("+length$chain=$expected")
-        total=$((total + traced))
     done
-    own=$total
-    [ "$level" = rcu_top ] && own=$(awk '/^chain (8|9|10) /{sum += $3} END {print sum}' "$out/$level.chains")
+    own=$(awk '/^chain /{sum += $4} END {print sum}' "$out/$level.chains")
     if [ "$own" -ne "$flops" ]; then
         echo "FAIL  $level: the chains hold $own of the level's $flops scan flip-flops"
         level_failed=1
