@@ -133,22 +133,31 @@ for cell in design["cells"].values():
         for alias in aliases.get(bit, []):
             reset_bits[alias] = bit
 
-# Chain positions: a top chain below 8 runs through partition k // 2 along its chain k % 2.
+# Chain positions: a partition chain's flip-flops take their places from where the top chain
+# enters that partition, and the top's own flip-flops theirs from scan_in.
+def register(name):
+    return re.sub(r"\$_[A-Z0-9_]+_$", "", name.lstrip("\\"))
+
+
 lengths = {}
+entries = []                # (top chain, position, partition instance, partition chain)
 for line in open(f"{order}/rcu_top.chains"):
-    if line.startswith("chain "):
-        _, chain, length = line.split()[:3]
-        lengths[int(chain)] = int(length)
+    words = line.split()
+    if words[0] == "chain":
+        lengths[int(words[1])] = int(words[2])
+    elif words[0] == "block":
+        entries.append((int(words[1]), int(words[2]), words[3].lstrip("\\"), int(words[4])))
+partition_chains = {}
+for line in open(f"{order}/rcu_gemv.order"):
+    chain, position, name = line.split()
+    partition_chains.setdefault(int(chain), []).append((int(position), register(name)))
 members = {}
-for level, prefix in (("rcu_gemv", None), ("rcu_top", "")):
-    for line in open(f"{order}/{level}.order"):
-        chain, position, name = line.split()
-        base = re.sub(r"\$_[A-Z0-9_]+_$", "", name.lstrip("\\"))
-        if prefix is None:
-            for partition in range(4):
-                members[(2 * partition + int(chain), int(position))] = f"g_partition[{partition}].u_gemv.{base}"
-        else:
-            members[(int(chain), int(position))] = base
+for chain, start, instance, index in entries:
+    for position, name in partition_chains.get(index, []):
+        members[(chain, start + position)] = f"{instance}.{name}"
+for line in open(f"{order}/rcu_top.order"):
+    chain, position, name = line.split()
+    members[(int(chain), int(position))] = register(name)
 judged = {}
 for (chain, position), name in members.items():
     if name in reset_bits:
