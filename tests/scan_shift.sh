@@ -91,6 +91,11 @@ def parse(path):
             else:
                 connections[pin] = net
         instances.append((master, name.strip(), connections))
+    # The netlist writer can join a port to its driving net by an assignment, which is traced as
+    # a buffer.
+    for found in re.finditer(r"^\s*assign\s+(.+?)\s*=\s*(.+?)\s*;\s*$", body, re.M):
+        target, source = found.groups()
+        instances.append(("assign", f"assign {target}", {"A": source, "X": target}))
     return instances
 
 
@@ -134,7 +139,7 @@ def trace(instances, chains, sub_lengths):
                     index = int(pin[len("scan_in["):-1])
                     steps.append(("partition", name, normal(connections[f"scan_out[{index}]"]),
                                   sub_lengths[index], 0, index))
-                elif re.match(r"sg13g2_(buf|dlygate)", master) and pin == "A":
+                elif re.match(r"sg13g2_(buf|dlygate)|assign$", master) and pin == "A":
                     steps.append(("buffer", name, normal(connections["X"]), 0, 0, None))
                 elif re.match(r"sg13g2_inv", master) and pin == "A":
                     steps.append(("inverter", name, normal(connections["Y"]), 0, 1, None))
@@ -166,7 +171,7 @@ def reaches(sinks, net, chain, depth):
             return True
         if master == "rcu_gemv" and pin.startswith("scan_in["):
             return True
-        if re.match(r"sg13g2_(buf|dlygate)", master) and pin == "A":
+        if re.match(r"sg13g2_(buf|dlygate)|assign$", master) and pin == "A":
             if reaches(sinks, normal(connections["X"]), chain, depth - 1):
                 return True
         if re.match(r"sg13g2_inv", master) and pin == "A":
