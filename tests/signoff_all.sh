@@ -88,6 +88,7 @@ step flat_timing make THREADS="$threads" top-flat
 step ir_drop_sum python3 scripts/check_ir_sum.py
 step floorplan_rcu_gemv make THREADS="$threads" gemv-check-final
 step floorplan_rcu_top make THREADS="$threads" top-check-final
+step floorplan_check_bad bash tests/check_floorplan_bad.sh
 step partition_unchanged bash tests/release_sums_bad.sh rcu_gemv
 step top_equiv_bad make THREADS="$threads" top-equiv-bad
 step hub_cuts make THREADS="$threads" top-cuts
