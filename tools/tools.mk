@@ -31,6 +31,9 @@ run_script = $(PIN) laypnr -exit -no_init -no_splash -threads $(THREADS) $(1) > 
 
 # $(ROUTER): the same command line, for test scripts that run several of the tool's scripts
 ROUTER = $(PIN) laypnr -exit -no_init -no_splash -threads $(THREADS)
+# $(call router,THREADS): the same with a thread count of its own, for a run whose result must not
+# follow THREADS
+router = $(PIN) laypnr -exit -no_init -no_splash -threads $(1)
 
 # EQUIVALENCE
 # $(call check_equivalence,TOP,FILES,LIBS,NETLIST,STAGES,FOLDER,LOG[,BLACKBOXES,CLOCKS])
