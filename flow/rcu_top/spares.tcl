@@ -460,11 +460,34 @@ foreach inst $kept {
 }
 global_connect
 
+# OPEN OUTPUTS
+# Metal2 is blocked over every shape of each open spare output, so that no other net's wire or
+# via can cover the pin's access points and a later fix in metal can still reach it. The blockage
+# is a routing obstruction only and never reaches the GDS; a fix takes it off the pins that it uses.
+set spare_layer [[ord::get_db_tech] findLayer Metal2]
+set open_outputs 0
+foreach inst $kept {
+    foreach term [$inst getITerms] {
+        if {![$term isOutputSignal] || [$term getNet] ne "NULL"} {
+            continue
+        }
+        foreach shape [$term getGeometries] {
+            lassign $shape layer box
+            if {[$layer getName] ne "Metal1"} {
+                continue
+            }
+            odb::dbObstruction_create $block $spare_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+        incr open_outputs
+    }
+}
+
 puts [format "spare cells: lattice offset %.1f, %.1f um from the hub's centre line and the strip's middle" \
     [expr {double($offset_x) / $dbu}] [expr {double($offset_y) / $dbu}]]
 puts [format "spare cells: %d clusters (%d on the lattice, %d added for coverage, %d redundant removed), %.2f x %.2f um each" \
     $index $lattice_clusters $added $pruned [expr {double($cluster_width) / $dbu}] [expr {double($cluster_height) / $dbu}]]
 puts "spare cells: flip-flops on core_clk [dict get $flops core_clk], on fab_clk [dict get $flops fab_clk]"
+puts "spare cells: $open_outputs open outputs under Metal2 obstructions"
 if {[llength [spare_uncovered]]} {
     flow_fail "spare cells: sites left beyond reach"
 }
