@@ -4,7 +4,8 @@
 #   CUTS_LIMIT   the largest share of a cut's tracks that its nets may need (default 0.70)
 # A net counts at a cut when its pins lie on both sides of it and its pins' box reaches the hub.
 # Tracks are the free width on each vertical signal layer over its pitch, less what the router keeps
-# in reserve (flow(route_adjustment) in the top's settings), and less the supply straps.
+# in reserve (flow(route_adjustment) in the top's settings), and less the memories, the supply
+# straps and every routing obstruction.
 
 read_db $env(CUTS_DB)
 set block [ord::get_db_block]
@@ -94,6 +95,22 @@ foreach net [$block getNets] {
             }
         }
     }
+}
+
+# Routing obstructions block the layer that they are drawn on. A narrow one, such as a spare
+# output pin's, still takes every track whose wire could not pass it at the layer's spacing, so
+# each is widened by half a wire and one spacing on both sides.
+set obstructions [dict create]
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || ![dict exists $vertical [$layer getName]]} {
+        continue
+    }
+    set name [$layer getName]
+    set margin [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
+    lappend straps [list $name [expr {[$box xMin] - $margin}] [$box yMin] [expr {[$box xMax] + $margin}] [$box yMax]]
+    dict incr obstructions $name
 }
 
 proc free_width {layer y hub_left hub_right memories straps} {
@@ -195,6 +212,7 @@ set step [expr {5 * 3.78 * $dbu}]
 set report [open $env(CUTS_OUT) w]
 puts $report [format "hub from %.2f to %.2f um, %d nets reach it, limit %.0f%% of the tracks" \
     [expr {double($hub_left) / $dbu}] [expr {double($hub_right) / $dbu}] [llength $spans] [expr {100 * $limit}]]
+puts $report "routing obstructions on the vertical layers: [expr {[dict size $obstructions] ? $obstructions : "none"}]"
 puts $report [format "cells in the hub %.0f um2, %.1f%% of its free area of %.0f um2" \
     [expr {$hub_cells / $dbu / $dbu}] [expr {100 * $hub_cells / $hub_free}] [expr {$hub_free / $dbu / $dbu}]]
 puts $report [format "%10s %8s %8s %8s %8s %8s %7s  %s" y_um nets Metal2 Metal4 TopMetal1 tracks share memory]
