@@ -86,10 +86,12 @@ def main():
 
 
 # START AGAINST RESULT
-# Outside the nets the layout must equal the start line for line, an unlisted net must keep its
-# entry, a branch net its old wires, and every new wire must lie on Metal1 to Metal3.
+# Outside the nets the layout must equal the start line for line, but for Metal2 blockages that
+# the fix took off the spare outputs that it uses. An unlisted net must keep its entry, a branch net
+# its old wires, and every new wire must lie on Metal1 to Metal3.
 NEW_LAYERS = {"Metal1", "Metal2", "Metal3"}
 NEW_VIAS = re.compile(r"Via[12]_")
+TAKEN_OFF = re.compile(r"^ *- LAYER Metal2 RECT \( -?\d+ -?\d+ \) \( -?\d+ -?\d+ \) ;$")
 
 
 def compare(start, result, kinds):
@@ -99,8 +101,34 @@ def compare(start, result, kinds):
         last = lines.index("END NETS")
         return [line for line in lines[:first] + lines[last:] if not line.startswith("#")]
 
-    if outside(start) != outside(result):
+    def blockages(lines):
+        head = next((number for number, line in enumerate(lines) if re.match(r"^BLOCKAGES \d+ ;$", line)), None)
+        if head is None:
+            return lines, []
+        end = lines.index("END BLOCKAGES", head)
+        return lines[:head] + lines[end:], lines[head + 1:end]
+
+    start_rest, start_blockages = blockages(outside(start))
+    result_rest, result_blockages = blockages(outside(result))
+    if start_rest != result_rest:
         raise SystemExit("metal_splice: the layout outside the nets differs from the start")
+    kept = iter(start_blockages)
+    taken_off = 0
+    for line in result_blockages:
+        for old in kept:
+            if old == line:
+                break
+            if not TAKEN_OFF.match(old):
+                raise SystemExit(f"metal_splice: a blockage other than on Metal2 was taken off: {old.strip()}")
+            taken_off += 1
+        else:
+            raise SystemExit(f"metal_splice: a blockage was added or changed: {line.strip()}")
+    for old in kept:
+        if not TAKEN_OFF.match(old):
+            raise SystemExit(f"metal_splice: a blockage other than on Metal2 was taken off: {old.strip()}")
+        taken_off += 1
+    if taken_off:
+        print(f"metal_splice: {taken_off} Metal2 blockages taken off")
     start_nets = net_entries(start)
     result_nets = net_entries(result)
     if set(start_nets) - set(result_nets):

@@ -1,7 +1,8 @@
 # TOP LEVEL
 .PHONY: top-views top-synth top-floorplan top-scan top-pdn top-place top-cts top-route top-eco \
 	top-gds top-signoff top-flat top-check gemv-check top-early top-early-netlist top-picture \
-	top-picture-routed top-picture-spares top-equiv-final top-equiv-bad clean-top top-drc-extra top-cuts top-cuts-bad top-clocks
+	top-picture-routed top-picture-spares top-equiv-final top-equiv-bad clean-top top-drc-extra top-cuts top-cuts-bad top-clocks \
+	top-cuts-final top-spare-trial top-spare-trial-bad
 
 TOP_DIR := $(BUILD)/rcu_top
 TOP_VIEWS := $(TOP_DIR)/views
@@ -122,6 +123,13 @@ top-cuts: $(TOP_DIR)/5_place.odb
 	$(call run_script,scripts/hub_cuts.tcl,$(TOP_DIR)/logs/hub_cuts.log)
 	grep '^hub_cuts:' $(TOP_DIR)/logs/hub_cuts.log
 
+# The same count on the final layout, whose cells and obstructions are those that were routed.
+top-cuts-final: $(TOP_DIR)/8_eco.odb
+	mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
+	CUTS_DB=$(TOP_DIR)/8_eco.odb CUTS_OUT=$(TOP_DIR)/reports/hub_cuts_final.txt \
+	$(call run_script,scripts/hub_cuts.tcl,$(TOP_DIR)/logs/hub_cuts_final.log)
+	grep '^hub_cuts:' $(TOP_DIR)/logs/hub_cuts_final.log
+
 top-cuts-bad: $(TOP_DIR)/5_place.odb
 	ROUTER='$(ROUTER)' bash tests/hub_cuts_bad.sh $(TOP_DIR)/5_place.odb
 
@@ -204,3 +212,19 @@ top-picture-spares: $(TOP_DIR)/8_eco.odb
 
 clean-top:
 	rm -rf $(TOP_DIR)
+
+# SPARE-PIN TRIAL
+# Every spare gate output and spare flip-flop Q of the final top is connected to a gate input of
+# its own cluster on a scratch copy, on Metal1 to Metal3 with every other net held, by the kept
+# metal-fix library; the trial fails on any output that cannot be reached without a violation.
+# The router's result depends on its thread count, so the trial keeps its own.
+SPARE_TRIAL_THREADS := 4
+top-spare-trial: $(TOP_DIR)/8_eco.odb
+	GEMV_VIEWS_DIR=$(GEMV_VIEWS_DIR) ROUTER='$(call router,$(SPARE_TRIAL_THREADS))' \
+	bash tests/spare_trial.sh $(TOP_DIR)/8_eco.def $(TOP_DIR)/spare_trial
+
+# The trial's bad case: cluster 19's a21oi output under another net's Metal2 wire in a copy of the
+# final DEF, where the trial must fail and name it.
+top-spare-trial-bad: $(TOP_DIR)/8_eco.odb
+	GEMV_VIEWS_DIR=$(GEMV_VIEWS_DIR) ROUTER='$(call router,$(SPARE_TRIAL_THREADS))' \
+	bash tests/spare_trial_bad.sh $(TOP_DIR)/8_eco.def $(TOP_DIR)/spare_trial_bad
