@@ -16,7 +16,7 @@ if [ "${1:-}" = "--fix-list" ]; then
     [ $# -ge 3 ] || { echo "usage: tests/check_floorplan_bad.sh --fix-list FIXED_DEF FIX_LIST [WORK_DIR]"; exit 2; }
     fixed=$2
     fix_list=$3
-    work=${4:-build/rcu_top_metal/bad_floorplan}
+    work=${4:-build/rcu_top/bad_fix_list}
 else
     placed=${1:-build/rcu_top/5_place.def}
     work=${2:-build/rcu_top/bad_floorplan}

@@ -1,10 +1,12 @@
 #!/usr/bin/env bash
-# Usage: tests/metal_splice_bad.sh [--out DIR]
+# Usage: tests/metal_splice_bad.sh [--out DIR] [TRIAL_DIR]
 #
-# Splices the fix's routed nets into the edited layout again, where it must pass and give the fixed
-# DEF, then from inputs that break the metal-only rule, where each must fail: a new wire moved to
-# Metal4, a Via3 in a new wire, an unlisted net whose wires changed, and a branch net that keeps
-# its old wires only in part.
+# Splices the routed nets of a spare-pin trial round into its edited layout again, where it must
+# pass and give the round's spliced DEF, then from inputs that break the metal-only rule, where each
+# must fail: a new wire moved to Metal4, a Via3 in a new wire, an unlisted net whose wires changed,
+# a branch net that keeps its old wires only in part, and a blockage other than a Metal2 one taken
+# off. The inputs are those of the first round of build/rcu_top/spare_trial (make top-spare-trial)
+# that has a branch net, or of TRIAL_DIR.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -15,12 +17,19 @@ if [ "${1:-}" = "--out" ]; then
     shift 2
 fi
 start=build/rcu_top/8_eco.def
-fix=build/rcu_top_metal
+fix=${1:-$(grep -l ' branch$' build/rcu_top/spare_trial/round_*/fix_list.txt 2>/dev/null | head -n 1 | xargs -r dirname)}
+if [ -z "$fix" ] || [ ! -f "$fix/fix_list.txt" ] || [ ! -f "$fix/9_metal.def" ]; then
+    echo "FAIL inputs: no trial round with a branch net and a spliced DEF; run make top-spare-trial first"
+    exit 1
+fi
+new=$(awk '$1 == "net" && $3 == "new" {print $2; exit}' "$fix/fix_list.txt")
+branch=$(awk '$1 == "net" && $3 == "branch" {print $2; exit}' "$fix/fix_list.txt")
 mkdir -p "$work"
 failed=0
+echo "inputs: $fix, new net $new, branch net $branch"
 
 splice() {
-    python3 flow/rcu_top/metal_splice.py "$start" "$1" "$2" "$fix/reports/fix_list.txt" "$work/out.def" \
+    python3 flow/rcu_top/metal_splice.py "$start" "$1" "$2" "$fix/fix_list.txt" "$work/out.def" \
         > "$work/$3.log" 2>&1
 }
 
@@ -58,11 +67,12 @@ PYTHON
     else
         echo "PASS $name: $(tail -1 "$work/$name.log")"
     fi
-done <<'CASES'
-metal4|routed|(^ *- fix_alarm_next .*?\n.*?\+ ROUTED )Metal[23]|\1Metal4
-via3|routed|(^ *- fix_alarm_next [^;]*?\) )Via2_\S+|\1Via3_XY
+done <<CASES
+metal4|routed|(^ *- $new .*?\n.*?\+ ROUTED )Metal[123]|\1Metal4
+via3|routed|(^ *- $new [^;]*?\) )Via[12]_\S+|\1Via3_XY
 unlisted|edited|(^ *- clknet_leaf_1_core_clk [^;]*?\+ ROUTED Metal\d TAPER \( )(\d+)|\g<1>1\2
-branch|edited|(^ *- u_config\.scales_loaded [^;]*?\+ ROUTED )Metal(\d)|\1Metal\2 ( 0 0 ) ( 1 * )\n      NEW Metal\2
+branch|edited|(^ *- $branch [^;]*?\+ ROUTED )Metal(\d)|\1Metal\2 ( 0 0 ) ( 1 * )\n      NEW Metal\2
+blockage|edited|^ *- LAYER TopMetal2 RECT [^;]*;\n|
 CASES
 
 exit $failed

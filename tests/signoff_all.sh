@@ -92,6 +92,15 @@ step partition_unchanged bash tests/release_sums_bad.sh rcu_gemv
 step top_equiv_bad make THREADS="$threads" top-equiv-bad
 step hub_cuts make THREADS="$threads" top-cuts
 step hub_cuts_bad make THREADS="$threads" top-cuts-bad
+step hub_cuts_final make THREADS="$threads" top-cuts-final
+
+# SPARE-PIN TRIAL
+# The kept metal-fix library's bad cases read the files that the trial writes, so they run after it.
+step spare_trial make THREADS="$threads" top-spare-trial
+step spare_trial_bad make THREADS="$threads" top-spare-trial-bad
+step metal_splice_bad bash tests/metal_splice_bad.sh
+step fix_list_bad bash tests/check_floorplan_bad.sh --fix-list build/rcu_top/spare_trial/round_0/9_metal.def \
+    build/rcu_top/spare_trial/round_0/fix_list.txt
 step clock_trees make THREADS="$threads" top-clocks
 step scan_shift bash tests/scan_shift.sh --gemv build/rcu_gemv/8_eco.v --top build/rcu_top/8_eco.v
 step scan_reset bash tests/scan_reset.sh --gemv build/rcu_gemv/8_eco.v --top build/rcu_top/8_eco.v
