@@ -2,7 +2,7 @@ Spare output pins on the top
 ============================
 
 Release 1.4 found a spare a21oi output under another net's Metal2 wire. We now block Metal2 over
-every shape of each open spare gate output (517 pins, 2,257 obstruction boxes) from the power-grid
+every shape of each open spare gate output (517 pins, 2,256 obstruction boxes) from the power-grid
 stage on, and prove the pins reachable with a trial route on a copy of the final top
 (``make top-spare-trial``).
 
