@@ -1,8 +1,9 @@
 # CHAINS BY CLOCK
 # The top has registers on two clocks, and a chain must shift on one of them. This stitcher
 # replaces the common one for the top: it sorts the scan flip-flops by the clock port that reaches
-# them, then stitches each clock's flip-flops into the chains that flow(scan_clocks) gives it, in
-# the same strips by location.
+# them and shares each clock's flip-flops out over the chains that flow(scan_clocks) gives it. A
+# chain that passes a partition first continues from the partition's scan output with a segment
+# of the top's flip-flops, so that the chains of one clock come out equal in length.
 proc flow_clock_port {term} {
     for {set depth 0} {$depth < 32} {incr depth} {
         set net [$term getNet]
@@ -67,7 +68,13 @@ proc flow_stitch_chains {} {
 
     set block [ord::get_db_block]
     set twins [dict values $kit(scan_twins)]
-    set strip [expr {10 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+    set chains [llength $flow(scan_in)]
+    if {[llength $flow(scan_out)] != $chains || [llength $flow(scan_clocks)] != $chains
+        || [llength $flow(scan_block_flops)] != $chains} {
+        flow_fail "flow(scan_in), flow(scan_out), flow(scan_clocks) and flow(scan_block_flops) differ in length"
+    }
+
+    # FLIP-FLOPS BY CLOCK
     set by_clock {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ni $twins} {
@@ -77,58 +84,212 @@ proc flow_stitch_chains {} {
         if {$clock ni $flow(scan_clocks)} {
             flow_fail "scan flip-flop [$inst getName] is clocked by '$clock', which has no chain"
         }
-        lassign [$inst getLocation] x y
+        lassign [flow_pin_point [$inst findITerm $kit(scan_data_pin)]] x y
         dict lappend by_clock $clock [list $x $y $inst]
     }
 
-    foreach clock [lsort -unique $flow(scan_clocks)] {
-        set chains [lsearch -all -exact $flow(scan_clocks) $clock]
-        set flops [lsort -integer -index 1 [dict get $by_clock $clock]]
-        set length [expr {([llength $flops] + [llength $chains] - 1) / [llength $chains]}]
-        set part 0
-        foreach chain $chains {
-            set members {}
-            foreach flop [lrange $flops [expr {$part * $length}] [expr {($part + 1) * $length - 1}]] {
-                lassign $flop x y inst
-                set row [expr {$y / $strip}]
-                lappend members [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+    # CHAIN ENDS
+    # A chain through a partition is wired in the netlist from its scan input to the partition and
+    # on to its scan output. Its segment starts on the net that the partition's scan output drives.
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set output [$block findBTerm [lindex $flow(scan_out) $chain]]
+        set net [$output getNet]
+        set partition ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal] && [[[$term getInst] getMaster] isBlock]} {
+                set partition $term
             }
-            set members [lsort -integer -index 1 $members]
-            set members [lsort -integer -index 0 $members]
-            set last [expr {[llength $members] - 1}]
-            for {set index $last} {$index >= 0} {incr index -1} {
-                if {![flow_first_stage [lindex $members $index 2] $clock]} {
-                    break
+        }
+        if {$partition ne ""} {
+            set start($chain) $net
+            set start_point($chain) [flow_pin_point $partition]
+            set owner($chain) [[$partition getInst] getName]
+        } else {
+            set input [$block findBTerm [lindex $flow(scan_in) $chain]]
+            set start($chain) [$input getNet]
+            set start_point($chain) [lrange [$input getFirstPinLocation] 1 2]
+            set owner($chain) ""
+        }
+        set end_point($chain) [lrange [$output getFirstPinLocation] 1 2]
+        if {($owner($chain) ne "") != ([lindex $flow(scan_block_flops) $chain] > 0)} {
+            flow_fail "chain $chain: flow(scan_block_flops) does not match the netlist"
+        }
+    }
+
+    # LENGTHS
+    # Every chain of a clock holds the same number of flip-flops, partition part included, or one
+    # more, and the first chains in order take the extra ones.
+    foreach clock [lsort -unique $flow(scan_clocks)] {
+        set members [lsearch -all -exact $flow(scan_clocks) $clock]
+        set total [llength [dict get $by_clock $clock]]
+        foreach chain $members {
+            incr total [lindex $flow(scan_block_flops) $chain]
+        }
+        set even [expr {$total / [llength $members]}]
+        set extra [expr {$total % [llength $members]}]
+        set index 0
+        foreach chain $members {
+            set size($chain) [expr {$even + ($index < $extra) - [lindex $flow(scan_block_flops) $chain]}]
+            if {$size($chain) < 1} {
+                flow_fail "chain $chain: its partition part is longer than the chains of $clock"
+            }
+            incr index
+        }
+        puts "scan balance: $total flip-flops on $clock in [llength $members] chains of $even or [expr {$even + 1}]"
+    }
+
+    # SEGMENTS
+    # The hub lies between the partitions, and a segment takes flip-flops only on its partition's
+    # side of it. The scan ports are on the south edge. On each side the lower partition's
+    # segments take the lowest flip-flops and the upper partition's the next ones up, and the
+    # segments of one partition share their band in columns, the first chain nearest the
+    # partition. The chains without a partition take the rest of their clock, split by x.
+    set middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+    foreach clock [lsort -unique $flow(scan_clocks)] {
+        set members [lsearch -all -exact $flow(scan_clocks) $clock]
+        set rest [lsort -integer -index 1 [dict get $by_clock $clock]]
+        foreach side {west east} {
+            set partitions {}
+            foreach chain $members {
+                lassign $start_point($chain) x y
+                if {$owner($chain) ne "" && ($x < $middle) == ($side eq "west")} {
+                    dict lappend partitions $owner($chain) $chain
                 }
             }
-            if {$index < 0} {
-                flow_fail "chain $chain has no flip-flop that may end it"
+            set order [lmap name [dict keys $partitions] {
+                list $name [lindex $start_point([lindex [dict get $partitions $name] 0]) 1]
+            }]
+            foreach entry [lsort -integer -index 1 $order] {
+                set segments [dict get $partitions [lindex $entry 0]]
+                set needed 0
+                foreach chain $segments {
+                    incr needed $size($chain)
+                }
+                set band {}
+                set kept {}
+                foreach flop $rest {
+                    if {[llength $band] < $needed && ([lindex $flop 0] < $middle) == ($side eq "west")} {
+                        lappend band $flop
+                    } else {
+                        lappend kept $flop
+                    }
+                }
+                set rest $kept
+                if {[llength $band] < $needed} {
+                    flow_fail "[lindex $entry 0]: $needed flip-flops on $clock wanted on its side, [llength $band] found"
+                }
+                set edge [lindex $start_point([lindex $segments 0]) 0]
+                set band [lsort -integer -index 0 [lmap flop $band {
+                    list [expr {abs([lindex $flop 0] - $edge)}] $flop
+                }]]
+                set taken 0
+                foreach chain $segments {
+                    set group($chain) [lmap entry [lrange $band $taken [expr {$taken + $size($chain) - 1}]] {
+                        lindex $entry 1
+                    }]
+                    incr taken $size($chain)
+                }
             }
-            set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
-
-            set previous [[$block findBTerm [lindex $flow(scan_in) $chain]] getNet]
-            foreach member $members {
-                set inst [lindex $member 2]
-                set data [$inst findITerm $kit(scan_data_pin)]
-                $data disconnect
-                $data connect $previous
-                set previous [[$inst findITerm Q] getNet]
+        }
+        set rest [lsort -integer -index 0 $rest]
+        set taken 0
+        foreach chain $members {
+            if {$owner($chain) eq ""} {
+                set group($chain) [lrange $rest $taken [expr {$taken + $size($chain) - 1}]]
+                incr taken $size($chain)
             }
+        }
+        if {$taken != [llength $rest]} {
+            flow_fail "[expr {[llength $rest] - $taken}] flip-flops on $clock are left without a chain"
+        }
+    }
 
-            set output [$block findBTerm [lindex $flow(scan_out) $chain]]
-            set old [$output getNet]
+    # ORDER AND STITCH
+    # Each chain runs back and forth along strips of three rows. Strips this low keep the hops
+    # between rows short, so the stitch adds few wires across the hub's horizontal cuts. The strips
+    # are visited from the chain's start towards its scan output, downwards where the output lies
+    # lower, and the first strip begins on the side of the start.
+    set strip [expr {3 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set clock [lindex $flow(scan_clocks) $chain]
+        lassign $start_point($chain) start_x start_y
+        set downwards [expr {[lindex $end_point($chain) 1] < $start_y}]
+        set xs [lmap flop $group($chain) {lindex $flop 0}]
+        set from_west [expr {abs($start_x - [tcl::mathfunc::min {*}$xs]) <= abs($start_x - [tcl::mathfunc::max {*}$xs])}]
+        set steps [lmap flop $group($chain) {
+            expr {$downwards ? -[lindex $flop 1] / $strip : [lindex $flop 1] / $strip}
+        }]
+        set first [tcl::mathfunc::min {*}$steps]
+        set members {}
+        foreach flop $group($chain) step $steps {
+            lassign $flop x y inst
+            set forward [expr {(($step - $first) % 2 == 0) == $from_west}]
+            lappend members [list $step [expr {$forward ? $x : -$x}] $inst]
+        }
+        set members [lsort -integer -index 1 $members]
+        set members [lsort -integer -index 0 $members]
+
+        set last [expr {[llength $members] - 1}]
+        for {set index $last} {$index >= 0} {incr index -1} {
+            if {![flow_first_stage [lindex $members $index 2] $clock]} {
+                break
+            }
+        }
+        if {$index < 0} {
+            flow_fail "chain $chain has no flip-flop that may end it"
+        }
+        set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
+
+        set previous $start($chain)
+        set point $start_point($chain)
+        set wire 0
+        set longest 0
+        foreach member $members {
+            set inst [lindex $member 2]
+            set data [$inst findITerm $kit(scan_data_pin)]
+            $data disconnect
+            $data connect $previous
+            set hop [flow_distance $point [flow_pin_point $data]]
+            incr wire $hop
+            set longest [expr {max($longest, $hop)}]
+            set previous [[$inst findITerm Q] getNet]
+            set point [flow_pin_point [$inst findITerm Q]]
+        }
+        set hop [flow_distance $point $end_point($chain)]
+        incr wire $hop
+        set longest [expr {max($longest, $hop)}]
+
+        set output [$block findBTerm [lindex $flow(scan_out) $chain]]
+        set old [$output getNet]
+        if {$owner($chain) eq ""} {
             foreach term [$old getITerms] {
                 if {[$term isOutputSignal] && [llength [[$term getNet] getITerms]] == 1} {
                     odb::dbInst_destroy [$term getInst]
                 }
             }
-            $output disconnect
-            $output connect $previous
-            if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} {
-                odb::dbNet_destroy $old
-            }
-            puts "scan: chain $chain on $clock has [llength $members] flip-flops"
-            incr part
         }
+        $output disconnect
+        $output connect $previous
+        if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} {
+            odb::dbNet_destroy $old
+        }
+        puts "scan: chain $chain on $clock has [llength $members] flip-flops"
+        set dbu [$block getDbUnitsPerMicron]
+        puts [format "scan wire of chain %d: %.1f um, longest hop %.1f um" $chain \
+            [expr {double($wire) / $dbu}] [expr {double($longest) / $dbu}]]
     }
+}
+
+proc flow_pin_point {term} {
+    lassign [$term getAvgXY] found x y
+    if {!$found} {
+        set box [[$term getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list $x $y]
+}
+
+proc flow_distance {from to} {
+    expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
 }

@@ -36,12 +36,14 @@ set flow(setup_margin) 0.3
 set flow(hold_margin) 0.1
 
 # SCAN
-# Chains 0 to 7 run through the partitions and are wired in the RTL. The top stitches its own:
-# two on core_clk and one on fab_clk.
+# Chains 0 to 7 pass a partition chain of 787 flip-flops, wired in the RTL, and go on through a
+# segment of the top's own flip-flops to their scan output. Chains 8 and 9 hold the rest of the
+# top's core_clk flip-flops and chain 10 those on fab_clk.
 set flow(scan_enable) scan_en
-set flow(scan_in) {scan_in[8] scan_in[9] scan_in[10]}
-set flow(scan_out) {scan_out[8] scan_out[9] scan_out[10]}
-set flow(scan_clocks) {core_clk core_clk fab_clk}
+set flow(scan_in) {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}
+set flow(scan_out) {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}
+set flow(scan_clocks) {core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk fab_clk}
+set flow(scan_block_flops) {787 787 787 787 787 787 787 787 0 0 0}
 
 # STITCHER BY CLOCK
 source flow/rcu_top/scan.tcl
