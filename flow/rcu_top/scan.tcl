@@ -205,11 +205,11 @@ proc flow_stitch_chains {} {
     }
 
     # ORDER AND STITCH
-    # Each chain runs back and forth along strips of three rows. Strips this low keep the hops
-    # between rows short, so the stitch adds few wires across the hub's horizontal cuts. The strips
-    # are visited from the chain's start towards its scan output, downwards where the output lies
-    # lower, and the first strip begins on the side of the start.
-    set strip [expr {3 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+    # Each chain runs back and forth along strips of six rows, visited from the chain's start
+    # towards its scan output, downwards where the output lies lower, and the first strip begins
+    # on the side of the start. Strips of three or ten rows, or a height set from each chain's
+    # density, gave more wire after placement.
+    set strip [expr {6 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
     for {set chain 0} {$chain < $chains} {incr chain} {
         set clock [lindex $flow(scan_clocks) $chain]
         lassign $start_point($chain) start_x start_y
