@@ -135,7 +135,7 @@ proc flow_stitch_chains {} {
             }
             incr index
         }
-        puts "scan balance: $total flip-flops on $clock in [llength $members] chains of $even or [expr {$even + 1}]"
+        puts "scan balance: $total flip-flops on $clock, [llength $members] chain(s) of $even[expr {$extra ? " or [expr {$even + 1}]" : ""}]"
     }
 
     # SEGMENTS
@@ -272,6 +272,11 @@ proc flow_stitch_chains {} {
         $output connect $previous
         if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} {
             odb::dbNet_destroy $old
+        }
+        # The hand-over net would keep the port's name, which the netlist writer then changes while
+        # the parasitics keep it, and a timer that reads both puts the wires on the port's net.
+        if {$owner($chain) ne "" && ![$old rename scan_handover_$chain]} {
+            flow_fail "chain $chain: the net from [$old getName] cannot be renamed"
         }
         puts "scan: chain $chain on $clock has [llength $members] flip-flops"
         set dbu [$block getDbUnitsPerMicron]
