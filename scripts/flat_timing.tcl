@@ -76,6 +76,89 @@ foreach side {max min} name {setup hold} {
 }
 with_output_to_variable text {report_parasitic_annotation}
 puts $report "PARASITICS\n$text"
+
+# HAND-OVERS
+# In shift mode each partition chain passes its last flip-flop's data over the partition's scan
+# output to the first flip-flop of the top's segment, from one clock tree to the other. A chain is
+# matched to the partition input that its scan input port reaches, and the partition's output of
+# the same index ends it. Every one of these paths must be found with both slacks positive.
+set handovers ""
+set summary ""
+set handover_failed 0
+if {$mode eq "shift"} {
+    puts $report "\nHAND-OVERS FROM PARTITION TO TOP"
+    puts $report [format "%5s %9s %9s  %s" chain setup hold "partition flip-flop -> top flip-flop"]
+    set ports [lsort -integer -index 0 [lmap port [get_ports scan_in*] {
+        regexp {\[([0-9]+)\]$} [get_full_name $port] -> index
+        list $index $port
+    }]]
+    foreach entry $ports {
+        lassign $entry chain port
+        set through ""
+        foreach copy $copies {
+            foreach pin [get_pins [get_full_name $copy]/scan_in*] {
+                if {[llength [find_timing_paths -from $port -through $pin -path_delay max]]} {
+                    set through $pin
+                }
+            }
+        }
+        if {$through eq ""} {
+            continue
+        }
+        regexp {^(.*)/scan_in(\[[0-9]+\])$} [get_full_name $through] -> partition index
+        set output [get_pins $partition/scan_out$index]
+        set slack(setup) ""
+        set slack(hold) ""
+        set names ""
+        foreach side {max min} name {setup hold} {
+            set ends [find_timing_paths -through $output -path_delay $side -group_path_count 1]
+            if {![llength $ends]} {
+                continue
+            }
+            set end [lindex $ends 0]
+            set start_cell [get_full_name [get_cells -of_objects [get_property $end startpoint]]]
+            set end_pin [get_property $end endpoint]
+            set end_cell [get_full_name [get_cells -of_objects $end_pin]]
+            set inside [string length $partition/]
+            if {![string equal -length $inside $partition/ $start_cell]
+                || [string equal -length $inside $partition/ $end_cell]
+                || [get_property $end_pin lib_pin_name] ne $kit(scan_data_pin)} {
+                continue
+            }
+            set slack($name) [get_property $end slack]
+            set names "$start_cell -> $end_cell"
+            if {$side eq "min"} {
+                with_output_to_variable text {
+                    report_checks -path_delay min -through $output -format full_clock_expanded -digits 3
+                }
+                append handovers $text
+            }
+        }
+        if {$slack(setup) eq "" || $slack(hold) eq ""} {
+            puts $report [format "%5d %9s %9s  %s" $chain - - "no path from $partition to a top flip-flop's scan input"]
+            puts "flat hand-over: chain $chain, no path from [get_full_name $output] to a top flip-flop's scan input"
+            set handover_failed 1
+            continue
+        }
+        puts $report [format "%5d %9.3f %9.3f  %s" $chain $slack(setup) $slack(hold) $names]
+        set line [format "flat hand-over chain %d: setup %.3f ns, hold %.3f ns, %s" $chain $slack(setup) $slack(hold) $names]
+        puts $line
+        append summary $line\n
+        if {$slack(setup) < 0 || $slack(hold) < 0} {
+            set handover_failed 1
+        }
+    }
+    set expected 0
+    foreach copy $copies {
+        incr expected [llength [get_pins [get_full_name $copy]/scan_in*]]
+    }
+    set found [llength [regexp -all -inline -line {^flat hand-over chain} $summary]]
+    if {$found != $expected} {
+        puts "flat hand-over: $found of $expected hand-overs found"
+        set handover_failed 1
+    }
+    puts $report "\n$handovers"
+}
 close $report
 
 # VERDICT
@@ -88,7 +171,7 @@ foreach side {max min} name {setup hold} {
 }
 puts [format "flat %s %s: setup %.3f ns at %s, hold %.3f ns at %s" $mode $corner \
     $setup $worst_end(setup) $hold $worst_end(hold)]
-if {$setup < 0 || $hold < 0} {
+if {$setup < 0 || $hold < 0 || $handover_failed} {
     puts "flat timing fails in $mode at $corner"
     exit 1
 }

@@ -85,6 +85,7 @@ step signoff_rcu_top signed_off signoff/rcu_top.toml
 
 # OWN CHECKS
 step flat_timing make THREADS="$threads" top-flat
+step flat_handover_bad make THREADS="$threads" top-flat-bad
 step ir_drop_sum python3 scripts/check_ir_sum.py
 step floorplan_rcu_gemv make THREADS="$threads" gemv-check-final
 step floorplan_rcu_top make THREADS="$threads" top-check-final

@@ -1,6 +1,6 @@
 # TOP LEVEL
 .PHONY: top-views top-synth top-floorplan top-scan top-pdn top-place top-cts top-route top-eco \
-	top-gds top-signoff top-flat top-check gemv-check top-early top-early-netlist top-picture \
+	top-gds top-signoff top-flat top-flat-bad top-check gemv-check top-early top-early-netlist top-picture \
 	top-picture-routed top-picture-spares top-equiv-final top-equiv-bad clean-top top-drc-extra top-cuts top-cuts-bad top-clocks
 
 TOP_DIR := $(BUILD)/rcu_top
@@ -185,6 +185,11 @@ top-flat: $(TOP_DIR)/rcu_top.spef $(TOP_DIR)/8_eco.odb
 	grep '^flat ' $(TOP_DIR)/logs/flat_$${mode}_$${corner}.log; \
 	done; done; \
 	exit $$failed
+
+# The bad case cuts the net from partition 0's first scan output in a copy of the final netlist and
+# must fail on that chain's hand-over.
+top-flat-bad: $(TOP_DIR)/rcu_top.spef $(TOP_DIR)/8_eco.odb
+	$(FLAT_INPUTS) ROUTER='$(ROUTER)' bash tests/flat_handover_bad.sh
 
 top-picture-routed: $(TOP_DIR)/8_eco.odb
 	mkdir -p $(TOP_DIR)/logs
