@@ -66,6 +66,11 @@ proc flow_first_stage {inst clock} {
 proc flow_stitch_chains {} {
     global flow kit
 
+    # Timing-driven placement moves many flip-flops by hundreds of microns from the places for
+    # wire length alone, so it runs here first, while every scan input still reads its own
+    # flip-flop, and the stitch follows its places.
+    global_placement -timing_driven -skip_initial_place -density $flow(place_density)
+
     set block [ord::get_db_block]
     set twins [dict values $kit(scan_twins)]
     set chains [llength $flow(scan_in)]
@@ -91,14 +96,37 @@ proc flow_stitch_chains {} {
     # CHAIN ENDS
     # A chain through a partition is wired in the netlist from its scan input to the partition and
     # on to its scan output. Its segment starts on the net that the partition's scan output drives.
+    # The placement for timing may have put repeaters on the way to the port, and they go once the
+    # port moves to the segment's end.
     for {set chain 0} {$chain < $chains} {incr chain} {
         set output [$block findBTerm [lindex $flow(scan_out) $chain]]
         set net [$output getNet]
         set partition ""
-        foreach term [$net getITerms] {
-            if {[$term isOutputSignal] && [[[$term getInst] getMaster] isBlock]} {
-                set partition $term
+        set repeaters($chain) {}
+        while {$partition eq ""} {
+            set driver ""
+            foreach term [$net getITerms] {
+                if {[$term isOutputSignal]} {
+                    set driver $term
+                }
             }
+            if {$driver eq ""} {
+                break
+            }
+            set inst [$driver getInst]
+            if {[[$inst getMaster] isBlock]} {
+                set partition $driver
+                break
+            }
+            set inputs [lmap term [$inst getITerms] {
+                if {![$term isInputSignal]} continue
+                set term
+            }]
+            if {[llength $inputs] != 1} {
+                break
+            }
+            lappend repeaters($chain) $inst
+            set net [[lindex $inputs 0] getNet]
         }
         if {$partition ne ""} {
             set start($chain) $net
@@ -260,9 +288,9 @@ proc flow_stitch_chains {} {
         set longest [expr {max($longest, $hop)}]
 
         set output [$block findBTerm [lindex $flow(scan_out) $chain]]
-        set old [$output getNet]
+        set loose [list [$output getNet]]
         if {$owner($chain) eq ""} {
-            foreach term [$old getITerms] {
+            foreach term [[$output getNet] getITerms] {
                 if {[$term isOutputSignal] && [llength [[$term getNet] getITerms]] == 1} {
                     odb::dbInst_destroy [$term getInst]
                 }
@@ -270,13 +298,24 @@ proc flow_stitch_chains {} {
         }
         $output disconnect
         $output connect $previous
-        if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} {
-            odb::dbNet_destroy $old
+        foreach repeater $repeaters($chain) {
+            foreach term [$repeater getITerms] {
+                if {[$term getNet] ne "NULL"} {
+                    lappend loose [$term getNet]
+                }
+            }
+            odb::dbInst_destroy $repeater
+        }
+        foreach net [lsort -unique $loose] {
+            if {$net ne $start($chain) && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+                odb::dbNet_destroy $net
+            }
         }
         # The hand-over net would keep the port's name, which the netlist writer then changes while
         # the parasitics keep it, and a timer that reads both puts the wires on the port's net.
-        if {$owner($chain) ne "" && ![$old rename scan_handover_$chain]} {
-            flow_fail "chain $chain: the net from [$old getName] cannot be renamed"
+        if {$owner($chain) ne "" && [$start($chain) getName] ne "scan_handover_$chain"
+            && ![$start($chain) rename scan_handover_$chain]} {
+            flow_fail "chain $chain: the net from [$start($chain) getName] cannot be renamed"
         }
         puts "scan: chain $chain on $clock has [llength $members] flip-flops"
         set dbu [$block getDbUnitsPerMicron]
