@@ -1,7 +1,7 @@
 # TOP LEVEL
 .PHONY: top-views top-synth top-floorplan top-scan top-pdn top-place top-cts top-route top-eco \
 	top-gds top-signoff top-flat top-flat-bad top-check gemv-check top-early top-early-netlist top-picture \
-	top-picture-routed top-picture-spares top-equiv-final top-equiv-bad clean-top top-drc-extra top-cuts top-cuts-bad top-clocks
+	top-picture-routed top-picture-spares top-equiv-final top-equiv-bad clean-top top-drc-extra top-cuts top-cuts-bad top-clocks top-scan-wire
 
 TOP_DIR := $(BUILD)/rcu_top
 TOP_VIEWS := $(TOP_DIR)/views
@@ -121,6 +121,15 @@ top-cuts: $(TOP_DIR)/5_place.odb
 	CUTS_DB=$(TOP_DIR)/5_place.odb CUTS_OUT=$(TOP_DIR)/reports/hub_cuts.txt \
 	$(call run_script,scripts/hub_cuts.tcl,$(TOP_DIR)/logs/hub_cuts.log)
 	grep '^hub_cuts:' $(TOP_DIR)/logs/hub_cuts.log
+
+# STITCH WIRE
+# Each chain's stitch wire and longest hop on the placed top, traced from its scan input, and the
+# stitch hops across each horizontal cut of the hub. A report for run records, with no limit.
+top-scan-wire: $(TOP_DIR)/5_place.odb
+	mkdir -p $(TOP_DIR)/logs
+	SCAN_DB=$(TOP_DIR)/5_place.odb FLOW_KIT=$(KIT) \
+	$(call run_script,scripts/scan_wire.tcl,$(TOP_DIR)/logs/scan_wire.log)
+	grep -v '^scan wire: cut' $(TOP_DIR)/logs/scan_wire.log | grep '^scan wire:'
 
 top-cuts-bad: $(TOP_DIR)/5_place.odb
 	ROUTER='$(ROUTER)' bash tests/hub_cuts_bad.sh $(TOP_DIR)/5_place.odb
