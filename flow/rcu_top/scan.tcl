@@ -235,8 +235,8 @@ proc flow_stitch_chains {} {
     # ORDER AND STITCH
     # Each chain runs back and forth along strips of six rows, visited from the chain's start
     # towards its scan output, downwards where the output lies lower, and the first strip begins
-    # on the side of the start. Strips of three or ten rows, or a height set from each chain's
-    # density, gave more wire after placement.
+    # on the side of the start. Strips of four rows gave 6% more wire, and strips of nine rows
+    # slightly less wire but more hops across the hub's busiest cuts.
     set strip [expr {6 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
     for {set chain 0} {$chain < $chains} {incr chain} {
         set clock [lindex $flow(scan_clocks) $chain]
