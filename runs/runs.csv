@@ -55,3 +55,5 @@ clean_1_4,rcu_top_metal,signoff (pass; metal-only fix; 7 spare gates; 22 nets re
 clean_1_4_release,rcu_gemv,release (pass),0.941,0.000,0.073,0,0,196946,clean_1_4.rst
 clean_1_4_release,rcu_top,release (pass),0.582,0.000,0.129,0,0,718909,clean_1_4.rst
 clean_1_4_release,rcu_top_metal,release (pass),0.582,0.000,0.129,0,0,718909,clean_1_4.rst
+stitch_first,rcu_top,eco (flat pass; stitch 240.1 mm; worst hub cut 59.7%),0.528,0.000,0.130,0,0,,top_balanced_chains.rst
+stitch_timing_places,rcu_top,eco (flat pass; stitch 210.8 mm; worst hub cut 58.8%),0.736,0.000,0.128,0,0,,top_balanced_chains.rst
