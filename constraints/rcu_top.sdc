@@ -74,10 +74,11 @@ set_output_delay {*}$core -max 3.3 [get_ports alarm]
 set_output_delay {*}$core -min 0.0 [get_ports alarm]
 
 # SCAN PORTS
-# Chains 0 to 9 shift on core_clk (eight through the partitions, two in the top) and chain 10 on
-# fab_clk. In shift mode the tester gets a quarter of the 40 ns cycle on each side, and the
-# partitions, which keep 20 ns for the wires outside them, get the other 10 ns for the top's
-# wires. In the other modes the ports keep the partitions' functional budget of 2 ns.
+# Chains 0 to 9 shift on core_clk and chain 10 on fab_clk. Chains 0 to 7 enter a partition and
+# leave from the last flip-flop of their segment in the top. In shift mode the tester gets a quarter
+# of the 40 ns cycle on each side, and the partitions, which keep 20 ns for the wires outside them,
+# get the other 10 ns for the top's wires. In the other modes the ports keep the partitions'
+# functional budget of 2 ns.
 if {$rcu_mode eq "shift"} {
     set scan_budget 10.0
 } else {

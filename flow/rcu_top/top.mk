@@ -1,8 +1,8 @@
 # TOP LEVEL
 .PHONY: top-views top-synth top-floorplan top-scan top-pdn top-place top-cts top-route top-eco \
-	top-gds top-signoff top-flat top-check gemv-check top-early top-early-netlist top-picture \
-	top-picture-routed top-picture-spares top-picture-chains top-equiv-final top-equiv-bad clean-top top-drc-extra top-cuts top-cuts-bad \
-	top-clocks top-cuts-final top-spare-trial top-spare-trial-bad
+	top-gds top-signoff top-flat top-flat-bad top-check gemv-check top-early top-early-netlist top-picture \
+	top-picture-routed top-picture-spares top-picture-chains top-equiv-final top-equiv-bad clean-top top-drc-extra \
+	top-cuts top-cuts-bad top-clocks top-cuts-final top-spare-trial top-spare-trial-bad top-scan-wire
 
 TOP_DIR := $(BUILD)/rcu_top
 TOP_VIEWS := $(TOP_DIR)/views
@@ -130,6 +130,15 @@ top-cuts-final: $(TOP_DIR)/8_eco.odb
 	$(call run_script,scripts/hub_cuts.tcl,$(TOP_DIR)/logs/hub_cuts_final.log)
 	grep '^hub_cuts:' $(TOP_DIR)/logs/hub_cuts_final.log
 
+# STITCH WIRE
+# Each chain's stitch wire and longest hop on the placed top, traced from its scan input, and the
+# stitch hops across each horizontal cut of the hub. A report for run records, with no limit.
+top-scan-wire: $(TOP_DIR)/5_place.odb
+	mkdir -p $(TOP_DIR)/logs
+	SCAN_DB=$(TOP_DIR)/5_place.odb FLOW_KIT=$(KIT) \
+	$(call run_script,scripts/scan_wire.tcl,$(TOP_DIR)/logs/scan_wire.log)
+	grep -v '^scan wire: cut' $(TOP_DIR)/logs/scan_wire.log | grep '^scan wire:'
+
 top-cuts-bad: $(TOP_DIR)/5_place.odb
 	ROUTER='$(ROUTER)' bash tests/hub_cuts_bad.sh $(TOP_DIR)/5_place.odb
 
@@ -194,6 +203,11 @@ top-flat: $(TOP_DIR)/rcu_top.spef $(TOP_DIR)/8_eco.odb
 	grep '^flat ' $(TOP_DIR)/logs/flat_$${mode}_$${corner}.log; \
 	done; done; \
 	exit $$failed
+
+# The bad case cuts the net from partition 0's first scan output in a copy of the final netlist and
+# must fail on that chain's hand-over.
+top-flat-bad: $(TOP_DIR)/rcu_top.spef $(TOP_DIR)/8_eco.odb
+	$(FLAT_INPUTS) ROUTER='$(ROUTER)' bash tests/flat_handover_bad.sh
 
 top-picture-routed: $(TOP_DIR)/8_eco.odb
 	mkdir -p $(TOP_DIR)/logs

@@ -2,8 +2,8 @@ source flow/common.tcl
 flow_open place
 
 # FIRST PLACEMENT
-# The buffers of synthesis were chosen without places, so they go before the first placement. A
-# placement for wire length alone gives the places by which the chains are stitched.
+# The buffers of synthesis were chosen without places, so they go before the first placement. The
+# chains are stitched on this placement, or on a later one where a level's stitcher places again.
 remove_buffers
 global_placement -density $flow(place_density)
 
