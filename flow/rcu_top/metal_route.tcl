@@ -65,25 +65,61 @@ foreach net [$block getNets] {
 puts "metal: $held nets held with $held_shapes shapes"
 
 # BRANCHES
-# A register output keeps its wires as fixed shapes of its own net, and the router joins only its
-# new loads to the driver. The old loads are left off the scratch net, since the held wires reach
-# them already.
+# A register output keeps its wires as fixed shapes of its own net, and its new loads are joined to
+# the held Metal2 or Metal3 wire nearest to them, which stands in as a pin. The driver is left off
+# with the old loads, because the held via takes its access point and the router would reach it
+# beside the next cell instead.
+set held_pins {}
+set held_terms {}
 foreach {name loads} $metal_branches {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
         flow_fail "no net $name"
     }
     set shapes [metal_hold $net]
-    set kept 0
+    set targets {}
     foreach iterm [$net getITerms] {
         set load [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-        if {[$iterm isInputSignal] && $load ni $loads} {
-            $iterm disconnect
+        if {$load in $loads} {
+            lappend targets [$iterm getBBox]
         } else {
-            incr kept
+            set box [$iterm getBBox]
+            dict lappend held_pins $name [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+                {expr {$value / double([$block getDbUnitsPerMicron])}}]
+            $iterm disconnect
         }
     }
-    puts "metal: branch of $name, $shapes shapes held, $kept pins to join"
+    if {[llength $targets] != [llength $loads]} {
+        flow_fail "branch net $name lacks some of its new loads"
+    }
+
+    set best {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ni {Metal2 Metal3}} {
+                continue
+            }
+            foreach target $targets {
+                set distance [expr {max(0, [$box xMin] - [$target xMax], [$target xMin] - [$box xMax])
+                                    + max(0, [$box yMin] - [$target yMax], [$target yMin] - [$box yMax])}]
+                if {![llength $best] || $distance < [lindex $best 0]} {
+                    set best [list $distance $box]
+                }
+            }
+        }
+    }
+    if {![llength $best]} {
+        flow_fail "branch net $name has no held wire on Metal2 or Metal3"
+    }
+    set box [lindex $best 1]
+    set term [odb::dbBTerm_create $net ${name}_held]
+    $term setIoType INOUT
+    set pin [odb::dbBPin_create $term]
+    odb::dbBox_create $pin [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    $pin setPlacementStatus FIRM
+    lappend held_terms $term
+    puts "metal: branch of $name, $shapes shapes held, [llength $loads] loads joined to its held\
+[[$box getTechLayer] getName] wire [expr {[lindex $best 0] / double([$block getDbUnitsPerMicron])}] um away"
 }
 
 # ROUTING
@@ -100,10 +136,37 @@ if {![llength $counts]} {
     flow_fail "no violation count in the router's log"
 }
 set violations [lindex $counts end]
-# The scratch net's held wires stand on pins that it no longer holds, so the router reports shorts
-# and small areas there that the spliced layout does not have. The verdict is the router's check of
-# the spliced layout in the next step.
-puts "metal: violations in the scratch layout $violations"
+
+# The held wires of a branch net stand on pins that the scratch net no longer holds, so the router
+# reports shorts and small areas there that the spliced layout does not have. They are counted
+# apart. The verdict is the router's check of the spliced layout in the next step.
+set own 0
+set input [open $flow(reports)/metal_drc.rpt]
+set text [read $input]
+close $input
+foreach entry [lrange [split [string map {"violation type:" \x01} $text] \x01] 1 end] {
+    set nets [regexp -all -inline {net:\S+} $entry]
+    if {[llength $nets] != 1 || [regexp {inst:|obs:} $entry]
+        || ![regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $entry -> x0 y0 x1 y1]} {
+        continue
+    }
+    set name [string range [lindex $nets 0] 4 end]
+    if {![dict exists $held_pins $name]} {
+        continue
+    }
+    foreach box [dict get $held_pins $name] {
+        lassign $box px0 py0 px1 py1
+        if {$x0 <= $px1 && $px0 <= $x1 && $y0 <= $py1 && $py0 <= $y1} {
+            incr own
+            break
+        }
+    }
+}
+puts "metal: violations in the scratch layout $violations, $own of them between a branch net and its own old pins"
+
+foreach term $held_terms {
+    odb::dbBTerm_destroy $term
+}
 
 # Only the routed nets' new wires leave this session. The held shapes are taken off first, since
 # some patches are too narrow for a special wire in DEF.
