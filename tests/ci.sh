@@ -59,10 +59,10 @@ step top_flow make THREADS="$threads" GEMV_VIEWS_DIR=build/rcu_top/views top-pla
 step top_early make THREADS="$threads" GEMV_VIEWS_DIR=build/rcu_top/views top-early
 step top_floorplan make THREADS="$threads" GEMV_VIEWS_DIR=build/rcu_top/views top-check
 step floorplan_check_bad env GEMV_VIEWS_DIR=build/rcu_top/views bash tests/check_floorplan_bad.sh
-# The hub cut count and its bad case judge the placement that goes to routing, on the routed
-# partition's views, so they run in make signoff. On the early views that CI places with, the
-# worst cut needed 73.6% of its tracks in release 1.1 and 66.5% in release 1.3, against the 70%
-# limit (runs/clean_1_1.rst, runs/clean_1_3.rst).
+# The hub cut count on CI's own placement, with every routing obstruction subtracted. Its bad case
+# runs in make signoff. On these early views the worst cut needed 73.6% of its tracks in release
+# 1.1 (runs/clean_1_1.rst) and 66.5% in release 1.3, against the 70% limit.
+step top_cuts make THREADS="$threads" GEMV_VIEWS_DIR=build/rcu_top/views top-cuts
 
 # OWN CHECKS OF THE SIMULATIONS
 step kit_traces bash tests/compare_traces.sh
