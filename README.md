@@ -12,7 +12,9 @@ cells, and release 1.4 made its change in metal and vias only, from seven spare 
 
 ![Routed top level: four partitions around the hub with the state memories, keep-out at the northeast corner](doc/rcu_top_routed.png)
 
-**Status: signed off, release 1.4.** One `make signoff` from a clean checkout of commit `8efe1cf`, with an empty build folder (run `clean_1_4`, `runs/clean_1_4.rst`), built the partition `rcu_gemv` and release 1.3's top `rcu_top` from the RTL to GDS, held the rebuilt top to release 1.3's checksums, applied the metal-only fix of release 1.4 (`rcu_top_metal`) and gave SIGNOFF PASS for all three, and all 47 own checks passed. `make release` then passed the release bars on all three, and `make handoff-check abstract-check` passed on the fixed top's views. The fix makes a not-configured step raise `alarm` with seven spare gates and 22 rerouted nets, on Metal1 to Metal3 with Via1 and Via2 only; no cell moved and every layer from Via3 up is release 1.3's (`doc/rcu_top_metal_fix.png` shows its wires). The partition equals release 1.0.1's by checksum in every `make signoff`. The releases, each named by its commit, are listed in `doc/releases.rst`.
+**Status: signed off, release 1.4.** One `make signoff` from a clean checkout of commit `8efe1cf`, with an empty build folder (run `clean_1_4`, `runs/clean_1_4.rst`), built the partition `rcu_gemv` and release 1.3's top `rcu_top` from the RTL to GDS, held the rebuilt top to release 1.3's checksums, applied the metal-only fix of release 1.4 (`rcu_top_metal`) and gave SIGNOFF PASS for all three, and all 47 own checks passed. `make release` then passed the release bars on all three, and `make handoff-check abstract-check` passed on the fixed top's views. The fix makes a not-configured step raise `alarm` with seven spare gates and 22 rerouted nets, on Metal1 to Metal3 with Via1 and Via2 only; no cell moved and every layer from Via3 up is release 1.3's (its picture stays at commit `404494b`). The partition equals release 1.0.1's by checksum in every `make signoff`. The releases, each named by its commit, are listed in `doc/releases.rst`.
+
+**In progress: release 1.5.** The tree after release 1.4 holds the next full-mask top: release 1.4's change merged into the RTL, model and bench (the locked bench is release 1.4's), the fix stage retired, the ten `core_clk` scan chains balanced and every open spare output kept reachable. It is not signed off yet; the figures below are release 1.4's, from commit `8efe1cf`.
 
 ## Targets and measured results
 
@@ -147,17 +149,16 @@ The test command, which CI runs, is
     bash tests/ci.sh
 
 It runs the model's tests, the lanes check, the sign-off command's lock, design, bench, coverage
-and mutant checks of both levels and of release 1.4's patched copy (with the copy's model tests),
-the partition and the top through placement with their flow
-checks, equivalence of the placed partition with its RTL, the early sign-off runs, the floorplan
-checks and the project's own simulation checks, and ends with a passed/failed count.
+and mutant checks of both levels, the partition and the top through placement with their flow
+checks and the hub cut count, equivalence of the placed partition with its RTL, the early sign-off
+runs, the floorplan checks and the project's own simulation checks, and ends with a passed/failed
+count.
 
-`make signoff` builds both levels from the RTL to GDS, checks the top against release 1.3's
-checksums, applies release 1.4's metal-only fix (`make metal-fix`) and writes the hand-off views
-from the fixed top, runs the sign-off command on the partition, release 1.3's top and the fixed top
-with `--record` and then the own checks (`tests/signoff_all.sh`). `make release` then applies the
-release bars to all three. `make metal-picture` draws the fix's close-up, and `make
-metal-drc-extra` runs the kit's extra DRC rules on the fixed GDS.
+`make signoff` builds both levels from the RTL to GDS, writes the hand-off views, runs the sign-off
+command on the partition and the top with `--record` and then the own checks
+(`tests/signoff_all.sh`), the spare-pin trial among them. `make release` then applies the release
+bars to both. `make top-picture-chains` draws the scan chains on the routed top, and `make
+top-drc-extra` runs the kit's extra DRC rules on the top's GDS.
 `make ref-synth area-report` gives the sky130 reference synthesis and the size table, and
 `bash tests/run_bench.sh` the bench alone. Make `build/` a link to a folder with room for the
 layouts before a full run.
@@ -172,7 +173,7 @@ layouts before a full run.
 - Verilator 5 (`verilator`) and `g++`, which builds its simulations
 - Yosys (`yosys`) with the `read_slang` front end (yosys-slang)
 - Python 3 (`python3`)
-- make, bash, coreutils, diffutils, patch, gawk or mawk, sed, grep and util-linux (`taskset`)
+- make, bash, coreutils, diffutils, gawk or mawk, sed, grep and util-linux (`taskset`)
 
 `make signoff` first runs `scripts/check_packages.sh` (also `make packages`). Where a command or
 module is missing, it prints a plain line for each, such as
@@ -196,7 +197,6 @@ pytest, which CI installs and `make signoff` does not need.
 | `tb/`, `tests/` | testbenches, generated cases (`tests/cases/`), the project's own checks |
 | `model/` | reference model and its tests |
 | `constraints/` | constraints of both levels and both modes |
-| `eco/` | release 1.4's change as patches that make applies to a copy of the RTL, model and bench |
 | `flow/` | the flow library, one folder of settings per level |
 | `scripts/` | kit setup, package check, table generator, floorplan check, IR drop sum, flat timing, size report |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
