@@ -23,9 +23,9 @@ with open(path) as handle:
 old = """  always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       alarm <= 1'b0;
-    end else if (alarm_set || bad_command) begin"""
+    end else if (alarm_set || bad_command || unconfigured_step) begin"""
 new = """  always_ff @(posedge core_clk) begin
-    if (alarm_set || bad_command) begin"""
+    if (alarm_set || bad_command || unconfigured_step) begin"""
 if text.count(old) != 1:
     sys.exit("the alarm flip-flop of rcu_config.sv is not where it was")
 with open(path, "w") as handle:
