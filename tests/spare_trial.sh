@@ -21,6 +21,9 @@ router=${ROUTER:?run this trial through make top-spare-trial}
 [ -f "$start" ] || { echo "spare trial: FAIL, no start layout $start"; exit 1; }
 eval "$(sed -n 's/^\(KIT_[A-Z_]*LEF\) := \(.*\)$/\1="\2"/p' build/kit/kit.mk)"
 views=${GEMV_VIEWS_DIR:-build/rcu_gemv/views}
+# The floorplan check counts the chains through the partitions on the partition's final layout.
+partition=${GEMV_DEF:-build/rcu_gemv/8_eco.def}
+[ -f "$partition" ] || { echo "spare trial: FAIL, no partition layout $partition"; exit 1; }
 lefs="$KIT_TECH_LEF $KIT_CELL_LEF $KIT_MACRO_LEF $views/rcu_gemv.lef"
 export FLOW_KIT=build/kit RCU_GEMV_VIEWS=$views
 rm -rf "$work"
@@ -54,7 +57,8 @@ round() {
     fi
 
     if python3 scripts/check_floorplan.py rcu_top --def "$dir/9_metal.def" --lef $lefs \
-        --settings flow/rcu_top/setup.tcl --fix-list "$dir/fix_list.txt" > "$dir/floorplan.txt" 2>&1; then
+        --settings flow/rcu_top/setup.tcl --partition-def "$partition" --fix-list "$dir/fix_list.txt" \
+        > "$dir/floorplan.txt" 2>&1; then
         echo "floorplan check with the fix list: $(grep '^PASS fix list' "$dir/floorplan.txt")"
     else
         echo "spare trial: FAIL round $number, the floorplan check with the fix list failed"
