@@ -176,6 +176,33 @@ proc flow_stitch_chains {} {
     foreach clock [lsort -unique $flow(scan_clocks)] {
         set members [lsearch -all -exact $flow(scan_clocks) $clock]
         set rest [lsort -integer -index 1 [dict get $by_clock $clock]]
+
+        # A chain without a partition starts and ends at the south edge, while most of its
+        # flip-flops lie far up the hub or in the north strip. It takes the few flip-flops nearest
+        # each of its ports, so that the long hops run between its own flip-flops and no port net
+        # crosses the die, where the hand-off views read a port 65 to 169 ps kinder than sign-off.
+        foreach chain $members {
+            set head($chain) {}
+            set tail($chain) {}
+            if {$owner($chain) ne ""} {
+                continue
+            }
+            foreach side {head tail} point [list $start_point($chain) $end_point($chain)] {
+                set near [lsort -integer -index 0 [lmap flop $rest {
+                    list [flow_distance $point [lrange $flop 0 1]] $flop
+                }]]
+                set picked [lmap entry [lrange $near 0 [expr {$flow(scan_port_flops) - 1}]] {lindex $entry 1}]
+                set rest [lmap flop $rest {
+                    if {$flop in $picked} continue
+                    set flop
+                }]
+                if {$side eq "head"} {
+                    set head($chain) $picked
+                } else {
+                    set tail($chain) [lreverse $picked]
+                }
+            }
+        }
         foreach side {west east} {
             set partitions {}
             foreach chain $members {
@@ -223,8 +250,9 @@ proc flow_stitch_chains {} {
         set taken 0
         foreach chain $members {
             if {$owner($chain) eq ""} {
-                set group($chain) [lrange $rest $taken [expr {$taken + $size($chain) - 1}]]
-                incr taken $size($chain)
+                set main [expr {$size($chain) - [llength $head($chain)] - [llength $tail($chain)]}]
+                set group($chain) [lrange $rest $taken [expr {$taken + $main - 1}]]
+                incr taken $main
             }
         }
         if {$taken != [llength $rest]} {
@@ -256,6 +284,8 @@ proc flow_stitch_chains {} {
         }
         set members [lsort -integer -index 1 $members]
         set members [lsort -integer -index 0 $members]
+        set members [concat [lmap flop $head($chain) {list 0 0 [lindex $flop 2]}] $members \
+            [lmap flop $tail($chain) {list 0 0 [lindex $flop 2]}]]
 
         set last [expr {[llength $members] - 1}]
         for {set index $last} {$index >= 0} {incr index -1} {

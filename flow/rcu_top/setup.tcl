@@ -44,6 +44,8 @@ set flow(scan_in) {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_i
 set flow(scan_out) {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}
 set flow(scan_clocks) {core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk fab_clk}
 set flow(scan_block_flops) {787 787 787 787 787 787 787 787 0 0 0}
+# A chain without a partition begins and ends on this many flip-flops nearest its ports.
+set flow(scan_port_flops) 4
 
 # STITCHER BY CLOCK
 source flow/rcu_top/scan.tcl
