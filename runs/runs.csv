@@ -57,3 +57,6 @@ clean_1_4_release,rcu_top,release (pass),0.582,0.000,0.129,0,0,718909,clean_1_4.
 clean_1_4_release,rcu_top_metal,release (pass),0.582,0.000,0.129,0,0,718909,clean_1_4.rst
 stitch_first,rcu_top,eco (flat pass; stitch 240.1 mm; worst hub cut 59.7%),0.528,0.000,0.130,0,0,,top_balanced_chains.rst
 stitch_timing_places,rcu_top,eco (flat pass; stitch 210.8 mm; worst hub cut 58.8%),0.736,0.000,0.128,0,0,,top_balanced_chains.rst
+dev_1_5a,rcu_top,signoff (pass; 34 of 37 own checks: trial without the partition layout; hand-off views 65 and 169 ps kinder at scan_in[8] and [9]),,,,0,0,,dev_1_5.rst
+dev_1_5b,rcu_top,signoff (pass; 36 of 37 own checks: routed hub line 70.1%),0.538,0.000,0.062,0,0,731791,dev_1_5.rst
+dev_1_5_strips,rcu_top,eco (five-row strips; hub line 60.4% placed and 66.4% routed),0.480,0.000,0.136,0,0,,dev_1_5.rst

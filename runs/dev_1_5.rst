@@ -1,0 +1,70 @@
+Release 1.5 development runs
+============================
+
+Two ``make signoff`` runs and two CI trials were made on the development build after the merge,
+the new stitcher and the spare-pin work came together, before the release run. Each ran at 8
+threads (``make CPUS=0-3,8-14 THREADS=8 signoff``) on the build folder that the earlier work had
+left, so only the stages whose inputs changed were built again. The partition's sign-off passed in
+both, and its layout stayed equal to release 1.0.1's by checksum.
+
+dev_1_5a: three own checks failed
+---------------------------------
+
+Commit ``cb72f2b``. Both levels gave SIGNOFF PASS, and 34 of 37 own checks passed::
+
+    119 s  FAIL  spare_trial
+           FAIL partition chains: no layout of the partition given (--partition-def), so the chains
+           through the partitions cannot be counted
+      2 s  FAIL  handoff_check
+           FAIL: scan_in[8] reads 0.0646 ns more slack in the views than at sign-off
+           FAIL: scan_in[9] reads 0.1690 ns more slack in the views than at sign-off
+      2 s  FAIL  handoff_check_bad
+           FAIL clean: the check does not pass on build/handoff
+
+The spare-pin trial holds each round to its fix list with the floorplan check, which from this
+release counts the chains through the partitions on the partition's layout and so needs
+``--partition-def``. The trial now passes the partition's final DEF (``6ca5092``).
+
+The stitcher gave chains 8 and 9 only the flip-flops left over by the segments, which lie far up
+the hub and in the north strip, so the nets from ``scan_in[8]`` and ``scan_in[9]`` on the south
+edge ran far up the die to their first flip-flops. On such a net the hand-off views read the port 65
+and 169 ps kinder than sign-off, over the 50 ps that ``make handoff-check`` allows. The bad case
+failed only because its clean input failed. A chain without a partition now begins and ends on the
+four flip-flops nearest its ports (``flow(scan_port_flops)``, ``aeba554``), and its long hops run
+between its own flip-flops. The first flip-flops of chains 8 and 9 now lie 103 and 100 um from their
+ports. Chain 10 has no ``fab_clk`` flip-flop near the south edge, and its first lies 1,656 um from
+its port, as before; its port passed the check.
+
+The first CI trial on ``a8b28d7`` passed 22 of 23 steps. The four-state reset bad case looked for
+the alarm register's set term as it stood before the merge, found nothing to break and failed with
+``the broken copy was not written``. It now breaks the merged term (``53768e8``), and fails from
+the unknown start and 5 random starts as it should. The second CI trial, on ``aeba554``, passed 23
+of 23.
+
+dev_1_5b: the routed hub over its track limit
+---------------------------------------------
+
+Commit ``aeba554``. Both levels gave SIGNOFF PASS and 36 of 37 own checks passed. Flat timing
+named the eight hand-overs in shift mode at the fast corner, with hold slack from +0.233 to
++0.565 ns and setup slack about +39 ns. The count on the routed top failed::
+
+    hub_cuts: worst cut needs 70.1% of its tracks (limit 70%)
+    worst:    1362.69     1116      942      942      178     1592   70.1%  through a pair
+
+The same line needed 60.9% after placement. The stitcher ran each chain along strips of six rows
+measured from the die's edge, and the lines on which the count is made (one every five rows) cut
+through those strips, so hops inside a strip crossed them. The strips are now five rows high and
+lie between the counting lines (``38d788d``).
+
+================================  ============================  ============================
+figure                            six-row strips (dev_1_5b)     five-row strips
+================================  ============================  ============================
+worst hub line, placement         60.9%                         60.4%
+worst hub line, routed top        70.1%                         66.4%
+stitch wire, all chains           222.0 mm                      227.5 mm
+stitch hops across 1,362.69 um    28                            24
+================================  ============================  ============================
+
+The five-row figures come from ``make top-eco top-cuts top-cuts-final top-scan-wire`` on the same
+build, with setup +0.480 ns and hold +0.136 ns after the ECO stage. The release run
+(``runs/clean_1_5.rst``) gives the figures of the final layout.
