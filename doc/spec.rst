@@ -457,12 +457,22 @@ The demand at a cut through a pair is bounded by the nets that connect the two s
 partition signals of one row, the 150 nets of one pair, the 25 south pins, and the broadcast, load
 and drain nets between the hub's logic and the rows. The most ever counted at one cut was 1,063, in
 the first route of release 1.0 on upright pairs, which is 67% of the 1,591 tracks through a turned
-pair. Release 1.0.1 put 797 wires across the same cut. After global placement the flow counts the
-nets that cross each cut of the hub against that cut's tracks (``make top-cuts``,
-``scripts/hub_cuts.tcl``), and a layout goes to routing only where no cut needs more than 70% of
-its tracks. ``make signoff`` holds the placement of the routed layout to that limit. A placement on
-the early partition views, as CI makes it, needed 73.6% and still routed with no violation, so the
-limit is conservative and the margin under it depends on the placement.
+pair. Release 1.0.1 put 797 wires across the same cut.
+
+The hub cut count (``scripts/hub_cuts.tcl``) counts the nets that cross each horizontal cut of the
+hub, one every five rows from halfway up the core's third row, against that cut's tracks. No cut
+may need more than 70% of its tracks. The tracks leave out the memories, the supply straps and
+every routing obstruction. Each obstruction is widened by half a wire and one spacing on both
+sides, because a narrow one, such as a spare output pin's (section "Spare cells"), still takes
+every track whose wire could not pass it at the layer's spacing. The count runs on three layouts:
+
+* CI's own placement on the early partition views (``make top-cuts`` in CI)
+* the placement of the routed layout (``make top-cuts`` in ``make signoff``)
+* the final layout (``make top-cuts-final``), whose cells and obstructions are those that were
+  routed.
+
+The limit is conservative. In release 1.1 a placement on the early views needed 73.6% and still
+routed with no violation (``runs/clean_1_1.rst``).
 
 Pins
 ^^^^
@@ -532,33 +542,31 @@ flip-flops                                              count
 ``fab_clk``, in the top (4 spare among them)            655
 ======================================================  ==========
 
-12,274 over ten chains is 1,227.4, so every ``core_clk`` chain holds 1,227 or 1,228 flip-flops, and
-exactly four of them hold 1,228. A segment behind a partition chain then holds 440 or 441.
+12,274 over ten chains is 1,227.4, so four ``core_clk`` chains hold 1,228 flip-flops and six hold
+1,227. The first chains in port order take the extra flip-flops, so the segments of chains 0 to 3
+hold 441 and those of chains 4 to 7 hold 440.
 
-=====  ===============  ================  ============  ======================  =========  ===========  ==============
-chain  scan input       scan output       clock         partition chain         partition  top          total
-=====  ===============  ================  ============  ======================  =========  ===========  ==============
-0      ``scan_in[0]``   ``scan_out[0]``   ``core_clk``  ``g_partition[0]``, 0   787        440 or 441   1,227 or 1,228
-1      ``scan_in[1]``   ``scan_out[1]``   ``core_clk``  ``g_partition[0]``, 1   787        440 or 441   1,227 or 1,228
-2      ``scan_in[2]``   ``scan_out[2]``   ``core_clk``  ``g_partition[1]``, 0   787        440 or 441   1,227 or 1,228
-3      ``scan_in[3]``   ``scan_out[3]``   ``core_clk``  ``g_partition[1]``, 1   787        440 or 441   1,227 or 1,228
-4      ``scan_in[4]``   ``scan_out[4]``   ``core_clk``  ``g_partition[2]``, 0   787        440 or 441   1,227 or 1,228
-5      ``scan_in[5]``   ``scan_out[5]``   ``core_clk``  ``g_partition[2]``, 1   787        440 or 441   1,227 or 1,228
-6      ``scan_in[6]``   ``scan_out[6]``   ``core_clk``  ``g_partition[3]``, 0   787        440 or 441   1,227 or 1,228
-7      ``scan_in[7]``   ``scan_out[7]``   ``core_clk``  ``g_partition[3]``, 1   787        440 or 441   1,227 or 1,228
-8      ``scan_in[8]``   ``scan_out[8]``   ``core_clk``  none                    0          about 1,227  1,227 or 1,228
-9      ``scan_in[9]``   ``scan_out[9]``   ``core_clk``  none                    0          about 1,227  1,227 or 1,228
-10     ``scan_in[10]``  ``scan_out[10]``  ``fab_clk``   none                    0          655          655
-=====  ===============  ================  ============  ======================  =========  ===========  ==============
+=====  ===============  ================  ============  ======================  =========  =====  =====
+chain  scan input       scan output       clock         partition chain         partition  top    total
+=====  ===============  ================  ============  ======================  =========  =====  =====
+0      ``scan_in[0]``   ``scan_out[0]``   ``core_clk``  ``g_partition[0]``, 0   787        441    1,228
+1      ``scan_in[1]``   ``scan_out[1]``   ``core_clk``  ``g_partition[0]``, 1   787        441    1,228
+2      ``scan_in[2]``   ``scan_out[2]``   ``core_clk``  ``g_partition[1]``, 0   787        441    1,228
+3      ``scan_in[3]``   ``scan_out[3]``   ``core_clk``  ``g_partition[1]``, 1   787        441    1,228
+4      ``scan_in[4]``   ``scan_out[4]``   ``core_clk``  ``g_partition[2]``, 0   787        440    1,227
+5      ``scan_in[5]``   ``scan_out[5]``   ``core_clk``  ``g_partition[2]``, 1   787        440    1,227
+6      ``scan_in[6]``   ``scan_out[6]``   ``core_clk``  ``g_partition[3]``, 0   787        440    1,227
+7      ``scan_in[7]``   ``scan_out[7]``   ``core_clk``  ``g_partition[3]``, 1   787        440    1,227
+8      ``scan_in[8]``   ``scan_out[8]``   ``core_clk``  none                    0          1,227  1,227
+9      ``scan_in[9]``   ``scan_out[9]``   ``core_clk``  none                    0          1,227  1,227
+10     ``scan_in[10]``  ``scan_out[10]``  ``fab_clk``   none                    0          655    655
+=====  ===============  ================  ============  ======================  =========  =====  =====
 
-The table gives the rule. The stitcher sets each chain's exact count from the flip-flops that it
-finds in the database, and the run record of each layout gives the counts. A pattern load or unload
-takes 1,228 shift cycles at most, 49.1 us at 25 MHz. Releases up to 1.4 kept all of the top's
-``core_clk`` flip-flops in chains 8 and 9, 2,989 each, which took 2,989 cycles (119.6 us).
+The stitcher computes these lengths from the flip-flops that it finds in the database and from
+``flow(scan_block_flops)``, the partition's share of each chain. A pattern load or unload takes
+1,228 shift cycles, 49.1 us at 25 MHz. Releases up to 1.4 kept all of the top's ``core_clk``
+flip-flops in chains 8 and 9, 2,989 each, which took 2,989 cycles (119.6 us).
 
-* The stitcher takes each segment's flip-flops by location, the nearest to the partition's scan
-  output first, working towards the chain's scan output, so that no segment wire runs back across
-  the hub.
 * No chain crosses a clock. The spare flip-flops stay in chains of their own clock.
 * The hand-over from a partition's last flip-flop to the first of its segment is a path between two
   clock trees. No lock-up latch is used. The flow reads the shift constraints with the scan controls
@@ -569,6 +577,75 @@ takes 1,228 shift cycles at most, 49.1 us at 25 MHz. Releases up to 1.4 kept all
 * The eleven scan ports keep the pins, layers and sides that release 1.3 gave them (section
   "Pins"), so the chip's wiring to the block does not change.
 * The partition is unchanged. Its final DEF, views and GDS equal release 1.0.1's by checksum.
+
+Stitching
+~~~~~~~~~
+
+The top's stitcher (``flow/rcu_top/scan.tcl``) runs in the placement stage. It first runs the
+timing-driven placement and then stitches on the places that it gives, because that placement moves
+many flip-flops by hundreds of microns from the places for wire length alone. In the first version,
+which stitched before it, chain 1 grew from 17.4 mm of stitch wire to 36.1 mm once placed
+(``runs/top_balanced_chains.rst``).
+
+* The RTL wires each partition's scan output to ``scan_out[k]``. The stitcher finds the segment's
+  start by query, from ``scan_out[k]`` back through any repeaters that placement put on that net to
+  the partition's pin. The repeaters are removed when the port moves to the segment's end, and the
+  net from the partition's pin is renamed ``scan_handover_<k>``, so that the final netlist and its
+  parasitics give the hand-over the same name.
+* A segment takes flip-flops only on its partition's side of the hub. On each side the lower
+  partition's segments take the lowest flip-flops of the clock and the upper partition's the next
+  band up. The two segments of one partition share their band in columns, the first chain nearest
+  the partition.
+* Chains 8, 9 and 10 have no partition. Each begins and ends on the four flip-flops nearest its
+  ports (``flow(scan_port_flops)``), and the rest of its clock's flip-flops are shared out among
+  them by x. Their ports are on the south edge, while most of their flip-flops lie far up the hub or
+  in the north strip. While their port nets crossed the die, the hand-off views read ``scan_in[8]``
+  and ``scan_in[9]`` 65 and 169 ps kinder than sign-off, and ``make handoff-check`` failed.
+* Each chain runs back and forth along strips of five rows, visited from the chain's start towards
+  its scan output. The strips lie between the lines on which the hub cut count is taken (one every
+  five rows from halfway up the core's third row), so the hops inside a strip stay off those lines.
+  On the development layouts of this release, strips of six rows from the die's edge gave 2.5% less
+  stitch wire, but the busiest line of the routed hub then needed 70.1% of its tracks. Strips of
+  five rows give 60.4% after placement and 66.4% on the routed layout.
+* The first stage of a synchronizer, a flip-flop whose data comes from a port, a tie cell or
+  another clock's flip-flop, never ends a chain, because it would then drive a scan output as well
+  as its second stage.
+
+Checks
+~~~~~~
+
+The floorplan check (``scripts/check_floorplan.py``) traces every chain of the top from its scan
+input through the partition to its scan output. It takes the length of each partition chain from
+the partition's own DEF (``--partition-def``) and prints a table of every chain with its clock, its
+partition and own flip-flops and its first and last own flip-flop.
+
+=====================  ==========================================================================
+item                   rule
+=====================  ==========================================================================
+``partition chains``   the partition's two chains, traced in its own DEF, each on one clock, with
+                       every scan flip-flop on one of them
+``scan chains``        every chain reaches its scan output, and every scan flip-flop is on a chain
+``scan chain clocks``  every chain on one clock, the one that ``flow(scan_clocks)`` gives it
+``scan block flops``   ``flow(scan_block_flops)`` equal to the partition flip-flops that each chain
+                       passes in the layout
+``scan balance``       no chain longer than the balanced length (1,228), and no two ``core_clk``
+                       chains differing by more than one
+=====================  ==========================================================================
+
+Its bad cases (``tests/check_floorplan_bad.sh``) move one flip-flop into the longest ``core_clk``
+chain, from the shortest one, which must fail ``scan balance``, and from the ``fab_clk`` chain,
+which must fail ``scan chain clocks``.
+
+* Flat timing in shift mode at the fast corner (``make top-flat``) names the eight hand-over paths
+  with their setup and hold slack, and fails on a negative slack or a hand-over that it cannot find.
+  Its bad case (``make top-flat-bad``) cuts chain 0's hand-over in a copy of the final netlist.
+* ``tests/scan_shift.sh`` shifts through all eleven chains of the final netlists with the partition
+  netlist linked in, and holds each length to the placement log. Its bad cases cut a chain link and
+  cross chains 0 and 1 at the hand-over.
+* ``tests/scan_reset.sh`` finds each partition register's place in the unloaded chains from the
+  point where its chain enters the partition.
+* ``make top-scan-wire`` reports each chain's stitch wire and longest hop on the placed top and the
+  stitch hops across each line of the hub cut count. It is a report for run records, with no limit.
 
 Spare cells
 -----------
@@ -716,6 +793,35 @@ and the placer fills around them. They are not in the synthesized netlist.
 * Tie nets are ``spare_<cluster>_low0``, ``spare_<cluster>_high0`` and ``spare_<cluster>_low1``,
   and the flip-flop's Q net is ``spare_<cluster>_q``.
 
+Open outputs
+~~~~~~~~~~~~
+
+Release 1.4 found a spare gate output under a Metal2 wire of another net, where a fix could reach it
+only through a short. From release 1.5 the insertion puts a Metal2 routing obstruction over every
+Metal1 shape of each open spare gate output, 517 outputs in all (11 gates in each of 47 clusters).
+The obstructions are made in the power-grid stage, so every later database carries them and the
+router keeps other nets' Metal2 off the pins. They are routing obstructions only and never reach the
+GDS. A metal fix takes the obstruction off each pin that it uses.
+
+The obstructions are kept to the pins, not spread over whole clusters (review case R27). Metal2
+blocked over a whole cluster would cost about 41 vertical tracks, and where a lattice row puts two
+clusters at one height in the hub, the worst cut of the hub cut count would go over its 70% limit.
+The pin obstructions cost nothing at the worst cut, which passes through a memory pair, and take 3
+Metal2 tracks off the one cut that crosses a cluster row (``runs/top_spare_pins.rst``).
+
+A free pin alone does not show that a fix can reach it, so ``make signoff`` runs a trial route on a
+scratch copy of the final top (``make top-spare-trial``, ``tests/spare_trial.sh``). In each cluster
+the gates are paired and drive each other's inputs, and each spare flip-flop's Q gets a branch to a
+gate input, started from its held chain wire, as a fix would tap that wire. The 564 outputs (517
+gate outputs and 47 flip-flop outputs) are routed in five rounds with the kept fix library, on
+Metal1 to Metal3 with every other net held. Each round is spliced into the start, checked for open
+nets, checked by the router's design rule check over each cluster and held to its fix list by the
+floorplan check. The trial fails and names every output that it does not reach without a violation.
+Its bad case (``make top-spare-trial-bad``) takes the obstructions off ``spare_19_aoi_0/Y`` in a
+copy of the final DEF and covers the pin with Metal2 wires of the nearest other net, as release 1.4
+found it, and the trial must fail there and name that output. The integration notes ("Spare cells")
+say what the trial shows and what it leaves to the fix.
+
 Checks
 ~~~~~~
 
@@ -734,11 +840,15 @@ item                        rule
 ``spare placement``         every spare cell is fixed
 ``spare flip-flops``        clock on a free-running leaf of the right domain, reset, scan
                             enable, chain and D as in the spare flip-flops' table
-``spare outputs``           no spare gate drives a net
+``spare outputs``           no spare gate drives a net, except the cells of a fix list
+``fix list``                with ``--fix-list`` only: every listed cell connected as listed,
+                            with every signal pin, and every net that a used cell moved listed
 ==========================  ==================================================================
 
 The check's bad cases (``tests/check_floorplan_bad.sh``) fail ``spare cells`` with one cluster
-removed and ``spare flip-flops`` with a spare flip-flop's clock moved to its tie-low net. The size
+removed and ``spare flip-flops`` with a spare flip-flop's clock moved to its tie-low net. With
+``--fix-list`` it takes the final DEF and fix list of the spare-pin trial's first round, passes with
+that list and fails ``spare outputs`` with the first used gate left off it. The size
 report (``scripts/cell_report.py``) counts the spare cells in a class ``spare`` of their own. Scan
 shift runs through every chain with the spare flip-flops in it. The scan-mode reset check
 (``tests/scan_reset.sh``) runs on the final netlists and holds every spare flip-flop at 0 after the
@@ -806,7 +916,8 @@ the top's own layout. The fix stage is kept in release 1.4's commit ``8efe1cf``,
 What release 1.4 found still holds for the next metal fix:
 
 * A spare gate's open output can end up under a Metal2 wire of another net, where the router can
-  reach it only through a short. The aoi output of cluster 19 in release 1.3's layout was one.
+  reach it only through a short. The aoi output of cluster 19 in release 1.3's layout was one. The
+  top of release 1.5 blocks Metal2 over every open output for this reason (section "Spare cells").
 * A net that gains a load keeps its old wiring, and only the new branch is routed, because the old
   wiring may use Metal4 or above. A branch that joins the old wiring on a piece that reaches the
   driver only through Metal4 sees no driver until Metal4 is made, and the strict antenna deck counts
@@ -815,7 +926,10 @@ What release 1.4 found still holds for the next metal fix:
   ``flow/rcu_top/metal_route.tcl`` routes listed nets on Metal1 to Metal3 with every other net held,
   ``flow/rcu_top/metal_splice.py`` splices the new wires into a DEF and fails on a new wire or via on
   Via3 or above, and ``scripts/check_floorplan.py --fix-list`` holds the used spare cells to a list
-  of cells and nets (integration notes, "Metal-only fixes").
+  of cells and nets (integration notes, "Metal-only fixes"). The spare-pin trial (section "Spare
+  cells") is the library's user in this tree, and the library's bad cases
+  (``tests/metal_splice_bad.sh`` and ``tests/check_floorplan_bad.sh --fix-list``) take the trial's
+  files, so none of them reads a file that only the retired fix stage wrote (review case R28).
 
 Constraints
 -----------
@@ -914,22 +1028,31 @@ the command does not measure:
 ==============================  ================================================================
 script                          checks
 ==============================  ================================================================
-``tests/scan_shift.sh``         every chain of the final netlists traced and shifted through
+``tests/scan_shift.sh``         all eleven chains of the final netlists, with the partition
+                                netlist linked, traced, held to the placement log's lengths and
+                                shifted through
 ``tests/scan_reset.sh``         the scan-mode reset procedure leaves every reset register at its
                                 reset value and every spare flip-flop at 0, control outputs low
 ``tests/four_state_reset.sh``   no control output unknown after reset, in four-state simulation
                                 from an unknown start and eight random starts
 ``tests/compare_traces.sh``     identical beats and port values at every edge in both kits
 ``make top-flat``               flat timing of both levels, both modes, slow and fast, with the
-                                parasitics scaled as sign-off scales them
+                                parasitics scaled as sign-off scales them, and in shift mode
+                                the eight hand-overs by name, each with positive setup and hold
+                                slack (section "Scan chains")
 ``scripts/check_ir_sum.py``     the two levels' static IR drop added per rail
 ``scripts/check_floorplan.py``  utilization, outline, die area, turned state memory pairs,
-                                channels, keep-out, pin sides, macro orientation, chains,
-                                routing layers and the spare cells (section "Spare cells")
+                                channels, keep-out, pin sides, macro orientation, routing
+                                layers, the chains and their balance (section "Scan chains")
+                                and the spare cells (section "Spare cells")
 ``make top-equiv-final``        the top's final netlist equal to the RTL, the partitions
                                 compared at their pins
 ``make top-cuts``               nets across every horizontal cut of the hub after placement,
-                                at most 70% of the cut's vertical tracks
+                                at most 70% of the cut's vertical tracks less every routing
+                                obstruction (section "Wires against tracks")
+``make top-cuts-final``         the same count on the final layout
+``make top-spare-trial``        every spare output of the final top reached on Metal1 to
+                                Metal3 on a scratch copy (section "Spare cells")
 ``scripts/release_sums.sh``     the partition's DEF, views and GDS equal release 1.0.1's
 ``tests/antenna_strict.sh``     the kit's antenna deck with diodes counted only below the summed
                                 layer, on both GDS, within 1.1 times the limit
@@ -947,6 +1070,6 @@ script                          checks
                                 run first by ``make signoff``
 ==============================  ================================================================
 
-Each was seen to fail on a bad input. All but flat timing keep a bad-input script beside them;
-flat timing failed on hold with the placed top's netlist (run record of the top's route). The
+Each was seen to fail on a bad input and keeps a bad case beside it, run in CI or in
+``make signoff``. The hub count on the final layout shares the bad case of the count after placement. The
 reference model has its own tests.
