@@ -597,19 +597,20 @@ which stitched before it, chain 1 grew from 17.4 mm of stitch wire to 36.1 mm on
   band up. The two segments of one partition share their band in columns, the first chain nearest
   the partition.
 * Chains 8, 9 and 10 have no partition. Each begins and ends on the four flip-flops nearest its
-  ports (``flow(scan_port_flops)``), and the rest of its clock's flip-flops are shared out among
-  them by x. Their ports are on the south edge, while most of their flip-flops lie far up the hub or
-  in the north strip. While their port nets crossed the die, the hand-off views read ``scan_in[8]``
-  and ``scan_in[9]`` 65 and 169 ps kinder than sign-off, and ``make handoff-check`` failed.
+  ports (``flow(scan_port_flops)``). Chains 8 and 9 then split the rest of the top's ``core_clk``
+  flip-flops by x, and chain 10 takes the rest of the ``fab_clk`` ones. Their ports are on the south
+  edge, while most of their flip-flops lie far up the hub or in the north strip. In a development
+  layout whose port nets crossed the die, the hand-off views read ``scan_in[8]`` and ``scan_in[9]``
+  65 and 169 ps kinder than sign-off, and ``make handoff-check`` failed.
 * Each chain runs back and forth along strips of five rows, visited from the chain's start towards
   its scan output. The strips lie between the lines on which the hub cut count is taken (one every
   five rows from halfway up the core's third row), so the hops inside a strip stay off those lines.
   On the development layouts of this release, strips of six rows from the die's edge gave 2.5% less
   stitch wire, but the busiest line of the routed hub then needed 70.1% of its tracks. Strips of
   five rows give 60.4% after placement and 66.4% on the routed layout.
-* The first stage of a synchronizer, a flip-flop whose data comes from a port, a tie cell or
-  another clock's flip-flop, never ends a chain, because it would then drive a scan output as well
-  as its second stage.
+* A flip-flop whose data comes from a port, a tie cell or a flip-flop of another clock never ends
+  a chain. Such a flip-flop is the first stage of a synchronizer, which must feed its second stage
+  alone, or a spare flip-flop.
 
 Checks
 ~~~~~~
