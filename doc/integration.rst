@@ -267,36 +267,40 @@ the top's ``core_clk`` flip-flops to its scan output. Chains 8 and 9 hold the re
 ``core_clk`` flip-flops and chain 10 every ``fab_clk`` flip-flop. The ten ``core_clk`` chains are
 balanced, because the longest chain sets the tester time:
 
-=====  ===============  ================  ============  ======================  =========  ===========  ==============
-chain  scan input       scan output       clock         partition chain         partition  top          total
-=====  ===============  ================  ============  ======================  =========  ===========  ==============
-0      ``scan_in[0]``   ``scan_out[0]``   ``core_clk``  ``g_partition[0]``, 0   787        440 or 441   1,227 or 1,228
-1      ``scan_in[1]``   ``scan_out[1]``   ``core_clk``  ``g_partition[0]``, 1   787        440 or 441   1,227 or 1,228
-2      ``scan_in[2]``   ``scan_out[2]``   ``core_clk``  ``g_partition[1]``, 0   787        440 or 441   1,227 or 1,228
-3      ``scan_in[3]``   ``scan_out[3]``   ``core_clk``  ``g_partition[1]``, 1   787        440 or 441   1,227 or 1,228
-4      ``scan_in[4]``   ``scan_out[4]``   ``core_clk``  ``g_partition[2]``, 0   787        440 or 441   1,227 or 1,228
-5      ``scan_in[5]``   ``scan_out[5]``   ``core_clk``  ``g_partition[2]``, 1   787        440 or 441   1,227 or 1,228
-6      ``scan_in[6]``   ``scan_out[6]``   ``core_clk``  ``g_partition[3]``, 0   787        440 or 441   1,227 or 1,228
-7      ``scan_in[7]``   ``scan_out[7]``   ``core_clk``  ``g_partition[3]``, 1   787        440 or 441   1,227 or 1,228
-8      ``scan_in[8]``   ``scan_out[8]``   ``core_clk``  none                    0          about 1,227  1,227 or 1,228
-9      ``scan_in[9]``   ``scan_out[9]``   ``core_clk``  none                    0          about 1,227  1,227 or 1,228
-10     ``scan_in[10]``  ``scan_out[10]``  ``fab_clk``   none                    0          655          655
-=====  ===============  ================  ============  ======================  =========  ===========  ==============
+=====  ===============  ================  ============  ======================  =========  =====  =====
+chain  scan input       scan output       clock         partition chain         partition  top    total
+=====  ===============  ================  ============  ======================  =========  =====  =====
+0      ``scan_in[0]``   ``scan_out[0]``   ``core_clk``  ``g_partition[0]``, 0   787        441    1,228
+1      ``scan_in[1]``   ``scan_out[1]``   ``core_clk``  ``g_partition[0]``, 1   787        441    1,228
+2      ``scan_in[2]``   ``scan_out[2]``   ``core_clk``  ``g_partition[1]``, 0   787        441    1,228
+3      ``scan_in[3]``   ``scan_out[3]``   ``core_clk``  ``g_partition[1]``, 1   787        441    1,228
+4      ``scan_in[4]``   ``scan_out[4]``   ``core_clk``  ``g_partition[2]``, 0   787        440    1,227
+5      ``scan_in[5]``   ``scan_out[5]``   ``core_clk``  ``g_partition[2]``, 1   787        440    1,227
+6      ``scan_in[6]``   ``scan_out[6]``   ``core_clk``  ``g_partition[3]``, 0   787        440    1,227
+7      ``scan_in[7]``   ``scan_out[7]``   ``core_clk``  ``g_partition[3]``, 1   787        440    1,227
+8      ``scan_in[8]``   ``scan_out[8]``   ``core_clk``  none                    0          1,227  1,227
+9      ``scan_in[9]``   ``scan_out[9]``   ``core_clk``  none                    0          1,227  1,227
+10     ``scan_in[10]``  ``scan_out[10]``  ``fab_clk``   none                    0          655    655
+=====  ===============  ================  ============  ======================  =========  =====  =====
 
-The table gives the design rule, derived in the specification ("Scan chains"): 12,274 ``core_clk``
-flip-flops (6,296 in the partitions, 5,978 in the top with 43 spare ones among them) over ten
-chains, so that each holds 1,227 or 1,228. The stitcher sets each chain's exact count from the
-flip-flops in the database, and the run record of the layout gives the counts that the test
-program must use. A pattern load or unload takes at most 1,228 shift cycles, 49.1 us at 25 MHz.
-Releases up to 1.4 kept the top's ``core_clk`` flip-flops in chains 8 and 9 alone, 2,989 each,
-which took 2,989 cycles (119.6 us).
+The specification ("Scan chains") derives these lengths from 12,274 ``core_clk`` flip-flops (6,296
+in the partitions, 5,978 in the top with 43 spare ones among them) over ten chains. The test program
+shifts 1,228 cycles for each pattern load or unload, 49.1 us at 25 MHz. Releases up to 1.4 kept the
+top's ``core_clk`` flip-flops in chains 8 and 9 alone, 2,989 each, which took 2,989 cycles (119.6
+us). The floorplan check prints the chain table of each layout, and fails on a chain longer than
+1,228 and on two ``core_clk`` chains that differ by more than one.
 
-* The top's segment of a chain takes its flip-flops by location, from the partition's scan output
-  towards the chain's scan output.
+* The top's segment of a chain takes its flip-flops by location, on its partition's side of the
+  hub, from the partition's scan output towards the chain's scan output. Chains 8, 9 and 10 begin
+  and end on the four flip-flops nearest their ports.
 * No chain crosses a clock, and the spare flip-flops are stitched into chains of their own clock.
 * The hand-over from a partition's last flip-flop to the top's first is a path between two clock
-  trees. It has no lock-up latch. The flow's hold repair covers the eight hand-overs, and flat
-  timing in shift mode at the fast corner reports each of them by name.
+  trees, on the net ``scan_handover_<k>`` from the partition's scan output. It has no lock-up latch.
+  The flow reads the shift constraints with the scan controls free, so its hold repair covers the
+  eight hand-overs like any other path. Flat timing in shift mode at the fast corner, with 50 ps of
+  hold uncertainty, reports each of them by name and fails on a negative setup or hold slack. In
+  the run of the balanced chains (``runs/top_balanced_chains.rst``), made with an earlier strip
+  height of the stitcher, the eight hold slacks lay between 0.222 and 0.489 ns at the fast corner.
 * The pins, layers and sides of the eleven scan ports stay as release 1.3 placed them (see "Pin
   map"). The partition is unchanged, equal to release 1.0.1 by checksum.
 
@@ -313,7 +317,8 @@ mode:
 
 Capture cycles (``scan_mode`` = 1, ``scan_en`` = 0) have no mode of their own in the constraints.
 They run the functional paths, which are signed off at 8.333 ns and 10 ns. ``tests/scan_shift.sh``
-shifts a pattern through all 11 chains of the netlists in simulation.
+shifts a pattern through all 11 chains of the netlists in simulation, with the partition netlist
+linked in.
 ``tests/scan_reset.sh`` runs this reset procedure on the final netlists from unknown, random and
 all-ones registers, unloads the chains and finds every register that the RTL resets at its reset
 value and every spare flip-flop at 0, with ``pkt_in_ready``, ``pkt_out_valid`` and ``alarm`` low.
