@@ -400,6 +400,43 @@ Every spare cell of the top is free. Release 1.4 used seven spare gates of relea
 its fix, and the merge put that change into the RTL, so the top that this tree builds has it in
 its synthesized logic.
 
+Open outputs
+~~~~~~~~~~~~
+
+Every open spare gate output, 517 in all (11 in each cluster), sits under a Metal2 routing
+obstruction drawn over each Metal1 shape of its pin. The obstructions are made with the clusters in
+the power-grid stage, so the router keeps every other net's Metal2 wires and vias off these pins.
+They are routing obstructions of the layout only and are not in the GDS. A metal fix takes the
+obstruction off each output pin that it uses, and leaves the others in place for the next fix.
+
+``make signoff`` proves the pins reachable with a trial route on a scratch copy of the final top
+(``make top-spare-trial``). In each cluster the gates are paired and drive each other's inputs, and
+each spare flip-flop's Q gets a branch to a gate input, so that all 564 outputs (517 gate outputs
+and 47 flip-flop outputs) are routed, in five rounds, on Metal1 to Metal3 with every other net
+held. The trial takes the obstruction off each output that it uses, as a fix does. Each round is
+spliced into the final DEF and checked for open nets, by the router's design rule check over each
+cluster and by the floorplan check with the round's fix list. The trial fails and names any output
+that it cannot reach without a violation. Its bad case (``make top-spare-trial-bad``) covers
+``spare_19_aoi_0/Y`` with Metal2 wires of the nearest other net, with the obstructions taken off,
+and the trial must fail there. In the run record of the spare output pins
+(``runs/top_spare_pins.rst``) the trial reached all 564 outputs of a development top and failed at
+21 on release 1.3's top, which had no obstructions.
+
+The trial shows that every spare output can be reached from a gate input of its own cluster on
+Metal1 to Metal3 once its obstruction is off, and that a spare flip-flop's Q can be tapped from its
+held chain wire, without touching Q. It does not show more than that:
+
+* Each output is routed to one input of its own cluster, one pair of gates of each cluster at a
+  time. A fix that needs several outputs of one cluster at once, or wires to another cluster or to
+  the design's logic, must be routed and checked on its own.
+* The router's violations in the scratch layout include false ones where a branch's held wires
+  stand on pins that the scratch net no longer holds. They are counted apart and are not the
+  verdict. The verdict is the design rule check of the spliced layout.
+* That check charges each violation to the nearest output, so a violation between two new wires
+  names only one of them.
+* The splice accepts the removal of any Metal2 blockage, not only those over the used pins. The fix
+  itself must take off only the obstructions over the pins that it uses.
+
 Names
 ~~~~~
 
@@ -464,8 +501,16 @@ The parts of release 1.4's fix stage that do not depend on its change are kept f
   wires changed.
 * ``scripts/check_floorplan.py --fix-list`` holds the spare cells to the fix's list.
 
-Release 1.4's commit ``8efe1cf`` holds the whole stage, with the seven-gate fix that used them
-(specification, "Release 1.4 and its merge").
+A net that gains a load keeps its old wiring as fixed shapes of its own, and the router joins the
+new load to the held Metal2 or Metal3 wire nearest to it, without touching the driver's pin. The
+splice also accepts the removal of Metal2 obstructions over the used spare outputs (see "Open
+outputs").
+
+The spare-pin trial is the library's user in this tree. It runs all three on every final top in
+``make signoff``, and the library's bad cases (``tests/metal_splice_bad.sh`` and
+``tests/check_floorplan_bad.sh --fix-list``) take the trial's files. Release 1.4's commit
+``8efe1cf`` holds the whole fix stage, with the seven-gate fix that used it (specification,
+"Release 1.4 and its merge").
 
 Left to the chip
 ----------------
