@@ -815,7 +815,7 @@ scratch copy of the final top (``make top-spare-trial``, ``tests/spare_trial.sh`
 the gates are paired and drive each other's inputs, and each spare flip-flop's Q gets a branch to a
 gate input, started from its held chain wire, as a fix would tap that wire. The 564 outputs (517
 gate outputs and 47 flip-flop outputs) are routed in five rounds with the kept fix library, on
-Metal1 to Metal3 with every other net held. Each round is spliced into the start, checked for open
+Metal1 to Metal3 with every other net held. Each round is spliced into the final DEF, checked for open
 nets, checked by the router's design rule check over each cluster and held to its fix list by the
 floorplan check. The trial fails and names every output that it does not reach without a violation.
 Its bad case (``make top-spare-trial-bad``) takes the obstructions off ``spare_19_aoi_0/Y`` in a
