@@ -815,13 +815,13 @@ scratch copy of the final top (``make top-spare-trial``, ``tests/spare_trial.sh`
 the gates are paired and drive each other's inputs, and each spare flip-flop's Q gets a branch to a
 gate input, started from its held chain wire, as a fix would tap that wire. The 564 outputs (517
 gate outputs and 47 flip-flop outputs) are routed in five rounds with the kept fix library, on
-Metal1 to Metal3 with every other net held. Each round is spliced into the final DEF, checked for open
-nets, checked by the router's design rule check over each cluster and held to its fix list by the
-floorplan check. The trial fails and names every output that it does not reach without a violation.
-Its bad case (``make top-spare-trial-bad``) takes the obstructions off ``spare_19_aoi_0/Y`` in a
-copy of the final DEF and covers the pin with Metal2 wires of the nearest other net, as release 1.4
-found it, and the trial must fail there and name that output. The integration notes ("Spare cells")
-say what the trial shows and what it leaves to the fix.
+Metal1 to Metal3 with every other net held. Each round is spliced into the final DEF, checked for
+open nets, checked by the router's design rule check over each cluster and held to its fix list by
+the floorplan check. The trial fails and names every output that it does not reach without a
+violation. Its bad case (``make top-spare-trial-bad``) takes the obstructions off
+``spare_19_aoi_0/Y`` in a copy of the final DEF and covers the pin with Metal2 wires of the nearest
+other net, as release 1.4 found it, and the trial must fail there and name that output. The
+integration notes ("Spare cells") say what the trial shows and what it leaves to the fix.
 
 Checks
 ~~~~~~
