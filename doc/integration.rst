@@ -267,36 +267,40 @@ the top's ``core_clk`` flip-flops to its scan output. Chains 8 and 9 hold the re
 ``core_clk`` flip-flops and chain 10 every ``fab_clk`` flip-flop. The ten ``core_clk`` chains are
 balanced, because the longest chain sets the tester time:
 
-=====  ===============  ================  ============  ======================  =========  ===========  ==============
-chain  scan input       scan output       clock         partition chain         partition  top          total
-=====  ===============  ================  ============  ======================  =========  ===========  ==============
-0      ``scan_in[0]``   ``scan_out[0]``   ``core_clk``  ``g_partition[0]``, 0   787        440 or 441   1,227 or 1,228
-1      ``scan_in[1]``   ``scan_out[1]``   ``core_clk``  ``g_partition[0]``, 1   787        440 or 441   1,227 or 1,228
-2      ``scan_in[2]``   ``scan_out[2]``   ``core_clk``  ``g_partition[1]``, 0   787        440 or 441   1,227 or 1,228
-3      ``scan_in[3]``   ``scan_out[3]``   ``core_clk``  ``g_partition[1]``, 1   787        440 or 441   1,227 or 1,228
-4      ``scan_in[4]``   ``scan_out[4]``   ``core_clk``  ``g_partition[2]``, 0   787        440 or 441   1,227 or 1,228
-5      ``scan_in[5]``   ``scan_out[5]``   ``core_clk``  ``g_partition[2]``, 1   787        440 or 441   1,227 or 1,228
-6      ``scan_in[6]``   ``scan_out[6]``   ``core_clk``  ``g_partition[3]``, 0   787        440 or 441   1,227 or 1,228
-7      ``scan_in[7]``   ``scan_out[7]``   ``core_clk``  ``g_partition[3]``, 1   787        440 or 441   1,227 or 1,228
-8      ``scan_in[8]``   ``scan_out[8]``   ``core_clk``  none                    0          about 1,227  1,227 or 1,228
-9      ``scan_in[9]``   ``scan_out[9]``   ``core_clk``  none                    0          about 1,227  1,227 or 1,228
-10     ``scan_in[10]``  ``scan_out[10]``  ``fab_clk``   none                    0          655          655
-=====  ===============  ================  ============  ======================  =========  ===========  ==============
+=====  ===============  ================  ============  ======================  =========  =====  =====
+chain  scan input       scan output       clock         partition chain         partition  top    total
+=====  ===============  ================  ============  ======================  =========  =====  =====
+0      ``scan_in[0]``   ``scan_out[0]``   ``core_clk``  ``g_partition[0]``, 0   787        441    1,228
+1      ``scan_in[1]``   ``scan_out[1]``   ``core_clk``  ``g_partition[0]``, 1   787        441    1,228
+2      ``scan_in[2]``   ``scan_out[2]``   ``core_clk``  ``g_partition[1]``, 0   787        441    1,228
+3      ``scan_in[3]``   ``scan_out[3]``   ``core_clk``  ``g_partition[1]``, 1   787        441    1,228
+4      ``scan_in[4]``   ``scan_out[4]``   ``core_clk``  ``g_partition[2]``, 0   787        440    1,227
+5      ``scan_in[5]``   ``scan_out[5]``   ``core_clk``  ``g_partition[2]``, 1   787        440    1,227
+6      ``scan_in[6]``   ``scan_out[6]``   ``core_clk``  ``g_partition[3]``, 0   787        440    1,227
+7      ``scan_in[7]``   ``scan_out[7]``   ``core_clk``  ``g_partition[3]``, 1   787        440    1,227
+8      ``scan_in[8]``   ``scan_out[8]``   ``core_clk``  none                    0          1,227  1,227
+9      ``scan_in[9]``   ``scan_out[9]``   ``core_clk``  none                    0          1,227  1,227
+10     ``scan_in[10]``  ``scan_out[10]``  ``fab_clk``   none                    0          655    655
+=====  ===============  ================  ============  ======================  =========  =====  =====
 
-The table gives the design rule, derived in the specification ("Scan chains"): 12,274 ``core_clk``
-flip-flops (6,296 in the partitions, 5,978 in the top with 43 spare ones among them) over ten
-chains, so that each holds 1,227 or 1,228. The stitcher sets each chain's exact count from the
-flip-flops in the database, and the run record of the layout gives the counts that the test
-program must use. A pattern load or unload takes at most 1,228 shift cycles, 49.1 us at 25 MHz.
-Releases up to 1.4 kept the top's ``core_clk`` flip-flops in chains 8 and 9 alone, 2,989 each,
-which took 2,989 cycles (119.6 us).
+The specification ("Scan chains") derives these lengths from 12,274 ``core_clk`` flip-flops (6,296
+in the partitions, 5,978 in the top with 43 spare ones among them) over ten chains. The test program
+shifts 1,228 cycles for each pattern load or unload, 49.1 us at 25 MHz. Releases up to 1.4 kept the
+top's ``core_clk`` flip-flops in chains 8 and 9 alone, 2,989 each, which took 2,989 cycles (119.6
+us). The floorplan check prints the chain table of each layout, and fails on a chain longer than
+1,228 and on two ``core_clk`` chains that differ by more than one.
 
-* The top's segment of a chain takes its flip-flops by location, from the partition's scan output
-  towards the chain's scan output.
+* The top's segment of a chain takes its flip-flops by location, on its partition's side of the
+  hub, from the partition's scan output towards the chain's scan output. Chains 8, 9 and 10 begin
+  and end on the four flip-flops nearest their ports.
 * No chain crosses a clock, and the spare flip-flops are stitched into chains of their own clock.
 * The hand-over from a partition's last flip-flop to the top's first is a path between two clock
-  trees. It has no lock-up latch. The flow's hold repair covers the eight hand-overs, and flat
-  timing in shift mode at the fast corner reports each of them by name.
+  trees, on the net ``scan_handover_<k>`` from the partition's scan output. It has no lock-up latch.
+  The flow reads the shift constraints with the scan controls free, so its hold repair covers the
+  eight hand-overs like any other path. Flat timing in shift mode at the fast corner, with 50 ps of
+  hold uncertainty, reports each of them by name and fails on a negative setup or hold slack. In
+  the run of the balanced chains (``runs/top_balanced_chains.rst``), made with an earlier strip
+  height of the stitcher, the eight hold slacks lay between 0.222 and 0.489 ns at the fast corner.
 * The pins, layers and sides of the eleven scan ports stay as release 1.3 placed them (see "Pin
   map"). The partition is unchanged, equal to release 1.0.1 by checksum.
 
@@ -313,7 +317,8 @@ mode:
 
 Capture cycles (``scan_mode`` = 1, ``scan_en`` = 0) have no mode of their own in the constraints.
 They run the functional paths, which are signed off at 8.333 ns and 10 ns. ``tests/scan_shift.sh``
-shifts a pattern through all 11 chains of the netlists in simulation.
+shifts a pattern through all 11 chains of the netlists in simulation, with the partition netlist
+linked in.
 ``tests/scan_reset.sh`` runs this reset procedure on the final netlists from unknown, random and
 all-ones registers, unloads the chains and finds every register that the RTL resets at its reset
 value and every spare flip-flop at 0, with ``pkt_in_ready``, ``pkt_out_valid`` and ``alarm`` low.
@@ -395,6 +400,43 @@ Every spare cell of the top is free. Release 1.4 used seven spare gates of relea
 its fix, and the merge put that change into the RTL, so the top that this tree builds has it in
 its synthesized logic.
 
+Open outputs
+~~~~~~~~~~~~
+
+Every open spare gate output, 517 in all (11 in each cluster), sits under a Metal2 routing
+obstruction drawn over each Metal1 shape of its pin. The obstructions are made with the clusters in
+the power-grid stage, so the router keeps every other net's Metal2 wires and vias off these pins.
+They are routing obstructions of the layout only and are not in the GDS. A metal fix takes the
+obstruction off each output pin that it uses, and leaves the others in place for the next fix.
+
+``make signoff`` proves the pins reachable with a trial route on a scratch copy of the final top
+(``make top-spare-trial``). In each cluster the gates are paired and drive each other's inputs, and
+each spare flip-flop's Q gets a branch to a gate input, so that all 564 outputs (517 gate outputs
+and 47 flip-flop outputs) are routed, in five rounds, on Metal1 to Metal3 with every other net
+held. The trial takes the obstruction off each output that it uses, as a fix does. Each round is
+spliced into the final DEF and checked for open nets, by the router's design rule check over each
+cluster and by the floorplan check with the round's fix list. The trial fails and names any output
+that it cannot reach without a violation. Its bad case (``make top-spare-trial-bad``) covers
+``spare_19_aoi_0/Y`` with Metal2 wires of the nearest other net, with the obstructions taken off,
+and the trial must fail there. In the run record of the spare output pins
+(``runs/top_spare_pins.rst``) the trial reached all 564 outputs of a development top and failed at
+21 on release 1.3's top, which had no obstructions.
+
+The trial shows that every spare output can be reached from a gate input of its own cluster on
+Metal1 to Metal3 once its obstruction is off, and that a spare flip-flop's Q can be tapped from its
+held chain wire, without touching Q. It does not show more than that:
+
+* Each output is routed to one input of its own cluster, one pair of gates of each cluster at a
+  time. A fix that needs several outputs of one cluster at once, or wires to another cluster or to
+  the design's logic, must be routed and checked on its own.
+* The router's violations in the scratch layout include false ones where a branch's held wires
+  stand on pins that the scratch net no longer holds. They are counted apart and are not the
+  verdict. The verdict is the design rule check of the spliced layout.
+* That check charges each violation to the nearest output, so a violation between two new wires
+  names only one of them.
+* The splice accepts the removal of any Metal2 blockage, not only those over the used pins. The fix
+  itself must take off only the obstructions over the pins that it uses.
+
 Names
 ~~~~~
 
@@ -459,8 +501,16 @@ The parts of release 1.4's fix stage that do not depend on its change are kept f
   wires changed.
 * ``scripts/check_floorplan.py --fix-list`` holds the spare cells to the fix's list.
 
-Release 1.4's commit ``8efe1cf`` holds the whole stage, with the seven-gate fix that used them
-(specification, "Release 1.4 and its merge").
+A net that gains a load keeps its old wiring as fixed shapes of its own, and the router joins the
+new load to the held Metal2 or Metal3 wire nearest to it, without touching the driver's pin. The
+splice also accepts the removal of Metal2 obstructions over the used spare outputs (see "Open
+outputs").
+
+The spare-pin trial is the library's user in this tree. It runs all three on every final top in
+``make signoff``, and the library's bad cases (``tests/metal_splice_bad.sh`` and
+``tests/check_floorplan_bad.sh --fix-list``) take the trial's files. Release 1.4's commit
+``8efe1cf`` holds the whole fix stage, with the seven-gate fix that used it (specification,
+"Release 1.4 and its merge").
 
 Left to the chip
 ----------------
