@@ -34,6 +34,11 @@ and the stitcher removes them once the ports move to the segments' ends. Strips 
 kept. Four rows gave 223.3 mm of stitch wire, and nine rows 210.3 mm with 34 and 32 hops across
 the two busiest cuts.
 
+Later runs (``runs/dev_1_5.rst``) changed two things: chains 8 to 10 now begin and end on the four
+flip-flops nearest their ports, and the strips are five rows high and lie between the hub's counting
+lines, after the routed hub needed 70.1% of its tracks with strips of six rows. The figures below are
+those of this run.
+
 Stitch wire after placement, traced pin to pin from each scan input (``make top-scan-wire``),
 the partition inside counted as one hop from its scan input to its scan output:
 
