@@ -8,13 +8,14 @@ from pathlib import Path
 # CLASSES
 # A class is found from the master's LEF class and name, then from the name that the flow's tools
 # give an instance. A repair buffer is named by a prefix and a number alone, so a register of
-# synthesis that is named after a signal (input_q$_DFF_P_) stays logic. A clock buffer's name ends
-# in its net's, which can hold any character, so its master must be a buffer or an inverter. Spare
-# cells, their ties and diodes included, are counted apart from the logic. An instance that fits no
-# class fails the report.
+# synthesis that is named after a signal (input_q$_DFF_P_) stays logic. The stitcher's repeaters on
+# long scan hops count as repair too. A clock buffer's name ends in its net's, which can hold any
+# character, so its master must be a buffer or an inverter. Spare cells, their ties and diodes
+# included, are counted apart from the logic. An instance that fits no class fails the report.
 CLASSES = ["logic", "spare", "ties", "repair", "clock", "diode", "tap", "fill", "decap", "macro", "unclassified"]
 CLOCK = re.compile(r"clkbuf_|clkinv_|clkload\d|cts_")
 REPAIR = re.compile(r"(rebuffer|fanout|hold|load_slew|max_cap|max_length|wire|split|input|output)\d+")
+SCAN_REPEATER = re.compile(r"scan_repeater_\d+_(in|out)")
 REMAP = re.compile(r"remap\d+")
 ECO = re.compile(r"eco_\w+")
 SPARE = re.compile(r"spare_\d+_[a-z]+_\d+")
@@ -96,7 +97,7 @@ def classify(name, master, masters):
         return "ties"
     if CLOCK.match(name) and BUFFER.search(master):
         return "clock"
-    if REPAIR.fullmatch(name):
+    if REPAIR.fullmatch(name) or SCAN_REPEATER.fullmatch(name):
         return "repair"
 
     # Timing repair names each gate that it rebuilds remapN. Its buffers and inverters count as

@@ -304,8 +304,18 @@ proc flow_stitch_chains {} {
         }
         set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
 
+        # A chain without a partition whose first or last flip-flop lies far from its port gets a
+        # repeater on that hop, beside the port on the way in and beside the flip-flop on the way
+        # out. A weak port buffer driving chain 10's 1.6 mm first hop left the hand-off views 61 ps
+        # kinder than sign-off in hold at scan_in[10], because the two extractions differ on that
+        # wire.
+        set reach [expr {$flow(scan_port_reach) * [$block getDbUnitsPerMicron]}]
         set previous $start($chain)
         set point $start_point($chain)
+        set first [[lindex $members 0 2] findITerm $kit(scan_data_pin)]
+        if {$owner($chain) eq "" && [flow_distance $point [flow_pin_point $first]] > $reach} {
+            set previous [flow_scan_repeater $chain in $previous $point]
+        }
         set wire 0
         set longest 0
         foreach member $members {
@@ -322,6 +332,9 @@ proc flow_stitch_chains {} {
         set hop [flow_distance $point $end_point($chain)]
         incr wire $hop
         set longest [expr {max($longest, $hop)}]
+        if {$owner($chain) eq "" && $hop > $reach} {
+            set previous [flow_scan_repeater $chain out $previous $point]
+        }
 
         set output [$block findBTerm [lindex $flow(scan_out) $chain]]
         set loose [list [$output getNet]]
@@ -358,6 +371,26 @@ proc flow_stitch_chains {} {
         puts [format "scan wire of chain %d: %.1f um, longest hop %.1f um" $chain \
             [expr {double($wire) / $dbu}] [expr {double($longest) / $dbu}]]
     }
+}
+
+proc flow_scan_repeater {chain side net point} {
+    global flow
+
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $flow(scan_repeater)]
+    set name scan_repeater_${chain}_$side
+    set inst [odb::dbInst_create $block $master $name]
+    set core [$block getCoreArea]
+    lassign $point x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block $name]
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $output
+    puts "scan repeater: $name ([$master getName]) drives the [expr {$side eq "in" ? "first" : "last"}] hop of chain $chain"
+    return $output
 }
 
 proc flow_pin_point {term} {

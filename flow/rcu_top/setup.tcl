@@ -46,6 +46,10 @@ set flow(scan_clocks) {core_clk core_clk core_clk core_clk core_clk core_clk cor
 set flow(scan_block_flops) {787 787 787 787 787 787 787 787 0 0 0}
 # A chain without a partition begins and ends on this many flip-flops nearest its ports.
 set flow(scan_port_flops) 4
+# Beyond this many microns between such a chain's port and its nearest flip-flop, a repeater
+# drives the hop.
+set flow(scan_port_reach) 400
+set flow(scan_repeater) sg13g2_buf_8
 
 # STITCHER BY CLOCK
 source flow/rcu_top/scan.tcl
