@@ -386,9 +386,11 @@ proc flow_scan_repeater {chain side net point} {
     set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block scan_hop_${chain}_$side]
     [$inst findITerm A] connect $net
     [$inst findITerm X] connect $output
+    # Timing repair would size the repeater down again, since the hop has slack to spare.
+    $inst setDoNotTouch 1
     puts "scan repeater: $name ([$master getName]) drives the [expr {$side eq "in" ? "first" : "last"}] hop of chain $chain"
     return $output
 }

@@ -7,5 +7,33 @@ foreach library $kit(libs,slow) {
     read_liberty $library
 }
 read_db $env(SPEF_DB)
+
+# CUT RESISTANCE
+# The flow's wire model sets each via to the platform's estimate (2 ohms on Via1 to Via4), a tenth
+# of the resistance that the technology LEF gives its cut layers. Extraction takes the LEF's, since
+# on a long hop of chain 10 the lower figure read the scan port 235 ps kinder in the hand-off views
+# than sign-off.
+set lef [open $kit(tech_lef)]
+set layer ""
+set cuts 0
+while {[gets $lef line] >= 0} {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+        set layer $name
+        set cut 0
+    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+        set cut 1
+    } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+        puts "spef: $layer at $ohms ohms a cut"
+        incr cuts
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+        set layer ""
+    }
+}
+close $lef
+if {!$cuts} {
+    error "spef: no cut layer resistance in $kit(tech_lef)"
+}
+
 extract_parasitics -ext_model_file $kit(rcx_rules)
 write_spef $env(SPEF_OUT)
