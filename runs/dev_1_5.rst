@@ -66,5 +66,45 @@ stitch hops across 1,362.69 um    28                            24
 ================================  ============================  ============================
 
 The five-row figures come from ``make top-eco top-cuts top-cuts-final top-scan-wire`` on the same
-build, with setup +0.480 ns and hold +0.136 ns after the ECO stage. The release run
-(``runs/clean_1_5.rst``) gives the figures of the final layout.
+build, with setup +0.480 ns and hold +0.136 ns after the ECO stage.
+
+clean_1_5a: the hand-off views kinder at scan_in[10]
+----------------------------------------------------
+
+A first release run from a fresh clone of ``38d788d`` with an empty build folder gave SIGNOFF PASS
+at both levels (top setup +0.419 ns at slow, hold +0.097 ns at fast) and 35 of 37 own checks.
+Flat func setup at slow read +0.044 ns and the routed hub's busiest line 66.4%. The hand-off check
+and its bad case failed::
+
+    FAIL: scan_in[10] reads 0.0610 ns more slack in the views than at sign-off
+    port scan_in[10]      hold     0.4293    0.3683  +0.0610 FAIL
+
+Chain 10's nearest ``fab_clk`` flip-flop lies 1.6 mm from its port, since every ``fab_clk``
+flip-flop sits by the packet ports in the north strip, and the port buffer (``sg13g2_buf_1``) drove
+that hop alone. Timed on the flow's parasitics the hop carried 0.216 pF and 0.340 ns, on sign-off's
+0.184 pF and 0.282 ns. The run was stopped before ``make release``.
+
+dev_1_5c: a repeater on the long hops and the LEF's via resistance
+------------------------------------------------------------------
+
+The stitcher now puts a ``sg13g2_buf_8`` on a hop of more than 400 um between a chain without a
+partition and its port (``flow(scan_port_reach)``, ``4025b26``), which on this layout is the first
+and last hop of chain 10. The first attempt failed on two counts. The repeater shared its name with
+its output net, which left that net without parasitics at sign-off, and timing repair sized the
+repeater down to ``sg13g2_buf_1``. The repeater is now held from repair and drives a net named
+``scan_hop_<chain>_<side>`` (``17c47f5``). With the repeater in place the views read scan_in[10]
+235 ps kinder than sign-off in setup at slow. On sign-off's parasitics the hop took 0.394 ns of
+wire delay, on the flow's 0.165 ns, with the same 0.367 pF: the flow's wire model sets every via to
+the platform's 2 ohms, and the technology LEF gives 20 ohms on Via1 to Via4, which sign-off uses.
+The top's extraction for flat timing and the hand-off now sets the LEF's cut resistance first.
+
+On the development build at 8 threads, after both changes::
+
+    handoff func slow setup: 155 ports, worst slack 2.0105 ns (alarm), views against sign-off from -0.5000 ns (pkt_in_data[53]) to +0.0126 ns (scan_in[10])
+    handoff func fast hold: 155 ports, worst slack 0.1275 ns (pkt_in_data[14]), views against sign-off from -0.0866 ns (scan_out[3]) to +0.0072 ns (scan_in[4])
+    flat func slow: setup 0.400 ns at u_state.write_data_q[31]$_DFF_P_/D, hold 0.197 ns at g_partition[1].u_gemv/u_weight_a.u_macro/A_DIN[22]
+    hub_cuts: worst cut needs 68.5% of its tracks (limit 70%)
+
+The sign-off figures behind that check came from ``signoff run --only parasitics,slack`` on the same
+layout (setup +0.467 ns, hold +0.102 ns). The release run (``runs/clean_1_5.rst``) gives the figures
+of the final layout.

@@ -60,3 +60,5 @@ stitch_timing_places,rcu_top,eco (flat pass; stitch 210.8 mm; worst hub cut 58.8
 dev_1_5a,rcu_top,signoff (pass; 34 of 37 own checks: trial without the partition layout; hand-off views 65 and 169 ps kinder at scan_in[8] and [9]),,,,0,0,,dev_1_5.rst
 dev_1_5b,rcu_top,signoff (pass; 36 of 37 own checks: routed hub line 70.1%),0.538,0.000,0.062,0,0,731791,dev_1_5.rst
 dev_1_5_strips,rcu_top,eco (five-row strips; hub line 60.4% placed and 66.4% routed),0.480,0.000,0.136,0,0,,dev_1_5.rst
+clean_1_5a,rcu_top,signoff (pass; 35 of 37 own checks: hand-off views 61 ps kinder at scan_in[10]; stopped before release),0.419,0.000,0.097,0,0,,dev_1_5.rst
+dev_1_5c,rcu_top,eco (scan repeaters; LEF cut resistance in the top's extraction; hand-off check passed),0.467,0.000,0.102,0,0,,dev_1_5.rst
