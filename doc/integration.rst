@@ -292,7 +292,8 @@ us). The floorplan check prints the chain table of each layout, and fails on a c
 
 * The top's segment of a chain takes its flip-flops by location, on its partition's side of the
   hub, from the partition's scan output towards the chain's scan output. Chains 8, 9 and 10 begin
-  and end on the four flip-flops nearest their ports.
+  and end on the four flip-flops nearest their ports. Chain 10's first and last hops, about 1.6 mm
+  from the south edge to the north strip, are each driven by a ``sg13g2_buf_8`` repeater.
 * No chain crosses a clock, and the spare flip-flops are stitched into chains of their own clock.
 * The hand-over from a partition's last flip-flop to the top's first is a path between two clock
   trees, on the net ``scan_handover_<k>`` from the partition's scan output. It has no lock-up latch.
@@ -574,7 +575,10 @@ file                                                  contents
 ``README.txt``                                        the SPEF scale factors
 ====================================================  ================================================
 
-The kit's extraction rules are nominal only, so both SPEF files are nominal. Sign-off scales their
+The kit's extraction rules are nominal only, so both SPEF files are nominal. The top's SPEF takes
+each via's resistance from the technology LEF (20 ohms on Via1 to Via4), as sign-off does, and not
+the flow's wire model (2 ohms). The partition's SPEF, released with release 1.0.1, was written with
+the lower figure. Sign-off scales their
 capacitance by 1.12 at the slow corner and by 0.88 at the fast corner, and chip timing should do the
 same. Each timing view of both levels is written in a session of its own corner from the nominal
 SPEF scaled in that way. ``constraints/rcu_top.sdc`` takes its port delays from a Tcl procedure that

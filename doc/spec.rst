@@ -602,6 +602,12 @@ which stitched before it, chain 1 grew from 17.4 mm of stitch wire to 36.1 mm on
   edge, while most of their flip-flops lie far up the hub or in the north strip. In a development
   layout whose port nets crossed the die, the hand-off views read ``scan_in[8]`` and ``scan_in[9]``
   65 and 169 ps kinder than sign-off, and ``make handoff-check`` failed.
+* A hop of more than 400 um between such a chain's port and its nearest flip-flop is driven by a
+  ``sg13g2_buf_8`` repeater (``scan_repeater_<chain>_in`` beside the port, ``scan_repeater_<chain>_out``
+  beside the last flip-flop), which timing repair may not resize. Every ``fab_clk`` flip-flop lies by
+  the packet ports in the north strip, so chain 10's first and last hops are about 1.6 mm long and
+  both carry one. Before the repeater, the port buffer alone drove the first hop, and the hand-off
+  views read ``scan_in[10]`` 61 ps kinder in hold than sign-off.
 * Each chain runs back and forth along strips of five rows, visited from the chain's start towards
   its scan output. The strips lie between the lines on which the hub cut count is taken (one every
   five rows from halfway up the core's third row), so the hops inside a strip stay off those lines.
