@@ -62,3 +62,7 @@ dev_1_5b,rcu_top,signoff (pass; 36 of 37 own checks: routed hub line 70.1%),0.53
 dev_1_5_strips,rcu_top,eco (five-row strips; hub line 60.4% placed and 66.4% routed),0.480,0.000,0.136,0,0,,dev_1_5.rst
 clean_1_5a,rcu_top,signoff (pass; 35 of 37 own checks: hand-off views 61 ps kinder at scan_in[10]; stopped before release),0.419,0.000,0.097,0,0,,dev_1_5.rst
 dev_1_5c,rcu_top,eco (scan repeaters; LEF cut resistance in the top's extraction; hand-off check passed),0.467,0.000,0.102,0,0,,dev_1_5.rst
+clean_1_5,rcu_gemv,signoff (pass; equal to release 1.0.1 by checksum),0.941,0.000,0.073,0,0,196946,clean_1_5.rst
+clean_1_5,rcu_top,signoff (pass; 36 of 37 own checks: spare-pin trial 563 of 564),0.467,0.000,0.102,0,0,724372,clean_1_5.rst
+clean_1_5_release,rcu_gemv,release (pass),0.941,0.000,0.073,0,0,196946,clean_1_5.rst
+clean_1_5_release,rcu_top,release (pass),0.467,0.000,0.102,0,0,724372,clean_1_5.rst
