@@ -571,9 +571,10 @@ flip-flops in chains 8 and 9, 2,989 each, which took 2,989 cycles (119.6 us).
 * The hand-over from a partition's last flip-flop to the first of its segment is a path between two
   clock trees. No lock-up latch is used. The flow reads the shift constraints with the scan controls
   free, so its hold repair covers the eight hand-overs, and flat timing in shift mode at the fast
-  corner, with 50 ps of hold uncertainty, reports each of them by name (review case R26). A latch,
-  if one were ever needed, would go in at all eight hand-overs from the first layout, with an
-  allowance in sign-off's structure check and both chain tracers taught to pass it.
+  corner, with 50 ps of hold uncertainty, reports each of them by name (review case R26). In run
+  ``clean_1_5`` their hold slack ran from +0.181 to +0.448 ns and their setup slack from +39.01 to
+  +39.29 ns. A latch, if one were ever needed, would go in at all eight hand-overs from the first
+  layout, with an allowance in sign-off's structure check and both chain tracers taught to pass it.
 * The eleven scan ports keep the pins, layers and sides that release 1.3 gave them (section
   "Pins"), so the chip's wiring to the block does not change.
 * The partition is unchanged. Its final DEF, views and GDS equal release 1.0.1's by checksum.
@@ -585,7 +586,8 @@ The top's stitcher (``flow/rcu_top/scan.tcl``) runs in the placement stage. It f
 timing-driven placement and then stitches on the places that it gives, because that placement moves
 many flip-flops by hundreds of microns from the places for wire length alone. In the first version,
 which stitched before it, chain 1 grew from 17.4 mm of stitch wire to 36.1 mm once placed
-(``runs/top_balanced_chains.rst``).
+(``runs/top_balanced_chains.rst``). In the release run ``clean_1_5`` chain 1 has 19.3 mm after
+placement, and the top's stitch wire of all eleven chains is 213 mm.
 
 * The RTL wires each partition's scan output to ``scan_out[k]``. The stitcher finds the segment's
   start by query, from ``scan_out[k]`` back through any repeaters that placement put on that net to
@@ -599,21 +601,24 @@ which stitched before it, chain 1 grew from 17.4 mm of stitch wire to 36.1 mm on
 * Chains 8, 9 and 10 have no partition. Each begins and ends on the four flip-flops nearest its
   ports (``flow(scan_port_flops)``). Chains 8 and 9 then split the rest of the top's ``core_clk``
   flip-flops by x, and chain 10 takes the rest of the ``fab_clk`` ones. Their ports are on the south
-  edge, while most of their flip-flops lie far up the hub or in the north strip. In a development
-  layout whose port nets crossed the die, the hand-off views read ``scan_in[8]`` and ``scan_in[9]``
-  65 and 169 ps kinder than sign-off, and ``make handoff-check`` failed.
+  edge, while most of their flip-flops lie far up the hub or in the north strip. In development run
+  ``dev_1_5a``, whose port nets crossed the die, the hand-off views read ``scan_in[8]`` and
+  ``scan_in[9]`` 65 and 169 ps kinder than sign-off, and ``make handoff-check`` failed.
 * A hop of more than 400 um between such a chain's port and its nearest flip-flop is driven by a
   ``sg13g2_buf_8`` repeater (``scan_repeater_<chain>_in`` beside the port, ``scan_repeater_<chain>_out``
   beside the last flip-flop), which timing repair may not resize. Every ``fab_clk`` flip-flop lies by
   the packet ports in the north strip, so chain 10's first and last hops are about 1.6 mm long and
-  both carry one. Before the repeater, the port buffer alone drove the first hop, and the hand-off
-  views read ``scan_in[10]`` 61 ps kinder in hold than sign-off.
+  both carry one. Before the repeater, the port buffer alone drove the first hop, and in run
+  ``clean_1_5a`` the hand-off views read ``scan_in[10]`` 61 ps kinder in hold than sign-off. With
+  the repeaters, in run ``clean_1_5``, the hand-off check passed, and the kindest view was
+  ``scan_in[10]`` at +13 ps at the slow corner.
 * Each chain runs back and forth along strips of five rows, visited from the chain's start towards
   its scan output. The strips lie between the lines on which the hub cut count is taken (one every
   five rows from halfway up the core's third row), so the hops inside a strip stay off those lines.
-  On the development layouts of this release, strips of six rows from the die's edge gave 2.5% less
-  stitch wire, but the busiest line of the routed hub then needed 70.1% of its tracks. Strips of
-  five rows give 60.4% after placement and 66.4% on the routed layout.
+  In development run ``dev_1_5b``, strips of six rows from the die's edge gave 2.5% less stitch
+  wire, but the busiest line of the routed hub then needed 70.1% of its tracks. With strips of five
+  rows, the release run ``clean_1_5`` needed 60.8% after placement, 68.5% on the routed layout and
+  62.9% on CI's placement.
 * A flip-flop whose data comes from a port, a tie cell or a flip-flop of another clock never ends
   a chain. Such a flip-flop is the first stage of a synchronizer, which must feed its second stage
   alone, or a spare flip-flop.
