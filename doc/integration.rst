@@ -300,8 +300,8 @@ us). The floorplan check prints the chain table of each layout, and fails on a c
   The flow reads the shift constraints with the scan controls free, so its hold repair covers the
   eight hand-overs like any other path. Flat timing in shift mode at the fast corner, with 50 ps of
   hold uncertainty, reports each of them by name and fails on a negative setup or hold slack. In
-  the run of the balanced chains (``runs/top_balanced_chains.rst``), made with an earlier strip
-  height of the stitcher, the eight hold slacks lay between 0.222 and 0.489 ns at the fast corner.
+  the release run ``clean_1_5`` the eight hold slacks lay between +0.181 and +0.448 ns at the fast
+  corner, with about +39 ns of setup slack.
 * The pins, layers and sides of the eleven scan ports stay as release 1.3 placed them (see "Pin
   map"). The partition is unchanged, equal to release 1.0.1 by checksum.
 
@@ -422,6 +422,14 @@ that it cannot reach without a violation. Its bad case (``make top-spare-trial-b
 and the trial must fail there. In the run record of the spare output pins
 (``runs/top_spare_pins.rst``) the trial reached all 564 outputs of a development top and failed at
 21 on release 1.3's top, which had no obstructions.
+
+In the release run ``clean_1_5`` the trial reached 563 of the 564 outputs. The pairing of
+``spare_21_inverter_0/Y`` with ``spare_21_inverter_2`` failed in the last round. The two inverters
+drive each other's inputs across ``spare_21_inverter_1``, whose input stays on the tie net
+``spare_21_low1``. That tie net lost two loads and was routed again in the same round, so three nets
+crossed 4 um of row on Metal1 to Metal3, where held wires take most tracks, and the router left one
+short on Metal3 between the new net and ``spare_21_low1``. The miss is listed as open in
+``signoff/pending``. Whether a fix that uses only that output can reach it was not tested.
 
 The trial shows that every spare output can be reached from a gate input of its own cluster on
 Metal1 to Metal3 once its obstruction is off, and that a spare flip-flop's Q can be tapped from its
