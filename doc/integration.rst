@@ -431,9 +431,9 @@ crossed 4 um of row on Metal1 to Metal3, where held wires take most tracks, and 
 short on Metal3 between the new net and ``spare_21_low1``. The miss is listed as open in
 ``signoff/pending``. Whether a fix that uses only that output can reach it was not tested.
 
-The trial shows that every spare output can be reached from a gate input of its own cluster on
-Metal1 to Metal3 once its obstruction is off, and that a spare flip-flop's Q can be tapped from its
-held chain wire, without touching Q. It does not show more than that:
+The trial shows that each spare output that it reaches can be reached from a gate input of its own
+cluster on Metal1 to Metal3 once its obstruction is off, and that a spare flip-flop's Q can be
+tapped from its held chain wire, without touching Q. It does not show more than that:
 
 * Each output is routed to one input of its own cluster, one pair of gates of each cluster at a
   time. A fix that needs several outputs of one cluster at once, or wires to another cluster or to
