@@ -12,17 +12,16 @@ corrupted command stream without reading the output stream.
 
 The block that this tree builds is the top for the next full-mask tape-out: release 1.4's logic,
 merged into the RTL, in a new layout of the top with balanced scan chains around the released
-partition. Its layout has no recorded run yet. Until it has, the figures below are those of run
-``clean_1_3`` (``runs/runs.csv``, commit ``341dcaf``), release 1.3's top on the same floorplan,
-whose cells, pins, clock tree and grid release 1.4 kept exactly. Each table names its source, so
-that a later run can replace it as a whole. The partition equals release 1.0.1's. Power and IR drop
-are estimates. They are computed at the typical corner only, with the memories and partitions as
+partition. The figures below come from its release run ``clean_1_5`` (``runs/runs.csv``, commit
+``17c47f5``) unless a table names another run. Each table names its source, so that a later run can
+replace it as a whole. The partition equals release 1.0.1's by checksum, and run ``clean_1_5``
+rebuilt it with the same figures. Power and IR drop are estimates. They are computed at the typical corner only, with the memories and partitions as
 black boxes that draw the power of their own Liberty views and runs.
 
 The block
 ---------
 
-Figures from the placement and routing checks of the top in run ``clean_1_3``:
+Figures from the placement and routing checks of the top in run ``clean_1_5``:
 
 ==========================  ==============================================================
 figure                      value
@@ -32,7 +31,7 @@ core                        2,712.96 x 1,799.28 um, inset 10.08 um west and east
                             11.34 um south and north
 partitions                  four of 910.56 x 759.78 um, 15.12 um apart in each column
 state memories              four ``RM_IHPSG13_2P_512x32_c2_bm_bist`` in the hub, turned
-placed cells of the top     36,300 cells, 718,909 um2, the 799 spare cells included
+placed cells of the top     37,001 cells, 724,372 um2, the 799 spare cells included
 signal layers               Metal2 to TopMetal2
 supply layers               Metal1 rails, TopMetal1 straps, TopMetal2 pins
 ==========================  ==============================================================
@@ -46,24 +45,26 @@ Pin map
 Every signal pin lies at the die edge. West pins are 0.72 um deep and 0.20 um wide, south pins
 0.20 um wide and 0.72 um deep. On the west edge, Metal3 and Metal5 pins are stacked at the same
 heights. The pitch is the smallest spacing of pins on one layer, and gaps within a group are
-irregular. Positions are pin centres in the final layout of run ``clean_1_3``
-(``build/rcu_top/8_eco.def``). Release 1.3's layout moved ``alarm``, the scan control pins, the
-middle scan group and all but four of the packet pins. The clock and reset pins and the scan pins
-at the hub's west and east ends keep the positions of release 1.2.
+irregular. Positions are pin centres in the final layout of run ``clean_1_5``
+(``build/rcu_top/8_eco.def``). Every pin keeps its edge and layer from release 1.3, and the scan
+pins at the hub's west and east ends keep their positions. Against run ``clean_1_3`` the pin
+placement moved ``alarm``, the scan control pins and the middle scan group by 10 to 33 um along
+the south edge, and the ends of the clock, reset and packet groups by up to 11 um along the west
+edge.
 
 ==============  ===============================================  =====  ==============  =======  ========================
 group           ports                                            edge   layers          pitch    position (um)
 ==============  ===============================================  =====  ==============  =======  ========================
-packet input    ``pkt_in_valid``, ``pkt_in_ready``,              west   Metal3, Metal5  0.84 um  y 1,687.14 to 1,755.18
+packet input    ``pkt_in_valid``, ``pkt_in_ready``,              west   Metal3, Metal5  0.84 um  y 1,687.14 to 1,766.10
                 ``pkt_in_data[63:0]``
-clocks, resets  ``core_clk``, ``fab_clk``, ``core_rst_n``,       west   Metal3, Metal5  0.84 um  y 1,676.22 to 1,681.26
+clocks, resets  ``core_clk``, ``fab_clk``, ``core_rst_n``,       west   Metal3, Metal5  0.84 um  y 1,676.22 to 1,677.06
                 ``fab_rst_n``
-packet output   ``pkt_out_valid``, ``pkt_out_ready``,            west   Metal3, Metal5  0.84 um  y 1,582.14 to 1,674.54
+packet output   ``pkt_out_valid``, ``pkt_out_ready``,            west   Metal3, Metal5  0.84 um  y 1,583.82 to 1,674.54
                 ``pkt_out_data[63:0]``
-alarm           ``alarm``                                        south  Metal4                   x 1,070.88
-scan control    ``scan_mode``, ``scan_en``                       south  Metal4                   x 977.76 and 1,399.20
+alarm           ``alarm``                                        south  Metal4                   x 1,049.76
+scan control    ``scan_mode``, ``scan_en``                       south  Metal4                   x 1,000.80 and 1,366.56
 scan, west      ``scan_in[0,1,4,5,10]``, ``scan_out[0,1,4,5]``   south  Metal4          0.96 um  x 925.92 to 933.60
-scan, middle    ``scan_out[8,9,10]``                             south  Metal4          0.96 um  x 1,456.80 to 1,460.64
+scan, middle    ``scan_out[8,9,10]``                             south  Metal4          0.96 um  x 1,447.20 to 1,450.08
 scan, east      ``scan_in[2,3,6,7,8,9]``, ``scan_out[2,3,6,7]``  south  Metal4          0.96 um  x 1,794.72 to 1,807.20
 supply          ``VDD``, ``VSS``                                 both   TopMetal2       37.8 um  see "Supply"
 ==============  ===============================================  =====  ==============  =======  ========================
@@ -117,7 +118,7 @@ from the east only, and the short ``VDD`` strap along the south edge of the hub 
 Beneath them, the top's TopMetal1 straps (2.2 um at 75.6 um, and 37.8 um over the state memories)
 tie all straps of one rail together.
 
-The workload draws 170.16 mW at 1.20 V (see "Power"), about 142 mA for each rail (estimate).
+The workload draws 170.04 mW at 1.20 V (see "Power"), about 142 mA for each rail (estimate).
 
 The specification's 3% of static drop per rail is the block's, counted from these feed points down
 to the cells. The chip's own drop up to the feed points is the chip's. The top's sign-off feeds
@@ -130,9 +131,9 @@ specification's limits, and the sum of the two levels (``scripts/check_ir_sum.py
 =========  =======================  ==================  ==================
 level      run or script            VDD                 VSS
 =========  =======================  ==================  ==================
-top        ``clean_1_3``            0.472% (5.67 mV)    0.472% (5.67 mV)
-partition  ``clean_1_3``            0.112% (1.34 mV)    0.183% (2.19 mV)
-sum        ``check_ir_sum.py``      0.584%              0.655%
+top        ``clean_1_5``            0.430% (5.16 mV)    0.480% (5.76 mV)
+partition  ``clean_1_5``            0.112% (1.34 mV)    0.183% (2.19 mV)
+sum        ``check_ir_sum.py``      0.542%              0.663%
 =========  =======================  ==================  ==================
 
 Release 1.0 judged the top with every TopMetal2 strap held ideal, and its IR check then drew no
@@ -154,17 +155,17 @@ the two packet FIFOs, a Gray count of the sent output packets and the resets, an
 bound each with one core period and use no clock group. They assume 250 ps of setup and 50 ps of
 hold uncertainty and 5% on-chip variation.
 
-In run ``clean_1_3`` the trees of both clocks have 2,768 buffers for 6,645 clock pins (the
+In run ``clean_1_5`` the trees of both clocks have 3,248 buffers for 6,645 clock pins (the
 partitions' and memories' clock pins and the 47 spare flip-flops among them). The trees have
-0.154 ns of skew at the slow corner, and the worst clock slew is 52.0 ps at the typical corner.
+0.381 ns of skew at the slow corner, and the worst clock slew is 53.6 ps at the typical corner.
 ``make top-clocks`` reports each tree at the slow corner in func mode, with each partition as a
 black box, so the insertion delay at a partition ends at its clock pin:
 
 ============  =========================  =======  =================  =================  =================
 clock         tree cells                 levels   partitions' pins   top registers      state memories
 ============  =========================  =======  =================  =================  =================
-``core_clk``  2,667 (209 clock gates)    5 to 11  1.124 to 1.203 ns  2.054 to 2.253 ns  2.033 to 2.163 ns
-``fab_clk``   318 (8 clock gates)        6        none               1.031 to 1.087 ns  none
+``core_clk``  3,157 (209 clock gates)    5 to 12  1.061 to 1.139 ns  1.981 to 2.426 ns  1.964 to 2.073 ns
+``fab_clk``   308 (8 clock gates)        6        none               1.091 to 1.152 ns  none
 ============  =========================  =======  =================  =================  =================
 
 Each partition has a tree of its own, with 388 buffers for 1,577 clock pins. The partition's
@@ -173,20 +174,21 @@ typical corner.
 
 The table gives the insertion delay from the clock pin to the registers at the ports and their port
 skew (the largest distance of one port register's arrival from the mean), from the sign-off clock
-check of the top in run ``clean_1_3``. Both modes have the same arrivals. In that layout the first
-register of chain 8 was a spare flip-flop (``spare_00_flop_0``), so it counted among the five
-``core_clk`` port registers. With the balanced chains the last flip-flop of each segment drives a
-scan output, so the new layout adds eight ``core_clk`` port registers.
+check of the top in run ``clean_1_5``. Both modes have the same arrivals. The 13 ``core_clk`` port
+registers are the ``alarm`` register, the first flip-flops of chains 8 and 9 and the last flip-flops
+of chains 0 to 9, which drive the scan outputs. Run ``clean_1_3`` had five, before the balanced
+chains gave a scan output to the end of each partition chain's segment. No spare flip-flop is a
+port register in this layout.
 
 ==============  ===================  ============  ==========  ==============
 clock           corner               mean arrival  port skew   port registers
 ==============  ===================  ============  ==========  ==============
-``core_clk``    slow, 1.08 V, 125 C  2.017 ns      0.041 ns    5
-``core_clk``    typ, 1.20 V, 25 C    1.263 ns      0.023 ns    5
-``core_clk``    fast, 1.32 V, -40 C  0.835 ns      0.013 ns    5
-``fab_clk``     slow, 1.08 V, 125 C  1.023 ns      0.030 ns    628
-``fab_clk``     typ, 1.20 V, 25 C    0.649 ns      0.020 ns    628
-``fab_clk``     fast, 1.32 V, -40 C  0.434 ns      0.015 ns    628
+``core_clk``    slow, 1.08 V, 125 C  1.944 ns      0.113 ns    13
+``core_clk``    typ, 1.20 V, 25 C    1.224 ns      0.078 ns    13
+``core_clk``    fast, 1.32 V, -40 C  0.815 ns      0.054 ns    13
+``fab_clk``     slow, 1.08 V, 125 C  1.055 ns      0.034 ns    627
+``fab_clk``     typ, 1.20 V, 25 C    0.666 ns      0.015 ns    627
+``fab_clk``     fast, 1.32 V, -40 C  0.442 ns      0.010 ns    627
 ==============  ===================  ============  ==========  ==============
 
 The port budgets below count from this mean arrival, not from the clock pin, so the chip's
@@ -246,16 +248,16 @@ The resets get no hold or removal check, because their release is retimed inside
 ``scan_en`` and ``scan_mode`` are static in each mode.
 
 The slack of the worst path from or to each port group, in func mode at the slow corner for setup
-and at the fast corner for hold, comes from the sign-off timing of the top in run ``clean_1_3``:
+and at the fast corner for hold, comes from the sign-off timing of the top in run ``clean_1_5``:
 
 =================  ======================================  ======================================
 ports              setup (slow)                            hold (fast)
 =================  ======================================  ======================================
-packet inputs      +1.948 ns (``pkt_in_valid``)            +0.133 ns (``pkt_in_data[47]``)
-packet outputs     +2.877 ns (``pkt_out_data[36]``)        +0.252 ns (``pkt_out_data[28]``)
-``alarm``          +3.435 ns                               +0.374 ns
-scan inputs        +3.303 ns, shift +26.970 ns             +0.184 ns, shift +0.184 ns
-scan outputs       +3.107 ns, shift +26.774 ns             +0.351 ns, shift +0.351 ns
+packet inputs      +2.126 ns (``pkt_out_ready``)           +0.136 ns (``pkt_in_data[14]``)
+packet outputs     +3.002 ns (``pkt_out_data[17]``)        +0.229 ns (``pkt_in_ready``)
+``alarm``          +2.246 ns                               +0.738 ns
+scan inputs        +3.162 ns, shift +26.829 ns             +0.162 ns, shift +0.162 ns
+scan outputs       +4.099 ns, shift +27.766 ns             +0.238 ns, shift +0.238 ns
 =================  ======================================  ======================================
 
 Scan
@@ -302,8 +304,10 @@ us). The floorplan check prints the chain table of each layout, and fails on a c
   hold uncertainty, reports each of them by name and fails on a negative setup or hold slack. In
   the release run ``clean_1_5`` the eight hold slacks lay between +0.181 and +0.448 ns at the fast
   corner, with about +39 ns of setup slack.
-* The pins, layers and sides of the eleven scan ports stay as release 1.3 placed them (see "Pin
-  map"). The partition is unchanged, equal to release 1.0.1 by checksum.
+* The layers and sides of the eleven scan ports stay as release 1.3 placed them. The west and east
+  groups keep their positions, and the middle group (``scan_out[8,9,10]``) lies about 10 um west of
+  its place in run ``clean_1_3`` (see "Pin map"). The partition is unchanged, equal to release
+  1.0.1 by checksum.
 
 Shift runs with ``scan_mode`` = 1, ``scan_en`` = 1 and both clocks at 40 ns (25 MHz). ``scan_en``
 is also the test enable of the clock gates, and ``scan_mode`` = 1 bypasses the four reset
@@ -352,7 +356,7 @@ made in metal and vias only. The partitions carry none, so a fix inside a partit
 its base layers. Every standard-cell site of the top lies within 200 um (Manhattan) of a cluster's
 centre. The clusters are fixed on their sites in the flow's power-grid stage, before any other
 cell is placed, and stay there. The positions below come from the final layout of run
-``clean_1_3`` (``build/rcu_top/8_eco.def``), in which every cluster has the sites that the
+``clean_1_5`` (``build/rcu_top/8_eco.def``), in which every cluster has the sites that the
 power-grid stage gave it. The specification's section "Spare cells" derives the lattice, the count
 and the area.
 
@@ -393,7 +397,7 @@ diode      ``sg13g2_antennanp``      2      pin open
 ``low0`` and ``high0`` carry 8 loads each and ``low1`` carries 5. Each spare flip-flop has its
 clock on a free-running leaf of its area's clock tree, its reset on that clock's reset after the
 scan bypass and its scan enable on ``scan_en``, and it sits in a chain of its clock (one of chains
-0 to 9 for ``core_clk``, chain 10 for ``fab_clk``). In run ``clean_1_3`` the flip-flops of clusters
+0 to 9 for ``core_clk``, chain 10 for ``fab_clk``). In run ``clean_1_5`` the flip-flops of clusters
 28, 33, 35 and 41, in the strip west of the hub, are on ``fab_clk``, and the other 43 on
 ``core_clk``. With D tied low, a spare flip-flop holds 0 after reset.
 
@@ -484,9 +488,10 @@ is added, moved, resized or removed, and the fill stays.
   next scan input, which stays). Its clock, reset, scan enable and place in the chain are kept, so
   the chains keep their order and length. A fix on ``fab_clk`` must use one of the four
   ``fab_clk`` flip-flops. Note that a spare flip-flop that stands first behind a scan input is a
-  port register of its clock (``spare_00_flop_0`` behind ``scan_in[8]`` in run ``clean_1_3``). A
-  fix that uses it changes a port register's load, and the port timing of "Port budgets" must be
-  checked again.
+  port register of its clock, as ``spare_00_flop_0`` behind ``scan_in[8]`` was in run
+  ``clean_1_3``. A fix that uses such a flip-flop changes a port register's load, and the port
+  timing of "Port budgets" must be checked again. In run ``clean_1_5`` no spare flip-flop is a
+  port register.
 * A new net that a partition output drives needs an antenna diode at the spare gate's input,
   because the partition's abstract shows no driver behind its pins, and a new diode would need the
   base layers. One of the cluster's two diodes is connected to that net beside the gate.
@@ -539,7 +544,7 @@ Left to the chip
 Power
 -----
 
-Power at the workload comes from the sign-off power check of the top in run ``clean_1_3``, at the
+Power at the workload comes from the sign-off power check of the top in run ``clean_1_5``, at the
 typical corner (1.20 V, 25 C) in func mode, and is an estimate. The activity is that of the bench
 run ``workload`` (66 back-to-back LSTM steps, 358,268 ns) simulated without cell delays, so glitch
 power is left out. Each partition counts with the power of its own sign-off run, whose activity is
@@ -548,9 +553,9 @@ the partition bench's workload of blocks streamed back to back.
 ===================================================  =============
 part                                                 power
 ===================================================  =============
-whole block, both levels                             170.16 mW
+whole block, both levels                             170.04 mW
 one partition                                        35.33 mW
-top's own cells and state memories (difference)      28.84 mW
+top's own cells and state memories (difference)      28.73 mW
 clock network of the top's own cells                 7.81 mW
 leakage of the top's own cells                       0.011 mW
 ===================================================  =============
@@ -602,21 +607,22 @@ derate again, the clock-to-output arcs count the derates twice, so an output rea
 at sign-off. ``make handoff-check`` reads the top's abstract, timing views and standalone
 constraints around one instance and compares the slack of every budgeted port, setup at slow and
 hold at fast in both modes, with the top's sign-off run. A view may read at most 50 ps more slack
-than sign-off. In run ``clean_1_3`` the top's views read:
+than sign-off. In run ``clean_1_5`` the top's views read:
 
 ======  =========  =========================================  =========================================
 corner  check      most slack over sign-off                   least slack under sign-off
 ======  =========  =========================================  =========================================
-slow    setup      +0.023 ns (``scan_in[10]``)                -0.661 ns (``pkt_in_data[53]``)
-fast    hold       +0.035 ns (``scan_in[9]``)                 -0.086 ns (``alarm``)
+slow    setup      +0.013 ns (``scan_in[10]``)                -0.500 ns (``pkt_in_data[53]``)
+fast    hold       +0.007 ns (``scan_in[4]``)                 -0.087 ns (``scan_out[3]``)
 ======  =========  =========================================  =========================================
 
 Sign-off's timing table gives each endpoint's worst path only, so an input whose worst path ends
 at a register that another startpoint reaches later shows a looser figure there than in the views.
-For ``pkt_in_data[53]`` a timer session on the routed top, with the slow parasitics and the
-hand-off constraints, gives +3.246 ns to ``u_fifo_in.expect_header`` and the view +3.251 ns, while
-sign-off's table lists that input only at the FIFO words, with +3.912 ns. Both modes give the same
-differences.
+In run ``clean_1_5`` the view gives +3.640 ns for ``pkt_in_data[53]``, while sign-off's table lists
+that input only at the FIFO words, with +4.140 ns. In run ``clean_1_3`` a timer session on the
+routed top, with the slow parasitics and the hand-off constraints, gave +3.246 ns from that input to
+``u_fifo_in.expect_header`` and the view +3.251 ns. That session was not repeated on run
+``clean_1_5``. Both modes give the same differences.
 
 Known limits
 ------------
