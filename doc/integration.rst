@@ -15,8 +15,9 @@ merged into the RTL, in a new layout of the top with balanced scan chains around
 partition. The figures below come from its release run ``clean_1_5`` (``runs/runs.csv``, commit
 ``17c47f5``) unless a table names another run. Each table names its source, so that a later run can
 replace it as a whole. The partition equals release 1.0.1's by checksum, and run ``clean_1_5``
-rebuilt it with the same figures. Power and IR drop are estimates. They are computed at the typical corner only, with the memories and partitions as
-black boxes that draw the power of their own Liberty views and runs.
+rebuilt it with the same figures. Power and IR drop are estimates. They are computed at the typical
+corner only, with the memories and partitions as black boxes that draw the power of their own
+Liberty views and runs.
 
 The block
 ---------
