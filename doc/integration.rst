@@ -305,10 +305,11 @@ us). The floorplan check prints the chain table of each layout, and fails on a c
   hold uncertainty, reports each of them by name and fails on a negative setup or hold slack. In
   the release run ``clean_1_5`` the eight hold slacks lay between +0.181 and +0.448 ns at the fast
   corner, with about +39 ns of setup slack.
-* The layers and sides of the eleven scan ports stay as release 1.3 placed them. The west and east
-  groups keep their positions, and the middle group (``scan_out[8,9,10]``) lies about 10 um west of
-  its place in run ``clean_1_3`` (see "Pin map"). The partition is unchanged, equal to release
-  1.0.1 by checksum.
+* The eleven scan ports keep the side and layer that release 1.3 gave them. Nineteen keep their
+  positions, but ``scan_out[8]``, ``scan_out[9]`` and ``scan_out[10]`` lie 6.7, 12.5 and 11.5 um
+  west of their places in release 1.3, because the pin placer runs on the merged netlist (see "Pin
+  map"). The plan keeps them in place, so a chip that wired release 1.3's pins must follow these
+  three. The partition is unchanged, equal to release 1.0.1 by checksum.
 
 Shift runs with ``scan_mode`` = 1, ``scan_en`` = 1 and both clocks at 40 ns (25 MHz). ``scan_en``
 is also the test enable of the clock gates, and ``scan_mode`` = 1 bypasses the four reset

@@ -292,9 +292,9 @@ Open at this release:
 ---
 
 ========================  ==================================================================
-commit                    ``17c47f5``, with documents, run records and the top's checksum list
-                          (``runs/rcu_top_1_5.sha256``) after it, none of which changes a
-                          layout, view or netlist
+commit                    ``17c47f5``, with documents, run records, the pending row, the top's
+                          checksum list (``runs/rcu_top_1_5.sha256``) and its bad case's list
+                          name after it, none of which changes a layout, view or netlist
 sign-off runs             ``clean_1_5`` (``runs/clean_1_5.rst``), from a clean checkout of
                           ``17c47f5``: SIGNOFF PASS for the partition and the top with
                           ``--record``, 36 of 37 own checks; the release bars passed on both
@@ -308,7 +308,7 @@ cause. The layouts, views and checksums below are those of the best routed top, 
 work goes on.
 
 Release 1.5 is the top for the next full-mask tape-out: release 1.4's change merged into the RTL,
-the ten ``core_clk`` scan chains balanced, and every open spare output kept reachable, on release
+the ten ``core_clk`` scan chains balanced, and every open spare output under a Metal2 obstruction, on release
 1.1's floorplan around the released partition. The partition equals release 1.0.1's by checksum in
 every ``make signoff``.
 
@@ -322,7 +322,7 @@ What changed:
 * Each partition chain continues at the top through a segment of the top's ``core_clk``
   flip-flops, so the ten ``core_clk`` chains hold 1,227 or 1,228 flip-flops. The longest takes
   1,228 shift cycles (49.1 us at 25 MHz) against 2,989 (119.6 us) before. The eleven scan ports
-  keep release 1.3's pins and sides.
+  keep release 1.3's sides and layer; three of them moved along the edge (open, below).
 * Flat timing in shift mode at the fast corner names the eight hand-overs from the partition chains
   to the top's segments, with hold slack from +0.181 to +0.448 ns. No lock-up latch is used.
 * Every open spare gate output sits under a Metal2 routing obstruction, and ``make signoff`` routes
@@ -338,6 +338,9 @@ What changed:
 
 Open at this release:
 
+* ``scan_out[8]``, ``scan_out[9]`` and ``scan_out[10]`` moved 6.7 to 12.5 um along the south edge
+  against release 1.3, since the pin placer runs on the merged netlist; the other scan pins stayed.
+  The plan keeps all eleven in place, so this item is missed.
 * The spare-pin trial's miss at ``spare_21_inverter_0/Y``. Whether a fix that uses only that output
   can reach it was not tested.
 * The flow's wire model and the ECO stage's repair still take 2 ohms a via, a tenth of the LEF's

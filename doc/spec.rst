@@ -576,7 +576,9 @@ flip-flops in chains 8 and 9, 2,989 each, which took 2,989 cycles (119.6 us).
   +39.29 ns. A latch, if one were ever needed, would go in at all eight hand-overs from the first
   layout, with an allowance in sign-off's structure check and both chain tracers taught to pass it.
 * The eleven scan ports keep the pins, layers and sides that release 1.3 gave them (section
-  "Pins"), so the chip's wiring to the block does not change.
+  "Pins"), so the chip's wiring to the block does not change. Run ``clean_1_5`` misses this for
+  ``scan_out[8]``, ``scan_out[9]`` and ``scan_out[10]``, which the pin placer moved 6.7 to 12.5 um
+  along the south edge; the flow must fix the scan pins by script before the placer runs.
 * The partition is unchanged. Its final DEF, views and GDS equal release 1.0.1's by checksum.
 
 Stitching

@@ -168,6 +168,11 @@ Not checked
 -----------
 
 * The spare-pin trial's miss above; whether the output can be reached alone.
+* The scan ports' places against release 1.3: compared after the run with run ``clean_1_4``'s
+  build, ``scan_out[8]``, ``scan_out[9]`` and ``scan_out[10]`` moved 6.7, 12.5 and 11.5 um along the
+  south edge (same side and layer), and ``alarm``, ``scan_en``, ``scan_mode`` and 133 of the west
+  pins moved too, because the pin placer works on the merged netlist. The plan keeps the eleven scan
+  ports in place; no check holds them, and this release misses that item.
 * The flow's wire model and the ECO stage's repair still take 2 ohms a via, a tenth of the LEF's
   figure; only the top's SPEF for flat timing and the hand-off takes the LEF's. The partition's
   released views were written with the lower figure.
