@@ -534,8 +534,8 @@ Left to the chip
 * Metal fill and the density rules. Neither level has fill, and density was not checked.
 * The kit's extra DRC rules at this level are left out of the top's sign-off, which ran 590 rules,
   while the partition's own run keeps them (862 rules). ``make top-drc-extra`` runs them on the
-  top's GDS outside sign-off. They found no marker on release 1.3's top (run ``clean_1_3``) or
-  on release 1.4's (run ``clean_1_4``).
+  top's GDS outside sign-off. They found no marker on release 1.3's top (run ``clean_1_3``), on
+  release 1.4's (run ``clean_1_4``) or on release 1.5's (run ``clean_1_5``).
 * Antenna rules across the block edge. Each of the 83 inputs has an ``sg13g2_antennanp`` diode
   beside its pin, and the block's antenna check covers only its own wires, so the chip's wires to
   the pins must be checked on the merged layout.

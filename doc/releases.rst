@@ -347,4 +347,5 @@ Open at this release:
   figure, and the partition's released views were written with that figure.
 * Metal fill and density at both levels, corner extraction and current density, as in release 1.4.
 * Mutant survivors as in release 1.4.
-* The kit's extra DRC rules on this release's GDS: not yet recorded.
+* The kit's extra DRC rules ran once on this release's GDS outside ``make signoff``: 862 rules, no
+  marker (``runs/clean_1_5.rst``).

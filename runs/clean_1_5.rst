@@ -164,6 +164,12 @@ passed. The top's DEF, netlist and GDS (its digest without header dates) are rec
 ``runs/rcu_top_1_5.sha256``; ``tests/release_sums_bad.sh rcu_top`` passed on this run's build by
 hand (clean, changed digest, changed DEF), and is not part of ``make signoff``.
 
+Extra DRC rules
+---------------
+
+``make top-drc-extra`` ran sign-off's drc check alone on the top's GDS with the kit's extra rules, at
+one thread: 862 rules, no marker, 2,741 s (``runs/excerpts/extra_drc_clean_1_5.txt``).
+
 Not checked
 -----------
 

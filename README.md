@@ -5,48 +5,48 @@ hidden units, 64 INT8 inputs and state for 32 resident tracks. Commands and resu
 packets on two 64-bit valid/ready streams. The gate GEMV runs in four hardened partitions of 16
 INT8 MAC lanes, each with a checksum lane that predicts the exact sum of its row outputs, and every
 nonlinearity has an 8-bit table shadow. A step commits its state only when every check passes, and
-otherwise raises the safety alarm, which a bad command in the input stream and, from release 1.4,
-a step that finds the unit not configured also raise. The unit is built for IHP SG13G2 at 120 MHz,
-and the same RTL is synthesized for sky130 as the reference. The top carries 47 clusters of spare
-cells, and release 1.4 made its change in metal and vias only, from seven spare gates.
+otherwise raises the safety alarm, which a bad command in the input stream and a step that finds
+the unit not configured also raise. The unit is built for IHP SG13G2 at 120 MHz, and the same RTL is
+synthesized for sky130 as the reference. Its eleven scan chains are balanced at 1,228 flip-flops at
+most, and the top carries 47 clusters of spare cells whose open outputs are kept clear of other nets'
+Metal2 for a fix in metal.
 
 ![Routed top level: four partitions around the hub with the state memories, keep-out at the northeast corner](doc/rcu_top_routed.png)
 
-**Status: signed off, release 1.4.** One `make signoff` from a clean checkout of commit `8efe1cf`, with an empty build folder (run `clean_1_4`, `runs/clean_1_4.rst`), built the partition `rcu_gemv` and release 1.3's top `rcu_top` from the RTL to GDS, held the rebuilt top to release 1.3's checksums, applied the metal-only fix of release 1.4 (`rcu_top_metal`) and gave SIGNOFF PASS for all three, and all 47 own checks passed. `make release` then passed the release bars on all three, and `make handoff-check abstract-check` passed on the fixed top's views. The fix makes a not-configured step raise `alarm` with seven spare gates and 22 rerouted nets, on Metal1 to Metal3 with Via1 and Via2 only; no cell moved and every layer from Via3 up is release 1.3's (its picture stays at commit `404494b`). The partition equals release 1.0.1's by checksum in every `make signoff`. The releases, each named by its commit, are listed in `doc/releases.rst`.
-
-**In progress: release 1.5.** The tree after release 1.4 holds the next full-mask top: release 1.4's change merged into the RTL, model and bench (the locked bench is release 1.4's), the fix stage retired, the ten `core_clk` scan chains balanced and every open spare output kept reachable. It is not signed off yet; the figures below are release 1.4's, from commit `8efe1cf`.
+**Status: release 1.5 is not signed off; release 1.4 is the signed-off design.** One `make signoff` from a clean checkout of commit `17c47f5`, with an empty build folder (run `clean_1_5`, `runs/clean_1_5.rst`), built the partition `rcu_gemv` and the merged top `rcu_top` from the RTL to GDS and gave SIGNOFF PASS for both, and `make release` passed the release bars on both. Of the 37 own checks, 36 passed. The spare-pin trial reached 563 of the 564 spare outputs and missed `spare_21_inverter_0/Y`, where its route crosses two other nets of the trial over one cell row; the miss stands in `signoff/pending`. Release 1.4 (commit `8efe1cf`, run `clean_1_4`), a metal-only fix on release 1.3's top, stays the signed-off design and goes to the metal re-spin. Release 1.5 merges its change into the RTL, balances the ten `core_clk` scan chains at 1,227 or 1,228 flip-flops (against 2,989 before), and blocks other nets' Metal2 over every open spare output pin. The partition equals release 1.0.1's by checksum in every `make signoff`. The releases, each named by its commit, are listed in `doc/releases.rst`.
 
 ## Targets and measured results
 
-Every figure below comes from run `clean_1_4` at commit `8efe1cf`: sign-off figures from its
-sign-off runs of the partition and the fixed top `rcu_top_metal` (recorded in `runs/signoff.csv`),
-bench figures from the same runs, and the others from the own checks that `make signoff` ran on the
-fixed top. Release 1.3's top, rebuilt in the same run, gave the same timing, IR drop and DRC
-figures.
+Every figure below comes from run `clean_1_5` at commit `17c47f5`: sign-off figures from its
+sign-off runs of the partition and the top (recorded in `runs/signoff.csv`), bench figures from the
+same runs, and the others from the own checks that `make signoff` ran.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup at slow (1.08 V, 125 C) | 8.333 ns | partition +0.941 ns, top +0.582 ns, with 5% OCV and 250 ps uncertainty | sign-off `slack` |
-| hold, fast corner | 50 ps uncertainty | partition +0.073 ns, top +0.129 ns | sign-off `slack` |
-| flat timing across the levels | both modes, slow and fast | func: setup +0.616 ns at slow, hold +0.063 ns at fast; shift: +2.408 ns, +0.063 ns; parasitics scaled 1.12 and 0.88 | `make top-flat` |
+| core clock, setup at slow (1.08 V, 125 C) | 8.333 ns | partition +0.941 ns, top +0.467 ns, with 5% OCV and 250 ps uncertainty | sign-off `slack` |
+| hold, fast corner | 50 ps uncertainty | partition +0.073 ns, top +0.102 ns | sign-off `slack` |
+| flat timing across the levels | both modes, slow and fast | func: setup +0.400 ns at slow, hold +0.063 ns at fast; shift: +3.546 ns, +0.063 ns; parasitics scaled 1.12 and 0.88 | `make top-flat` |
 | fabric clock | 10 ns, asynchronous | included in the sign-off slack above; crossings bounded at 8.333 ns | sign-off `slack`, `crossings` |
-| scan shift | 25 MHz | top shift setup +3.130 ns; all 11 chains shift in simulation, the 47 spare flip-flops among them | sign-off `slack`, `tests/scan_shift.sh` |
+| scan shift | 25 MHz | top shift setup +3.829 ns; all 11 chains shift in simulation, the 47 spare flip-flops among them | sign-off `slack`, `tests/scan_shift.sh` |
+| scan chains (release 1.5) | ten `core_clk` chains within one flip-flop of each other | 4 x 1,228 and 6 x 1,227 (8 x 787 in the partitions, segments of 441 and 440), chain 10 655 on `fab_clk`; 1,228 shift cycles a load (49.1 us), against 2,989 | floorplan check, `tests/scan_shift.sh` |
+| partition-to-top hand-overs (release 1.5) | no lock-up latch; hold met in shift mode at fast | eight paths, hold +0.181 to +0.448 ns, setup about +39 ns | `make top-flat` |
 | packet input and output delays | 4.5 ns and 5.0 ns on `fab_clk` | met, counted from the mean clock arrival | sign-off `sdc`, `slack` |
-| alarm output delay | 3.3 ns on `core_clk` | met, +3.432 ns at slow (+3.435 ns before the fix) | sign-off `sdc`, `slack` |
+| alarm output delay | 3.3 ns on `core_clk` | met, +2.246 ns at slow | sign-off `sdc`, `slack` |
 | bad command raises `alarm` | 5 to 6 core cycles after the header on `pkt_in` (interface note) | by edge 6 in every case of bench run `bad_command` | bench |
-| not-configured step raises `alarm` (release 1.4) | 5 to 6 core cycles after the header on `pkt_in`, also with `pkt_out_ready` held low | edge 6, behind a state unload with the output stalled; still set after a fabric reset cuts the payload | bench run `bad_command` of the patched copy |
-| metal-only fix (release 1.4) | no cell added, removed, moved or resized; at most 40 nets rerouted; Via3 and above unchanged | 0 cells changed, 22 nets rerouted, 7 spare gates of clusters 22 and 25; only Metal1, Via1, Metal2, Via2 and Metal3 changed | sign-off `frozen`, `goals` |
+| not-configured step raises `alarm` | 5 to 6 core cycles after the header on `pkt_in`, also with `pkt_out_ready` held low | edge 6, behind a state unload with the output stalled; still set after a fabric reset cuts the payload | bench run `bad_command` |
 | step latency | <= 640 core cycles | 628 | bench `workload` |
 | sustained LSTM steps | <= 520 core cycles (512 GEMV cycles) | 512 | bench `workload` |
 | starting utilization, partitions | 53% | 52.7% | `make gemv-check-final` |
 | outlines | top 1.5:1, partition 1.2:1 | 1.500 (2,733.12 x 1,821.96 um), 1.198 (910.56 x 759.78 um); both within the outline goals | floorplan check, sign-off `goals` |
-| top die area (release 1.1 goal) | <= 5,000,000 um2 | 4,979,635 um2, the hub 881.84 um wide; the worst hub cut needs 63.2% of its tracks after placement | sign-off `goals`, `make top-cuts` |
-| spare cells (release 1.3) | every top site within 200 um of a cluster; spare logic 1% to 3% of the top's logic | 47 clusters, worst site 195.33 um; 564 logic cells, 2.43% of 23,202, of which 7 used by release 1.4 and held to the fix's list | floorplan check |
+| top die area (release 1.1 goal) | <= 5,000,000 um2 | 4,979,635 um2, the hub 881.84 um wide | sign-off `goals` |
+| hub wires against tracks | <= 70% at the worst line, routing obstructions subtracted | 60.8% after placement, 68.5% on the routed top, 62.9% on CI's placement | `make top-cuts`, `top-cuts-final`, CI |
+| spare cells (release 1.3) | every top site within 200 um of a cluster; spare logic 1% to 3% of the top's logic | 47 clusters, worst site 195.33 um; 564 logic cells, 2.44% of 23,148, all free | floorplan check |
+| spare outputs reachable (release 1.5) | every spare output reached by a trial route on Metal1 to Metal3 | **563 of 564**; `spare_21_inverter_0/Y` missed (pending) | `make top-spare-trial` |
 | plain channels between partitions | <= 25 um | 15.12 um | floorplan check |
 | routing layers | partition Metal1-Metal5 + TopMetal1 grid, top to TopMetal2 | held | sign-off `routing`, floorplan check |
-| static IR drop | 3% per rail, 1.5% per level | partition 0.183%, top 0.472% fed at the strap ends; sum 0.584% (VDD) and 0.655% (VSS) | sign-off `ir`, `scripts/check_ir_sum.py` |
+| static IR drop | 3% per rail, 1.5% per level | partition 0.183%, top 0.480% fed at the strap ends; sum 0.542% (VDD) and 0.663% (VSS) | sign-off `ir`, `scripts/check_ir_sum.py` |
 | antennas, stricter deck | ratio within 1.1 times the limit | no marker on either GDS | `tests/antenna_strict.sh` |
-| kit's extra DRC rules at the top | no marker | 862 rules, no marker, run once outside sign-off on the fixed top's GDS | `make metal-drc-extra` |
+| kit's extra DRC rules at the top | no marker | 862 rules, no marker, run once outside sign-off on the top's GDS (2,741 s) | `make top-drc-extra` |
 | scan-mode reset | every reset register at its reset value | 680 register bits and the 47 spare flip-flops, from unknown, random and all-ones starts | `tests/scan_reset.sh` |
 | lanes | 16 (12 to 16 accepted) | 16; 15 is rejected at elaboration | `tests/check_lanes.sh` |
 | identical output traces of both kits | every output, every cycle | 12 of 12 runs identical in beats and in `alarm` and both streams' valid and ready at every edge | `tests/compare_traces.sh` |
@@ -57,22 +57,23 @@ Size. Synthesis counts are the sign-off `size` figures; placed instances come fr
 | level | planned | synthesis | placed logic | spare cells | tie cells | repair | clock tree | diodes | fill | placed without fill |
 |---|---|---|---|---|---|---|---|---|---|---|
 | partition `rcu_gemv` | 16,000 | 9,175 | 8,951 | 0 | 462 | 1,513 | 388 | 103 | 12,462 | 11,417 |
-| top, own cells | 14,000 | 25,291 | 23,202 | 799 (7 used) | 1,026 | 7,792 | 2,768 | 713 | 58,002 | 36,300 |
+| top, own cells | 14,000 | 25,291 | 23,148 | 799 | 1,026 | 8,062 | 3,248 | 718 | 57,756 | 37,001 |
 
-The kit has no tap cells and no decap cells are placed. Both kits at synthesis, from
-`make ref-synth area-report` in the same run:
+The kit has no tap cells and no decap cells are placed. The top's repair count includes the two
+scan repeaters. Both kits at synthesis, from `make ref-synth area-report` in the same run:
 
 | kit | level | cells | flip-flops | cell area (um2) | macro area (um2) |
 |---|---|---|---|---|---|
 | IHP SG13G2 | partition `rcu_gemv` | 9,175 | 1,574 | 153,028 | 345,514 |
-| IHP SG13G2 | top, own logic | 25,238 | 6,586 | 505,342 | 602,601 |
+| IHP SG13G2 | top, own logic | 25,349 | 6,586 | 506,102 | 602,601 |
 | sky130 (reference) | partition `rcu_gemv` | 7,544 | 1,574 | 77,415 | 1,422,692 |
-| sky130 (reference) | top, own logic | 20,897 | 6,586 | 238,191 | 1,138,154 |
+| sky130 (reference) | top, own logic | 20,881 | 6,586 | 237,843 | 1,138,154 |
 
 ## RTL freeze
 
 The RTL was frozen at commit `3684721`. Later RTL changes need a reason from a report, a review
-or a failing test, as release 1.2's bad-command alarm had, which release 1.3 merged into the RTL.
+or a failing test, as release 1.2's bad-command alarm had, which release 1.3 merged into the RTL,
+and release 1.4's not-configured alarm, which release 1.5 merged.
 The outline figures at freeze:
 
 | level | standard-cell area after scan replacement | macro area | outline |
@@ -87,57 +88,61 @@ Closed:
 - Specification, interface note, design review and integration notes (`doc/`), with every review
   case covered by a bench run, a layout run or an own check, and the kit comparison.
 - Bit-exact reference model and the generated bench cases; the top's bench (twelve runs, with the
-  bad-command scenarios in `bad_command`) and the partition's own port-level bench (seven runs),
-  each the design bench of its level. The top's bench is the locked bench of release 1.2; release
-  1.4's patched copy adds the not-configured step's scenarios to `bad_command`.
-- Both levels from RTL to GDS and release 1.4's fix in one clean `make signoff`: SIGNOFF PASS and
-  the release bars for the partition, release 1.3's top and the fixed top (run `clean_1_4`), the
-  top on 4.98 mm2 with its die goal met, both tops' final netlists proved equal to their RTL with
-  the partitions as boxes, the partition shown equal to release 1.0.1's and the rebuilt top equal
-  to release 1.3's by checksum.
-- The metal-only fix of release 1.4 (review cases R23 to R25): a scripted stage on release 1.3's
-  routed top (`flow/rcu_top/metal_fix.tcl` and the files beside it) that finds the term's
-  registers by query, takes seven spare gates of two clusters, routes only the 22 changed nets on
-  Metal1 to Metal3 with the rest held, keeps each branch net's old wires, and writes the list of
-  used cells and nets, which the floorplan check holds the layout to. Its sign-off configuration
-  freezes placement, clock tree, base layers and every layer from Via3 up. The kit's extra DRC
-  rules found no marker on the fixed GDS.
-- Spare cells (release 1.3, review cases R18 to R22): 47 clusters fixed before placement, their
-  flip-flops on free-running clock leaves, their domains' resets, `scan_en` and the chains, and the
-  floorplan check's spare items with their bad cases.
-- The bad-command alarm (review cases R13 to R17), merged into the RTL from release 1.2's ECO.
-- The top's floorplan of release 1.1 and its review (cases R10 to R12 and A1 to A5).
+  bad-command and not-configured scenarios in `bad_command`) and the partition's own port-level
+  bench (seven runs), each the design bench of its level. The top's bench is the locked bench of
+  release 1.4.
+- Both levels from RTL to GDS in one clean `make signoff` with SIGNOFF PASS and the release bars
+  (run `clean_1_5`), the top on 4.98 mm2 with its die goal met, its final netlist proved equal to
+  the RTL with the partitions as boxes, the partition shown equal to release 1.0.1's by checksum,
+  and the top's DEF, netlist and GDS recorded in `runs/rcu_top_1_5.sha256` for the next metal fix.
+- Release 1.4's change merged into the RTL, model and bench (review cases R23 to R25), and its fix
+  stage retired; the router script for listed nets, the splice and the floorplan check's fix list
+  stay as the metal-fix library, used by the spare-pin trial.
+- Balanced scan chains (review case R26): segments of the top's flip-flops behind the partition
+  chains, stitched by location, no lock-up latch, the eight hand-overs named in flat shift timing,
+  the chain table and balance in the floorplan check with an unbalanced bad case, scan shift and
+  scan-mode reset through all eleven chains.
+- Spare outputs under Metal2 obstructions over their pins, with the hub count subtracting every
+  routing obstruction, in CI too (review case R27), and the kept library's bad cases on the trial's
+  files (R28).
+- Spare cells (release 1.3, review cases R18 to R22), the bad-command alarm (R13 to R17), the top's
+  floorplan of release 1.1 (R10 to R12, A1 to A5).
 - Hand-off views of both levels (`make handoff`) on the parasitics that sign-off uses at each
   corner, each GDS with one top cell, and every budgeted port of the top's views compared with the
   top's sign-off figures (no port more than 50 ps kinder). The top's abstract leaves the monitor's
   keep-out open, with OVERLAP obstructions over the rest, and `make abstract-check` places a 250 um
   dummy macro there.
-- IR drop of the top from the feed points at its strap ends, with the partitions' power.
 
 Open:
 
+- The spare-pin trial (review case R27) reached 563 of 564 outputs on the release layout. It pairs
+  `spare_21_inverter_0` and `spare_21_inverter_2` across `spare_21_inverter_1`, whose tie net is
+  routed again in the same round, and the router left one Metal3 short among those three nets
+  (`runs/clean_1_5.rst`). Whether a fix that uses that output alone can reach it was not tested.
+  The item stands in `signoff/pending`, so release 1.5 is not signed off.
+- The plan keeps the eleven scan ports where release 1.3 placed them. The flow places the pins with
+  the pin placer on the synthesized netlist, and on the merged netlist `scan_out[8]`, `scan_out[9]`
+  and `scan_out[10]` moved 6.7, 12.5 and 11.5 um along the south edge (same side, Metal4), as did
+  `alarm`, `scan_en`, `scan_mode` and most west-edge pins; the other 19 scan pins are where they
+  were. No check holds the pins to release 1.3's places. The pins should be fixed by script before
+  the placer runs.
+- The flow's wire model, and so the ECO stage's repair, take 2 ohms a via, a tenth of the
+  technology LEF's figure that sign-off uses; only the top's SPEF for flat timing and the hand-off
+  takes the LEF's. The partition's released views were written with the lower figure.
 - Metal fill and the density rules at both levels, left to the chip (`doc/integration.rst`). The
   kit's extra DRC rules, which the top's sign-off leaves out above 10,000 cells, were run once on
-  the fixed top's GDS (`runs/clean_1_4.rst`), but are not part of `make signoff`.
+  the top's GDS (`runs/clean_1_5.rst`), but are not part of `make signoff`.
 - Extraction rules are nominal only, so the corner parasitics rest on scaling by 1.12 and 0.88,
   and the hand-off SPEF is nominal. Current density in the supply grid was not judged.
 - Mutant survivors: two at the partition (the accumulate enable and `valid_s3` without reset) and
   three at the top (`status_held[2]`, a clock inversion on one cell-update word, `beat_valid` without
   reset). `tests/survivors.sh` plays every bench run of the level on each and finds every port
   identical; `beat_valid` reaches a port only in a case that moves a step between the two outcomes
-  that the interface note allows (`runs/survivors.rst`). Two hand mutants of the alarm's set term
-  survive and are argued equivalent, not proved. The bars are met at both levels.
-- The hub cut count (`make top-cuts`) reads 63.2% of the tracks on the routed layout's placement.
-  On the early placement that CI makes it read 73.6%, over its 70% limit, in release 1.1
-  (`runs/clean_1_1.rst`) and 66.5% in release 1.3, so it runs in `make signoff` only.
-- The seven bad-command review scenarios and release 1.4's not-configured step scenarios are one
-  bench run, `bad_command`, because the sign-off command takes at most 12 bench runs.
+  that the interface note allows (`runs/survivors.rst`). The bars are met at both levels.
+- The seven bad-command review scenarios and the not-configured step's scenarios are one bench run,
+  `bad_command`, because the sign-off command takes at most 12 bench runs.
 - The four-state reset check plays the RTL, which has no spare flip-flops; the scan-mode reset
   check holds them at 0 on the final netlist.
-- The fix stage picks clusters by distance and leaves out cluster 19, whose a21oi output a trial
-  found under another net's Metal2 wire; it does not test pin access itself. Its spare buffer and
-  delay cell rules were not needed and so not exercised. The router's check of the spliced layout
-  covers the fix's area; sign-off's DRC covers the whole GDS.
 - The top's sign-off IR check drew no current into the partitions unless their power is named, so
   `signoff/rcu_top_supply.toml` names it from the partition's run. Its power figure counted them
   either way.
