@@ -13,7 +13,7 @@ Metal2 for a fix in metal.
 
 ![Routed top level: four partitions around the hub with the state memories, keep-out at the northeast corner](doc/rcu_top_routed.png)
 
-**Status: release 1.5 is not signed off; release 1.4 is the signed-off design.** One `make signoff` from a clean checkout of commit `17c47f5`, with an empty build folder (run `clean_1_5`, `runs/clean_1_5.rst`), built the partition `rcu_gemv` and the merged top `rcu_top` from the RTL to GDS and gave SIGNOFF PASS for both, and `make release` passed the release bars on both. Of the 37 own checks, 36 passed. The spare-pin trial reached 563 of the 564 spare outputs and missed `spare_21_inverter_0/Y`, where its route crosses two other nets of the trial over one cell row; the miss stands in `signoff/pending`. Release 1.4 (commit `8efe1cf`, run `clean_1_4`), a metal-only fix on release 1.3's top, stays the signed-off design and goes to the metal re-spin. Release 1.5 merges its change into the RTL, balances the ten `core_clk` scan chains at 1,227 or 1,228 flip-flops (against 2,989 before), and blocks other nets' Metal2 over every open spare output pin. The partition equals release 1.0.1's by checksum in every `make signoff`. The releases, each named by its commit, are listed in `doc/releases.rst`.
+**Status: release 1.5 is not signed off; release 1.4 is the signed-off design.** One `make signoff` from a clean checkout of commit `17c47f5`, with an empty build folder (run `clean_1_5`, `runs/clean_1_5.rst`), built the partition `rcu_gemv` and the merged top `rcu_top` from the RTL to GDS and gave SIGNOFF PASS for both, and `make release` passed the release bars on both. Of the 37 own checks, 36 passed. The spare-pin trial reached 563 of the 564 spare outputs and missed `spare_21_inverter_0/Y`, where its route crosses two other nets of the trial over one cell row; the miss stands in `signoff/pending`. The pin placer also moved `scan_out[8]`, `scan_out[9]` and `scan_out[10]` by 6.7 to 12.5 um along the south edge against release 1.3, where the plan keeps all eleven scan ports in place. Release 1.4 (commit `8efe1cf`, run `clean_1_4`), a metal-only fix on release 1.3's top, stays the signed-off design and goes to the metal re-spin. Release 1.5 merges its change into the RTL, balances the ten `core_clk` scan chains at 1,227 or 1,228 flip-flops (against 2,989 before), and blocks other nets' Metal2 over every open spare output pin. The partition equals release 1.0.1's by checksum in every `make signoff`. The releases, each named by its commit, are listed in `doc/releases.rst`.
 
 ## Targets and measured results
 
