@@ -3,6 +3,10 @@ THREADS ?= 8
 CPUS ?=
 PIN := $(if $(CPUS),taskset -c $(CPUS))
 BUILD := build
+
+# GRADE
+# Both levels are built at the 140 MHz grade. Each sign-off configuration sets its own grade.
+export RCU_GRADE := 140
 KIT := $(BUILD)/kit
 
 .DELETE_ON_ERROR:

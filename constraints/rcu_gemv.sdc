@@ -12,11 +12,27 @@ if {$rcu_mode ni {flow func shift}} {
     error "rcu_gemv.sdc: unknown mode $rcu_mode"
 }
 
+# GRADE
+# The layout is built at the 140 MHz grade and signed off at both grades, so every reader names
+# one: RCU_GRADE is 120 or 140.
+if {[info exists ::env(RCU_GRADE)]} {
+    set rcu_grade $::env(RCU_GRADE)
+} elseif {[info exists ::RCU_GRADE]} {
+    set rcu_grade $::RCU_GRADE
+} else {
+    error "rcu_gemv.sdc: RCU_GRADE is not set"
+}
+set grade_periods {120 8.333 140 7.143}
+if {![dict exists $grade_periods $rcu_grade]} {
+    error "rcu_gemv.sdc: unknown grade $rcu_grade"
+}
+set grade_period [dict get $grade_periods $rcu_grade]
+
 # CORE CLOCK
 if {$rcu_mode eq "shift"} {
     set core_period 40.0
 } else {
-    set core_period 8.333
+    set core_period $grade_period
 }
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 0.25 [get_clocks core_clk]
@@ -53,8 +69,8 @@ set_load 0.025 [all_outputs]
 # 0.32 ns clock to output, and 2 mm of Metal3/Metal4 with a sg13g2_buf_4 every 500 um takes
 # 4 x (0.30 + 0.05) = 1.4 ns. With 5% derate that is 1.8 ns, and the top's setup time of 0.25 ns
 # on the way out is about the same, so both directions get 2.0 ns outside. The partition keeps
-# 8.333 - 0.25 - 2.0 = 6.08 ns for its own side. The earliest arrival is the top's register at
-# the fast corner, 0.1 ns, with the wire taken as zero.
+# 8.333 - 0.25 - 2.0 = 6.08 ns for its own side at 120 MHz and 4.89 ns at 140 MHz. The earliest
+# arrival is the top's register at the fast corner, 0.1 ns, with the wire taken as zero.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set scan_inputs [get_ports {scan_in[*]}]

@@ -12,11 +12,27 @@ if {$rcu_mode ni {flow func shift}} {
     error "rcu_top.sdc: unknown mode $rcu_mode"
 }
 
+# GRADE
+# The layout is built at the 140 MHz grade and signed off at both grades, so every reader names
+# one: RCU_GRADE is 120 or 140.
+if {[info exists ::env(RCU_GRADE)]} {
+    set rcu_grade $::env(RCU_GRADE)
+} elseif {[info exists ::RCU_GRADE]} {
+    set rcu_grade $::RCU_GRADE
+} else {
+    error "rcu_top.sdc: RCU_GRADE is not set"
+}
+set grade_periods {120 8.333 140 7.143}
+if {![dict exists $grade_periods $rcu_grade]} {
+    error "rcu_top.sdc: unknown grade $rcu_grade"
+}
+set grade_period [dict get $grade_periods $rcu_grade]
+
 # CORE CLOCK
 if {$rcu_mode eq "shift"} {
     set core_period 40.0
 } else {
-    set core_period 8.333
+    set core_period $grade_period
 }
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 0.25 [get_clocks core_clk]
@@ -113,7 +129,8 @@ if {$rcu_mode eq "flow"} {
 # hold check. A Gray pointer bit then settles before its source moves again and within one cycle
 # of the receiver, so at most one bit is in flight. A FIFO word is read at least two receiving
 # cycles after it is written, through the pointer's synchronizer, so one period keeps it stable.
-set crossing_bound 8.333
+# The bound is the grade's functional period in shift mode too.
+set crossing_bound $grade_period
 
 # Input FIFO write pointer, fabric to core.
 set_max_delay -ignore_clock_latency $crossing_bound \

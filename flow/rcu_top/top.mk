@@ -144,13 +144,17 @@ top-cuts-bad: $(TOP_DIR)/5_place.odb
 
 # EXTRA DRC RULES
 # The top's sign-off leaves the kit's extra rules out, as a release run does above 10,000 cells. This
-# target runs the drc check alone with them, on a copy of the configuration written at run time
-# that differs only in that setting.
+# target runs the drc check alone with them, on copies of the configuration and its common part
+# written at run time that differ only in that setting.
 EXTRA_DRC_DIR := $(BUILD)/signoff/extra_drc_rcu_top
 top-drc-extra: $(TOP_DIR)/rcu_top.gds
 	mkdir -p $(BUILD)/signoff
-	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/rcu_top.toml > $(BUILD)/signoff/rcu_top_extra_drc.toml
-	grep -q '^extra_rules = true$$' $(BUILD)/signoff/rcu_top_extra_drc.toml
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/rcu_top_common.toml \
+	> $(BUILD)/signoff/rcu_top_common_extra_drc.toml
+	grep -q '^extra_rules = true$$' $(BUILD)/signoff/rcu_top_common_extra_drc.toml
+	sed 's|"signoff/rcu_top_common.toml"|"$(BUILD)/signoff/rcu_top_common_extra_drc.toml"|' signoff/rcu_top.toml \
+	> $(BUILD)/signoff/rcu_top_extra_drc.toml
+	grep -q 'rcu_top_common_extra_drc.toml' $(BUILD)/signoff/rcu_top_extra_drc.toml
 	$(PIN) signoff run $(BUILD)/signoff/rcu_top_extra_drc.toml --only drc -j $(THREADS) -D gemv_run=$(GEMV_RUN) \
 	--out $(EXTRA_DRC_DIR)
 
