@@ -94,6 +94,26 @@ def sky130_files(pdk_root):
     }
 
 
+def cut_resistances(tech_lef):
+    """Each cut layer's resistance from the technology LEF, in ohms, in the LEF's order."""
+    cuts = []
+    layer = None
+    is_cut = False
+    with open(tech_lef) as handle:
+        for line in handle:
+            words = line.split("#", 1)[0].split()
+            if len(words) >= 2 and words[0] == "LAYER":
+                layer = words[1]
+                is_cut = False
+            elif layer and words[:2] == ["TYPE", "CUT"]:
+                is_cut = True
+            elif layer and words[:1] == ["END"] and words[1:2] == [layer]:
+                layer = None
+            elif layer and is_cut and len(words) >= 2 and words[0] == "RESISTANCE":
+                cuts.append((layer, float(words[1])))
+    return cuts
+
+
 def write_if_changed(path, text):
     if path.exists() and path.read_text() == text:
         return
@@ -159,8 +179,12 @@ def main():
         "}",
         "set kit(signal_rc) {2.07259E-03 1.73072E-04}",
         "set kit(clock_rc) {2.48603E-03 1.44812E-04}",
-        "set kit(via_r) {Via1 2.0E-3 Via2 2.0E-3 Via3 2.0E-3 Via4 2.0E-3 TopVia1 0.4E-3 TopVia2 0.22E-3}",
     ]
+    # Via resistances as the technology LEF gives them, in kilohms for the wire estimates
+    vias = [(layer, ohms) for layer, ohms in cut_resistances(ihp["tech_lef"]) if layer != "Cont"]
+    if [layer for layer, _ in vias] != ["Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2"]:
+        sys.exit(f"kit_setup: unexpected cut layers in {ihp['tech_lef']}: {vias}")
+    lines.append("set kit(via_r) {" + " ".join(f"{layer} {ohms / 1000:.4g}" for layer, ohms in vias) + "}")
     write_if_changed(out / "kit.tcl", "\n".join(lines) + "\n")
 
     # MAKE SETTINGS

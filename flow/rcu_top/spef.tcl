@@ -9,10 +9,9 @@ foreach library $kit(libs,slow) {
 read_db $env(SPEF_DB)
 
 # CUT RESISTANCE
-# The flow's wire model sets each via to the platform's estimate (2 ohms on Via1 to Via4), a tenth
-# of the resistance that the technology LEF gives its cut layers. Extraction takes the LEF's, since
-# on a long hop of chain 10 the lower figure read the scan port 235 ps kinder in the hand-off views
-# than sign-off.
+# The database keeps the cut resistance that the wire model last set. Extraction reads the
+# technology LEF's own figures, since on a long hop of chain 10 a tenth of them read the scan port
+# 235 ps kinder in the hand-off views than sign-off.
 set lef [open $kit(tech_lef)]
 set layer ""
 set cuts 0

@@ -28,6 +28,9 @@ read_sdc $views/rcu_gemv_views.sdc
 foreach {layer resistance capacitance} $kit(layer_rc) {
     set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
 }
+foreach {via resistance} $kit(via_r) {
+    set_layer_rc -via $via -resistance $resistance
+}
 set_wire_rc -signal -resistance [lindex $kit(signal_rc) 0] -capacitance [lindex $kit(signal_rc) 1]
 set_wire_rc -clock -resistance [lindex $kit(clock_rc) 0] -capacitance [lindex $kit(clock_rc) 1]
 estimate_parasitics -placement
