@@ -24,7 +24,8 @@ foreach inst [$block getInsts] {
 # OUTLINE
 # The core holds the macros and leaves the cells flow(utilization) of the rest, at flow(aspect)
 # width over height. Height and width are rounded up to whole rows and sites, and the die keeps
-# one row and eight sites of margin for the pins.
+# one row and eight sites of margin for the pins. A fixed flow(core_size) takes the place of the
+# computed core.
 foreach library [$db getLibs] {
     set site [$library findSite $kit(site)]
     if {$site ne "NULL"} {
@@ -36,6 +37,9 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 set core_area [expr {$cell_area / $flow(utilization) + $macro_area}]
 set core_height [expr {ceil(sqrt($core_area / $flow(aspect)) / $row_height) * $row_height}]
 set core_width [expr {ceil($flow(aspect) * $core_height / $site_width) * $site_width}]
+if {[info exists flow(core_size)]} {
+    lassign $flow(core_size) core_width core_height
+}
 set margin_x [expr {8 * $site_width}]
 set margin_y $row_height
 set die_width [expr {$core_width + 2 * $margin_x}]

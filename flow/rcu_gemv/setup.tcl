@@ -6,6 +6,11 @@ set flow(clocks) core_clk
 # FLOORPLAN
 set flow(utilization) 0.53
 set flow(aspect) 1.2
+
+# The outline of release 1.0 (die 910.56 x 759.78 um) stays, because the top's floorplan, pins
+# and spare lattice are built around it. The 140 MHz netlist needs 0.6% more cell area, one row
+# and nine sites more than this core by the utilization rule alone.
+set flow(core_size) {902.88 752.22}
 set flow(signal_layers) Metal2-Metal5
 
 # PLACEMENT
