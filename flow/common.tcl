@@ -178,6 +178,152 @@ proc flow_macros {} {
     return $macros
 }
 
+# MEMORY CLOCKS
+# A memory's clock-to-output takes most of the cycle, so each memory named in
+# flow(memory_advance) gets its clock earlier than the registers that capture its read data, by
+# at least the advance given for its type. Its clock pins leave the clock net before the tree is
+# built, so that the tree balances the registers alone.
+proc flow_detach_memory_clocks {} {
+    global flow
+    set memories {}
+    if {![info exists flow(memory_advance)]} {
+        return $memories
+    }
+    foreach macro [flow_macros] {
+        set master [[$macro getMaster] getName]
+        if {![dict exists $flow(memory_advance) $master]} {
+            continue
+        }
+        set name [$macro getName]
+        set pins [get_pins -of_objects [get_cells $name] -filter is_register_clock]
+        if {![llength $pins]} {
+            flow_fail "memory $name has no clock pin"
+        }
+
+        # Registers that capture the read data, behind at most four levels of logic
+        set captures {}
+        set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+        for {set depth 0} {$depth < 5 && [llength $outputs]} {incr depth} {
+            set next {}
+            foreach output $outputs {
+                set net [get_nets -quiet -of_objects $output]
+                if {![llength $net]} {
+                    continue
+                }
+                foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                    set cell [get_cells -of_objects $load]
+                    set clocks [get_pins -of_objects $cell -filter is_register_clock]
+                    if {[llength $clocks]} {
+                        foreach clock $clocks {
+                            dict set captures [get_full_name $clock] 1
+                        }
+                    } else {
+                        lappend next {*}[get_pins -of_objects $cell -filter "direction == output"]
+                    }
+                }
+            }
+            set outputs $next
+        }
+        if {![dict size $captures]} {
+            flow_fail "memory $name drives no register"
+        }
+        set nets {}
+        foreach pin $pins {
+            set net [get_full_name [get_nets -of_objects $pin]]
+            lappend nets $net
+            disconnect_pin $net [get_full_name $pin]
+        }
+        if {[llength [lsort -unique $nets]] != 1} {
+            flow_fail "memory $name has its clock pins on [lsort -unique $nets]"
+        }
+        lappend memories [list $name [dict get $flow(memory_advance) $master] [lindex $nets 0] \
+            [lmap pin $pins {get_full_name $pin}] [dict keys $captures]]
+    }
+    puts "memory clocks: [llength $memories] memories taken off the clock net"
+    return $memories
+}
+
+# Every buffer output of the tree below the memories' old net is a possible tap. A new buffer at
+# the memory's clock pins is fed from the latest tap whose arrival still gives the advance. Late
+# arrivals at the slow corner are compared, and the registers' early arrival is taken as 0.95 / 1.05
+# of their late one, the constraints' derates.
+proc flow_attach_memory_clocks {memories} {
+    global flow
+    set early_ratio [expr {0.95 / 1.05}]
+    set rows {}
+    set index 0
+    foreach memory $memories {
+        lassign $memory name advance root pins captures
+        sta::find_timing
+        set capture_late 1e9
+        foreach pin $captures {
+            set capture_late [expr {min($capture_late, [get_property [get_pins $pin] arrival_max_rise])}]
+        }
+        set need [expr {$capture_late * $early_ratio - $advance}]
+
+        # Taps, latest first
+        set taps {}
+        set nets [list $root]
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
+            if {![llength $driver]} {
+                set driver [get_ports -quiet -of_objects [get_nets $net]]
+            }
+            set arrival [get_property $driver arrival_max_rise]
+            if {$arrival < $need} {
+                lappend taps [list $net $arrival]
+            }
+            foreach load [get_pins -quiet -of_objects [get_nets $net] -filter "direction == input"] {
+                set cell [get_cells -of_objects $load]
+                if {[get_property $cell is_buffer]} {
+                    set output [get_pins -of_objects $cell -filter "direction == output"]
+                    lappend nets [get_full_name [get_nets -of_objects $output]]
+                }
+            }
+        }
+        set taps [lsort -real -decreasing -index 1 $taps]
+
+        # Buffer at the clock pins
+        set buffer memory_clock_$index
+        incr index
+        set iterm [[ord::get_db_block] findITerm [lindex $pins 0]]
+        lassign [$iterm getAvgXY] found x y
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        make_instance $buffer $flow(memory_clock_buffer)
+        place_inst -name $buffer -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        make_net $buffer
+        connect_pin $buffer $buffer/X
+        foreach pin $pins {
+            connect_pin $buffer $pin
+        }
+        set chosen ""
+        foreach tap $taps {
+            lassign $tap net tap_arrival
+            connect_pin $net $buffer/A
+            estimate_parasitics -placement
+            sta::find_timing
+            set arrival 0
+            foreach pin $pins {
+                set arrival [expr {max($arrival, [get_property [get_pins $pin] arrival_max_rise])}]
+            }
+            if {$arrival <= $need} {
+                set chosen $net
+                break
+            }
+            disconnect_pin $net $buffer/A
+        }
+        if {$chosen eq ""} {
+            flow_fail "memory $name: no tap of the tree gives an advance of $advance ns"
+        }
+        lappend rows [format "%-40s %-28s %8.3f %8.3f %8.3f %8.3f" $name $chosen $arrival $capture_late \
+            [expr {$capture_late * $early_ratio}] [expr {$capture_late * $early_ratio - $arrival}]]
+    }
+    set header [format "%-40s %-28s %8s %8s %8s %8s" memory tap clock "regs" "regs" advance]
+    set units [format "%-40s %-28s %8s %8s %8s %8s" "" "" late "late" early ns]
+    return [join [concat [list $header $units] $rows] \n]
+}
+
 proc flow_check_macros {} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]

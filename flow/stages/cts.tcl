@@ -3,6 +3,7 @@ flow_open cts
 
 # CLOCK TREE
 source flow/$flow(block)/clock.tcl
+set memories [flow_detach_memory_clocks]
 set tree_options {}
 if {[info exists flow(clock_skew)]} {
     lappend tree_options -max_skew $flow(clock_skew)
@@ -17,10 +18,17 @@ set ::clock_tree_built 1
 flow_read_constraints $flow(sdc)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-flow_report tree_latency {report_clock_latency -digits 3}
 
 # MEMORY CLOCKS
-# The memories' clock pins against the registers that capture their read data, at the slow corner.
+# Each memory is clocked from the tree ahead of the registers that capture its read data. The
+# paths from every memory are then reported with their clocks at the slow corner.
+set table [flow_attach_memory_clocks $memories]
+set file [open $flow(reports)/cts_memory_advance.txt w]
+puts $file $table
+close $file
+puts $table
+estimate_parasitics -placement
+flow_report tree_latency {report_clock_latency -digits 3}
 set memory_paths {}
 foreach macro [flow_macros] {
     lappend memory_paths [list report_checks -from [get_cells [$macro getName]] -path_delay max \
