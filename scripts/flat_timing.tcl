@@ -1,7 +1,8 @@
 # FLAT TIMING ACROSS THE LEVELS
-# One session for one mode and corner, named by FLAT_MODE and FLAT_CORNER. The top's final
-# netlist and the partition's are linked into one design, each level's parasitics are read on its
-# own instances, and the top's constraints are read with the tree built.
+# One session for one grade, mode and corner, named by FLAT_GRADE, FLAT_MODE and FLAT_CORNER. The
+# top's final netlist and the partition's are linked into one design, each level's parasitics are
+# read on its own instances, and the top's constraints are read with the tree built.
+set grade $env(FLAT_GRADE)
 set mode $env(FLAT_MODE)
 set corner $env(FLAT_CORNER)
 set out $env(FLAT_OUT)
@@ -31,6 +32,7 @@ foreach copy $copies {
 }
 
 # CONSTRAINTS
+set ::env(RCU_GRADE) $grade
 set ::RCU_MODE $mode
 set ::clock_tree_built 1
 if {[info exists env(FLAT_SDC)]} {
@@ -58,7 +60,7 @@ foreach side {max min} name {setup hold} {
 
 # REPORT
 set report [open $out/${mode}_${corner}.txt w]
-puts $report "flat timing, $mode mode, $corner corner, wire capacitance times $capacitance_scale"
+puts $report "flat timing, $grade MHz grade, $mode mode, $corner corner, wire capacitance times $capacitance_scale"
 foreach side {max min} name {setup hold} {
     puts $report "\n[string toupper $name]"
     with_output_to_variable text {
@@ -169,9 +171,9 @@ foreach side {max min} name {setup hold} {
         exit 1
     }
 }
-puts [format "flat %s %s: setup %.3f ns at %s, hold %.3f ns at %s" $mode $corner \
+puts [format "flat %s %s %s: setup %.3f ns at %s, hold %.3f ns at %s" $grade $mode $corner \
     $setup $worst_end(setup) $hold $worst_end(hold)]
 if {$setup < 0 || $hold < 0 || $handover_failed} {
-    puts "flat timing fails in $mode at $corner"
+    puts "flat timing fails at $grade MHz in $mode at $corner"
     exit 1
 }

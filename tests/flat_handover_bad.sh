@@ -38,7 +38,7 @@ then
 fi
 
 mkdir -p "$work/flat"
-if FLAT_MODE=shift FLAT_CORNER=fast FLAT_TOP_NETLIST="$work/8_eco_cut.v" FLAT_OUT="$work/flat" \
+if FLAT_GRADE=140 FLAT_MODE=shift FLAT_CORNER=fast FLAT_TOP_NETLIST="$work/8_eco_cut.v" FLAT_OUT="$work/flat" \
     $router scripts/flat_timing.tcl > "$work/flat.log" 2>&1; then
     echo "FAIL cut: flat timing passed with chain 0's hand-over cut"
     exit 1

@@ -2,7 +2,7 @@
 .PHONY: top-views top-synth top-floorplan top-scan top-pdn top-place top-cts top-route top-eco \
 	top-gds top-signoff top-flat top-flat-bad top-check gemv-check top-early top-early-netlist top-picture \
 	top-picture-routed top-picture-spares top-picture-chains top-equiv-final top-equiv-bad clean-top top-drc-extra \
-	top-cuts top-cuts-bad top-clocks top-cuts-final top-spare-trial top-spare-trial-bad top-scan-wire
+	top-cuts top-cuts-bad top-clocks memory-clocks top-cuts-final top-spare-trial top-spare-trial-bad top-scan-wire
 
 TOP_DIR := $(BUILD)/rcu_top
 TOP_VIEWS := $(TOP_DIR)/views
@@ -113,6 +113,27 @@ top-clocks: $(TOP_DIR)/rcu_top.spef
 	|| { tail -5 $(TOP_DIR)/logs/clock_report.log; exit 1; }
 	cat $(TOP_DIR)/reports/clock_report.txt
 
+# MEMORY CLOCKS
+# Each memory's clock arrival against the registers that capture its read data, on both levels'
+# final netlists and extracted wires, at slow and at fast.
+memory-clocks: $(TOP_DIR)/rcu_top.spef $(GEMV_VIEWS_DIR)/rcu_gemv.spef
+	mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
+	for corner in slow fast; do \
+	FLOW_KIT=$(KIT) MEMORY_LEVEL=rcu_gemv MEMORY_NETLIST=$(GEMV_VIEWS_DIR)/rcu_gemv.v \
+	MEMORY_SPEF=$(GEMV_VIEWS_DIR)/rcu_gemv.spef MEMORY_CORNER=$$corner \
+	MEMORY_OUT=$(TOP_DIR)/reports/memory_clocks_rcu_gemv_$$corner.txt \
+	$(PIN) sta -no_init -no_splash -threads 1 -exit scripts/memory_clocks.tcl \
+	> $(TOP_DIR)/logs/memory_clocks_rcu_gemv_$$corner.log 2>&1 \
+	|| { tail -5 $(TOP_DIR)/logs/memory_clocks_rcu_gemv_$$corner.log; exit 1; }; \
+	FLOW_KIT=$(KIT) MEMORY_LEVEL=rcu_top MEMORY_NETLIST=$(TOP_DIR)/8_eco.v MEMORY_SPEF=$(TOP_DIR)/rcu_top.spef \
+	MEMORY_GEMV_LIB=$(GEMV_VIEWS_DIR)/rcu_gemv_$$corner.lib MEMORY_CORNER=$$corner \
+	MEMORY_OUT=$(TOP_DIR)/reports/memory_clocks_rcu_top_$$corner.txt \
+	$(PIN) sta -no_init -no_splash -threads 1 -exit scripts/memory_clocks.tcl \
+	> $(TOP_DIR)/logs/memory_clocks_rcu_top_$$corner.log 2>&1 \
+	|| { tail -5 $(TOP_DIR)/logs/memory_clocks_rcu_top_$$corner.log; exit 1; }; \
+	done
+	cat $(TOP_DIR)/reports/memory_clocks_*.txt
+
 # WIRES AGAINST TRACKS
 # The nets that cross each horizontal cut of the hub after placement, against the cut's vertical
 # tracks. The target fails where a cut needs more than 70% of its tracks; its bad case turns the
@@ -194,18 +215,19 @@ $(TOP_DIR)/rcu_top.spef: $(TOP_DIR)/stamps/spef.sum
 	FLOW_KIT=$(KIT) SPEF_DB=$(TOP_DIR)/8_eco.odb SPEF_OUT=$@ \
 	$(call run_script,flow/rcu_top/spef.tcl,$(TOP_DIR)/logs/spef.log)
 
-FLAT_INPUTS := FLOW_KIT=$(KIT) FLAT_OUT=$(TOP_DIR)/flat FLAT_TOP_NETLIST=$(TOP_DIR)/8_eco.v \
+FLAT_INPUTS := FLOW_KIT=$(KIT) FLAT_TOP_NETLIST=$(TOP_DIR)/8_eco.v \
 	FLAT_TOP_SPEF=$(TOP_DIR)/rcu_top.spef FLAT_GEMV_NETLIST=$(GEMV_VIEWS_DIR)/rcu_gemv.v \
 	FLAT_GEMV_SPEF=$(GEMV_VIEWS_DIR)/rcu_gemv.spef
-# Every mode and corner runs before a failure of any one ends the target.
+# Every grade, mode and corner runs before a failure of any one ends the target.
 top-flat: $(TOP_DIR)/rcu_top.spef $(TOP_DIR)/8_eco.odb
-	mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/flat
+	mkdir -p $(TOP_DIR)/logs
 	failed=0; \
-	for mode in func shift; do for corner in slow fast; do \
-	( FLAT_MODE=$$mode FLAT_CORNER=$$corner $(FLAT_INPUTS) \
-	$(call run_script,scripts/flat_timing.tcl,$(TOP_DIR)/logs/flat_$${mode}_$${corner}.log) ) || failed=1; \
-	grep '^flat ' $(TOP_DIR)/logs/flat_$${mode}_$${corner}.log; \
-	done; done; \
+	for grade in 120 140; do for mode in func shift; do for corner in slow fast; do \
+	mkdir -p $(TOP_DIR)/flat/$$grade; \
+	( FLAT_GRADE=$$grade FLAT_MODE=$$mode FLAT_CORNER=$$corner $(FLAT_INPUTS) FLAT_OUT=$(TOP_DIR)/flat/$$grade \
+	$(call run_script,scripts/flat_timing.tcl,$(TOP_DIR)/logs/flat_$${grade}_$${mode}_$${corner}.log) ) || failed=1; \
+	grep '^flat ' $(TOP_DIR)/logs/flat_$${grade}_$${mode}_$${corner}.log; \
+	done; done; done; \
 	exit $$failed
 
 # The bad case cuts the net from partition 0's first scan output in a copy of the final netlist and
