@@ -243,10 +243,10 @@ proc flow_detach_memory_clocks {} {
     return $memories
 }
 
-# Every buffer output of the tree below the memories' old net is a possible tap. A new buffer at
-# the memory's clock pins is fed from the latest tap whose arrival still gives the advance. Late
-# arrivals at the slow corner are compared, and the registers' early arrival is taken as 0.95 / 1.05
-# of their late one, the constraints' derates.
+# Every buffer output of the tree below the memories' old net, other than another memory's, is a
+# possible tap. A new buffer at the memory's clock pins is fed from the latest tap whose arrival
+# still gives the advance. Late arrivals at the slow corner are compared, and the registers' early
+# arrival is taken as 0.95 / 1.05 of their late one, the constraints' derates.
 proc flow_attach_memory_clocks {memories} {
     global flow
     set early_ratio [expr {0.95 / 1.05}]
@@ -276,7 +276,7 @@ proc flow_attach_memory_clocks {memories} {
             }
             foreach load [get_pins -quiet -of_objects [get_nets $net] -filter "direction == input"] {
                 set cell [get_cells -of_objects $load]
-                if {[get_property $cell is_buffer]} {
+                if {[get_property $cell is_buffer] && ![string match memory_clock_* [get_full_name $cell]]} {
                     set output [get_pins -of_objects $cell -filter "direction == output"]
                     lappend nets [get_full_name [get_nets -of_objects $output]]
                 }
@@ -285,17 +285,18 @@ proc flow_attach_memory_clocks {memories} {
         set taps [lsort -real -decreasing -index 1 $taps]
 
         # Buffer at the clock pins
-        set buffer memory_clock_$index
+        set buffer memory_clock_buffer_$index
+        set clock_net memory_clock_$index
         incr index
         set iterm [[ord::get_db_block] findITerm [lindex $pins 0]]
         lassign [$iterm getAvgXY] found x y
         set dbu [[ord::get_db_block] getDbUnitsPerMicron]
         make_instance $buffer $flow(memory_clock_buffer)
         place_inst -name $buffer -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-        make_net $buffer
-        connect_pin $buffer $buffer/X
+        make_net $clock_net
+        connect_pin $clock_net $buffer/X
         foreach pin $pins {
-            connect_pin $buffer $pin
+            connect_pin $clock_net $pin
         }
         set chosen ""
         foreach tap $taps {
