@@ -129,8 +129,11 @@ $(GEMV_DIR)/equiv_final/passed: $(GEMV_DIR)/stamps/equiv_final.sum
 	touch $@
 gemv-equiv-final: $(GEMV_DIR)/equiv_final/passed
 
+# SIGNOFF_GRADE=140 signs off under the grade's configuration.
+SIGNOFF_GRADE ?= 120
+GRADE_SUFFIX := $(if $(filter 140,$(SIGNOFF_GRADE)),_140)
 gemv-signoff: $(GEMV_DIR)/rcu_gemv.gds $(GEMV_VIEWS) $(GEMV_DIR)/equiv_final/passed
-	$(PIN) signoff run signoff/rcu_gemv.toml -j $(THREADS)
+	$(PIN) signoff run signoff/rcu_gemv$(GRADE_SUFFIX).toml -j $(THREADS)
 
 gemv-picture-routed: $(GEMV_DIR)/8_eco.odb
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(GEMV_DIR)/8_eco.def LAYOUT_PNG=doc/rcu_gemv_routed.png \
@@ -185,11 +188,13 @@ signoff: packages $(GEMV_DIR)/rcu_gemv.gds $(GEMV_VIEWS) $(GEMV_DIR)/equiv_final
 	THREADS=$(THREADS) $(PIN) bash tests/signoff_all.sh
 
 # RELEASE
-# The release bars on the layouts that make signoff built and judged, each level in its own folder,
-# the top reading the partition's run from its default folder.
+# The release bars on the layouts that make signoff built and judged, each configuration in its own
+# folder, the top reading the partition's run of the same grade from its default folder.
 release:
 	$(PIN) signoff run signoff/rcu_gemv.toml --release -j $(THREADS) --out $(BUILD)/signoff/release_rcu_gemv
+	$(PIN) signoff run signoff/rcu_gemv_140.toml --release -j $(THREADS) --out $(BUILD)/signoff/release_rcu_gemv_140
 	$(PIN) signoff run signoff/rcu_top.toml --release -j $(THREADS) --out $(BUILD)/signoff/release_rcu_top
+	$(PIN) signoff run signoff/rcu_top_140.toml --release -j $(THREADS) --out $(BUILD)/signoff/release_rcu_top_140
 
 # Floorplan and scan targets held on the final layouts.
 gemv-check-final: $(GEMV_DIR)/8_eco.odb

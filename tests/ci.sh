@@ -48,6 +48,9 @@ step packages_bad bash tests/check_packages_bad.sh
 # FUNCTION
 step top_function signoff_step signoff/rcu_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function
 step gemv_function signoff_step signoff/rcu_gemv.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_gemv_function
+# The 140 MHz grade's configurations and design files, whose bench runs in make signoff.
+step top_grade_design signoff_step signoff/rcu_top_140.toml --only lock,design --out build/signoff/ci_top_140
+step gemv_grade_design signoff_step signoff/rcu_gemv_140.toml --only lock,design --out build/signoff/ci_gemv_140
 
 # PARTITION THROUGH PLACEMENT, EQUIVALENCE
 step gemv_flow make THREADS="$threads" ci-flow

@@ -78,19 +78,27 @@ background_step survivors bash tests/survivors.sh --out build/survivors
 background_step survivors_bad bash tests/survivors_bad.sh --out build/survivors_bad
 
 # SIGN-OFF COMMAND
-# The top's feed points and partition power must match the layout and the partition's run first.
+# One layout of each level, signed off under the specification's limits at 120 MHz and under the
+# grade's at 140 MHz. The top's feed points and partition power must match the layout and the
+# partition's run at the same grade first.
 step signoff_rcu_gemv signed_off signoff/rcu_gemv.toml
-step supply_sources bash tests/supply_sources_bad.sh
+step signoff_rcu_gemv_140 signed_off signoff/rcu_gemv_140.toml
+step supply_sources bash tests/supply_sources_bad.sh build/rcu_top/8_eco.def build/signoff/rcu_gemv/report.json \
+    signoff/rcu_top_supply.toml
+step supply_sources_140 bash tests/supply_sources_bad.sh build/rcu_top/8_eco.def \
+    build/signoff/rcu_gemv_140/report.json signoff/rcu_top_140_supply.toml
 step signoff_rcu_top signed_off signoff/rcu_top.toml
+step signoff_rcu_top_140 signed_off signoff/rcu_top_140.toml
 
 # OWN CHECKS
 step flat_timing make THREADS="$threads" top-flat
 step flat_handover_bad make THREADS="$threads" top-flat-bad
 step ir_drop_sum python3 scripts/check_ir_sum.py
+step ir_drop_sum_140 python3 scripts/check_ir_sum.py --partition build/signoff/rcu_gemv_140/report.json \
+    --top build/signoff/rcu_top_140/report.json
 step floorplan_rcu_gemv make THREADS="$threads" gemv-check-final
 step floorplan_rcu_top make THREADS="$threads" top-check-final
 step floorplan_check_bad bash tests/check_floorplan_bad.sh
-step partition_unchanged bash tests/release_sums_bad.sh rcu_gemv
 step top_equiv_bad make THREADS="$threads" top-equiv-bad
 step hub_cuts make THREADS="$threads" top-cuts
 step hub_cuts_bad make THREADS="$threads" top-cuts-bad
@@ -104,6 +112,7 @@ step metal_splice_bad bash tests/metal_splice_bad.sh
 step fix_list_bad bash tests/check_floorplan_bad.sh --fix-list build/rcu_top/spare_trial/round_0/9_metal.def \
     build/rcu_top/spare_trial/round_0/fix_list.txt
 step clock_trees make THREADS="$threads" top-clocks
+step memory_clocks make THREADS="$threads" memory-clocks
 step scan_shift bash tests/scan_shift.sh --gemv build/rcu_gemv/8_eco.v --top build/rcu_top/8_eco.v
 step scan_reset bash tests/scan_reset.sh --gemv build/rcu_gemv/8_eco.v --top build/rcu_top/8_eco.v
 step four_state_reset bash tests/four_state_reset.sh

@@ -6,17 +6,18 @@ cd "$(dirname "$0")/.."
 
 def=${1:-build/rcu_top/8_eco.def}
 report=${2:-build/signoff/rcu_gemv/report.json}
-work=build/supply_sources_bad
+supply=${3:-signoff/rcu_top_supply.toml}
+work=build/supply_sources_bad/$(basename "$supply" .toml)
 mkdir -p "$work"
 
-if ! python3 scripts/supply_sources.py "$def" "$report" --out signoff/rcu_top_supply.toml --check; then
-    echo "FAIL clean: the committed feed points do not match $def"
+if ! python3 scripts/supply_sources.py "$def" "$report" --out "$supply" --check; then
+    echo "FAIL clean: $supply does not match $def and $report"
     exit 1
 fi
-echo "PASS clean: the committed feed points match $def"
+echo "PASS clean: $supply matches $def and $report"
 
-sed '0,/\["TopMetal2", 11.28,/s//["TopMetal2", 12.28,/' signoff/rcu_top_supply.toml > "$work/moved.toml"
-if cmp -s signoff/rcu_top_supply.toml "$work/moved.toml"; then
+sed '0,/\["TopMetal2", 11.28,/s//["TopMetal2", 12.28,/' "$supply" > "$work/moved.toml"
+if cmp -s "$supply" "$work/moved.toml"; then
     echo "FAIL bad: no feed point was moved"
     exit 1
 fi

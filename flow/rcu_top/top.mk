@@ -72,9 +72,9 @@ top-gds: $(TOP_DIR)/rcu_top.gds
 # SIGN-OFF
 # The top needs no hand-off views of its own. Sign-off reads the partition's whole run, by default
 # from its own folder, so the partition is signed off first; GEMV_RUN names another folder.
-GEMV_RUN ?= $(BUILD)/signoff/rcu_gemv
+GEMV_RUN ?= $(BUILD)/signoff/rcu_gemv$(GRADE_SUFFIX)
 top-signoff: $(TOP_DIR)/rcu_top.gds $(TOP_DIR)/1_synth.v
-	$(PIN) signoff run signoff/rcu_top.toml -j $(THREADS) -D gemv_run=$(GEMV_RUN)
+	$(PIN) signoff run signoff/rcu_top$(GRADE_SUFFIX).toml -j $(THREADS) -D gemv_run=$(GEMV_RUN)
 
 # EQUIVALENCE OF THE FINAL NETLIST
 # The top's final netlist against the RTL, with the partitions compared at their pins and scan held
