@@ -7,11 +7,14 @@ HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(TOP_DIR)/handoff
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
+HANDOFF_GRADES := 120 140
+grade_suffix = $(if $(filter 140,$(1)),_140)
 HANDOFF_DB := $(TOP_DIR)/8_eco.odb
 HANDOFF_SPEF := $(TOP_DIR)/rcu_top.spef
+# The top's sign-off runs of the grades are this folder and the same name with _140.
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff/rcu_top
 HANDOFF_INPUTS := FLOW_KIT=$(KIT) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
-	HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF)
+	HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(HANDOFF_SPEF)
 
 handoff_copy = mkdir -p $(@D) && cp $< $@
 
@@ -57,14 +60,18 @@ $(HANDOFF_DIR)/rcu_top.lef: $(HANDOFF_WORK)/stamps/abstract.sum
 	cat $(HANDOFF_WORK)/logs/abstract.log
 
 # STANDALONE CONSTRAINTS
-HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/rcu_top_$(mode).sdc $(HANDOFF_DIR)/rcu_top_$(mode)_inner.sdc)
+# For each grade and mode, rcu_top_MODE.sdc at 120 MHz and rcu_top_MODE_140.sdc at 140 MHz.
+HANDOFF_SDC := $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),\
+	$(HANDOFF_DIR)/rcu_top_$(mode)$(call grade_suffix,$(grade)).sdc \
+	$(HANDOFF_DIR)/rcu_top_$(mode)$(call grade_suffix,$(grade))_inner.sdc))
 $(HANDOFF_WORK)/stamps/sdc.sum: $(HANDOFF_DB) $(HANDOFF_SPEF) FORCE
 	@$(call record_inputs,$(HANDOFF_DB) $(HANDOFF_SPEF) $(rcu_top_FLOW) flow/rcu_top/handoff_sdc.tcl flow/corner_spef.tcl \
 	$(foreach corner,slow fast,$(RCU_GEMV_VIEWS)/rcu_gemv_$(corner).lib),$(HANDOFF_DIR))
 $(HANDOFF_SDC) &: $(HANDOFF_WORK)/stamps/sdc.sum
 	mkdir -p $(HANDOFF_WORK)/logs
-	$(foreach mode,$(HANDOFF_MODES),HANDOFF_MODE=$(mode) $(HANDOFF_INPUTS) \
-	$(call run_script,flow/rcu_top/handoff_sdc.tcl,$(HANDOFF_WORK)/logs/sdc_$(mode).log) &&) true
+	$(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),\
+	HANDOFF_GRADE=$(grade) HANDOFF_MODE=$(mode) $(HANDOFF_INPUTS) \
+	$(call run_script,flow/rcu_top/handoff_sdc.tcl,$(HANDOFF_WORK)/logs/sdc_$(grade)_$(mode).log) &&)) true
 
 # NOTE
 $(HANDOFF_DIR)/README.txt: flow/handoff.mk
@@ -79,14 +86,15 @@ $(HANDOFF_DIR)/README.txt: flow/handoff.mk
 	echo "corner and by 0.88 at the fast corner, and the same factors apply to timing with these files."; \
 	echo; \
 	echo "The timing views stand for slow (1.08 V, 125 C), typ (1.2 V, 25 C) and fast (1.32 V, -40 C), each"; \
-	echo "written with the SPEF scaled for its corner. They carry the 5% derates of the constraints but not"; \
-	echo "their input drivers, so the derates of rcu_top_func.sdc count twice on their clock-to-output arcs."; \
+	echo "written with the SPEF scaled for its corner. They carry neither the 5% derates of the constraints"; \
+	echo "nor their input drivers. The standalone constraints apply the derates to the views' arcs."; \
 	echo; \
-	echo "rcu_top_func.sdc and rcu_top_shift.sdc name only clocks and ports. Their port delays count from"; \
-	echo "the clock port, with the mean clock arrival at the port registers at the slow corner in each -max"; \
-	echo "delay and at the fast corner in each -min delay, so they serve setup at slow and hold at fast."; \
-	echo "rcu_top_func_inner.sdc and rcu_top_shift_inner.sdc hold the exceptions inside the top, which"; \
-	echo "the netlist rcu_top.v reads after the first file of its mode."; } > $@
+	echo "rcu_top_func.sdc and rcu_top_shift.sdc constrain the 120 MHz grade, and rcu_top_func_140.sdc and"; \
+	echo "rcu_top_shift_140.sdc the 140 MHz grade (core_clk at 7.143 ns). They name only clocks and ports."; \
+	echo "Their port delays count from the clock port, with the mean clock arrival at the port registers at"; \
+	echo "the slow corner in each -max delay and at the fast corner in each -min delay, so they serve setup"; \
+	echo "at slow and hold at fast. Each has an _inner file with the exceptions inside the top, which the"; \
+	echo "netlist rcu_top.v reads after the first file of its grade and mode."; } > $@
 
 HANDOFF_VIEWS := $(HANDOFF_GEMV) $(HANDOFF_DIR)/rcu_gemv.gds $(HANDOFF_DIR)/rcu_top.gds \
 	$(HANDOFF_DIR)/rcu_top.v $(HANDOFF_DIR)/rcu_top.spef $(HANDOFF_LIBS) $(HANDOFF_DIR)/rcu_top.lef \
@@ -110,17 +118,19 @@ abstract-check-bad: $(HANDOFF_DIR)/rcu_top.lef $(HANDOFF_RAW_LEF)
 	$(HANDOFF_LAYOUT) $(KIT_TECH_LEF) $(HANDOFF_WORK)/abstract_check_bad
 
 # READ-BACK CHECK
-# For each mode, setup at slow and hold at fast: the ports on the abstract and timing view of the
-# top with the standalone constraints, in a wrapper, against the port figures of the top's sign-off
-# run in HANDOFF_SIGNOFF. HANDOFF_MODEL_DIR names another folder of timing views to check, as the
+# For each grade and mode, setup at slow and hold at fast: the ports on the abstract and timing view
+# of the top with the grade's standalone constraints, in a wrapper, against the port figures of the
+# top's sign-off run of that grade. HANDOFF_MODEL_DIR names another folder of timing views to check, as the
 # bad-input test does. Every session runs, and the target fails if one of them failed.
 HANDOFF_MODEL_DIR ?= $(HANDOFF_DIR)
 HANDOFF_CHECK_OUT ?= $(HANDOFF_WORK)/check
 handoff-check: $(HANDOFF_VIEWS)
 	mkdir -p $(HANDOFF_CHECK_OUT)
-	failed=0; for mode in $(HANDOFF_MODES); do for corner in slow fast; do \
-	( CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_OUT=$(HANDOFF_CHECK_OUT) HANDOFF_MODEL_DIR=$(HANDOFF_MODEL_DIR) \
-	$(HANDOFF_INPUTS) $(call run_script,scripts/check_handoff.tcl,$(HANDOFF_CHECK_OUT)/check_$${mode}_$${corner}.log) ) \
+	failed=0; for grade in $(HANDOFF_GRADES); do for mode in $(HANDOFF_MODES); do for corner in slow fast; do \
+	suffix=$$([ $$grade = 140 ] && echo _140); \
+	( CHECK_GRADE=$$grade CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_OUT=$(HANDOFF_CHECK_OUT) \
+	HANDOFF_MODEL_DIR=$(HANDOFF_MODEL_DIR) HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF)$$suffix $(HANDOFF_INPUTS) \
+	$(call run_script,scripts/check_handoff.tcl,$(HANDOFF_CHECK_OUT)/check_$${grade}_$${mode}_$${corner}.log) ) \
 	|| failed=1; \
-	grep -h '^handoff ' $(HANDOFF_CHECK_OUT)/check_$${mode}_$${corner}.log 2>/dev/null; \
-	done; done; exit $$failed
+	grep -h '^handoff ' $(HANDOFF_CHECK_OUT)/check_$${grade}_$${mode}_$${corner}.log 2>/dev/null; \
+	done; done; done; exit $$failed

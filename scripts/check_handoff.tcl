@@ -1,6 +1,8 @@
 # SETTINGS
 source $env(FLOW_KIT)/kit.tcl
+set grade $env(CHECK_GRADE)
 set mode $env(CHECK_MODE)
+set constraints_file rcu_top_$mode[dict get {120 {} 140 _140} $grade].sdc
 set corner $env(CHECK_CORNER)
 set views $env(HANDOFF_DIR)
 set model $env(HANDOFF_MODEL_DIR)/rcu_top_$corner.lib
@@ -8,8 +10,7 @@ set out $env(CHECK_OUT)
 file mkdir $out
 
 # A view may read at most 50 ps more slack than sign-off at any port. Less slack is reported only,
-# because the views carry the derates, which the constraints then apply a second time to their delay
-# arcs, and each arc holds the worst path through the top.
+# because each arc holds the worst path through the top.
 set kinder 0.05
 set keepout 250.0
 set side [dict get {slow max fast min} $corner]
@@ -198,10 +199,10 @@ foreach library $kit(libs,$corner) {
 read_liberty $model
 read_verilog $out/rcu_top_wrapper.v
 link_design rcu_top_wrapper
-read_sdc $views/rcu_top_$mode.sdc
+read_sdc $views/$constraints_file
 
 # Every port with a delay in the constraints has a budget, except the clocks.
-set source [open $views/rcu_top_$mode.sdc]
+set source [open $views/$constraints_file]
 set constraints [read $source]
 close $source
 set budgets {}
@@ -261,11 +262,11 @@ if {!$compared} {
     fail "no port was compared"
     exit 1
 }
-puts [format "handoff %s %s %s: %d ports, worst slack %.4f ns (%s), views against sign-off from %+.4f ns (%s) to %+.4f ns (%s)" \
-    $mode $corner $check $compared [lindex $worst 1] [lindex $worst 0] [lindex $harshest 1] [lindex $harshest 0] \
+puts [format "handoff %s %s %s %s: %d ports, worst slack %.4f ns (%s), views against sign-off from %+.4f ns (%s) to %+.4f ns (%s)" \
+    $grade $mode $corner $check $compared [lindex $worst 1] [lindex $worst 0] [lindex $harshest 1] [lindex $harshest 0] \
     [lindex $kindest 1] [lindex $kindest 0]]
 if {[llength $failures]} {
-    puts "handoff $mode $corner: FAIL ([llength $failures])"
+    puts "handoff $grade $mode $corner: FAIL ([llength $failures])"
     exit 1
 }
-puts "handoff $mode $corner: PASS"
+puts "handoff $grade $mode $corner: PASS"

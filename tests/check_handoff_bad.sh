@@ -2,7 +2,7 @@
 # Runs the hand-off read-back check on the top's views as they are, then on a copy of the slow
 # timing view in which the clock-to-output arcs of pkt_out_valid are 0.4 ns shorter, so that the view
 # is kinder than sign-off. Passes only if the check passes on the first and fails on the second with
-# that port at the slow corner of both modes, and with nothing else.
+# that port at the slow corner of both modes at both grades, and with nothing else.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -50,22 +50,22 @@ if $make handoff-check HANDOFF_MODEL_DIR="$work/models" HANDOFF_CHECK_OUT="$work
     echo "FAIL bad: the check passed on the changed timing view"
     exit 1
 fi
-for mode in func shift; do
-    log=$work/broken/check_${mode}_slow.log
-    expected=$(grep -c "^FAIL: $port reads 0\.[0-9]* ns more slack in the views than at sign-off" "$log")
-    others=$(grep '^FAIL' "$log" | grep -vc "^FAIL: $port reads")
-    if [ "$expected" -eq 1 ] && [ "$others" -eq 0 ]; then
-        echo "PASS bad $mode slow: $(grep "^FAIL: $port" "$log")"
-    else
-        echo "FAIL bad $mode slow: expected exactly one kinder port, $port"
-        grep '^FAIL' "$log"
-        failures=$((failures + 1))
-    fi
-done
-for mode in func shift; do
-    if ! grep -q "^handoff $mode fast: PASS" "$work/broken/check_${mode}_fast.log"; then
-        echo "FAIL bad $mode fast: the unchanged fast view did not pass"
-        failures=$((failures + 1))
-    fi
+for grade in 120 140; do
+    for mode in func shift; do
+        log=$work/broken/check_${grade}_${mode}_slow.log
+        expected=$(grep -c "^FAIL: $port reads 0\.[0-9]* ns more slack in the views than at sign-off" "$log")
+        others=$(grep '^FAIL' "$log" | grep -vc "^FAIL: $port reads")
+        if [ "$expected" -eq 1 ] && [ "$others" -eq 0 ]; then
+            echo "PASS bad $grade $mode slow: $(grep "^FAIL: $port" "$log")"
+        else
+            echo "FAIL bad $grade $mode slow: expected exactly one kinder port, $port"
+            grep '^FAIL' "$log"
+            failures=$((failures + 1))
+        fi
+        if ! grep -q "^handoff $grade $mode fast: PASS" "$work/broken/check_${grade}_${mode}_fast.log"; then
+            echo "FAIL bad $grade $mode fast: the unchanged fast view did not pass"
+            failures=$((failures + 1))
+        fi
+    done
 done
 exit $((failures > 0))

@@ -1,7 +1,8 @@
 # TOP VIEWS OF ONE CORNER
 # As for the partition, each session loads one corner and reads the constraints without their
-# driving cells. The flow's mode leaves the scan controls free, so the timing model keeps the scan
-# arcs as well as the functional ones.
+# driving cells. The derates are left out as well, because the standalone constraints apply them
+# to the views' arcs, and they would otherwise count twice. The flow's mode leaves the scan controls
+# free, so the timing model keeps the scan arcs as well as the functional ones.
 source $env(FLOW_KIT)/kit.tcl
 source flow/rcu_top/setup.tcl
 set corner $env(VIEW_CORNER)
@@ -25,7 +26,7 @@ set constraints [read $source]
 close $source
 set copy [open $work/rcu_top_views.sdc w]
 foreach line [split $constraints \n] {
-    if {![string match set_driving_cell* [string trim $line]]} {
+    if {![string match set_driving_cell* [string trim $line]] && ![string match set_timing_derate* [string trim $line]]} {
         puts $copy $line
     }
 }
