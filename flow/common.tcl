@@ -243,6 +243,27 @@ proc flow_detach_memory_clocks {} {
     return $memories
 }
 
+# Before the tree, clocks are ideal, and the placer and repair would take every memory read as
+# failing. Each memory's clock pins get its advance as an ideal latency instead, in the stage's
+# session only, so that the cells are placed for the clocks that the tree will build.
+proc flow_set_memory_latency {} {
+    global flow
+    if {![info exists flow(memory_advance)]} {
+        return
+    }
+    set count 0
+    foreach macro [flow_macros] {
+        set master [[$macro getMaster] getName]
+        if {![dict exists $flow(memory_advance) $master]} {
+            continue
+        }
+        set pins [get_pins -of_objects [get_cells [$macro getName]] -filter is_register_clock]
+        set_clock_latency [expr {-[dict get $flow(memory_advance) $master]}] $pins
+        incr count [llength $pins]
+    }
+    puts "memory clocks: ideal advance on $count clock pins"
+}
+
 # Every buffer output of the tree below the memories' old net, other than another memory's, is a
 # possible tap. A new buffer at the memory's clock pins is fed from the latest tap whose arrival
 # still gives the advance. Late arrivals at the slow corner are compared, and the registers' early

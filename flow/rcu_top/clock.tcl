@@ -10,12 +10,3 @@ set_cts_config -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg1
 # skew keeps it from trading skew for slack on data paths, so that the packet and alarm registers
 # stay near the mean arrival that the port budgets count from.
 set flow(clock_skew) 0.15
-
-# MEMORY CLOCKS
-# A state memory's read into u_state.read_data needs 7.62 ns from a common clock edge at slow,
-# 0.48 ns more than the 140 MHz period, and repair here keeps 0.3 ns of margin on top. The state
-# memories are therefore clocked at least 1.0 ns ahead of the registers that capture their read
-# data. Their inputs come straight from registers, so the earlier clock costs them nothing that
-# matters, and it eases their hold.
-set flow(memory_advance) {RM_IHPSG13_2P_512x32_c2_bm_bist 1.0}
-set flow(memory_clock_buffer) sg13g2_buf_8

@@ -1,5 +1,6 @@
 source flow/common.tcl
 flow_open place
+flow_set_memory_latency
 
 # FIRST PLACEMENT
 # The buffers of synthesis were chosen without places, so they go before the first placement. The
