@@ -10,10 +10,11 @@ from pathlib import Path
 # give an instance. A repair buffer is named by a prefix and a number alone, so a register of
 # synthesis that is named after a signal (input_q$_DFF_P_) stays logic. The stitcher's repeaters on
 # long scan hops count as repair too. A clock buffer's name ends in its net's, which can hold any
-# character, so its master must be a buffer or an inverter. Spare cells, their ties and diodes
-# included, are counted apart from the logic. An instance that fits no class fails the report.
+# character, so its master must be a buffer or an inverter. The buffer at each memory's clock pins
+# is a clock cell too. Spare cells, their ties and diodes included, are counted apart from the
+# logic. An instance that fits no class fails the report.
 CLASSES = ["logic", "spare", "ties", "repair", "clock", "diode", "tap", "fill", "decap", "macro", "unclassified"]
-CLOCK = re.compile(r"clkbuf_|clkinv_|clkload\d|cts_")
+CLOCK = re.compile(r"clkbuf_|clkinv_|clkload\d|cts_|memory_clock_buffer_\d")
 REPAIR = re.compile(r"(rebuffer|fanout|hold|load_slew|max_cap|max_length|wire|split|input|output)\d+")
 SCAN_REPEATER = re.compile(r"scan_repeater_\d+_(in|out)")
 REMAP = re.compile(r"remap\d+")
