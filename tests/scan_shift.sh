@@ -144,9 +144,11 @@ def trace(instances, chains, sub_lengths):
                 elif re.match(r"sg13g2_inv", master) and pin == "A":
                     steps.append(("inverter", name, normal(connections["Y"]), 0, 1, None))
             # A buffer also serves logic, so only the branches that go on to the scan path count.
+            # Timing repair can put a dozen buffers and inverters between a flip-flop that also
+            # feeds logic and the next one's scan input, so the search goes 32 cells deep.
             useful = [step for step in steps if step[0] in ("flop", "partition")]
             if not useful:
-                useful = [step for step in steps if reaches(sinks, step[2], chain, 8)]
+                useful = [step for step in steps if reaches(sinks, step[2], chain, 32)]
             if len(useful) != 1:
                 problem = f"net {net} continues {len(useful)} ways"
                 break
