@@ -40,11 +40,13 @@ HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/rcu_top_$(cor
 HANDOFF_RAW_LEF := $(HANDOFF_WORK)/rcu_top_raw.lef
 $(HANDOFF_WORK)/stamps/views.sum: $(HANDOFF_DB) $(HANDOFF_SPEF) FORCE
 	@$(call record_inputs,$(HANDOFF_DB) $(HANDOFF_SPEF) $(rcu_top_FLOW) flow/rcu_top/handoff.tcl flow/corner_spef.tcl \
-	$(foreach corner,$(HANDOFF_CORNERS),$(RCU_GEMV_VIEWS)/rcu_gemv_$(corner).lib),$(HANDOFF_DIR))
+	scripts/merge_views.py $(foreach corner,$(HANDOFF_CORNERS),$(RCU_GEMV_VIEWS)/rcu_gemv_$(corner).lib),$(HANDOFF_DIR))
 $(HANDOFF_LIBS) $(HANDOFF_RAW_LEF) &: $(HANDOFF_WORK)/stamps/views.sum
 	mkdir -p $(HANDOFF_WORK)/logs
 	$(foreach corner,$(HANDOFF_CORNERS),VIEW_CORNER=$(corner) $(HANDOFF_INPUTS) \
-	$(call run_script,flow/rcu_top/handoff.tcl,$(HANDOFF_WORK)/logs/views_$(corner).log) &&) true
+	$(call run_script,flow/rcu_top/handoff.tcl,$(HANDOFF_WORK)/logs/views_$(corner).log) && \
+	python3 scripts/merge_views.py $(HANDOFF_WORK)/rcu_top_$(corner)_derated.lib \
+	$(HANDOFF_WORK)/rcu_top_$(corner)_plain.lib --out $(HANDOFF_DIR)/rcu_top_$(corner).lib &&) true
 	mv $(HANDOFF_DIR)/rcu_top.lef $(HANDOFF_RAW_LEF)
 
 # The hand-off abstract leaves the keep-out open on every layer and covers the rest of the block
@@ -86,8 +88,10 @@ $(HANDOFF_DIR)/README.txt: flow/handoff.mk
 	echo "corner and by 0.88 at the fast corner, and the same factors apply to timing with these files."; \
 	echo; \
 	echo "The timing views stand for slow (1.08 V, 125 C), typ (1.2 V, 25 C) and fast (1.32 V, -40 C), each"; \
-	echo "written with the SPEF scaled for its corner. They carry neither the 5% derates of the constraints"; \
-	echo "nor their input drivers. The standalone constraints apply the derates to the views' arcs."; \
+	echo "written with the SPEF scaled for its corner and without the constraints' input drivers. Their"; \
+	echo "delay arcs (clock to output, clock tree paths) carry no derate, so the 5% derates of the"; \
+	echo "standalone constraints count once on them. Their setup, hold, recovery and removal arcs carry the"; \
+	echo "derates of the block's own clock and data paths, which nothing outside applies."; \
 	echo; \
 	echo "rcu_top_func.sdc and rcu_top_shift.sdc constrain the 120 MHz grade, and rcu_top_func_140.sdc and"; \
 	echo "rcu_top_shift_140.sdc the 140 MHz grade (core_clk at 7.143 ns). They name only clocks and ports."; \
@@ -120,17 +124,22 @@ abstract-check-bad: $(HANDOFF_DIR)/rcu_top.lef $(HANDOFF_RAW_LEF)
 # READ-BACK CHECK
 # For each grade and mode, setup at slow and hold at fast: the ports on the abstract and timing view
 # of the top with the grade's standalone constraints, in a wrapper, against the port figures of the
-# top's sign-off run of that grade. HANDOFF_MODEL_DIR names another folder of timing views to check, as the
-# bad-input test does. Every session runs, and the target fails if one of them failed.
+# top's sign-off run of that grade. A port that sign-off's timing table does not name is compared
+# with its figure from the final database in the same timer. HANDOFF_MODEL_DIR names another folder
+# of timing views to check, as the bad-input test does. Every session runs, and the target fails if
+# one of them failed.
 HANDOFF_MODEL_DIR ?= $(HANDOFF_DIR)
 HANDOFF_CHECK_OUT ?= $(HANDOFF_WORK)/check
 handoff-check: $(HANDOFF_VIEWS)
 	mkdir -p $(HANDOFF_CHECK_OUT)
 	failed=0; for grade in $(HANDOFF_GRADES); do for mode in $(HANDOFF_MODES); do for corner in slow fast; do \
 	suffix=$$([ $$grade = 140 ] && echo _140); \
-	( CHECK_GRADE=$$grade CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_OUT=$(HANDOFF_CHECK_OUT) \
-	HANDOFF_MODEL_DIR=$(HANDOFF_MODEL_DIR) HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF)$$suffix $(HANDOFF_INPUTS) \
-	$(call run_script,scripts/check_handoff.tcl,$(HANDOFF_CHECK_OUT)/check_$${grade}_$${mode}_$${corner}.log) ) \
+	figures=$(HANDOFF_CHECK_OUT)/ports_$${grade}_$${mode}_$${corner}.tsv; \
+	( PORTS_GRADE=$$grade PORTS_MODE=$$mode PORTS_CORNER=$$corner PORTS_OUT=$$figures $(HANDOFF_INPUTS) \
+	$(call run_script,scripts/port_figures.tcl,$(HANDOFF_CHECK_OUT)/ports_$${grade}_$${mode}_$${corner}.log) && \
+	CHECK_GRADE=$$grade CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_OUT=$(HANDOFF_CHECK_OUT) \
+	CHECK_PORT_FIGURES=$$figures HANDOFF_MODEL_DIR=$(HANDOFF_MODEL_DIR) HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF)$$suffix \
+	$(HANDOFF_INPUTS) $(call run_script,scripts/check_handoff.tcl,$(HANDOFF_CHECK_OUT)/check_$${grade}_$${mode}_$${corner}.log) ) \
 	|| failed=1; \
 	grep -h '^handoff ' $(HANDOFF_CHECK_OUT)/check_$${grade}_$${mode}_$${corner}.log 2>/dev/null; \
 	done; done; done; exit $$failed

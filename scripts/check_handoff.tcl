@@ -55,6 +55,23 @@ if {!$rows} {
 }
 puts "sign-off $check figures: $rows paths in $table_file"
 
+# A port whose paths are the worst at no endpoint has no figure in that table. Its figure then
+# comes from the same timer on the final database (scripts/port_figures.tcl).
+set own_file $env(CHECK_PORT_FIGURES)
+set own [open $own_file]
+while {[gets $own line] >= 0} {
+    set fields [split $line \t]
+    if {[llength $fields] != 3} {
+        error "check_handoff: unparsed line in $own_file: $line"
+    }
+    lassign $fields port own_side slack
+    if {$own_side eq $side && ![info exists reference($port)]} {
+        set reference($port) $slack
+        set own_reference($port) 1
+    }
+}
+close $own
+
 # ABSTRACT
 read_lef $kit(tech_lef)
 read_lef $views/rcu_top.lef
@@ -244,7 +261,9 @@ foreach port [lsort -dictionary [dict keys $budgets]] {
         set status FAIL
         fail "$port reads [format %.4f $difference] ns more slack in the views than at sign-off"
     }
-    puts [format "port %-16s %-5s %9.4f %9.4f %+8.4f %s" $port $check $slack $reference($port) $difference $status]
+    set source [expr {[info exists own_reference($port)] ? "own" : "sign-off"}]
+    puts [format "port %-16s %-5s %9.4f %9.4f %+8.4f %s (%s)" $port $check $slack $reference($port) $difference \
+        $status $source]
     incr compared
     if {$worst eq "" || $slack < [lindex $worst 1]} {
         set worst [list $port $slack]
