@@ -181,7 +181,7 @@ proc flow_macros {} {
 # MEMORY CLOCKS
 # A memory's clock-to-output takes most of the cycle, so each memory named in
 # flow(memory_advance) gets its clock earlier than the registers that capture its read data, by
-# at least the advance given for its type. Its clock pins leave the clock net before the tree is
+# the advance given for its type and never less than the minimum given with it. Its clock pins leave the clock net before the tree is
 # built, so that the tree balances the registers alone.
 proc flow_detach_memory_clocks {} {
     global flow
@@ -258,7 +258,7 @@ proc flow_set_memory_latency {} {
             continue
         }
         set pins [get_pins -of_objects [get_cells [$macro getName]] -filter is_register_clock]
-        set_clock_latency [expr {-[dict get $flow(memory_advance) $master]}] $pins
+        set_clock_latency [expr {-[lindex [dict get $flow(memory_advance) $master] 0]}] $pins
         incr count [llength $pins]
     }
     puts "memory clocks: ideal advance on $count clock pins"
@@ -266,15 +266,17 @@ proc flow_set_memory_latency {} {
 
 # Every buffer output of the tree below the memories' old net, other than another memory's, is a
 # possible tap. A new buffer at the memory's clock pins is fed from the latest tap whose arrival
-# still gives the advance. Late arrivals at the slow corner are compared, and the registers' early
-# arrival is taken as 0.95 / 1.05 of their late one, the constraints' derates.
+# still gives the advance. Where no tap gives it, the tap with the largest advance is taken if that
+# reaches the type's minimum. Late arrivals at the slow corner are compared, and the registers'
+# early arrival is taken as 0.95 / 1.05 of their late one, the constraints' derates.
 proc flow_attach_memory_clocks {memories} {
     global flow
     set early_ratio [expr {0.95 / 1.05}]
     set rows {}
     set index 0
     foreach memory $memories {
-        lassign $memory name advance root pins captures
+        lassign $memory name advances root pins captures
+        lassign $advances advance minimum
         sta::find_timing
         set capture_late 1e9
         foreach pin $captures {
@@ -320,6 +322,7 @@ proc flow_attach_memory_clocks {memories} {
             connect_pin $clock_net $pin
         }
         set chosen ""
+        set best ""
         foreach tap $taps {
             lassign $tap net tap_arrival
             connect_pin $net $buffer/A
@@ -329,14 +332,28 @@ proc flow_attach_memory_clocks {memories} {
             foreach pin $pins {
                 set arrival [expr {max($arrival, [get_property [get_pins $pin] arrival_max_rise])}]
             }
+            puts [format "memory clocks: %s from %s, clock %.3f ns, advance %.3f ns" $name $net $arrival \
+                [expr {$capture_late * $early_ratio - $arrival}]]
             if {$arrival <= $need} {
                 set chosen $net
                 break
             }
+            if {$best eq "" || $arrival < [lindex $best 1]} {
+                set best [list $net $arrival]
+            }
             disconnect_pin $net $buffer/A
         }
+        if {$chosen eq "" && $best ne ""} {
+            lassign $best net arrival
+            if {$capture_late * $early_ratio - $arrival >= $minimum} {
+                set chosen $net
+                connect_pin $net $buffer/A
+                estimate_parasitics -placement
+                sta::find_timing
+            }
+        }
         if {$chosen eq ""} {
-            flow_fail "memory $name: no tap of the tree gives an advance of $advance ns"
+            flow_fail "memory $name: no tap of the tree gives an advance of $minimum ns"
         }
         lappend rows [format "%-40s %-28s %8.3f %8.3f %8.3f %8.3f" $name $chosen $arrival $capture_late \
             [expr {$capture_late * $early_ratio}] [expr {$capture_late * $early_ratio - $arrival}]]

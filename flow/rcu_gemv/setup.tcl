@@ -34,7 +34,8 @@ set flow(port_diodes) 1
 # MEMORY CLOCKS
 # A weight memory's read reaches its capture register 7.3 to 7.5 ns after a common clock edge at
 # slow (6.74 to 6.89 ns of it clock to output, derated), more than the 140 MHz period, so both
-# memory types are clocked at least 0.4 ns ahead of those registers. Their enables need up to
-# 0.97 ns of setup, which their input registers still meet with that much less time.
-set flow(memory_advance) {RM_IHPSG13_1P_512x64_c2_bm_bist 0.4 RM_IHPSG13_1P_512x16_c2_bm_bist 0.4}
+# memory types are clocked 0.4 ns ahead of those registers, and never less than 0.3 ns. Their
+# enables need up to 0.97 ns of setup, which their input registers still meet with that much less
+# time.
+set flow(memory_advance) {RM_IHPSG13_1P_512x64_c2_bm_bist {0.4 0.3} RM_IHPSG13_1P_512x16_c2_bm_bist {0.4 0.3}}
 set flow(memory_clock_buffer) sg13g2_buf_8

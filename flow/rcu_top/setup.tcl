@@ -77,8 +77,8 @@ source flow/rcu_top/diodes.tcl
 # MEMORY CLOCKS
 # A state memory's read into u_state.read_data needs 7.62 ns from a common clock edge at slow,
 # 0.48 ns more than the 140 MHz period, and repair here keeps 0.3 ns of margin on top. The state
-# memories are therefore clocked at least 1.0 ns ahead of the registers that capture their read
-# data. Their inputs come straight from registers, so the earlier clock costs them nothing that
-# matters, and it eases their hold.
-set flow(memory_advance) {RM_IHPSG13_2P_512x32_c2_bm_bist 1.0}
+# memories are therefore clocked 1.0 ns ahead of the registers that capture their read data where
+# the tree has a tap for it, and never less than 0.9 ns. Their inputs come straight from
+# registers, so the earlier clock costs them nothing that matters, and it eases their hold.
+set flow(memory_advance) {RM_IHPSG13_2P_512x32_c2_bm_bist {1.0 0.9}}
 set flow(memory_clock_buffer) sg13g2_buf_8
