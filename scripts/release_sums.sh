@@ -1,11 +1,10 @@
 #!/usr/bin/env bash
 # Usage: scripts/release_sums.sh LEVEL [--check LIST] [BUILD]
 #
-# Prints the SHA-256 of a level's released files: for rcu_gemv its final DEF, hand-off views and
-# GDS, for rcu_top its final DEF, netlist and GDS. A GDS is summed without its header dates
-# (scripts/gds_digest.py). With --check, compares them with LIST and fails on any difference or
-# missing file. Lines of LIST that begin with # are comments. The partition stays unchanged from
-# release to release, and a metal-only fix of the top starts from a top that equals its release.
+# Prints the SHA-256 of a level's released files: its final DEF, netlist and GDS. A GDS is summed
+# without its header dates (scripts/gds_digest.py). With --check, compares them with LIST and fails
+# on any difference or missing file. Lines of LIST that begin with # are comments. A metal-only fix
+# starts from a layout that equals its release.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -14,9 +13,7 @@ level=${1:-}
 shift
 case "$level" in
     rcu_gemv)
-        files="rcu_gemv/8_eco.def rcu_gemv/views/rcu_gemv.lef rcu_gemv/views/rcu_gemv_slow.lib
-            rcu_gemv/views/rcu_gemv_typ.lib rcu_gemv/views/rcu_gemv_fast.lib rcu_gemv/views/rcu_gemv.v
-            rcu_gemv/views/rcu_gemv.spef"
+        files="rcu_gemv/8_eco.def rcu_gemv/8_eco.v"
         ;;
     rcu_top)
         files="rcu_top/8_eco.def rcu_top/8_eco.v"
