@@ -230,10 +230,12 @@ output FIFO crossing to ``pkt_out_valid``        4
 total                                           628
 ==============================================  ============
 
-The table is the budget. The bench's workload run measures 628 cycles, which leaves 12 cycles
-of margin. Each FIFO crossing takes about one cycle more than budgeted, because the write pointer
-passes a third register (see "Clocks, resets and modes"), and the lane and commit take a cycle or
-two less.
+The table is the budget at 120 MHz. The bench's workload run measures 628 cycles, which leaves
+12 cycles of margin. Each FIFO crossing takes about one cycle more than budgeted, because the write
+pointer passes a third register (see "Clocks, resets and modes"), and the lane and commit take a
+cycle or two less. The header, the vector beats and the two crossings run partly on ``fab_clk``,
+about 115 ns in all, so at the 140 MHz grade they take two more core cycles, and the workload run
+measures 630.
 
 Sustained LSTM steps on different tracks take 512 cycles each, since a step issues while the
 previous one finishes its last block.
@@ -241,12 +243,21 @@ previous one finishes its last block.
 Clocks, resets and modes
 ------------------------
 
-==============  ============  ==================  ===========
-clock           source port   func                shift
-==============  ============  ==================  ===========
-``core_clk``    ``core_clk``  8.333 ns (120 MHz)  40 ns
-``fab_clk``     ``fab_clk``   10 ns (100 MHz)     40 ns
-==============  ============  ==================  ===========
+==============  ============  ============================================  ===========
+clock           source port   func                                          shift
+==============  ============  ============================================  ===========
+``core_clk``    ``core_clk``  8.333 ns (120 MHz), 7.143 ns (140 MHz grade)  40 ns
+``fab_clk``     ``fab_clk``   10 ns (100 MHz)                               40 ns
+==============  ============  ============================================  ===========
+
+From release 1.6 one layout is signed off at two grades: at 120 MHz under the specification's
+limits, and at 140 MHz under the grade's limits, which differ in the ``core_clk`` period and in the
+top's die goal (release 1.1's 5,000,000 um2). The function is the same at both, cycle for cycle.
+The constraints take the grade from ``RCU_GRADE`` (120 or 140) and stop without it. The flow
+builds both levels at 140, and each sign-off configuration names its own grade
+(``signoff/rcu_gemv.toml`` and ``rcu_top.toml`` at 120, ``rcu_gemv_140.toml`` and
+``rcu_top_140.toml`` at 140). The bound on every transfer between the clocks is the grade's
+``core_clk`` period, in shift mode too.
 
 The two clocks are asynchronous. The only crossings are the two packet FIFOs (Gray pointers through
 two-flop synchronizers), a 2-bit Gray count of the output packets whose trailer was taken on
@@ -308,6 +319,41 @@ RTL configurations have the same cycle behaviour. The IHP wrappers tie ``A_DLY``
 and the BIST inputs to 0. The sky130 state wrapper writes through the read-write port and reads through
 the read port.
 
+Memory clocks
+~~~~~~~~~~~~~
+
+A memory's clock to output takes most of a 140 MHz cycle at the slow corner: 6.42 to 6.56 ns for
+the 512x64 weight memories, 6.25 to 6.39 ns for the 512x16 checksum memory and 6.56 to 6.86 ns
+for the two-port state memories, 5% more when derated. With the capture register's setup time and
+250 ps of uncertainty, a read into a register clocked at the memory's own arrival needs 7.3 to
+7.5 ns in the partition and 7.62 ns at the top. Each memory is therefore clocked ahead of the
+registers that capture its read data, by an advance built into the clock tree:
+
+===================================  ==============  ===============
+memory type                          target advance  least advance
+===================================  ==============  ===============
+``RM_IHPSG13_1P_512x64_c2_bm_bist``  0.4 ns          0.3 ns
+``RM_IHPSG13_1P_512x16_c2_bm_bist``  0.4 ns          0.3 ns
+``RM_IHPSG13_2P_512x32_c2_bm_bist``  1.0 ns          0.9 ns
+===================================  ==============  ===============
+
+The state memories need more, because the top flow keeps 0.3 ns of setup margin and the register
+branch's early derate takes 5% of whatever the advance is built from. The clock-tree stage takes
+each memory's clock pins off the clock net before the tree is built, so that the tree balances
+the registers alone. It then puts a buffer at the memory's clock pins and feeds it from the latest
+tap of the tree whose late arrival at slow, with the buffer, still lies the target advance ahead of
+the early arrival of the capture registers (taken as 0.95/1.05 of their late one). Where no tap
+gives the target, the tap with the largest advance is taken if it reaches the least advance, and
+otherwise the stage stops. Placement sees the target advance as an ideal latency on the memories'
+clock pins, so that it does not pull logic toward reads that the tree will fix. The constraints
+carry no latency and no exception for it, so the advance holds in every mode and at both grades.
+The advance shortens the paths into the memories by the same amount. Their address and data
+setup times are negative at slow, and their enables (up to 0.97 ns of setup) come straight from
+registers, so they keep ample slack. An earlier memory clock eases the hold of the memories'
+inputs, and the reads keep the memory's 2.35 ns clock to output at fast against the advance.
+``make memory-clocks`` reports each memory's arrival against its capture registers at slow and
+fast on the final netlists.
+
 Explicit clock gates (IHP ``sg13g2_slgcp_1``, sky130 ``sky130_fd_sc_hd__sdlclkp_1``, test enable on
 ``scan_en``) gate the drain registers, the vector buffer, the two cell-update buffers, the scale table and
 the FIFO storage. Every flip-flop is scanned, in eleven chains of one clock each, and each partition
@@ -354,9 +400,12 @@ area. Partitions start at 53%.
 Partition
 ~~~~~~~~~
 
-The outline is derived from the measured area. 175,924 um2 of cells after scan replacement at
-53% need 331,932 um2 beside the 345,514 um2 of memories, so the core is 677,446 um2, which at
-1.2:1 is 902.88 x 752.22 um (52.7% once rounded to whole rows and sites).
+The outline was derived from the measured area of release 1.0. 175,924 um2 of cells after scan
+replacement at 53% need 331,932 um2 beside the 345,514 um2 of memories, so the core is
+677,446 um2, which at 1.2:1 is 902.88 x 752.22 um (52.7% once rounded to whole rows and sites).
+The top's floorplan, pins and spare lattice are built around this outline, so it is fixed in the
+flow's settings from release 1.6 on. The 140 MHz netlist has 176,946 um2 after scan replacement,
+53.0% of the same core; the rule alone would have grown it by one row and nine sites.
 
 * Weight memory A lies on the north edge with its pin edge facing south, and B on the south edge
   facing north (mirrored). Both are flush with the west edge. The band between them is 370 um high
@@ -474,6 +523,13 @@ every track whose wire could not pass it at the layer's spacing. The count runs 
 The limit is conservative. In release 1.1 a placement on the early views needed 73.6% and still
 routed with no violation (``runs/clean_1_1.rst``).
 
+The clock tree adds nets across the cuts. Each cell-update clock gate drives one 16-bit word, and
+the word's bits lie in their bit slices over up to 800 um of the hub's height, so a gated tree
+whose leaves take at most 60 um of sinks splits each word into up to ten leaves behind another
+level, and two or three of each gate's nets cross the hub beside a pair. From release 1.6 the
+top's leaf clusters take up to 150 um, and the release run ``clean_1_6`` needed 62.3% after
+placement, 69.9% on the routed layout and 68.9% on CI's placement (``runs/clean_1_6.rst``).
+
 Pins
 ^^^^
 
@@ -580,12 +636,13 @@ flip-flops in chains 8 and 9, 2,989 each, which took 2,989 cycles (119.6 us).
   clock trees. No lock-up latch is used. The flow reads the shift constraints with the scan controls
   free, so its hold repair covers the eight hand-overs, and flat timing in shift mode at the fast
   corner, with 50 ps of hold uncertainty, reports each of them by name (review case R26). In run
-  ``clean_1_5c`` their hold slack ran from +0.240 to +0.505 ns and their setup slack from +38.96 to
-  +39.29 ns. A latch, if one were ever needed, would go in at all eight hand-overs from the first
+  ``clean_1_6`` their hold slack ran from +0.241 to +0.638 ns and their setup slack from +38.74 to
+  +39.23 ns at both grades. A latch, if one were ever needed, would go in at all eight hand-overs from the first
   layout, with an allowance in sign-off's structure check and both chain tracers taught to pass it.
 * The eleven scan ports keep the pins, layers, sides and places that release 1.3 gave them
   (section "Pins"), so the chip's wiring to the block does not change.
-* The partition is unchanged. Its final DEF, views and GDS equal release 1.0.1's by checksum.
+* The partition keeps its two chains of 787 flip-flops. Release 1.6 rebuilt it at 140 MHz with
+  the same flip-flop count, so the chains did not need rebalancing.
 
 Stitching
 ~~~~~~~~~
@@ -626,7 +683,8 @@ placement, and the top's stitch wire of all eleven chains is 212 mm.
   In development run ``dev_1_5b``, strips of six rows from the die's edge gave 2.5% less stitch
   wire, but the busiest line of the routed hub then needed 70.1% of its tracks. With strips of five
   rows, the release run ``clean_1_5c`` needed 59.8% after placement, 67.1% on the routed layout and
-  64.0% on CI's placement.
+  64.0% on CI's placement. Release 1.6's run ``clean_1_6`` needed 62.3%, 69.9% and 68.9%
+  (section "Wires against tracks").
 * A flip-flop whose data comes from a port, a tie cell or a flip-flop of another clock never ends
   a chain. Such a flip-flop is the first stage of a synchronizer, which must feed its second stage
   alone, or a spare flip-flop.
@@ -1056,11 +1114,11 @@ script                          checks
 ``tests/four_state_reset.sh``   no control output unknown after reset, in four-state simulation
                                 from an unknown start and eight random starts
 ``tests/compare_traces.sh``     identical beats and port values at every edge in both kits
-``make top-flat``               flat timing of both levels, both modes, slow and fast, with the
-                                parasitics scaled as sign-off scales them, and in shift mode
-                                the eight hand-overs by name, each with positive setup and hold
-                                slack (section "Scan chains")
-``scripts/check_ir_sum.py``     the two levels' static IR drop added per rail
+``make top-flat``               flat timing of both levels at both grades, both modes, slow and
+                                fast, with the parasitics scaled as sign-off scales them, and in
+                                shift mode the eight hand-overs by name, each with positive setup
+                                and hold slack (section "Scan chains")
+``scripts/check_ir_sum.py``     the two levels' static IR drop added per rail, at each grade
 ``scripts/check_floorplan.py``  utilization, outline, die area, turned state memory pairs,
                                 channels, keep-out, pin sides, every pin at its place in the
                                 pin map (section "Pins"), macro orientation, routing
@@ -1074,15 +1132,16 @@ script                          checks
 ``make top-cuts-final``         the same count on the final layout
 ``make top-spare-trial``        every spare output of the final top reached on Metal1 to
                                 Metal3 on a scratch copy (section "Spare cells")
-``scripts/release_sums.sh``     the partition's DEF, views and GDS equal release 1.0.1's
+``scripts/release_sums.sh``     both levels' DEF, netlist and GDS equal the release run's lists
+                                (run by hand after the release run)
 ``tests/antenna_strict.sh``     the kit's antenna deck with diodes counted only below the summed
                                 layer, on both GDS, within 1.1 times the limit
-``make handoff-check``          the top's hand-off views against the top's sign-off figures, per
-                                port, at most 50 ps kinder
+``make handoff-check``          the top's hand-off views against the top's sign-off figures at
+                                each grade, per port, at most 50 ps kinder
 ``tests/check_lanes.sh``        the elaboration check on ``LANES``
 ``scripts/check_gds_top.py``    each GDS holds one top cell, the block
-``scripts/supply_sources.py``   the top's committed feed points and partition power match the
-                                layout and the partition's run
+``scripts/supply_sources.py``   each grade's committed feed points and partition power match
+                                the layout and the partition's run at that grade
 ``tests/survivors.sh``          every surviving mutant gives the same ports as the RTL in every
                                 bench run of its level
 ``make abstract-check``         the top's abstract beside a 250 um dummy macro in the keep-out:

@@ -72,3 +72,13 @@ clean_1_5c,rcu_gemv,signoff (pass; equal to release 1.0.1 by checksum),0.941,0.0
 clean_1_5c,rcu_top,signoff (pass; 37 of 37 own checks),0.713,0.000,0.073,0,0,729841,clean_1_5c.rst
 clean_1_5c_release,rcu_gemv,release (pass),0.941,0.000,0.073,0,0,196946,clean_1_5c.rst
 clean_1_5c_release,rcu_top,release (pass),0.713,0.000,0.073,0,0,729841,clean_1_5c.rst
+trial_1_6_place,rcu_gemv,place (7.143 ns; ideal clocks),-0.234,-25.554,,,,,trial_1_6.rst
+trial_1_6_place,rcu_top,place (7.143 ns; ideal clocks; early partition views),-0.344,-43.205,,,,,trial_1_6.rst
+clean_1_6,rcu_gemv,signoff 120 MHz (pass; 41 of 41 own checks),1.434,0.000,0.034,0,0,194832,clean_1_6.rst
+clean_1_6,rcu_gemv,signoff 140 MHz (pass),0.244,0.000,0.034,0,0,194832,clean_1_6.rst
+clean_1_6,rcu_top,signoff 120 MHz (pass),1.699,0.000,0.139,0,0,712702,clean_1_6.rst
+clean_1_6,rcu_top,signoff 140 MHz (pass),0.509,0.000,0.139,0,0,712702,clean_1_6.rst
+clean_1_6_release,rcu_gemv,release 120 MHz (pass),1.434,0.000,0.034,0,0,194832,clean_1_6.rst
+clean_1_6_release,rcu_gemv,release 140 MHz (pass),0.244,0.000,0.034,0,0,194832,clean_1_6.rst
+clean_1_6_release,rcu_top,release 120 MHz (pass),1.699,0.000,0.139,0,0,712702,clean_1_6.rst
+clean_1_6_release,rcu_top,release 140 MHz (pass),0.509,0.000,0.139,0,0,712702,clean_1_6.rst

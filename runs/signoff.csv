@@ -1,32 +1,60 @@
 name,figure,value
 rcu_gemv,bench_step_cycles,512
-rcu_gemv,cell_area_um2,196946
+rcu_gemv,cell_area_um2,194832
 rcu_gemv,core_area_um2,679164
 rcu_gemv,die_area_um2,691825
 rcu_gemv,excepted_endpoints,0
 rcu_gemv,exceptions,4
-rcu_gemv,hold_slack_ns,0.072849
+rcu_gemv,hold_slack_ns,0.034026
 rcu_gemv,period_ns,8.333
-rcu_gemv,power_mw,35.3285
-rcu_gemv,setup_slack_ns,0.941373
-rcu_gemv,synth_cells,9175
+rcu_gemv,power_mw,34.9852
+rcu_gemv,setup_slack_ns,1.43362
+rcu_gemv,synth_cells,9257
 rcu_gemv,timed_endpoints,6934
-rcu_gemv,wire_length_um,527407
+rcu_gemv,wire_length_um,516242
+rcu_gemv_140,bench_step_cycles,512
+rcu_gemv_140,cell_area_um2,194832
+rcu_gemv_140,core_area_um2,679164
+rcu_gemv_140,die_area_um2,691825
+rcu_gemv_140,excepted_endpoints,0
+rcu_gemv_140,exceptions,4
+rcu_gemv_140,hold_slack_ns,0.034026
+rcu_gemv_140,period_ns,7.143
+rcu_gemv_140,power_mw,40.7806
+rcu_gemv_140,setup_slack_ns,0.243624
+rcu_gemv_140,synth_cells,9257
+rcu_gemv_140,timed_endpoints,6934
+rcu_gemv_140,wire_length_um,516242
 rcu_top,bench_step_cycles,512
 rcu_top,bench_step_latency,628
-rcu_top,cell_area_um2,729841
+rcu_top,cell_area_um2,712702
 rcu_top,core_area_um2,4.88137e+06
 rcu_top,die_area_um2,4.97964e+06
 rcu_top,excepted_endpoints,1760
 rcu_top,exceptions,20
-rcu_top,hold_slack_ns,0.073132
+rcu_top,hold_slack_ns,0.138727
 rcu_top,max_delays_ns,8.333
 rcu_top,period_ns,8.333
-rcu_top,power_mw,170.124
-rcu_top,setup_slack_ns,0.712817
-rcu_top,synth_cells,25291
+rcu_top,power_mw,168.436
+rcu_top,setup_slack_ns,1.69924
+rcu_top,synth_cells,25317
 rcu_top,timed_endpoints,29134
-rcu_top,wire_length_um,2.94911e+06
+rcu_top,wire_length_um,2.91691e+06
+rcu_top_140,bench_step_cycles,512
+rcu_top_140,bench_step_latency,630
+rcu_top_140,cell_area_um2,712702
+rcu_top_140,core_area_um2,4.88137e+06
+rcu_top_140,die_area_um2,4.97964e+06
+rcu_top_140,excepted_endpoints,1760
+rcu_top_140,exceptions,20
+rcu_top_140,hold_slack_ns,0.138727
+rcu_top_140,max_delays_ns,7.143
+rcu_top_140,period_ns,7.143
+rcu_top_140,power_mw,195.769
+rcu_top_140,setup_slack_ns,0.509239
+rcu_top_140,synth_cells,25317
+rcu_top_140,timed_endpoints,29134
+rcu_top_140,wire_length_um,2.91691e+06
 rcu_top_metal,bench_step_cycles,512
 rcu_top_metal,bench_step_latency,628
 rcu_top_metal,cell_area_um2,718909
