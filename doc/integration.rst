@@ -10,19 +10,19 @@ what the chip needs to place, feed, clock, reset and test the block. Besides a f
 configured (interface note, "Bad commands and the alarm"), so the chip's safety logic sees a
 corrupted command stream without reading the output stream.
 
-The block that this tree builds is the top for the next full-mask tape-out: release 1.4's logic,
-merged into the RTL, in a new layout of the top with balanced scan chains around the released
-partition. The figures below come from its release run ``clean_1_5c`` (``runs/runs.csv``, commit
-``15e8f20``) unless a table names another run. Each table names its source, so that a later run can
-replace it as a whole. The partition equals release 1.0.1's by checksum, and run ``clean_1_5c``
-rebuilt it with the same figures. Power and IR drop are estimates. They are computed at the typical
-corner only, with the memories and partitions as black boxes that draw the power of their own
-Liberty views and runs.
+The block that this tree builds is release 1.6. It has release 1.5's logic and pin map, unchanged
+cycle for cycle, in a new layout of both levels that is signed off at 120 MHz and at a 140 MHz grade
+(see "Grades"). The partition was rebuilt for release 1.6 and no longer equals release 1.0.1's. It
+keeps release 1.0's outline, and its layout and views are new. The figures below come from the
+release run ``clean_1_6`` (``runs/runs.csv``, commit ``e1f5782``) unless a table names another run.
+Each table names its source, so that a later run can replace it as a whole. Power and IR drop are
+estimates. They are computed at the typical corner only, with the memories and partitions as black
+boxes that draw the power of their own Liberty views and runs.
 
 The block
 ---------
 
-Figures from the placement and routing checks of the top in run ``clean_1_5c``:
+Figures from the placement and routing checks of the top in run ``clean_1_6``:
 
 ==========================  ==============================================================
 figure                      value
@@ -32,7 +32,7 @@ core                        2,712.96 x 1,799.28 um, inset 10.08 um west and east
                             11.34 um south and north
 partitions                  four of 910.56 x 759.78 um, 15.12 um apart in each column
 state memories              four ``RM_IHPSG13_2P_512x32_c2_bm_bist`` in the hub, turned
-placed cells of the top     37,768 cells, 729,841 um2, the 799 spare cells included
+placed cells of the top     36,323 cells, 712,702 um2, the 799 spare cells included
 signal layers               Metal2 to TopMetal2
 supply layers               Metal1 rails, TopMetal1 straps, TopMetal2 pins
 ==========================  ==============================================================
@@ -46,11 +46,11 @@ Pin map
 Every signal pin lies at the die edge. West pins are 0.72 um deep and 0.20 um wide, south pins
 0.20 um wide and 0.72 um deep. On the west edge, Metal3 and Metal5 pins are stacked at the same
 heights. The pitch is the smallest spacing of pins on one layer, and gaps within a group are
-irregular. Positions are pin centres in the final layout of run ``clean_1_5c``
+irregular. Positions are pin centres in the final layout of run ``clean_1_6``
 (``build/rcu_top/8_eco.def``); the hand-off LEF gives every pin's shape. Every signal pin stands
 exactly where release 1.3 placed it, on the same layer, because the floorplan places the pins from
-release 1.3's pin map (``flow/rcu_top/pin_map.txt``), so a chip wired to release 1.3 or 1.4 needs
-no change at the block's edge.
+release 1.3's pin map (``flow/rcu_top/pin_map.txt``), so a chip wired to releases 1.3 to 1.5
+needs no change at the block's edge.
 
 ==============  ===============================================  =====  ==============  =======  ========================
 group           ports                                            edge   layers          pitch    position (um)
@@ -118,23 +118,28 @@ from the east only, and the short ``VDD`` strap along the south edge of the hub 
 Beneath them, the top's TopMetal1 straps (2.2 um at 75.6 um, and 37.8 um over the state memories)
 tie all straps of one rail together.
 
-The workload draws 170.12 mW at 1.20 V (see "Power"), about 142 mA for each rail (estimate).
+The workload draws 168.44 mW at 1.20 V at 120 MHz, about 140 mA for each rail, and 195.77 mW at
+140 MHz, about 163 mA (see "Power", estimates).
 
 The specification's 3% of static drop per rail is the block's, counted from these feed points down
 to the cells. The chip's own drop up to the feed points is the chip's. The top's sign-off feeds
 each rail at the end of every strap that reaches the die's west or east edge (88 points on ``VDD``
-and 90 on ``VSS``, ``signoff/rcu_top_supply.toml``), so its figure holds the drop along its own
-straps and their TopMetal1 ties, with each partition drawing the power of its own sign-off run.
-The partition's run feeds its TopMetal1 straps as ideal pins. Each level is held to 1.5% by the
-specification's limits, and the sum of the two levels (``scripts/check_ir_sum.py``) to 3%:
+and 90 on ``VSS``, ``signoff/rcu_top_supply.toml`` and ``rcu_top_140_supply.toml``), so its figure
+holds the drop along its own straps and their TopMetal1 ties, with each partition drawing the power
+of its own sign-off run at the same grade. The partition's run feeds its TopMetal1 straps as ideal
+pins. Each level is held to 1.5% by the specification's limits, and the sum of the two levels
+(``scripts/check_ir_sum.py``) to 3%. Run ``clean_1_6`` gave:
 
-=========  =======================  ==================  ==================
-level      run or script            VDD                 VSS
-=========  =======================  ==================  ==================
-top        ``clean_1_5c``           0.450% (5.41 mV)    0.465% (5.58 mV)
-partition  ``clean_1_5c``           0.112% (1.34 mV)    0.183% (2.19 mV)
-sum        ``check_ir_sum.py``      0.562%              0.648%
-=========  =======================  ==================  ==================
+=========  =======  ==================  ==================
+level      grade    VDD                 VSS
+=========  =======  ==================  ==================
+top        120 MHz  0.456% (5.47 mV)    0.467% (5.61 mV)
+top        140 MHz  0.527% (6.33 mV)    0.541% (6.49 mV)
+partition  120 MHz  0.108% (1.30 mV)    0.107% (1.29 mV)
+partition  140 MHz  0.126% (1.51 mV)    0.125% (1.50 mV)
+sum        120 MHz  0.564%              0.575%
+sum        140 MHz  0.653%              0.666%
+=========  =======  ==================  ==================
 
 Release 1.0 judged the top with every TopMetal2 strap held ideal, and its IR check then drew no
 current into the partitions, whose power it counted only in the power figure. The top read 0.113%
@@ -143,53 +148,98 @@ on ``VDD`` and 0.093% on ``VSS``. Current density was not judged.
 Clocks
 ------
 
-===============  ============  ==================  ================
-clock            port          func                shift
-===============  ============  ==================  ================
-``core_clk``     ``core_clk``  8.333 ns (120 MHz)  40 ns (25 MHz)
-``fab_clk``      ``fab_clk``   10 ns (100 MHz)     40 ns (25 MHz)
-===============  ============  ==================  ================
+===============  ============  ============================================  ================
+clock            port          func                                          shift
+===============  ============  ============================================  ================
+``core_clk``     ``core_clk``  8.333 ns (120 MHz), 7.143 ns (140 MHz grade)  40 ns (25 MHz)
+``fab_clk``      ``fab_clk``   10 ns (100 MHz)                               40 ns (25 MHz)
+===============  ============  ============================================  ================
 
 The two clocks are asynchronous and need no phase relation. Inside the block the only crossings are
-the two packet FIFOs, a Gray count of the sent output packets and the resets, and the constraints
-bound each with one core period and use no clock group. They assume 250 ps of setup and 50 ps of
-hold uncertainty and 5% on-chip variation.
+the two packet FIFOs, a Gray count of the sent output packets and the resets. The constraints bound
+each with one ``core_clk`` period of the grade, 8.333 ns at 120 MHz and 7.143 ns at 140 MHz, in
+shift mode too, and use no clock group. They assume 250 ps of setup and 50 ps of hold uncertainty
+and 5% on-chip variation.
 
-In run ``clean_1_5c`` the trees of both clocks have 3,138 buffers for 6,645 clock pins (the
-partitions' and memories' clock pins and the 47 spare flip-flops among them). The trees have
-0.336 ns of skew at the slow corner, and the worst clock slew is 54.4 ps at the typical corner.
-``make top-clocks`` reports each tree at the slow corner in func mode, with each partition as a
-black box, so the insertion delay at a partition ends at its clock pin:
+Grades
+~~~~~~
+
+The block is one layout, signed off twice: at 120 MHz under the specification's limits, and at
+140 MHz under the limits of the 140 MHz grade. The grade's limits differ from the specification's
+in the ``core_clk`` period, and for the top they add release 1.1's die goal of 5,000,000 um2, which
+the block meets with 4,979,635 um2. ``fab_clk``, the shift clocks, the port budgets and the
+function are the same at both grades, and only the bounds that follow the core period (crossings
+and resets) change with it. Because the packet streams run on ``fab_clk``, a step takes 628 core
+cycles from its header on ``pkt_in`` to its result header on ``pkt_out`` at 120 MHz and 630 at
+140 MHz (interface note, "Step timing").
+
+The chip picks the grade by the constraints that it reads, ``rcu_top_func.sdc`` and
+``rcu_top_shift.sdc`` for 120 MHz or ``rcu_top_func_140.sdc`` and ``rcu_top_shift_140.sdc`` for
+140 MHz (see "Views"). Both levels are built at 140 MHz, and nothing in the layout depends on the
+grade. The block's own constraints (``constraints/rcu_top.sdc``) take the grade from ``RCU_GRADE``
+(120 or 140) and stop when it is not set.
+
+Clock trees
+~~~~~~~~~~~
+
+In run ``clean_1_6`` the trees of both clocks have 1,682 buffers for 6,645 clock pins (the
+partitions' and memories' clock pins and the 47 spare flip-flops among them). The top's tree gathers
+its leaves in clusters of up to 150 um, against 60 um before release 1.6. The trees have 0.239 ns of
+skew at the slow corner, and the worst clock slew is 61.9 ps at the typical corner. ``make
+top-clocks`` reports each tree at the slow corner in func mode, with each partition as a black box,
+so the insertion delay at a partition ends at its clock pin:
 
 ============  =========================  =======  =================  =================  =================
 clock         tree cells                 levels   partitions' pins   top registers      state memories
 ============  =========================  =======  =================  =================  =================
-``core_clk``  3,055 (209 clock gates)    5 to 11  1.030 to 1.094 ns  1.917 to 2.293 ns  1.901 to 1.970 ns
-``fab_clk``   300 (8 clock gates)        6        none               1.108 to 1.192 ns  none
+``core_clk``  1,757 (209 clock gates)    2 to 12  1.125 to 1.217 ns  2.034 to 2.277 ns  0.619 to 0.878 ns
+``fab_clk``   142 (8 clock gates)        7        none               1.135 to 1.187 ns  none
 ============  =========================  =======  =================  =================  =================
 
-Each partition has a tree of its own, with 388 buffers for 1,577 clock pins. The partition's
-sign-off run gives it 0.108 ns of skew at the slow corner and a worst clock slew of 50.6 ps at the
+Each partition has a tree of its own, with 370 buffers for 1,577 clock pins. The partition's
+sign-off run gives it 0.067 ns of skew at the slow corner and a worst clock slew of 46.7 ps at the
 typical corner.
+
+From release 1.6 every memory is clocked ahead of the registers that capture its read data,
+because its clock to output takes most of a 140 MHz cycle (specification, "Memory clocks"). The
+clock-tree stage feeds each memory's clock pins from a buffer at the memory, tapped early in the
+tree, with a target advance of 1.0 ns for the state memories and 0.4 ns for the partition's
+memories, and at least 0.9 and 0.3 ns. That is why the state memories in the table above are
+clocked more than 1 ns before the top registers. ``make memory-clocks`` measures the advance on the
+final netlists, from each memory's late clock arrival to the early arrival of its capture
+registers:
+
+=========================================  ===================  ===================
+memories                                   slow, 1.08 V, 125 C  fast, 1.32 V, -40 C
+=========================================  ===================  ===================
+state memories, top                        1.019 to 1.305 ns    0.427 to 0.541 ns
+weight and checksum memories, partition    0.448 to 0.468 ns    0.177 to 0.203 ns
+=========================================  ===================  ===================
+
+The advance lies inside the block. The constraints carry no latency or exception for it and the
+hand-off views include it, so the chip has nothing to do for it.
+
+Port registers
+~~~~~~~~~~~~~~
 
 The table gives the insertion delay from the clock pin to the registers at the ports and their port
 skew (the largest distance of one port register's arrival from the mean), from the sign-off clock
-check of the top in run ``clean_1_5c``. Both modes have the same arrivals. The 13 ``core_clk`` port
-registers are the ``alarm`` register, the first flip-flops of chains 8 and 9 and the last flip-flops
-of chains 0 to 9, which drive the scan outputs. Run ``clean_1_3`` had five, before the balanced
-chains gave a scan output to the end of each partition chain's segment. In this layout the first
-flip-flop of chain 8 is the spare flip-flop ``spare_01_flop_0`` (see "Metal-only fixes"), and it
-sets the ``core_clk`` port skew at every corner.
+check of the top in run ``clean_1_6``. Both modes and both grades have the same arrivals. The 13
+``core_clk`` port registers are the ``alarm`` register, the first flip-flops of chains 8 and 9 and
+the last flip-flops of chains 0 to 9, which drive the scan outputs. Run ``clean_1_3`` had five,
+before the balanced chains gave a scan output to the end of each partition chain's segment. In this
+layout the last flip-flop of chain 2 (``u_cell.g_entry[1].word1[3]``) sets the ``core_clk`` port
+skew at every corner.
 
 ==============  ===================  ============  ==========  ==============
 clock           corner               mean arrival  port skew   port registers
 ==============  ===================  ============  ==========  ==============
-``core_clk``    slow, 1.08 V, 125 C  1.878 ns      0.109 ns    13
-``core_clk``    typ, 1.20 V, 25 C    1.177 ns      0.072 ns    13
-``core_clk``    fast, 1.32 V, -40 C  0.778 ns      0.044 ns    13
-``fab_clk``     slow, 1.08 V, 125 C  1.069 ns      0.038 ns    627
-``fab_clk``     typ, 1.20 V, 25 C    0.674 ns      0.025 ns    627
-``fab_clk``     fast, 1.32 V, -40 C  0.446 ns      0.017 ns    627
+``core_clk``    slow, 1.08 V, 125 C  1.967 ns      0.071 ns    13
+``core_clk``    typ, 1.20 V, 25 C    1.242 ns      0.044 ns    13
+``core_clk``    fast, 1.32 V, -40 C  0.831 ns      0.026 ns    13
+``fab_clk``     slow, 1.08 V, 125 C  1.102 ns      0.026 ns    627
+``fab_clk``     typ, 1.20 V, 25 C    0.709 ns      0.014 ns    627
+``fab_clk``     fast, 1.32 V, -40 C  0.485 ns      0.011 ns    627
 ==============  ===================  ============  ==========  ==============
 
 The port budgets below count from this mean arrival, not from the clock pin, so the chip's
@@ -230,8 +280,8 @@ Port budgets
 ------------
 
 ``constraints/rcu_top.sdc`` gives these budgets in ns, counted from the mean clock arrival at the
-port registers. Minimum delays are 0 ns. Every input is driven by an ``sg13g2_buf_4`` and every
-output drives 25 fF, about 100 um of wire and one cell input.
+port registers, at both grades. Minimum delays are 0 ns. Every input is driven by an
+``sg13g2_buf_4`` and every output drives 25 fF, about 100 um of wire and one cell input.
 
 =========================================================  ============  ===========  ============
 ports                                                      clock         func         shift
@@ -241,25 +291,33 @@ ports                                                      clock         func   
 ``alarm``                                                  ``core_clk``  output 3.3   output 3.3
 ``scan_in[9:0]``, ``scan_out[9:0]``                        ``core_clk``  2.0          10.0
 ``scan_in[10]``, ``scan_out[10]``                          ``fab_clk``   2.0          10.0
-``core_rst_n``, ``fab_rst_n``                              none          8.333 max    8.333 max
+``core_rst_n``, ``fab_rst_n``                              none          period max   period max
 ``scan_en``, ``scan_mode``                                 none          held at 0    held at 1
 =========================================================  ============  ===========  ============
 
-The resets get no hold or removal check, because their release is retimed inside the block.
+The resets get no hold or removal check, because their release is retimed inside the block. Their
+maximum delay is one ``core_clk`` period of the grade (8.333 ns or 7.143 ns), in both modes.
 ``scan_en`` and ``scan_mode`` are static in each mode.
 
-The slack of the worst path from or to each port group, in func mode at the slow corner for setup
-and at the fast corner for hold, comes from the sign-off timing of the top in run ``clean_1_5c``:
+The slack of the worst path from or to each port group comes from the sign-off timing of the top in
+run ``clean_1_6``, in func mode unless shift is named, at the slow corner for setup and at the fast
+corner for hold. Setup is given at each grade. The packet ports and chain 10 are on ``fab_clk`` and
+read the same at both, and so does every shift figure, which runs both clocks at 40 ns. Hold does
+not depend on the period, and since both grades time one layout, their hold figures are equal.
 
-=================  ======================================  ======================================
-ports              setup (slow)                            hold (fast)
-=================  ======================================  ======================================
-packet inputs      +2.370 ns (``pkt_out_ready``)           +0.137 ns (``pkt_in_data[15]``)
-packet outputs     +3.048 ns (``pkt_out_data[19]``)        +0.220 ns (``pkt_in_ready``)
-``alarm``          +3.204 ns                               +0.470 ns
-scan inputs        +3.018 ns, shift +26.685 ns             +0.167 ns, shift +0.167 ns
-scan outputs       +4.247 ns, shift +27.914 ns             +0.273 ns, shift +0.273 ns
-=================  ======================================  ======================================
+=================  ================================  ===========================  ================================
+ports              setup, 120 MHz                    setup, 140 MHz               hold, both grades
+=================  ================================  ===========================  ================================
+packet inputs      +1.806 ns (``pkt_in_valid``)      +1.806 ns                    +0.150 ns (``pkt_in_data[10]``)
+packet outputs     +3.209 ns (``pkt_out_data[56]``)  +3.209 ns                    +0.195 ns (``pkt_out_data[30]``)
+``alarm``          +2.819 ns                         +1.629 ns                    +0.570 ns
+scan inputs        +3.189 ns, shift +26.856 ns       +1.999 ns, shift +26.856 ns  +0.174 ns, shift +0.174 ns
+scan outputs       +3.756 ns, shift +27.423 ns       +2.566 ns, shift +27.423 ns  +0.303 ns, shift +0.303 ns
+=================  ================================  ===========================  ================================
+
+The worst packet input path ends at the enable of a clock gate of the input FIFO. The ``alarm``
+path and the worst scan paths in func mode (from ``scan_in[0]`` and to ``scan_out[3]``) are on
+``core_clk``, so they lose the difference of the two periods, 1.190 ns, at 140 MHz.
 
 Scan
 ----
@@ -303,11 +361,11 @@ us). The floorplan check prints the chain table of each layout, and fails on a c
   The flow reads the shift constraints with the scan controls free, so its hold repair covers the
   eight hand-overs like any other path. Flat timing in shift mode at the fast corner, with 50 ps of
   hold uncertainty, reports each of them by name and fails on a negative setup or hold slack. In
-  the release run ``clean_1_5c`` the eight hold slacks lay between +0.240 and +0.505 ns at the fast
-  corner, with +38.96 to +39.29 ns of setup slack.
+  the release run ``clean_1_6`` the eight hold slacks lay between +0.241 and +0.638 ns at the fast
+  corner, with +38.75 to +39.23 ns of setup slack, at both grades.
 * Every scan pin keeps the side, layer and position that release 1.3 gave it, because the
-  floorplan places every signal pin from release 1.3's pin map (see "Pin map"). The partition is
-  unchanged, equal to release 1.0.1 by checksum.
+  floorplan places every signal pin from release 1.3's pin map (see "Pin map"). The partition was
+  rebuilt for release 1.6, and its two chains keep 787 flip-flops each.
 
 Shift runs with ``scan_mode`` = 1, ``scan_en`` = 1 and both clocks at 40 ns (25 MHz). ``scan_en``
 is also the test enable of the clock gates, and ``scan_mode`` = 1 bypasses the four reset
@@ -321,9 +379,9 @@ mode:
 5. Release both resets with the clocks stopped.
 
 Capture cycles (``scan_mode`` = 1, ``scan_en`` = 0) have no mode of their own in the constraints.
-They run the functional paths, which are signed off at 8.333 ns and 10 ns. ``tests/scan_shift.sh``
-shifts a pattern through all 11 chains of the netlists in simulation, with the partition netlist
-linked in.
+They run the functional paths, which are signed off at 8.333 ns (7.143 ns at the 140 MHz grade) and
+10 ns. ``tests/scan_shift.sh`` shifts a pattern through all 11 chains of the netlists in simulation,
+with the partition netlist linked in.
 ``tests/scan_reset.sh`` runs this reset procedure on the final netlists from unknown, random and
 all-ones registers, unloads the chains and finds every register that the RTL resets at its reset
 value and every spare flip-flop at 0, with ``pkt_in_ready``, ``pkt_out_valid`` and ``alarm`` low.
@@ -356,7 +414,7 @@ made in metal and vias only. The partitions carry none, so a fix inside a partit
 its base layers. Every standard-cell site of the top lies within 200 um (Manhattan) of a cluster's
 centre. The clusters are fixed on their sites in the flow's power-grid stage, before any other
 cell is placed, and stay there. The positions below come from the final layout of run
-``clean_1_5c`` (``build/rcu_top/8_eco.def``), in which every cluster has the sites that the
+``clean_1_6`` (``build/rcu_top/8_eco.def``), in which every cluster has the sites that the
 power-grid stage gave it. The specification's section "Spare cells" derives the lattice, the count
 and the area.
 
@@ -397,7 +455,7 @@ diode      ``sg13g2_antennanp``      2      pin open
 ``low0`` and ``high0`` carry 8 loads each and ``low1`` carries 5. Each spare flip-flop has its
 clock on a free-running leaf of its area's clock tree, its reset on that clock's reset after the
 scan bypass and its scan enable on ``scan_en``, and it sits in a chain of its clock (one of chains
-0 to 9 for ``core_clk``, chain 10 for ``fab_clk``). In run ``clean_1_5c`` the flip-flops of clusters
+0 to 9 for ``core_clk``, chain 10 for ``fab_clk``). In run ``clean_1_6`` the flip-flops of clusters
 28, 33, 35 and 41, in the strip west of the hub, are on ``fab_clk``, and the other 43 on
 ``core_clk``. With D tied low, a spare flip-flop holds 0 after reset.
 
@@ -427,10 +485,10 @@ and the trial must fail there. In the run record of the spare output pins
 (``runs/top_spare_pins.rst``) the trial reached all 564 outputs of a development top and failed at
 21 on release 1.3's top, which had no obstructions.
 
-In the release run ``clean_1_5c`` the trial reached all 564 outputs. On release 1.5's first
-layout (run ``clean_1_5``) one round left a short at ``spare_21_inverter_0/Y``, where three trial
-nets crossed one small inverter (``spare_21_inverter_1``), so the trial's verdict depends on how
-the router converges there.
+In the release run ``clean_1_6`` the trial reached all 564 outputs, as it did on release 1.5's
+layout (run ``clean_1_5c``). On release 1.5's first layout (run ``clean_1_5``) one round left a
+short at ``spare_21_inverter_0/Y``, where three trial nets crossed one small inverter
+(``spare_21_inverter_1``), so the trial's verdict depends on how the router converges there.
 
 The trial shows that each spare output that it reaches can be reached from a gate input of its own
 cluster on Metal1 to Metal3 once its obstruction is off, and that a spare flip-flop's Q can be
@@ -485,9 +543,10 @@ is added, moved, resized or removed, and the fill stays.
   next scan input, which stays). Its clock, reset, scan enable and place in the chain are kept, so
   the chains keep their order and length. A fix on ``fab_clk`` must use one of the four
   ``fab_clk`` flip-flops. Note that a spare flip-flop that stands first behind a scan input is a
-  port register of its clock. In run ``clean_1_5c`` this is ``spare_01_flop_0`` behind
-  ``scan_in[8]``, as ``spare_00_flop_0`` was in run ``clean_1_3``. A fix that uses it changes a
-  port register's load, and the port timing of "Port budgets" must be checked again.
+  port register of its clock. In run ``clean_1_6`` this is ``spare_01_flop_0`` behind
+  ``scan_in[8]``, as in run ``clean_1_5c`` (in run ``clean_1_3`` it was ``spare_00_flop_0``). A
+  fix that uses it changes a port register's load, and the port timing of "Port budgets" must be
+  checked again.
 * A new net that a partition output drives needs an antenna diode at the spare gate's input,
   because the partition's abstract shows no driver behind its pins, and a new diode would need the
   base layers. One of the cluster's two diodes is connected to that net beside the gate.
@@ -529,8 +588,8 @@ Left to the chip
 * The kit's extra DRC rules at this level are left out of the top's sign-off, which ran 590 rules,
   while the partition's own run keeps them (862 rules). ``make top-drc-extra`` runs them on the
   top's GDS outside sign-off. They found no marker on release 1.3's top (run ``clean_1_3``), on
-  release 1.4's (run ``clean_1_4``), on release 1.5's first layout (run ``clean_1_5``) or on
-  release 1.5's (run ``clean_1_5c``).
+  release 1.4's (run ``clean_1_4``), on release 1.5's first layout (run ``clean_1_5``), on
+  release 1.5's (run ``clean_1_5c``) or on release 1.6's (run ``clean_1_6``, 862 rules, 3,507 s).
 * Antenna rules across the block edge. Each of the 83 inputs has an ``sg13g2_antennanp`` diode
   beside its pin, and the block's antenna check covers only its own wires, so the chip's wires to
   the pins must be checked on the merged layout.
@@ -541,21 +600,22 @@ Left to the chip
 Power
 -----
 
-Power at the workload comes from the sign-off power check of the top in run ``clean_1_5c``, at the
-typical corner (1.20 V, 25 C) in func mode, and is an estimate. The activity is that of the bench
-run ``workload`` (66 back-to-back LSTM steps, 358,268 ns) simulated without cell delays, so glitch
-power is left out. Each partition counts with the power of its own sign-off run, whose activity is
-the partition bench's workload of blocks streamed back to back.
+Power at the workload comes from the sign-off power checks of the top in run ``clean_1_6``, one at
+each grade, at the typical corner (1.20 V, 25 C) in func mode, and is an estimate. The activity is
+that of the bench run ``workload`` (66 back-to-back LSTM steps, 358,268 ns at 120 MHz and
+317,158 ns at 140 MHz) simulated without cell delays, so glitch power is left out. Each partition
+counts with the power of its own sign-off run at the same grade, whose activity is the partition
+bench's workload of blocks streamed back to back.
 
-===================================================  =============
-part                                                 power
-===================================================  =============
-whole block, both levels                             170.12 mW
-one partition                                        35.33 mW
-top's own cells and state memories (difference)      28.81 mW
-clock network of the top's own cells                 7.91 mW
-leakage of the top's own cells                       0.011 mW
-===================================================  =============
+===================================================  =========  =========
+part                                                 120 MHz    140 MHz
+===================================================  =========  =========
+whole block, both levels                             168.44 mW  195.77 mW
+one partition                                        34.99 mW   40.78 mW
+top's own cells and state memories (difference)      28.50 mW   32.65 mW
+clock network of the top's own cells                 7.33 mW    8.47 mW
+leakage of the top's own cells                       0.011 mW   0.011 mW
+===================================================  =========  =========
 
 Views
 -----
@@ -580,46 +640,60 @@ file                                                  contents
 ``rcu_top.v``                                         final netlist, four instances of ``rcu_gemv``
 ``rcu_gemv.v``                                        final netlist of the partition
 ``rcu_top.spef``, ``rcu_gemv.spef``                   parasitics, nominal extraction
-``rcu_top_func.sdc``, ``rcu_top_shift.sdc``           constraints of the top by mode, standing alone
-``rcu_top_func_inner.sdc``, ``_shift_inner.sdc``      exceptions inside the top, by mode
-``README.txt``                                        the SPEF scale factors
+``rcu_top_func.sdc``, ``rcu_top_shift.sdc``           constraints of the top by mode at 120 MHz,
+                                                      standing alone
+``rcu_top_func_140.sdc``, ``rcu_top_shift_140.sdc``   the same at the 140 MHz grade
+``rcu_top_func_inner.sdc``, ``_shift_inner.sdc``      exceptions inside the top, by mode, at 120 MHz
+``rcu_top_func_140_inner.sdc``,                       the same at the 140 MHz grade
+``_shift_140_inner.sdc``
+``README.txt``                                        the SPEF scale factors, the derates of the
+                                                      timing views and the constraint files by grade
 ====================================================  ================================================
 
-The kit's extraction rules are nominal only, so both SPEF files are nominal. The top's SPEF takes
-each via's resistance from the technology LEF (20 ohms on Via1 to Via4), as sign-off does, and not
-the flow's wire model (2 ohms). The partition's SPEF, released with release 1.0.1, was written with
-the lower figure. Sign-off scales their
-capacitance by 1.12 at the slow corner and by 0.88 at the fast corner, and chip timing should do the
-same. Each timing view of both levels is written in a session of its own corner from the nominal
-SPEF scaled in that way. ``constraints/rcu_top.sdc`` takes its port delays from a Tcl procedure that
-the sign-off command installs, so the hand-off SDC files are written by the timer on the routed top
-with those delays resolved to numbers, and need no other file. Each port delay then counts from the
-clock port and holds the clock arrival at the port's reference register as sign-off times it, late
-for an input's maximum delay and early for its minimum. The ``_inner`` files add the exceptions
-inside the top, for timing with the final netlist.
+The kit's extraction rules are nominal only, so both SPEF files are nominal. From release 1.6 both
+take each via's resistance from the technology LEF (20 ohms on Via1 to Via4), as the flow's wire
+model and sign-off do. Sign-off scales their capacitance by 1.12 at the slow corner and by 0.88 at
+the fast corner, and chip timing should do the same. Each timing view of both levels is written in
+a session of its own corner from the nominal SPEF scaled in that way. ``constraints/rcu_top.sdc``
+takes its port delays from a Tcl procedure that the sign-off command installs, so the hand-off SDC
+files are written by the timer on the routed top with those delays resolved to numbers, and need
+no other file. Each port delay then counts from the clock port and holds the mean clock arrival at
+the port registers, at the slow corner in each maximum delay and at the fast corner in each
+minimum delay, so the files serve setup at slow and hold at fast. The two grades' files differ in
+the ``core_clk`` period and in the bounds that follow it (crossings and resets). The ``_inner``
+files add the exceptions inside the top, for timing with the final netlist ``rcu_top.v``, and are
+read after the first file of the same grade and mode.
 
-The timing views carry the constraints' 5% derates, which the timing model builds into its setup,
-hold and delay arcs, and leave out the input drivers. Read with the hand-off constraints, which
-derate again, the clock-to-output arcs count the derates twice, so an output reads less slack than
-at sign-off. ``make handoff-check`` reads the top's abstract, timing views and standalone
-constraints around one instance and compares the slack of every budgeted port, setup at slow and
-hold at fast in both modes, with the top's sign-off run. A view may read at most 50 ps more slack
-than sign-off. In run ``clean_1_5c`` the top's views read:
+The top's timing views leave out the input drivers. From release 1.6 each of them is merged from
+two models of its corner written on the same database (``scripts/merge_views.py``). Its delay arcs
+(clock to output, through paths and clock tree paths) come from a model written without the
+constraints' 5% derates, so the derates of the hand-off constraints count once on every delay arc.
+Its setup, hold, recovery, removal, pulse width and period checks come from a model written with
+the derates, because they hold the block's own clock and data paths, which nothing outside derates.
+The partition's timing views, which the top's flow and sign-off read, still carry the derates in
+every arc.
+
+``make handoff-check`` reads the top's abstract, timing views and standalone constraints around
+one instance and compares the slack of every budgeted port (155), setup at slow and hold at fast in
+both modes and at both grades, with the top's sign-off run of the same grade. A view may read at
+most 50 ps more slack than sign-off. In run ``clean_1_6`` the top's views read the same
+differences at both grades and in both modes:
 
 ======  =========  =========================================  =========================================
 corner  check      most slack over sign-off                   least slack under sign-off
 ======  =========  =========================================  =========================================
-slow    setup      +0.018 ns (``scan_in[10]``)                -0.479 ns (``pkt_in_data[52]``)
-fast    hold       +0.006 ns (``scan_in[2]``)                 -0.083 ns (``scan_out[2]``)
+slow    setup      +0.013 ns (``scan_in[9]``)                 -0.548 ns (``pkt_in_data[54]``)
+fast    hold       +0.006 ns (``pkt_in_data[38]``)            -0.088 ns (``alarm``)
 ======  =========  =========================================  =========================================
 
 Sign-off's timing table gives each endpoint's worst path only, so an input whose worst path ends
 at a register that another startpoint reaches later shows a looser figure there than in the views.
-In run ``clean_1_5c`` the view gives +3.471 ns for ``pkt_in_data[52]``, while sign-off's table lists
-that input only at the FIFO words, with +3.951 ns. In run ``clean_1_3`` a timer session on the
-routed top, with the slow parasitics and the hand-off constraints, gave +3.246 ns from
-``pkt_in_data[53]`` to ``u_fifo_in.expect_header`` and the view +3.251 ns. That session was not
-repeated on run ``clean_1_5c``. Both modes give the same differences.
+In run ``clean_1_6`` the view gives +3.2315 ns for ``pkt_in_data[54]``, while sign-off's table
+lists that input only at the FIFO words, with +3.7796 ns. The timer on the routed top with the
+top's constraints and the slow parasitics, which the check runs for every port
+(``scripts/port_figures.tcl``), gives +3.2297 ns for that input, 2 ps under the view. The check
+takes that timer's figure for a port that sign-off's table names at no endpoint. In run
+``clean_1_6`` sign-off named every budgeted port.
 
 Known limits
 ------------

@@ -13,7 +13,8 @@ Top-level ports
 ======================  =====  ======  ==========  =====  ==============================================
 port                    dir    width   clock       edge   function
 ======================  =====  ======  ==========  =====  ==============================================
-``core_clk``            in     1                   west   core clock, 120 MHz
+``core_clk``            in     1                   west   core clock, 120 MHz, or 140 MHz at the
+                                                          140 MHz grade
 ``fab_clk``             in     1                   west   fabric clock, 100 MHz, asynchronous to core
 ``core_rst_n``          in     1                   west   core reset, asynchronous, active low
 ``fab_rst_n``           in     1                   west   fabric reset, asynchronous, active low
@@ -47,9 +48,15 @@ Modes
 =========  ===========  =============  ===========================================
 mode       ``scan_en``  ``scan_mode``  clocks
 =========  ===========  =============  ===========================================
-func       0            0              ``core_clk`` 8.333 ns, ``fab_clk`` 10 ns
+func       0            0              ``core_clk`` 8.333 ns (7.143 ns at the
+                                       140 MHz grade), ``fab_clk`` 10 ns
 shift      1            1              both 40 ns
 =========  ===========  =============  ===========================================
+
+The unit is built once and signed off at two grades, 120 MHz and 140 MHz, which differ only in the
+``core_clk`` period. The function is the same at both, cycle for cycle, and the counts of core
+cycles in this note hold at both. The step latency, which takes in the time on ``fab_clk``, is the
+exception (see "Step timing").
 
 Packets
 -------
@@ -230,6 +237,26 @@ resource.
   every read of a track away from a write of that track.
 * A configuration packet changes cell type and tolerance for the steps that follow it. A step in
   flight always finishes with the values that it started with.
+
+Step timing
+-----------
+
+The step latency is counted in core cycles from the cycle in which a step's header is taken on
+``pkt_in`` to the cycle in which its result header is taken on ``pkt_out``, for an LSTM step issued
+to an idle unit with no gaps on either stream and ``fab_clk`` at 100 MHz. It is at most 640 core
+cycles at either grade. The testbench's ``workload`` run measures:
+
+=======  ============  ============  ==========================
+grade    ``core_clk``  step latency  back-to-back LSTM steps
+=======  ============  ============  ==========================
+120 MHz  8.333 ns      628 cycles    one every 512 cycles
+140 MHz  7.143 ns      630 cycles    one every 512 cycles
+=======  ============  ============  ==========================
+
+The header, the vector beats and the two FIFO crossings run on ``fab_clk``, which keeps its period
+at both grades, so they take two core cycles more at 140 MHz. Back-to-back steps overlap them with
+the previous step's last block, so their rate in core cycles is the same at both grades (see
+"Order and collisions").
 
 Resets
 ------

@@ -13,7 +13,8 @@ day the release was signed off. Since the merge of release 1.4's change into the
 earlier release, 1.3 and 1.4 included, whose tree bench is release 1.2's. The sign-off of each
 release stands on the recorded run that its table names: ``clean_signoff`` for 1.0, ``clean_1_0_1``,
 ``clean_1_1``, ``clean_1_2``, ``clean_1_3`` and ``clean_1_4``, each with its record in ``runs/``.
-Release 1.5 is signed off by run ``clean_1_5c``.
+Release 1.5 is signed off by run ``clean_1_5c``, and release 1.6 at both of its grades by run
+``clean_1_6``.
 
 1.0
 ---
@@ -349,3 +350,65 @@ Open at this release:
 * Mutant survivors as in release 1.4.
 * The kit's extra DRC rules ran once on this release's GDS outside ``make signoff``: 862 rules, no
   marker (``runs/clean_1_5c.rst``).
+
+1.6
+---
+
+========================  ==================================================================
+commit                    ``e1f5782``, with documents, run records, excerpts and both levels'
+                          checksum lists (``runs/rcu_gemv_1_6.sha256``,
+                          ``runs/rcu_top_1_6.sha256``) after it, none of which changes a
+                          layout, view or netlist
+sign-off runs             ``clean_1_6`` (``runs/clean_1_6.rst``), from a clean checkout of
+                          ``e1f5782``: SIGNOFF PASS for ``rcu_gemv``, ``rcu_gemv_140``,
+                          ``rcu_top`` and ``rcu_top_140`` with ``--record``, 41 of 41 own
+                          checks; the release bars passed on all four
+========================  ==================================================================
+
+Release 1.6 is one layout of both levels signed off at two grades: at 120 MHz under the
+specification's limits and at 140 MHz (``core_clk`` 7.143 ns) under the grade's limits. The
+function, the memories, the die, the floorplan, the pins, the scan chains and the spare lattice are
+release 1.5's, and the RTL is unchanged. The partition is rebuilt and no longer equals release
+1.0.1's. The first release run, on ``8a509db``, stopped in the top's clock-tree stage, where no
+tap gave one state memory its full advance.
+
+What changed:
+
+* The constraints take the grade from ``RCU_GRADE`` and stop without it, and the crossing bound
+  follows the grade's core period. The flow builds both levels at 140 MHz. The grade has its own
+  configurations, design files (the bench runs at 7.143 ns) and, at the top, a supply file from the
+  partition's grade run. ``make signoff`` runs all four sign-offs, flat timing and the hand-off
+  check at both grades and adds the IR drops at both.
+* Each memory is clocked ahead of the registers that capture its read data, by an advance that the
+  clock-tree stage builds from a tap of the tree found by query: the state memories 1.019 to
+  1.305 ns ahead at slow on the final layout, the partition's memories 0.448 to 0.468 ns.
+  Placement sees the advance as an ideal latency. ``make memory-clocks`` reports every memory.
+* The flow's wire model takes each via's resistance from the technology LEF (20 ohms on Via1 to
+  Via4), at both levels and in the ECO stage.
+* The partition's outline is fixed at release 1.0's core, since the 140 MHz netlist would have
+  grown it by one row and nine sites.
+* The top's clock tree takes leaf clusters up to 150 um, which took the routed hub count from
+  72.3% on a development build to 69.9% and the tree from 2,594 buffers to 1,548.
+* Hand-off constraints for both grades. The top's timing views take their delay arcs from a model
+  written without derates and their checks from one written with them, so the standalone
+  constraints derate every delay arc once.
+* Both levels' DEF, netlist and GDS are recorded by checksum from the release run. The partition's
+  check against release 1.0.1's list retires, and that list stays as a record.
+
+Figures: setup at slow +0.244 ns in the partition and +0.509 ns at the top at 140 MHz (+1.434 and
++1.699 ns at 120 MHz), flat +0.235 ns; hold at fast +0.034 ns (partition), +0.139 ns (top) and
++0.036 ns flat; step latency 630 core cycles at 140 MHz and 628 at 120 MHz; power 195.77 mW at
+140 MHz and 168.44 mW at 120 MHz (estimates); summed IR drop 0.666% at 140 MHz.
+
+Open at this release:
+
+* The hub's routed margin is 0.1% (69.9% against 70%).
+* Hold at the weight memories' data inputs at fast is +0.034 ns, and the flow's estimate reads it
+  about 0.07 ns kinder than extraction.
+* The partition's own timing views still carry the derates on their delay arcs, so the top's
+  sign-off counts them twice there.
+* The spare-pin trial's verdict depends on router convergence in crowded rounds.
+* Metal fill and density at both levels, corner extraction and current density, as in release 1.5.
+* Mutant survivors as in release 1.5.
+* The kit's extra DRC rules ran once on this release's GDS outside ``make signoff``: 862 rules, no
+  marker (``runs/clean_1_6.rst``).

@@ -6,74 +6,79 @@ packets on two 64-bit valid/ready streams. The gate GEMV runs in four hardened p
 INT8 MAC lanes, each with a checksum lane that predicts the exact sum of its row outputs, and every
 nonlinearity has an 8-bit table shadow. A step commits its state only when every check passes, and
 otherwise raises the safety alarm, which a bad command in the input stream and a step that finds
-the unit not configured also raise. The unit is built for IHP SG13G2 at 120 MHz, and the same RTL is
-synthesized for sky130 as the reference. Its eleven scan chains are balanced at 1,228 flip-flops at
+the unit not configured also raise. The unit is built for IHP SG13G2 at 120 MHz, one layout is also
+signed off at a 140 MHz grade, and the same RTL is synthesized for sky130 as the reference. Its eleven scan chains are balanced at 1,228 flip-flops at
 most, and the top carries 47 clusters of spare cells whose open outputs are kept clear of other nets'
 Metal2 for a fix in metal.
 
 ![Routed top level: four partitions around the hub with the state memories, keep-out at the northeast corner](doc/rcu_top_routed.png)
 
-**Status: release 1.5 is signed off** (commit `15e8f20`, run `clean_1_5c`, `runs/clean_1_5c.rst`). One `make signoff` from a clean checkout of that commit, with an empty build folder, built the partition `rcu_gemv` and the merged top `rcu_top` from the RTL to GDS and gave SIGNOFF PASS for both, all 37 own checks passed, and `make release` passed the release bars on both. Release 1.5 is the top for the next full-mask tape-out. It merges release 1.4's change into the RTL, balances the ten `core_clk` scan chains at 1,227 or 1,228 flip-flops (against 2,989 before), keeps every signal pin where release 1.3 placed it, and blocks other nets' Metal2 over every open spare output pin, and a trial route reached all 564 spare outputs. Release 1.4 (commit `8efe1cf`, run `clean_1_4`), a metal-only fix on release 1.3's top, goes to the metal re-spin. The partition equals release 1.0.1's by checksum in every `make signoff`. The releases, each named by its commit, are listed in `doc/releases.rst`.
+**Status: release 1.6 is signed off at 120 MHz and at the 140 MHz grade** (commit `e1f5782`, run `clean_1_6`, `runs/clean_1_6.rst`). One `make signoff` from a clean checkout of that commit, with an empty build folder, built the partition `rcu_gemv` and the merged top `rcu_top` from the RTL to GDS once, at 7.143 ns, and gave SIGNOFF PASS for all four configurations: each level under the specification's limits at 120 MHz (`signoff/rcu_gemv.toml`, `signoff/rcu_top.toml`) and under the grade's limits at 140 MHz (`signoff/rcu_gemv_140.toml`, `signoff/rcu_top_140.toml`). All 41 own checks passed, and `make release` passed the release bars on all four. Release 1.6 clocks each memory ahead of the registers that capture its read data, so the memory reads fit a 140 MHz cycle, and keeps the function, the floorplan, the pins, the chains and the spare lattice of release 1.5. The partition is rebuilt and no longer equals release 1.0.1's. Release 1.5 (commit `15e8f20`, run `clean_1_5c`) stays the top of the next full-mask tape-out at 120 MHz. The releases, each named by its commit, are listed in `doc/releases.rst`.
 
 ## Targets and measured results
 
-Every figure below comes from run `clean_1_5c` at commit `15e8f20`: sign-off figures from its
-sign-off runs of the partition and the top (recorded in `runs/signoff.csv`), bench figures from the
-same runs, and the others from the own checks that `make signoff` ran.
+Every figure below comes from run `clean_1_6` at commit `e1f5782`: sign-off figures from its four
+sign-off runs (recorded in `runs/signoff.csv`), bench figures from the same runs, and the others
+from the own checks that `make signoff` ran. Where a figure depends on the core period, it is given
+at 120 MHz under the specification's limits and at 7.143 ns under the 140 MHz grade's.
 
-| target | specification | measured | source |
-|---|---|---|---|
-| core clock, setup at slow (1.08 V, 125 C) | 8.333 ns | partition +0.941 ns, top +0.713 ns, with 5% OCV and 250 ps uncertainty | sign-off `slack` |
-| hold, fast corner | 50 ps uncertainty | partition +0.073 ns, top +0.073 ns | sign-off `slack` |
-| flat timing across the levels | both modes, slow and fast | func: setup +0.659 ns at slow, hold +0.056 ns at fast; shift: +2.376 ns, +0.056 ns; parasitics scaled 1.12 and 0.88 | `make top-flat` |
-| fabric clock | 10 ns, asynchronous | included in the sign-off slack above; crossings bounded at 8.333 ns | sign-off `slack`, `crossings` |
-| scan shift | 25 MHz | top shift setup +3.162 ns; all 11 chains shift in simulation, the 47 spare flip-flops among them | sign-off `slack`, `tests/scan_shift.sh` |
-| scan chains (release 1.5) | ten `core_clk` chains within one flip-flop of each other | 4 x 1,228 and 6 x 1,227 (8 x 787 in the partitions, segments of 441 and 440), chain 10 655 on `fab_clk`; 1,228 shift cycles a load (49.1 us), against 2,989 | floorplan check, `tests/scan_shift.sh` |
-| partition-to-top hand-overs (release 1.5) | no lock-up latch; hold met in shift mode at fast | eight paths, hold +0.240 to +0.505 ns, setup about +39 ns | `make top-flat` |
-| packet input and output delays | 4.5 ns and 5.0 ns on `fab_clk` | met, counted from the mean clock arrival | sign-off `sdc`, `slack` |
-| alarm output delay | 3.3 ns on `core_clk` | met, +3.204 ns at slow | sign-off `sdc`, `slack` |
-| bad command raises `alarm` | 5 to 6 core cycles after the header on `pkt_in` (interface note) | by edge 6 in every case of bench run `bad_command` | bench |
-| not-configured step raises `alarm` | 5 to 6 core cycles after the header on `pkt_in`, also with `pkt_out_ready` held low | edge 6, behind a state unload with the output stalled; still set after a fabric reset cuts the payload | bench run `bad_command` |
-| step latency | <= 640 core cycles | 628 | bench `workload` |
-| sustained LSTM steps | <= 520 core cycles (512 GEMV cycles) | 512 | bench `workload` |
-| starting utilization, partitions | 53% | 52.7% | `make gemv-check-final` |
-| outlines | top 1.5:1, partition 1.2:1 | 1.500 (2,733.12 x 1,821.96 um), 1.198 (910.56 x 759.78 um); both within the outline goals | floorplan check, sign-off `goals` |
-| top die area (release 1.1 goal) | <= 5,000,000 um2 | 4,979,635 um2, the hub 881.84 um wide | sign-off `goals` |
-| hub wires against tracks | <= 70% at the worst line, routing obstructions subtracted | 59.8% after placement, 67.1% on the routed top, 64.0% on CI's placement | `make top-cuts`, `top-cuts-final`, CI |
-| spare cells (release 1.3) | every top site within 200 um of a cluster; spare logic 1% to 3% of the top's logic | 47 clusters, worst site 195.33 um; 564 logic cells, 2.44% of 23,092, all free | floorplan check |
-| spare outputs reachable (release 1.5) | every spare output reached by a trial route on Metal1 to Metal3 | 564 of 564 | `make top-spare-trial` |
-| plain channels between partitions | <= 25 um | 15.12 um | floorplan check |
-| routing layers | partition Metal1-Metal5 + TopMetal1 grid, top to TopMetal2 | held | sign-off `routing`, floorplan check |
-| static IR drop | 3% per rail, 1.5% per level | partition 0.183%, top 0.465% fed at the strap ends; sum 0.562% (VDD) and 0.648% (VSS) | sign-off `ir`, `scripts/check_ir_sum.py` |
-| antennas, stricter deck | ratio within 1.1 times the limit | no marker on either GDS | `tests/antenna_strict.sh` |
-| kit's extra DRC rules at the top | no marker | 862 rules, no marker, run once outside sign-off on the top's GDS (3,968 s) | `make top-drc-extra` |
-| scan-mode reset | every reset register at its reset value | 680 register bits and the 47 spare flip-flops, from unknown, random and all-ones starts | `tests/scan_reset.sh` |
-| lanes | 16 (12 to 16 accepted) | 16; 15 is rejected at elaboration | `tests/check_lanes.sh` |
-| identical output traces of both kits | every output, every cycle | 12 of 12 runs identical in beats and in `alarm` and both streams' valid and ready at every edge | `tests/compare_traces.sh` |
+| target | specification (120 MHz) | 140 MHz grade | measured | source |
+|---|---|---|---|---|
+| core clock, setup at slow (1.08 V, 125 C) | 8.333 ns | 7.143 ns | 120 MHz: partition +1.434 ns, top +1.699 ns; 140 MHz: partition +0.244 ns, top +0.509 ns; 5% OCV, 250 ps uncertainty | sign-off `slack` |
+| hold, fast corner | 50 ps uncertainty | the same | partition +0.034 ns, top +0.139 ns at both grades | sign-off `slack` |
+| flat timing across the levels | both modes, slow and fast | the same | 120 MHz func: setup +1.425 ns at slow, hold +0.036 ns at fast; 140 MHz func: +0.235 ns, +0.036 ns; shift at slow +2.911 and +1.721 ns; parasitics scaled 1.12 and 0.88 | `make top-flat` |
+| memory clocks ahead of their capture registers | (release 1.6) | state memories at least 0.9 ns, partition memories at least 0.3 ns | state memories 1.019 to 1.305 ns at slow (0.427 to 0.541 ns at fast), partition memories 0.448 to 0.468 ns (0.177 to 0.203 ns) | `make memory-clocks` |
+| fabric clock | 10 ns, asynchronous | the same | included in the sign-off slack above; crossings bounded at the grade's core period | sign-off `slack`, `crossings` |
+| scan shift | 25 MHz | the same | top shift setup +3.810 ns (+2.620 ns with the grade's crossing bound); all 11 chains shift in simulation, the 47 spare flip-flops among them | sign-off `slack`, `tests/scan_shift.sh` |
+| scan chains (release 1.5) | ten `core_clk` chains within one flip-flop of each other | the same | 4 x 1,228 and 6 x 1,227 (8 x 787 in the partitions), chain 10 655 on `fab_clk`; 1,228 shift cycles a load | floorplan check, `tests/scan_shift.sh` |
+| partition-to-top hand-overs (release 1.5) | no lock-up latch; hold met in shift mode at fast | the same | eight paths, hold +0.241 to +0.638 ns, setup about +39 ns | `make top-flat` |
+| packet input and output delays | 4.5 ns and 5.0 ns on `fab_clk` | the same | met, counted from the mean clock arrival | sign-off `sdc`, `slack` |
+| alarm output delay | 3.3 ns on `core_clk` | the same | met, +2.819 ns at slow (+1.629 ns at 140 MHz) | sign-off `sdc`, `slack` |
+| bad command raises `alarm` | 5 to 6 core cycles after the header on `pkt_in` (interface note) | the same | by edge 6 in every case of bench run `bad_command`, at both grades | bench |
+| not-configured step raises `alarm` | 5 to 6 core cycles after the header, also with `pkt_out_ready` held low | the same | edge 6, behind a state unload with the output stalled | bench run `bad_command` |
+| step latency | <= 640 core cycles | <= 640 | 628 at 120 MHz, 630 at 140 MHz | bench `workload` |
+| sustained LSTM steps | <= 520 core cycles (512 GEMV cycles) | <= 520 | 512 at both grades | bench `workload` |
+| starting utilization, partitions | 53% | the same | 53.0% in release 1.0's core | `make gemv-check-final` |
+| outlines | top 1.5:1, partition 1.2:1 | the same | 1.500 (2,733.12 x 1,821.96 um), 1.198 (910.56 x 759.78 um) | floorplan check, sign-off `goals` |
+| top die area | <= 5,000,000 um2 (release 1.1 goal) | <= 5,000,000 um2 | 4,979,635 um2, the hub 881.84 um wide | sign-off `goals` |
+| hub wires against tracks | <= 70% at the worst line, routing obstructions subtracted | the same layout | 62.3% after placement, 69.9% on the routed top, 68.9% on CI's placement | `make top-cuts`, `top-cuts-final`, CI |
+| spare cells (release 1.3) | every top site within 200 um of a cluster; spare logic 1% to 3% of the top's logic | the same | 47 clusters, worst site 195.33 um; 564 logic cells, 2.42% of 23,270, all free | floorplan check |
+| spare outputs reachable (release 1.5) | every spare output reached by a trial route on Metal1 to Metal3 | the same | 564 of 564 | `make top-spare-trial` |
+| plain channels between partitions | <= 25 um | the same | 15.12 um | floorplan check |
+| routing layers | partition Metal1-Metal5 + TopMetal1 grid, top to TopMetal2 | the same | held | sign-off `routing`, floorplan check |
+| static IR drop | 3% per rail, 1.5% per level | the same | 120 MHz: partition 0.108%, top 0.467%, sums 0.564% (VDD) and 0.575% (VSS); 140 MHz: 0.126%, 0.541%, sums 0.653% and 0.666% | sign-off `ir`, `scripts/check_ir_sum.py` |
+| power at the workload (estimate, typical corner) | not specified | not specified | 120 MHz: partition 34.99 mW, top 168.44 mW; 140 MHz: 40.78 mW and 195.77 mW | sign-off `power` |
+| antennas, stricter deck | ratio within 1.1 times the limit | the same layout | no marker on either GDS | `tests/antenna_strict.sh` |
+| kit's extra DRC rules at the top | no marker | the same layout | 862 rules, no marker, run once outside sign-off on the top's GDS (3,507 s) | `make top-drc-extra` |
+| scan-mode reset | every reset register at its reset value | the same | 680 register bits and the 47 spare flip-flops, from unknown, random and all-ones starts | `tests/scan_reset.sh` |
+| lanes | 16 (12 to 16 accepted) | the same | 16; 15 is rejected at elaboration | `tests/check_lanes.sh` |
+| identical output traces of both kits | every output, every cycle | the same | 12 of 12 runs identical in beats and in `alarm` and both streams' valid and ready at every edge | `tests/compare_traces.sh` |
 
 Size. Synthesis counts are the sign-off `size` figures; placed instances come from
 `scripts/cell_report.py` on the final layouts. The planned sizes are the specification's.
 
 | level | planned | synthesis | placed logic | spare cells | tie cells | repair | clock tree | diodes | fill | placed without fill |
 |---|---|---|---|---|---|---|---|---|---|---|
-| partition `rcu_gemv` | 16,000 | 9,175 | 8,951 | 0 | 462 | 1,513 | 388 | 103 | 12,462 | 11,417 |
-| top, own cells | 14,000 | 25,291 | 23,092 | 799 | 1,026 | 8,996 | 3,138 | 717 | 57,520 | 37,768 |
+| partition `rcu_gemv` | 16,000 | 9,257 | 8,994 | 0 | 460 | 1,337 | 370 | 103 | 12,478 | 11,264 |
+| top, own cells | 14,000 | 25,317 | 23,270 | 799 | 1,026 | 8,822 | 1,682 | 724 | 59,491 | 36,323 |
 
 The kit has no tap cells and no decap cells are placed. The top's repair count includes the two
-scan repeaters. Both kits at synthesis, from `make ref-synth area-report` in the same run:
+scan repeaters, and its clock tree count the four buffers at the state memories' clock pins. Both
+kits at synthesis, from `make ref-synth area-report` in the same run, with both kits' netlists
+synthesized against the 140 MHz constraints that the layout is built to:
 
 | kit | level | cells | flip-flops | cell area (um2) | macro area (um2) |
 |---|---|---|---|---|---|
-| IHP SG13G2 | partition `rcu_gemv` | 9,175 | 1,574 | 153,028 | 345,514 |
-| IHP SG13G2 | top, own logic | 25,349 | 6,586 | 506,102 | 602,601 |
-| sky130 (reference) | partition `rcu_gemv` | 7,544 | 1,574 | 77,415 | 1,422,692 |
-| sky130 (reference) | top, own logic | 20,881 | 6,586 | 237,843 | 1,138,154 |
+| IHP SG13G2 | partition `rcu_gemv` | 9,257 | 1,574 | 154,053 | 345,514 |
+| IHP SG13G2 | top, own logic | 25,409 | 6,586 | 507,176 | 602,601 |
+| sky130 (reference) | partition `rcu_gemv` | 7,905 | 1,574 | 79,070 | 1,422,692 |
+| sky130 (reference) | top, own logic | 21,851 | 6,586 | 243,306 | 1,138,154 |
 
 ## RTL freeze
 
 The RTL was frozen at commit `3684721`. Later RTL changes need a reason from a report, a review
 or a failing test, as release 1.2's bad-command alarm had, which release 1.3 merged into the RTL,
-and release 1.4's not-configured alarm, which release 1.5 merged.
+and release 1.4's not-configured alarm, which release 1.5 merged. Release 1.6 changed no RTL.
 The outline figures at freeze:
 
 | level | standard-cell area after scan replacement | macro area | outline |
@@ -91,10 +96,17 @@ Closed:
   bad-command and not-configured scenarios in `bad_command`) and the partition's own port-level
   bench (seven runs), each the design bench of its level. The top's bench is the locked bench of
   release 1.4.
-- Both levels from RTL to GDS in one clean `make signoff` with SIGNOFF PASS and the release bars
-  (run `clean_1_5c`), the top on 4.98 mm2 with its die goal met, its final netlist proved equal to
-  the RTL with the partitions as boxes, the partition shown equal to release 1.0.1's by checksum,
-  and the top's DEF, netlist and GDS recorded in `runs/rcu_top_1_5.sha256` for the next metal fix.
+- Both levels from RTL to GDS in one clean `make signoff`, built once at 7.143 ns and given SIGNOFF
+  PASS and the release bars at 120 MHz and at the 140 MHz grade (run `clean_1_6`), the top on
+  4.98 mm2 with its die goal met, its final netlist proved equal to the RTL with the partitions as
+  boxes, and both levels' DEF, netlist and GDS recorded in `runs/rcu_gemv_1_6.sha256` and
+  `runs/rcu_top_1_6.sha256`.
+- The 140 MHz grade (review cases R30 to R33): the constraints take the grade from one variable,
+  the crossing bounds follow the grade's period, the grade has design files and supply files of its
+  own, each memory is clocked ahead of its capture registers by an advance built into the tree and
+  reported on the final netlists, and the flow's wire model takes the technology LEF's via
+  resistance. The trial at 7.143 ns (`runs/trial_1_6.rst`) found no path that missed for its
+  logic, so the RTL is unchanged.
 - Release 1.4's change merged into the RTL, model and bench (review cases R23 to R25), and its fix
   stage retired; the router script for listed nets, the splice and the floorplan check's fix list
   stay as the metal-fix library, used by the spare-pin trial.
@@ -110,26 +122,31 @@ Closed:
 - Spare cells (release 1.3, review cases R18 to R22), the bad-command alarm (R13 to R17), the top's
   floorplan of release 1.1 (R10 to R12, A1 to A5).
 - Hand-off views of both levels (`make handoff`) on the parasitics that sign-off uses at each
-  corner, each GDS with one top cell, and every budgeted port of the top's views compared with the
-  top's sign-off figures (no port more than 50 ps kinder). The top's abstract leaves the monitor's
+  corner, each GDS with one top cell, standalone constraints for both grades, and every budgeted
+  port of the top's views compared with the top's sign-off figures at both grades (no port more
+  than 50 ps kinder). The top's views carry no derate on their delay arcs, so the standalone
+  constraints' derates count once there. The top's abstract leaves the monitor's
   keep-out open, with OVERLAP obstructions over the rest, and `make abstract-check` places a 250 um
   dummy macro there.
 
 Open:
 
-- The hub's worst routed line reads 67.1% against the 70% limit, and the margin rests on the
-  placement: with only the 25 south pins fixed and the west pins left to the pin placer, the same
-  flow put it at 75.0% (run `clean_1_5b`, `runs/dev_1_5.rst`). The count on the final layout in
-  `make signoff` is what holds it.
+- The hub's worst routed line reads 69.9% against the 70% limit. The margin rests on the placement
+  and the tree: with the tree's leaf clusters at 60 um the development builds read 72.3% and 72.5%,
+  and in release 1.5 a change of pin order alone moved it to 75.0%. The count on the final layout
+  in `make signoff` is what holds it.
+- Hold at fast at the weight memories' data inputs is +0.034 ns in the partition (+0.036 ns flat),
+  against +0.073 ns in release 1.5, and the flow's estimate reads it about 0.07 ns kinder than
+  extraction. The cause was not traced.
+- The partition's own timing views, which the top's flow and sign-off read, still carry the 5%
+  derates, so the top's sign-off counts them twice on the partition's clock-to-output arcs; flat
+  timing counts them once.
 - The spare-pin trial's verdict depends on how the router converges where several trial nets
   cross one small cell. On release 1.5's first layout (run `clean_1_5`) one such round left a
-  short at `spare_21_inverter_0/Y`; on the release layout every output was reached.
-- The flow's wire model, and so the ECO stage's repair, take 2 ohms a via, a tenth of the
-  technology LEF's figure that sign-off uses; only the top's SPEF for flat timing and the hand-off
-  takes the LEF's. The partition's released views were written with the lower figure.
+  short at `spare_21_inverter_0/Y`; on the release layouts every output was reached.
 - Metal fill and the density rules at both levels, left to the chip (`doc/integration.rst`). The
   kit's extra DRC rules, which the top's sign-off leaves out above 10,000 cells, were run once on
-  the top's GDS (`runs/clean_1_5c.rst`), but are not part of `make signoff`.
+  the top's GDS (`runs/clean_1_6.rst`), but are not part of `make signoff`.
 - Extraction rules are nominal only, so the corner parasitics rest on scaling by 1.12 and 0.88,
   and the hand-off SPEF is nominal. Current density in the supply grid was not judged.
 - Mutant survivors: two at the partition (the accumulate enable and `valid_s3` without reset) and
@@ -142,8 +159,8 @@ Open:
 - The four-state reset check plays the RTL, which has no spare flip-flops; the scan-mode reset
   check holds them at 0 on the final netlist.
 - The top's sign-off IR check drew no current into the partitions unless their power is named, so
-  `signoff/rcu_top_supply.toml` names it from the partition's run. Its power figure counted them
-  either way.
+  `signoff/rcu_top_supply.toml` and `signoff/rcu_top_140_supply.toml` name it from the partition's
+  run at the same grade. Its power figure counted them either way.
 
 ## Use
 
@@ -157,10 +174,11 @@ checks and the hub cut count, equivalence of the placed partition with its RTL, 
 runs, the floorplan checks and the project's own simulation checks, and ends with a passed/failed
 count.
 
-`make signoff` builds both levels from the RTL to GDS, writes the hand-off views, runs the sign-off
-command on the partition and the top with `--record` and then the own checks
-(`tests/signoff_all.sh`), the spare-pin trial among them. `make release` then applies the release
-bars to both. `make top-picture-chains` draws the scan chains on the routed top, and `make
+`make signoff` builds both levels from the RTL to GDS at the 140 MHz grade, writes the hand-off
+views, runs the sign-off command with `--record` on the partition and the top under both grades'
+configurations and then the own checks (`tests/signoff_all.sh`), the spare-pin trial among them.
+`make release` then applies the release bars to all four. `make memory-clocks` reports each
+memory's clock arrival against its capture registers. `make top-picture-chains` draws the scan chains on the routed top, and `make
 top-drc-extra` runs the kit's extra DRC rules on the top's GDS.
 `make ref-synth area-report` gives the sky130 reference synthesis and the size table, and
 `bash tests/run_bench.sh` the bench alone. Make `build/` a link to a folder with room for the
