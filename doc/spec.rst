@@ -374,7 +374,7 @@ top, own logic             25,149  6,518        500,619           602,601
 =========================  ======  ===========  ================  =================
 
 After layout the levels hold these placed instances (``scripts/cell_report.py`` on the final
-layouts of run ``clean_1_3``). Repair buffers are the buffers, inverters and delay cells that
+layouts of run ``clean_1_6``, release 1.6). Repair buffers are the buffers, inverters and delay cells that
 timing, slew, fanout, hold and port repair added. Spare cells are the top's clusters with their
 ties and diodes (section "Spare cells"). The kit has no tap cells.
 
@@ -382,8 +382,8 @@ ties and diodes (section "Spare cells"). The kit has no tap cells.
 level       planned  synthesis  logic   spare  ties   repair  clock  diodes  fill     decap  without fill
                                                               tree
 ==========  =======  =========  ======  =====  =====  ======  =====  ======  =======  =====  =============
-partition   16,000   9,175      8,951   0      462    1,513   388    103     12,462   0      11,417
-top, own    14,000   25,241     23,202  799    1,026  7,792   2,768  713     58,002   0      36,300
+partition   16,000   9,257      8,994   0      460    1,337   370    103     12,478   0      11,264
+top, own    14,000   25,317     23,270  799    1,026  8,822   1,682  724     59,491   0      36,323
 ==========  =======  =========  ======  =====  =====  ======  =====  ======  =======  =====  =============
 
 The partition is smaller than estimated because its lanes are plain 8 x 8 multipliers with one
