@@ -297,9 +297,9 @@ then dropped with no aborted trailer, since the receiver is reset too. ``scan_mo
 four reset synchronizers, so that the reset ports reach the flip-flops directly.
 
 In scan mode, with ``scan_en`` = 0, both resets are asserted and released with both clocks stopped,
-and both clocks run for at least 8 cycles while the resets are asserted. The FIFO write pointers and
-the sent-packet count clear only on those edges. Afterwards every register that has a reset holds
-its reset value, and ``pkt_in_ready``, ``pkt_out_valid`` and ``alarm`` are low.
+and both clocks run for at least 8 cycles while the resets are asserted. The FIFO write pointers,
+the sent-packet count and the memory enables clear only on those edges. Afterwards every register
+that has a reset holds its reset value, and ``pkt_in_ready``, ``pkt_out_valid`` and ``alarm`` are low.
 
 Partition ports (``rcu_gemv``)
 ------------------------------
@@ -346,5 +346,9 @@ Timing at the partition ports, in core cycles from the port:
 * A core reset clears the partition's control state but not the drain registers and ``drain_sum``,
   which keep their values. A reset that begins by cycle t + 4 of a block's last column loses that
   block's results. No port takes a column, a load or a drain start while the partition is in reset.
+* A column or load that the port registers took at the last edge before a reset began still reads
+  or writes the memories at the next partition edge, at its own address, and the memories' inputs
+  change on clock edges only. With the clock stopped through the reset, that access happens at the
+  first edge after it. Its column reaches no drain register.
 * ``load_valid`` and ``bcast_valid`` are never high in the same cycle. If they are, the memory word is
   written and the column's results are undefined.

@@ -285,8 +285,18 @@ by the combination of both resets in its own clock. The minimum reset length of 
 clock covers the two-stage synchronizer (up to 3 cycles), the Gray pointer synchronizers of the other
 side (3 cycles) and a margin of 2. With ``scan_mode`` = 1 all four synchronizers are bypassed.
 
-Both FIFO write pointers and the sent-packet count clear on a clock edge of their own clock, not at
-once, so that a write address never moves between edges while an entry's clock gate may be open.
+A few registers clear on a clock edge of their own clock while the reset is low, not at once:
+
+* both FIFO write pointers and the sent-packet count, so that a write address never moves between
+  edges while an entry's clock gate may be open;
+* the partition's two memory requests (``valid_s1`` and ``load_valid_s1``) and the state memory's
+  write and read enables (``write_enable_q`` and ``read_enable_q``), so that no memory enable or
+  address select moves between clock edges. A core reset that cleared them at once could move a
+  weight memory's address in the hold window of a load's write and put the word at another
+  address. Each macro's every input then comes from a register that changes only on the macro's
+  own clock edge, and the timer checks every path to it. A request that is in these registers when
+  the reset begins still reaches its memory on the next edge, at its own address.
+
 A reset in scan mode therefore needs clock cycles as well. The test procedure is:
 
 #. ``scan_mode`` = 1 and ``scan_en`` = 0, with both clocks stopped.
@@ -389,21 +399,22 @@ gate                        clocks                           enable
 ==========================  ===============================  ==================================================
 
 A request to partition p is a broadcast beat (``bcast_valid``, shared by all four), a load addressed
-to p, or p's ``drain_start``. Each sets p's hold-off count to 19, and the count falls by one each core
-cycle. The deepest effect of a request is a drain: ``drain_start`` reaches the partition's port
-register one edge after the top's, and the partition's ``drain_valid`` falls 18 partition edges after
-that, so the partition's gate stays open while the count is above 1. The top's port registers take
-``drain_valid`` low one edge later, so their gate stays open while the count is above 0. A load
+to p, or p's ``drain_start``. Each sets p's hold-off count to 19, and the count falls by one each
+core cycle. The deepest effect of a request is a drain: ``drain_start`` reaches the partition's port
+register one edge after the top's, and the partition's ``drain_valid`` falls 18 partition edges
+after that, so the partition's gate stays open while the count is above 1. The top's port registers
+take ``drain_valid`` low one edge later, so their gate stays open while the count is above 0. A load
 writes its memory two partition edges after the port register and the broadcast pipeline empties in
 four, both well inside the hold-off. Every partition register that holds control has an asynchronous
-core reset, so a core reset clears a partition with its clock stopped. Both gates are nevertheless
-open while the core reset is asserted, so that the partition and the port registers see clock edges
-in reset as before release 1.7. A simulation model of an asynchronous reset acts only on an edge, and
-the sign-off's gate-level runs simulate the partition from its RTL: from a random start in which the
-reset was already low, partition 0's ``drain_valid`` kept its start value behind the closed gate,
-the port register took it at the end of reset, and the drain receiver counted from then on, so the
-first step failed its checksum compare (final netlist, seed 2, first release run of release 1.7). The
-count itself is reset with the core reset and stays on the free clock.
+core reset, except the two memory requests, which clear on the first partition edge in reset. Both
+gates are open while the core reset is asserted, so that the partition and the port registers see
+clock edges in reset. The memory requests need those edges, and a simulation model of an
+asynchronous reset acts only on an edge, and the sign-off's gate-level runs simulate the partition
+from its RTL: from a random start in which the reset was already low, partition 0's ``drain_valid``
+kept its start value behind the closed gate, the port register took it at the end of reset, and the
+drain receiver counted from then on, so the first step failed its checksum compare (final netlist,
+seed 2, first release run of release 1.7). The count itself is reset with the core reset and stays
+on the free clock.
 
 The other gates follow their groups' valid bits, which stay on the free clock, so a group is clocked
 exactly while a value moves through it and empties itself before the gate closes. The encoder's queue

@@ -29,9 +29,9 @@ module rcu_fifo_read_ctrl
     );
   end
 
-  // A reset of the writing clock clears the write pointer at once, and reaches this half through a
-  // two-flop reset synchronizer. This third register makes the cleared pointer arrive no earlier
-  // than that reset, so this half never reads an entry that was not written.
+  // A reset of the writing clock clears the write pointer on that clock's next edge, and reaches
+  // this half through a two-flop reset synchronizer. This third register makes the cleared pointer
+  // arrive no earlier than that reset, so this half never reads an entry that was not written.
   always_ff @(posedge clk) begin
     write_gray_late <= write_gray_sync;
   end

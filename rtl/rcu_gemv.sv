@@ -47,17 +47,26 @@ module rcu_gemv
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      valid_s1 <= 1'b0;
       first_s1 <= 1'b0;
       last_s1 <= 1'b0;
-      load_valid_s1 <= 1'b0;
       drain_start_s1 <= 1'b0;
     end else begin
-      valid_s1 <= bcast_valid;
       first_s1 <= bcast_first;
       last_s1 <= bcast_last;
-      load_valid_s1 <= load_valid;
       drain_start_s1 <= drain_start;
+    end
+  end
+
+  // The two memory requests clear on the clock rather than at once, because they drive the
+  // memories' enables and address select, and a core reset that moved those between edges could
+  // write a load's word to another address.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      valid_s1 <= 1'b0;
+      load_valid_s1 <= 1'b0;
+    end else begin
+      valid_s1 <= bcast_valid;
+      load_valid_s1 <= load_valid;
     end
   end
 
@@ -109,6 +118,22 @@ module rcu_gemv
     .wdata (load_data_s1[15:0]),
     .rdata (checksum_rdata)
   );
+
+`ifndef SYNTHESIS
+  // MEMORY INPUT TIMING
+  // Simulation only. A memory input that moves between clock edges, as an asynchronous clear would
+  // move it, can write a word to another address, and a zero-delay simulation shows no such write.
+  realtime memory_edge = 0.0;
+
+  always @(posedge core_clk) begin
+    memory_edge = $realtime;
+  end
+
+  always @(valid_s1 or weight_a_write or weight_b_write or checksum_write or memory_addr or load_data_s1) begin
+    assert ($realtime == memory_edge)
+      else $error("a weight or checksum memory input moved between clock edges");
+  end
+`endif
 
   // MEMORY OUTPUT REGISTERS
   // These take the macro outputs with no logic in front, so they can be placed at the macro pins.

@@ -28,14 +28,22 @@ module rcu_state_mem
 
   logic read_late;                              // a read's data leaves the macro this cycle
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  // The enables clear on the clock rather than at once, so that a core reset never moves them
+  // inside the memory's setup or hold window.
+  always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       write_enable_q <= '0;
       read_enable_q <= '0;
-      read_late <= 1'b0;
     end else begin
       write_enable_q <= write_enable;
       read_enable_q <= read_enable;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      read_late <= 1'b0;
+    end else begin
       read_late <= (read_enable_q != 4'b0000);
     end
   end
@@ -88,5 +96,20 @@ module rcu_state_mem
   always_ff @(posedge data_clk) begin
     read_data <= bank_data;
   end
+
+`ifndef SYNTHESIS
+  // MEMORY INPUT TIMING
+  // Simulation only. A memory input that moves between clock edges can write or read another word.
+  realtime memory_edge = 0.0;
+
+  always @(posedge core_clk) begin
+    memory_edge = $realtime;
+  end
+
+  always @(write_enable_q or write_address_q or write_data_q or read_enable_q or read_address_q) begin
+    assert ($realtime == memory_edge)
+      else $error("a state memory input moved between clock edges");
+  end
+`endif
 
 endmodule
