@@ -75,6 +75,9 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
+# The top releases core_rst_n in step with core_clk, but asserts it at any time. Only asynchronous
+# clears and the two memory requests take it, and the requests take it on a clock edge, so its
+# assertion never moves a memory input between edges.
 set data_inputs [get_ports {core_rst_n bcast_* load_* drain_start scan_en scan_mode}]
 set data_outputs [get_ports {drain_valid drain_value[*] drain_sum[*]}]
 
