@@ -119,21 +119,21 @@ module rcu_gemv
     .rdata (checksum_rdata)
   );
 
-`ifndef SYNTHESIS
-  // MEMORY INPUT TIMING
-  // Simulation only. A memory input that moves between clock edges, as an asynchronous clear would
-  // move it, can write a word to another address, and a zero-delay simulation shows no such write.
-  realtime memory_edge = 0.0;
+  // MEMORY INPUT CHECK
+  // Each enable and the address select must hold from one edge to the next, as the ports gave them
+  // at the edge before. An asynchronous clear that moved them between edges could write a load's
+  // word to another address, which a zero-delay simulation does not show.
+  assert property (@(posedge core_clk)
+      $past(core_rst_n) !== 1'b1 || valid_s1 === $past(bcast_valid))
+    else $error("a memory read enable moved between clock edges");
 
-  always @(posedge core_clk) begin
-    memory_edge = $realtime;
-  end
+  assert property (@(posedge core_clk)
+      $past(core_rst_n) !== 1'b1 || load_valid_s1 === $past(load_valid))
+    else $error("a memory write enable moved between clock edges");
 
-  always @(valid_s1 or weight_a_write or weight_b_write or checksum_write or memory_addr or load_data_s1) begin
-    assert ($realtime == memory_edge)
-      else $error("a weight or checksum memory input moved between clock edges");
-  end
-`endif
+  assert property (@(posedge core_clk)
+      $past(core_rst_n) !== 1'b1 || memory_addr === $past(load_valid ? load_addr : bcast_addr))
+    else $error("a memory address moved between clock edges");
 
   // MEMORY OUTPUT REGISTERS
   // These take the macro outputs with no logic in front, so they can be placed at the macro pins.

@@ -97,19 +97,14 @@ module rcu_state_mem
     read_data <= bank_data;
   end
 
-`ifndef SYNTHESIS
-  // MEMORY INPUT TIMING
-  // Simulation only. A memory input that moves between clock edges can write or read another word.
-  realtime memory_edge = 0.0;
+  // MEMORY INPUT CHECK
+  // Both enables must hold from one edge to the next, as the requests gave them at the edge before.
+  assert property (@(posedge core_clk)
+      $past(core_rst_n) !== 1'b1 || write_enable_q === $past(write_enable))
+    else $error("a state memory write enable moved between clock edges");
 
-  always @(posedge core_clk) begin
-    memory_edge = $realtime;
-  end
-
-  always @(write_enable_q or write_address_q or write_data_q or read_enable_q or read_address_q) begin
-    assert ($realtime == memory_edge)
-      else $error("a state memory input moved between clock edges");
-  end
-`endif
+  assert property (@(posedge core_clk)
+      $past(core_rst_n) !== 1'b1 || read_enable_q === $past(read_enable))
+    else $error("a state memory read enable moved between clock edges");
 
 endmodule

@@ -178,6 +178,22 @@ cat > "$out/table.json" <<'EOF_TABLE'
     ]
   },
   {
+    "name": "port_hold",
+    "level": "rcu_top",
+    "change": "rtl/rcu_top_port.sv:69: 'hold != 5'd0' stuck at 1 in the port gate's enable of g_partition[0].u_port",
+    "edits": [
+      ["rtl/rcu_top_port.sv", "  import rcu_pkg::*;\n(", "  import rcu_pkg::*;\n#(parameter bit MUTANT = 1'b0)\n("],
+      ["rtl/rcu_top_port.sv", "  assign port_enable = request || (hold != 5'd0) || !core_rst_n;", "  assign port_enable = request || (MUTANT ? 1'b1 : (hold != 5'd0)) || !core_rst_n;"],
+      ["rtl/rcu_top.sv", "    rcu_top_port u_port (", "    rcu_top_port #(.MUTANT(p == 0)) u_port ("]
+    ],
+    "probes": [
+      ["hold", "tb.dut.g_partition[0].u_port.hold"],
+      ["port_enable", "tb.dut.g_partition[0].u_port.port_enable"],
+      ["load_valid", "tb.dut.g_partition[0].u_port.load_valid_q"],
+      ["drain_valid", "tb.dut.g_partition[0].u_port.drain_valid_q"]
+    ]
+  },
+  {
     "name": "unit_read_bound",
     "level": "rcu_top",
     "change": "rtl/rcu_sequencer.sv:273: u_sequencer.drain_count[7] stuck at 1 in 'drain_count < 9'(READ_CYCLE + UNITS)' of unit_read",
