@@ -20,7 +20,9 @@ port                    dir    width   clock       edge   function
 ``fab_rst_n``           in     1                   west   fabric reset, asynchronous, active low
 ``pkt_in_valid``        in     1       fab_clk     west   input beat valid
 ``pkt_in_data``         in     64      fab_clk     west   input beat
-``pkt_in_ready``        out    1       fab_clk     west   input beat taken when valid and ready are high
+``pkt_in_ready``        out    1       fab_clk     west   input beat taken when valid and ready are
+                                                          high; high while the input FIFO (8 beats)
+                                                          has room
 ``pkt_out_valid``       out    1       fab_clk     west   output beat valid
 ``pkt_out_data``        out    64      fab_clk     west   output beat
 ``pkt_out_ready``       in     1       fab_clk     west   output beat taken when valid and ready are high
@@ -35,6 +37,11 @@ A beat is transferred on a rising ``fab_clk`` edge at which valid and ready are 
 may hold valid low between any two beats, and the unit may hold ready low at any time. Once valid is
 high it must stay high, with the data unchanged, until the beat is taken. ``pkt_out_valid`` and
 ``pkt_out_data`` keep to the same rule.
+
+Where this note counts the edges of one clock from a beat or an event on the other clock, or from a
+reset port, it counts the rising edges that follow the edge that takes the beat (or the event, or
+the port's change), the first of them being edge 1. Each such path passes a two-flop synchronizer,
+so a figure can be one edge later when the change falls within the first stage's setup time.
 
 Scan chains: chain k enters at ``scan_in[k]`` and leaves at ``scan_out[k]``. Chains 0 to 7 run
 through chain k mod 2 of partition k/2 and then through flip-flops of the top, chains 8 and 9 hold
@@ -157,9 +164,10 @@ scale table, 4 entries   0       scale load packet
 track valid, 32 bits     0       state load or a committed step of that track
 =======================  ======  ==========================================================
 
-The three loaded flags are set by the header of a load packet, so a load of length 0 counts, and so
-does a load that a reset cut. A state load writes each word as its beat arrives and sets the track's
-valid bit with its last beat.
+The three loaded flags are set when a load packet's turn comes (see "Order and collisions"), so a
+load of length 0 counts, and so does a load that a fabric reset cut in its payload. A load whose
+header still waits for its turn when a fabric reset comes sets no flag. A state load writes each
+word as its beat arrives and sets the track's valid bit with its last beat.
 
 A step that arrives while weights, checksums or scales have not been loaded since the last core reset
 is not run. The step result of such a not-configured step has the not-configured status bit and no
@@ -184,8 +192,8 @@ header or the header of a not-configured step.
 
 * The decoder takes a header from the input FIFO on a core clock edge T when it is waiting for a
   header. If it is an alarm header, ``alarm`` is set on edge T + 1 and is high at the port from
-  then on. The decoder takes a header 4 to 5 core cycles after the beat is taken on ``pkt_in``,
-  so ``alarm`` rises 5 to 6 core cycles after that beat when nothing is ahead of it in the decoder.
+  then on. When nothing is ahead of it in the decoder, T is the fifth ``core_clk`` edge after the
+  ``fab_clk`` edge that takes the header beat on ``pkt_in``, so ``alarm`` is high after the sixth.
 * The alarm does not wait for the packet's turn, its payload or the output stream. Only the discard
   of the payload and the packet's report (the error report, or the step result with bit 13) wait
   for the unit to be idle, as every packet other than a step that runs does.
@@ -195,8 +203,10 @@ header or the header of a not-configured step.
   behind a packet that has been taken in full, such as a state unload whose report is held by
   back-pressure, is taken as soon as it reaches the decoder.
 * ``alarm`` stays set until a core reset, or until a good configuration packet with alarm clear set
-  is executed. A configuration packet of the wrong length is a bad command: it sets ``alarm`` and
-  clears nothing.
+  is executed. A configuration packet is executed one ``core_clk`` edge after its turn comes, so
+  with the unit idle its alarm clear takes effect on the sixth ``core_clk`` edge after the
+  ``fab_clk`` edge that takes its header, as a set does. A configuration packet of the wrong length
+  is a bad command: it sets ``alarm`` and clears nothing.
 * A fabric reset that cuts the payload behind an alarm header leaves ``alarm`` set and queues no
   error report or step result. A core reset clears ``alarm`` whatever else happens in that cycle.
 * The result of a not-configured step always has status bit 17 set, with bit 13 set and bit 16
@@ -225,10 +235,11 @@ resource.
   the single-port memories and from the blocks of a running step, and stops a state load from
   overwriting h before a waiting result has been read out.
 * A step is in flight from the moment the decoder takes its last vector beat from the input FIFO,
-  4 to 5 core cycles after that beat is taken on ``pkt_in``, until its result is queued after its
-  last state write. A step is issued only while the steps in flight plus the output packets waiting
-  or being sent number fewer than two. Unstalled back-to-back steps therefore still run every 512
-  (LSTM) or 384 (GRU) cycles, and a result is never lost to back-pressure.
+  on the fifth ``core_clk`` edge after the ``fab_clk`` edge that takes that beat on ``pkt_in``,
+  until its result is queued after its last state write. A step is issued only while the steps in
+  flight plus the output packets waiting or being sent number fewer than two. Unstalled
+  back-to-back steps therefore still run every 512 (LSTM) or 384 (GRU) cycles, and a result is never
+  lost to back-pressure.
 * A step waits while a step of the same track is in flight, or while an output packet of that track
   waits or is being sent. An output packet is being sent until its trailer is taken on ``pkt_out``.
 * A step result is sent after its 64 state words are written. Output packets leave in the order of
@@ -253,6 +264,9 @@ grade    ``core_clk``  step latency  back-to-back LSTM steps
 140 MHz  7.143 ns      630 cycles    one every 512 cycles
 =======  ============  ============  ==========================
 
+A GRU step has three row blocks and, measured the same way, takes 128 core cycles less at 120 MHz
+(500 cycles) and 127 less at 140 MHz (503 cycles).
+
 The header, the vector beats and the two FIFO crossings run on ``fab_clk``, which keeps its period
 at both grades, so they take two core cycles more at 140 MHz. Back-to-back steps overlap them with
 the previous step's last block, so their rate in core cycles is the same at both grades (see
@@ -264,17 +278,22 @@ Resets
 ``core_rst_n`` and ``fab_rst_n`` must each stay low for at least 8 cycles of the slower running clock
 (80 ns in func mode, 320 ns in shift mode). Either may be asserted at any time, alone or with the other.
 During a reset ``pkt_in_ready`` and ``pkt_out_valid`` are low for as long as the FIFO half behind them
-is in reset.
+is in reset. ``pkt_in_ready`` rises again at the third or fourth ``fab_clk`` edge after the later of
+the two releases.
 
 Core reset alone (``core_rst_n``):
 
 * All core control state is cleared: configuration, flags, scale table, track valid bits, the alarm, steps in
   flight, waiting results and the FIFO contents. Memory contents are kept.
+* The fabric side hears of the reset through its synchronizer, at the second or third ``fab_clk``
+  edge after ``core_rst_n`` falls, when ``pkt_in_ready`` and ``pkt_out_valid`` fall. Beats taken on
+  ``pkt_in`` until then are lost with the FIFO, and beats sent on ``pkt_out`` until then carry their
+  data.
 * Input stream: beats already in the input FIFO are lost. If a packet was partly taken on ``pkt_in``
-  when the reset began, the rest of that packet (counted from its header's length) is accepted and
+  at that edge, the rest of that packet (counted from its header's length) is accepted and
   discarded once ``pkt_in_ready`` rises again, so that the next beat taken is a header. The whole cut
   packet has no effect beyond the load words it had already written.
-* Output stream: if a packet was partly sent on ``pkt_out`` when the reset began, it is completed
+* Output stream: if a packet was partly sent on ``pkt_out`` at that edge, it is completed
   once ``pkt_out_valid`` may rise again: the payload beats still owed by its header's length are sent
   as zero words, and a trailer with only the aborted bit set follows, so that the receiver's framing
   holds. Output packets that had not started on ``pkt_out`` are lost.
@@ -287,19 +306,30 @@ Fabric reset alone (``fab_rst_n``):
   except for the load words it had already written. A step whose last vector beat had not reached the
   decoder is not run, even if that beat was taken on ``pkt_in``. A step already in flight finishes
   and commits.
+* The decoder takes no beat after the second ``core_clk`` edge after ``fab_rst_n`` falls, and on the
+  third it drops the packet that it holds. A packet whose turn comes before that third edge is
+  executed (a load's flag is set), and a step runs only if the decoder took its last vector beat by
+  the second edge. The core counts a trailer taken on ``pkt_out`` at the third ``core_clk`` edge
+  after the ``fab_clk`` edge that takes it. From that edge on, a packet that waits for an idle unit,
+  or a step that waits for that output packet to leave, may take its turn.
 * Output stream: the output FIFO is emptied. The oldest output packet whose trailer had not been
   taken starts again from its header once ``pkt_out_valid`` may rise again, and the packets behind it
   follow. If the FIFO held the end of one packet and the start of the next, both are sent again. A
   packet whose trailer was taken is never sent twice, and no result is lost.
 
-Both resets together clear everything except the memory contents. A partly sent output packet is
-then dropped with no aborted trailer, since the receiver is reset too. ``scan_mode`` = 1 bypasses the
-four reset synchronizers, so that the reset ports reach the flip-flops directly.
+A fabric reset ends both completions of a packet that a core reset cut (the rest discarded on
+``pkt_in``, the zero words and aborted trailer on ``pkt_out``) at once, whenever it comes, because
+the sender and receiver are reset with it. Both resets together, low at the same time in either
+order, therefore clear everything except the memory contents, and a partly sent output packet is
+dropped with no aborted trailer. ``scan_mode`` = 1 bypasses the four reset synchronizers, so that
+the reset ports reach the flip-flops directly.
 
 In scan mode, with ``scan_en`` = 0, both resets are asserted and released with both clocks stopped,
 and both clocks run for at least 8 cycles while the resets are asserted. The FIFO write pointers,
 the sent-packet count and the memory enables clear only on those edges. Afterwards every register
-that has a reset holds its reset value, and ``pkt_in_ready``, ``pkt_out_valid`` and ``alarm`` are low.
+that has a reset holds its reset value, and ``pkt_in_ready``, ``pkt_out_valid`` and ``alarm`` are
+low. Functional use resumes after ``scan_en`` and ``scan_mode`` are set to 0 and both resets are
+applied as at power-up.
 
 Partition ports (``rcu_gemv``)
 ------------------------------
