@@ -1277,6 +1277,8 @@ script                          checks
 ``tests/survivors.sh``          every surviving mutant gives the same ports as the RTL in every
                                 bench run of its level, or is proved to change no output of its
                                 module
+``tests/fab_reset_stop.sh``     every point of the bench's fabric reset sweep at both periods
+                                gives the outcome of the interface note's decoder stop
 ``make abstract-check``         the top's abstract beside a 250 um dummy macro in the keep-out:
                                 legal placement, no obstruction or pin under it, pins unchanged
 ``scripts/check_packages.sh``   every command and Python module that ``make signoff`` needs,

@@ -76,6 +76,10 @@ step top_cuts make THREADS="$threads" GEMV_VIEWS_DIR=build/rcu_top/views top-cut
 # OWN CHECKS OF THE SIMULATIONS
 step kit_traces bash tests/compare_traces.sh
 step kit_traces_bad bash tests/compare_traces_bad.sh
+# When a fabric reset stops the decoder, from the bench's sweep; its bad case is the beat register
+# without its reset, a sign-off mutant that the bench lets through.
+step fab_reset_stop bash tests/fab_reset_stop.sh
+step fab_reset_stop_bad bash tests/fab_reset_stop_bad.sh
 step four_state_reset bash tests/four_state_reset.sh
 step four_state_reset_bad bash tests/four_state_reset_bad.sh
 step scan_shift bash tests/scan_shift.sh

@@ -130,6 +130,8 @@ step scan_shift bash tests/scan_shift.sh --gemv build/rcu_gemv/8_eco.v --top bui
 step scan_reset bash tests/scan_reset.sh --gemv build/rcu_gemv/8_eco.v --top build/rcu_top/8_eco.v
 step four_state_reset bash tests/four_state_reset.sh
 step kit_traces bash tests/compare_traces.sh
+step fab_reset_stop bash tests/fab_reset_stop.sh
+step fab_reset_stop_bad bash tests/fab_reset_stop_bad.sh
 
 # HAND-OFF
 step handoff_check make THREADS="$threads" handoff-check
