@@ -292,7 +292,8 @@ Resets
 ``core_rst_n`` and ``fab_rst_n`` are asynchronous and active low. Each is asserted at once in its
 own clock and in step with the other clock, and released through synchronizers in both clocks.
 Each must stay low for at least 8 cycles of the slower running clock, 80 ns in func mode and 320 ns
-in shift mode, with both clocks running.
+in shift mode, with both clocks running. The memories' enables and the FIFO write pointers clear on
+the first clock edge of a reset rather than at once, so that no memory input moves between edges.
 
 At power-up the chip starts both clocks, asserts both resets, holds them for at least 80 ns and
 releases them in either order. ``pkt_in_ready`` and ``pkt_out_valid`` stay low while the FIFO half
@@ -430,8 +431,8 @@ with the partition netlist linked in.
 ``tests/scan_reset.sh`` runs this reset procedure on the final netlists from unknown, random and
 all-ones registers, unloads the chains and finds every register that the RTL resets at its reset
 value and every spare flip-flop at 0, with ``pkt_in_ready``, ``pkt_out_valid`` and ``alarm`` low.
-The same procedure without the clock cycles leaves the FIFO write pointers and the sent-packet
-count at their old values. The equivalence checks of sign-off compared the netlists with
+The same procedure without the clock cycles leaves the FIFO write pointers, the sent-packet count
+and the memory enables at their old values. The equivalence checks of sign-off compared the netlists with
 ``scan_en`` = 0 only.
 
 Memories

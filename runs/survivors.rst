@@ -237,6 +237,50 @@ module against the original, register for register (``equiv_make``, ``equiv_simp
 140 to 191, and the proof must fail there. All seven table entries passed on the development build
 (331 s), and the bad case passed.
 
+Survivors after the memory request change (release 1.7.1)
+-----------------------------------------------------------
+
+The memory requests of release 1.7.1, which clear on the clock, changed the partition's and the
+state memory's RTL text, and the draw changed with it. ``signoff run ... --only
+lock,design,bench,coverage,mutants`` on the development tree left one survivor at the partition and
+six at the top (CI on ``6b7423d`` passed both with the same list):
+
+==========================================================  ======================================
+mutant                                                      answer
+==========================================================  ======================================
+partition: lane 3's ``accumulate`` never reset              as before, ports identical
+top 12: ``u_commit.status_held[2]`` stuck at 0              as before, ports identical
+top 14: ``hold != 0`` stuck at 1 in partition 0's port      new: ports identical in all 12 runs,
+gate enable                                                 only ``port_enable`` differs
+top 18: clock inverted at ``u_cell.g_entry[41].u_gate0``    as before, ports identical
+top 91: ``u_fifo_in.beat_valid`` never reset                ``tests/fab_reset_stop.sh`` fails on it
+top 100: lane 9's ``accumulate`` never reset                as before, ports identical
+top 106: partition 2's ``drain_start`` stuck at 1 in the    as before, ports identical
+gates' request
+==========================================================  ======================================
+
+``valid_s3`` without reset at the partition and the bound of ``unit_read`` at the top were not
+drawn this time. Their table entries stay, and still pass. The new entry ``port_hold`` holds the
+port registers' gate open (``tests/survivors.sh --only port_hold``: identical ports in all 12
+runs, internal signals differ in 12). Like the gate request stuck open, it is a power fault that no
+port shows.
+
+The interface note now gives the two figures that decide the reset_fab sweep: the decoder takes a
+step's last beat on the fifth core edge after the fabric edge that took it, and takes no beat after
+the second core edge after ``fab_rst_n`` falls. ``tests/fab_reset_stop.sh`` holds all 14 sweep
+points at both core periods to the outcome that these give (not run in core cycles 1 and 2, in
+flight from 3 on), which the design meets. ``beat_valid`` without reset takes one beat more and
+turns core cycle 2 into a run step, and the check fails there at both periods
+(``tests/fab_reset_stop_bad.sh``)::
+
+    FAIL  8.333 ns: core cycle 2.25 gave in flight, expected not run
+    FAIL  8.333 ns: core cycle 2.75 gave in flight, expected not run
+    FAIL  7.143 ns: core cycle 2.25 gave in flight, expected not run
+    FAIL  7.143 ns: core cycle 2.75 gave in flight, expected not run
+
+The sign-off mutant run still counts 91 as a survivor, because the check is not a bench run. The
+bars are met without it.
+
 Unchecked
 ---------
 
