@@ -364,7 +364,7 @@ proc flow_attach_memory_clocks {memories} {
         }
         set need [expr {$capture_late * $early_ratio - $advance}]
 
-        # Taps, latest first
+        # Taps, latest first, on nets with room for one more load under the fanout limit
         set taps {}
         set nets [list $root]
         while {[llength $nets]} {
@@ -374,10 +374,11 @@ proc flow_attach_memory_clocks {memories} {
                 set driver [get_ports -quiet -of_objects [get_nets $net]]
             }
             set arrival [get_property $driver arrival_max_rise]
-            if {$arrival < $need} {
+            set loads [get_pins -quiet -of_objects [get_nets $net] -filter "direction == input"]
+            if {$arrival < $need && [llength $loads] < $flow(clock_fanout)} {
                 lappend taps [list $net $arrival]
             }
-            foreach load [get_pins -quiet -of_objects [get_nets $net] -filter "direction == input"] {
+            foreach load $loads {
                 set cell [get_cells -of_objects $load]
                 if {[get_property $cell is_buffer] && ![string match memory_clock_* [get_full_name $cell]]} {
                     set output [get_pins -of_objects $cell -filter "direction == output"]

@@ -9,6 +9,7 @@
 # clock nets instead of 166 crossed the worst line, and the routed hub needed 69.4%.
 set_cts_config -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
     -sink_clustering_size 8 -sink_clustering_max_diameter 150
+set flow(clock_fanout) 8
 
 # The partitions' clock pins are sinks with the insertion delay that their timing views give (about
 # 0.9 ns at slow), and the tree builder balances them against the top's own registers. A bound on
