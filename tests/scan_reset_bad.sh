@@ -2,8 +2,9 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# The procedure without clock cycles during the reset leaves the FIFO write pointers and the
-# sent-packet count, which clear on a clock edge, at their old values. Every run must fail on them.
+# The procedure without clock cycles during the reset leaves the registers that clear on a clock
+# edge at their old values: the FIFO write pointers, the sent-packet count and the memory enables.
+# Every run must fail, naming some of them.
 out=build/scan_reset/bad
 rm -rf "$out"
 mkdir -p "$out"
@@ -12,10 +13,12 @@ tests/scan_reset.sh --procedure scan_stopped --out "$out/runs" "$@" > "$out/run.
 status=$?
 sed 's/^/      /' "$out/run.log"
 failures=$(grep -c '^FAIL  scan_stopped' "$out/run.log")
-named=$(grep -c -E '^      u_fifo_(in|out)\.u_write\.write_(count|gray)' "$out/run.log")
+edge_cleared='u_fifo_(in|out)\.u_write\.write_(count|gray)|u_fifo_out\.sent_(count|gray)'
+edge_cleared+='|u_state\.(write|read)_enable_q|g_partition\[[0-3]\]\.u_gemv\.(load_)?valid_s1'
+named=$(grep -c -E "^      ($edge_cleared)" "$out/run.log")
 result=0
 if [ "$status" -ne 0 ] && [ "$failures" -eq 3 ] && [ "$named" -gt 0 ]; then
-    echo "RESET BAD-INPUT PASS: the procedure with stopped clocks fails all three runs on the write pointers"
+    echo "RESET BAD-INPUT PASS: the procedure with stopped clocks fails all three runs on the registers cleared on an edge"
 else
     echo "RESET BAD-INPUT FAIL: the procedure with stopped clocks was not caught (exit $status, $failures runs failed)"
     result=1
