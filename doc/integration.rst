@@ -10,22 +10,21 @@ what the chip needs to place, feed, clock, reset and test the block. Besides a f
 configured (interface note, "Bad commands and the alarm"), so the chip's safety logic sees a
 corrupted command stream without reading the output stream.
 
-The block that this tree builds is release 1.7. It has release 1.6's function and pin map, unchanged
-cycle for cycle, and stops the clocks of what has no work: each partition's ``core_clk`` is gated
-inside the top, and the top's data registers sit behind coarse clock gates (specification, "Clock
-gating"). The top has a new layout, signed off at 120 MHz and at the 140 MHz grade (see "Grades"),
-each with a second run for power with no command (see "Power"). The partition is release 1.6's. Its
-DEF, netlist and GDS equal release 1.6's by checksum (``runs/rcu_gemv_1_6.sha256``), so its layout
-and views are unchanged. The figures below come from the release run ``clean_1_7``
-(``runs/runs.csv``, commit ``7256e41``) unless a table names another run. Each table names its
-source, so that a later run can replace it as a whole. Power and IR drop are estimates. They are
-computed at the typical corner only, with the memories and partitions as black boxes that draw the
-power of their own Liberty views and runs.
+The block that this tree builds is release 1.7.1. It has release 1.6's function and pin map,
+unchanged cycle for cycle, and stops the clocks of what has no work: each partition's
+``core_clk`` is gated inside the top, and the top's data registers sit behind coarse clock gates
+(specification, "Clock gating"). The top has a new layout, signed off at 120 MHz and at the
+140 MHz grade (see "Grades"), each with a second run for power with no command (see "Power"). The
+partition has a new layout and new views as well. The figures below come from the release run
+``clean_1_7_1`` (``runs/runs.csv``, commit ``6fcdfb0``) unless a table names another run. Each
+table names its source, so that a later run can replace it as a whole. Power and IR drop are
+estimates. They are computed at the typical corner only, with the memories and partitions as black
+boxes that draw the power of their own Liberty views and runs.
 
 The block
 ---------
 
-Figures from the placement and routing checks of the top in run ``clean_1_7``:
+Figures from the placement and routing checks of the top in run ``clean_1_7_1``:
 
 ==========================  ==============================================================
 figure                      value
@@ -35,7 +34,7 @@ core                        2,712.96 x 1,799.28 um, inset 10.08 um west and east
                             11.34 um south and north
 partitions                  four of 910.56 x 759.78 um, 15.12 um apart in each column
 state memories              four ``RM_IHPSG13_2P_512x32_c2_bm_bist`` in the hub, turned
-placed cells of the top     36,339 cells, 712,254 um2, the 799 spare cells included
+placed cells of the top     36,081 cells, 713,103 um2, the 799 spare cells included
 signal layers               Metal2 to TopMetal2
 supply layers               Metal1 rails, TopMetal1 straps, TopMetal2 pins
 ==========================  ==============================================================
@@ -49,7 +48,7 @@ Pin map
 Every signal pin lies at the die edge. West pins are 0.72 um deep and 0.20 um wide, south pins
 0.20 um wide and 0.72 um deep. On the west edge, Metal3 and Metal5 pins are stacked at the same
 heights. The pitch is the smallest spacing of pins on one layer, and gaps within a group are
-irregular. Positions are pin centres in the final layout of run ``clean_1_7``
+irregular. Positions are pin centres in the final layout of run ``clean_1_7_1``
 (``build/rcu_top/8_eco.def``); the hand-off LEF gives every pin's shape. Every signal pin stands
 exactly where release 1.3 placed it, on the same layer, because the floorplan places the pins from
 release 1.3's pin map (``flow/rcu_top/pin_map.txt``), so a chip wired to releases 1.3 to 1.6
@@ -121,9 +120,9 @@ from the east only, and the short ``VDD`` strap along the south edge of the hub 
 Beneath them, the top's TopMetal1 straps (2.2 um at 75.6 um, and 37.8 um over the state memories)
 tie all straps of one rail together.
 
-The workload draws 162.78 mW at 1.20 V at 120 MHz, about 136 mA for each rail, and 189.04 mW at
-140 MHz, about 158 mA. With no command the block draws 6.84 mW at 120 MHz and 7.80 mW at 140 MHz,
-about 5.7 and 6.5 mA (see "Power", estimates).
+The workload draws 162.84 mW at 1.20 V at 120 MHz, about 136 mA for each rail, and 189.13 mW at
+140 MHz, about 158 mA. With no command the block draws 6.66 mW at 120 MHz and 7.58 mW at 140 MHz,
+about 5.5 and 6.3 mA (see "Power", estimates).
 
 The specification's 3% of static drop per rail is the block's, counted from these feed points down
 to the cells. The chip's own drop up to the feed points is the chip's. The top's sign-off feeds each
@@ -134,24 +133,24 @@ own sign-off run at the same grade. The idle runs use the same feed points with 
 its leakage (``signoff/rcu_top_idle_supply.toml`` and ``rcu_top_140_idle_supply.toml``). The
 partition's run feeds its TopMetal1 straps as ideal pins. Each level is held to 1.5% by the
 specification's limits, and the sum of the two levels (``scripts/check_ir_sum.py``) to 3%. Run
-``clean_1_7`` gave:
+``clean_1_7_1`` gave:
 
 =========  =======  ==================  ==================
 level      grade    VDD                 VSS
 =========  =======  ==================  ==================
-top        120 MHz  0.367% (4.41 mV)    0.424% (5.08 mV)
-top        140 MHz  0.425% (5.10 mV)    0.492% (5.91 mV)
-partition  120 MHz  0.108% (1.30 mV)    0.107% (1.29 mV)
-partition  140 MHz  0.126% (1.51 mV)    0.125% (1.50 mV)
-sum        120 MHz  0.475%              0.531%
-sum        140 MHz  0.551%              0.617%
-top, idle  120 MHz  0.115% (1.38 mV)    0.146% (1.75 mV)
-top, idle  140 MHz  0.134% (1.61 mV)    0.170% (2.04 mV)
+top        120 MHz  0.397% (4.76 mV)    0.429% (5.15 mV)
+top        140 MHz  0.460% (5.53 mV)    0.497% (5.96 mV)
+partition  120 MHz  0.093% (1.11 mV)    0.113% (1.35 mV)
+partition  140 MHz  0.108% (1.30 mV)    0.132% (1.58 mV)
+sum        120 MHz  0.489%              0.542%
+sum        140 MHz  0.569%              0.628%
+top, idle  120 MHz  0.134% (1.60 mV)    0.146% (1.76 mV)
+top, idle  140 MHz  0.156% (1.87 mV)    0.170% (2.04 mV)
 =========  =======  ==================  ==================
 
-The partition rows come from its own busy runs, which equal release 1.6's. No run measures the
-partition's drop with its clock stopped, so the idle rows give the top alone, and
-``scripts/check_ir_sum.py`` adds the busy runs only.
+The partition rows come from its own busy runs. No run measures the partition's drop with its clock
+stopped, so the idle rows give the top alone, and ``scripts/check_ir_sum.py`` adds the busy runs
+only.
 
 Release 1.0 judged the top with every TopMetal2 strap held ideal, and its IR check then drew no
 current into the partitions, whose power it counted only in the power figure. The top read 0.113%
@@ -194,18 +193,18 @@ grade. The block's own constraints (``constraints/rcu_top.sdc``) take the grade 
 Clock trees
 ~~~~~~~~~~~
 
-In run ``clean_1_7`` the trees of both clocks have 1,652 buffers for 6,666 clock pins (the
+In run ``clean_1_7_1`` the trees of both clocks have 1,862 buffers for 6,666 clock pins (the
 partitions' and memories' clock pins and the 47 spare flip-flops among them). The top's tree gathers
-its leaves in clusters of up to 150 um, against 60 um before release 1.6. The trees have 0.215 ns of
-skew at the slow corner, and the worst clock slew is 61.3 ps at the typical corner. ``make
+its leaves in clusters of up to 150 um, against 60 um before release 1.6. The trees have 0.291 ns of
+skew at the slow corner, and the worst clock slew is 55.3 ps at the typical corner. ``make
 top-clocks`` reports each tree at the slow corner in func mode, with each partition as a black box,
 so the insertion delay at a partition ends at its clock pin:
 
 ============  =========================  =======  =================  =================  =================
 clock         tree cells                 levels   partitions' pins   top registers      state memories
 ============  =========================  =======  =================  =================  =================
-``core_clk``  1,728 (222 clock gates)    4 to 15  1.369 to 1.456 ns  2.284 to 2.482 ns  0.936 to 1.084 ns
-``fab_clk``   154 (8 clock gates)        6        none               1.065 to 1.114 ns  none
+``core_clk``  1,941 (222 clock gates)    5 to 14  1.427 to 1.451 ns  2.364 to 2.655 ns  1.146 to 1.246 ns
+``fab_clk``   151 (8 clock gates)        6        none               1.037 to 1.077 ns  none
 ============  =========================  =======  =================  =================  =================
 
 From release 1.7, 13 of the ``core_clk`` gates stop whole groups (specification, "Clock gating"),
@@ -218,8 +217,8 @@ port registers of that partition. Five coarse gates clock the data registers of 
 lane, the cell update (with the 128 buffer gates behind it), the drain receiver, the state memories'
 request and read data and the encoder's queue entries. The tree balances the partition gates
 against the top's registers, so each partition's clock pin sees the clock about 1 ns before the
-top's registers, 6 or 7 tree cells from the port with the gate and its buffer among them. The state
-memories' clock taps stay on the free trunk, 4 or 5 buffers from the port with no gate, because a
+top's registers, 6 tree cells from the port with the gate and its buffer among them. The state
+memories' clock taps stay on the free trunk, 5 or 6 buffers from the port with no gate, because a
 memory with its enables low draws no clock power.
 
 Every gate's enable meets the gate's setup at its early clock arrival and its hold, in both modes
@@ -228,16 +227,16 @@ and at both grades (``scripts/gate_enables.py`` on the sign-off runs of the top,
 =========  =============  ============
 grade      setup at slow  hold at fast
 =========  =============  ============
-120 MHz    +1.956 ns      +0.485 ns
-140 MHz    +0.766 ns      +0.485 ns
+120 MHz    +2.320 ns      +0.477 ns
+140 MHz    +1.130 ns      +0.477 ns
 =========  =============  ============
 
-The worst setup is at the enable of ``g_partition[0].u_port.u_port_gate`` and the worst hold at that
-of ``u_drain.u_data_gate``, at both grades. In shift mode ``scan_en`` holds every gate open, and the
-enables keep at least +3.475 ns of setup slack at slow.
+The worst setup is at the enable of ``g_partition[3].u_port.u_port_gate`` and the worst hold at that
+of ``g_partition[2].u_port.u_port_gate``, at both grades. In shift mode ``scan_en`` holds every gate
+open, and the enables keep at least +3.331 ns of setup slack at slow.
 
-Each partition has a tree of its own, with 370 buffers for 1,577 clock pins. The partition's
-sign-off run gives it 0.067 ns of skew at the slow corner and a worst clock slew of 46.7 ps at the
+Each partition has a tree of its own, with 415 buffers for 1,577 clock pins. The partition's
+sign-off run gives it 0.108 ns of skew at the slow corner and a worst clock slew of 49.0 ps at the
 typical corner.
 
 From release 1.6 every memory is clocked ahead of the registers that capture its read data,
@@ -252,8 +251,8 @@ registers:
 =========================================  ===================  ===================
 memories                                   slow, 1.08 V, 125 C  fast, 1.32 V, -40 C
 =========================================  ===================  ===================
-state memories, top                        1.020 to 1.165 ns    0.418 to 0.478 ns
-weight and checksum memories, partition    0.448 to 0.468 ns    0.177 to 0.203 ns
+state memories, top                        0.992 to 1.075 ns    0.411 to 0.454 ns
+weight and checksum memories, partition    0.467 to 0.704 ns    0.193 to 0.289 ns
 =========================================  ===================  ===================
 
 The advance lies inside the block. The constraints carry no latency or exception for it and the
@@ -264,23 +263,22 @@ Port registers
 
 The table gives the insertion delay from the clock pin to the registers at the ports and their port
 skew (the largest distance of one port register's arrival from the mean), from the sign-off clock
-check of the top in run ``clean_1_7``. Both modes and both grades have the same arrivals. The 13
+check of the top in run ``clean_1_7_1``. Both modes and both grades have the same arrivals. The 13
 ``core_clk`` port registers are the ``alarm`` register, the first flip-flops of chains 8 and 9 and
 the last flip-flops of chains 0 to 9, which drive the scan outputs. Run ``clean_1_3`` had five,
 before the balanced chains gave a scan output to the end of each partition chain's segment. In this
-layout the ``core_clk`` port skew is set by the earliest of the 13, the last flip-flop of chain 7
-(``u_lane.product[32]``) at the slow corner and the first flip-flop of chain 8 (``spare_01_flop_0``)
-at the typical and fast corners.
+layout the ``core_clk`` port skew is set by the earliest of the 13, the last flip-flop of chain 5
+(``u_state.read_data[68]``), at every corner.
 
 ==============  ===================  ============  ==========  ==============
 clock           corner               mean arrival  port skew   port registers
 ==============  ===================  ============  ==========  ==============
-``core_clk``    slow, 1.08 V, 125 C  2.208 ns      0.116 ns    13
-``core_clk``    typ, 1.20 V, 25 C    1.401 ns      0.092 ns    13
-``core_clk``    fast, 1.32 V, -40 C  0.938 ns      0.069 ns    13
-``fab_clk``     slow, 1.08 V, 125 C  1.016 ns      0.026 ns    627
-``fab_clk``     typ, 1.20 V, 25 C    0.643 ns      0.023 ns    627
-``fab_clk``     fast, 1.32 V, -40 C  0.426 ns      0.018 ns    627
+``core_clk``    slow, 1.08 V, 125 C  2.329 ns      0.091 ns    13
+``core_clk``    typ, 1.20 V, 25 C    1.469 ns      0.060 ns    13
+``core_clk``    fast, 1.32 V, -40 C  0.976 ns      0.038 ns    13
+``fab_clk``     slow, 1.08 V, 125 C  1.002 ns      0.026 ns    627
+``fab_clk``     typ, 1.20 V, 25 C    0.636 ns      0.019 ns    627
+``fab_clk``     fast, 1.32 V, -40 C  0.425 ns      0.011 ns    627
 ==============  ===================  ============  ==========  ==============
 
 The port budgets below count from this mean arrival, not from the clock pin, so the chip's
@@ -342,23 +340,24 @@ maximum delay is one ``core_clk`` period of the grade (8.333 ns or 7.143 ns), in
 ``scan_en`` and ``scan_mode`` are static in each mode.
 
 The slack of the worst path from or to each port group comes from the sign-off timing of the top in
-run ``clean_1_7``, in func mode unless shift is named, at the slow corner for setup and at the fast
-corner for hold. Setup is given at each grade. The packet ports and chain 10 are on ``fab_clk`` and
-read the same at both, and so does every shift figure, which runs both clocks at 40 ns. Hold does
-not depend on the period, and since both grades time one layout, their hold figures are equal.
+run ``clean_1_7_1``, in func mode unless shift is named, at the slow corner for setup and at the
+fast corner for hold. Setup is given at each grade. The packet ports and chain 10 are on
+``fab_clk`` and read the same at both, and so does every shift figure, which runs both clocks at
+40 ns. Hold does not depend on the period, and since both grades time one layout, their hold figures
+are equal.
 
 =================  ================================  ===========================  ================================
 ports              setup, 120 MHz                    setup, 140 MHz               hold, both grades
 =================  ================================  ===========================  ================================
-packet inputs      +1.783 ns (``pkt_out_ready``)     +1.783 ns                    +0.132 ns (``pkt_in_data[2]``)
-packet outputs     +2.814 ns (``pkt_out_data[48]``)  +2.814 ns                    +0.231 ns (``pkt_in_ready``)
-``alarm``          +2.847 ns                         +1.657 ns                    +0.545 ns
-scan inputs        +3.312 ns, shift +26.979 ns       +2.122 ns, shift +26.979 ns  +0.176 ns, shift +0.176 ns
-scan outputs       +3.956 ns, shift +27.623 ns       +2.766 ns, shift +27.623 ns  +0.236 ns, shift +0.236 ns
+packet inputs      +2.066 ns (``pkt_out_ready``)     +2.066 ns                    +0.130 ns (``pkt_in_data[5]``)
+packet outputs     +2.818 ns (``pkt_out_data[35]``)  +2.818 ns                    +0.237 ns (``pkt_in_ready``)
+``alarm``          +3.091 ns                         +1.901 ns                    +0.477 ns
+scan inputs        +3.138 ns, shift +26.805 ns       +1.948 ns, shift +26.805 ns  +0.199 ns, shift +0.199 ns
+scan outputs       +4.299 ns, shift +27.966 ns       +3.109 ns, shift +27.966 ns  +0.239 ns, shift +0.239 ns
 =================  ================================  ===========================  ================================
 
 The worst packet input path runs from ``pkt_out_ready`` to a data register of the output FIFO. The
-``alarm`` path and the worst scan paths in func mode (from ``scan_in[2]`` and to ``scan_out[2]``)
+``alarm`` path and the worst scan paths in func mode (from ``scan_in[2]`` and to ``scan_out[1]``)
 are on ``core_clk``, so they lose the difference of the two periods, 1.190 ns, at 140 MHz.
 
 Scan
@@ -407,11 +406,11 @@ differ by more than one.
   The flow reads the shift constraints with the scan controls free, so its hold repair covers the
   eight hand-overs like any other path. Flat timing in shift mode at the fast corner, with 50 ps of
   hold uncertainty, reports each of them by name and fails on a negative setup or hold slack. In
-  the release run ``clean_1_7`` the eight hold slacks lay between +0.241 and +0.554 ns at the fast
-  corner, with +38.85 to +39.27 ns of setup slack, at both grades.
+  the release run ``clean_1_7_1`` the eight hold slacks lay between +0.263 and +0.367 ns at the fast
+  corner, with +39.09 to +39.24 ns of setup slack, at both grades.
 * Every scan pin keeps the side, layer and position that release 1.3 gave it, because the
-  floorplan places every signal pin from release 1.3's pin map (see "Pin map"). The partition is
-  release 1.6's, and its two chains keep 787 flip-flops each.
+  floorplan places every signal pin from release 1.3's pin map (see "Pin map"). The partition's two
+  chains keep 787 flip-flops each.
 
 Shift runs with ``scan_mode`` = 1, ``scan_en`` = 1 and both clocks at 40 ns (25 MHz). ``scan_en``
 is also the test enable of the clock gates, and ``scan_mode`` = 1 bypasses the four reset
@@ -460,7 +459,7 @@ made in metal and vias only. The partitions carry none, so a fix inside a partit
 its base layers. Every standard-cell site of the top lies within 200 um (Manhattan) of a cluster's
 centre. The clusters are fixed on their sites in the flow's power-grid stage, before any other
 cell is placed, and stay there. The positions below come from the final layout of run
-``clean_1_7`` (``build/rcu_top/8_eco.def``), in which every cluster has the sites that the
+``clean_1_7_1`` (``build/rcu_top/8_eco.def``), in which every cluster has the sites that the
 power-grid stage gave it. The specification's section "Spare cells" derives the lattice, the count
 and the area.
 
@@ -501,8 +500,8 @@ diode      ``sg13g2_antennanp``      2      pin open
 ``low0`` and ``high0`` carry 8 loads each and ``low1`` carries 5. Each spare flip-flop has its
 clock on a free-running leaf of its area's clock tree, its reset on that clock's reset after the
 scan bypass and its scan enable on ``scan_en``, and it sits in a chain of its clock (one of chains
-0 to 9 for ``core_clk``, chain 10 for ``fab_clk``). In run ``clean_1_7`` the flip-flops of clusters
-28, 33, 35 and 41, in the strip west of the hub, are on ``fab_clk``, and the other 43 on
+0 to 9 for ``core_clk``, chain 10 for ``fab_clk``). In run ``clean_1_7_1`` the flip-flops of
+clusters 28, 33, 35 and 41, in the strip west of the hub, are on ``fab_clk``, and the other 43 on
 ``core_clk``. With D tied low, a spare flip-flop holds 0 after reset.
 
 Every spare cell of the top is free. Release 1.4 used seven spare gates of release 1.3's layout for
@@ -535,7 +534,7 @@ and the trial must fail there. In the run record of the spare output pins
 (``runs/top_spare_pins.rst``) the trial reached all 564 outputs of a development top and failed at
 21 on release 1.3's top, which had no obstructions.
 
-In the release run ``clean_1_7`` the trial reached all 564 outputs, with no violation in the
+In the release run ``clean_1_7_1`` the trial reached all 564 outputs, with no violation in the
 spliced layout of any of its five rounds, as it did on release 1.6's layout (run ``clean_1_6``) and
 on release 1.5's (run ``clean_1_5c``). An earlier release run of release 1.7 (``clean_1_7b``) failed the trial at
 ``spare_20_aoi_0/Y``, and the obstruction rule above was changed because of it. On release 1.5's
@@ -596,10 +595,10 @@ is added, moved, resized or removed, and the fill stays.
   next scan input, which stays). Its clock, reset, scan enable and place in the chain are kept, so
   the chains keep their order and length. A fix on ``fab_clk`` must use one of the four
   ``fab_clk`` flip-flops. Note that a spare flip-flop that stands first behind a scan input is a
-  port register of its clock. In run ``clean_1_7`` this is ``spare_01_flop_0`` behind
-  ``scan_in[8]``, as in runs ``clean_1_5c`` and ``clean_1_6`` (in run ``clean_1_3`` it was
-  ``spare_00_flop_0``). A fix that uses it changes a port register's load, and the port timing of
-  "Port budgets" must be checked again.
+  port register of its clock. In run ``clean_1_7_1`` no spare flip-flop stands there (in runs
+  ``clean_1_5c``, ``clean_1_6`` and ``clean_1_7`` it was ``spare_01_flop_0`` behind ``scan_in[8]``,
+  and in run ``clean_1_3`` ``spare_00_flop_0``). A fix that uses such a flip-flop changes a port
+  register's load, and the port timing of "Port budgets" must be checked again.
 * A new net that a partition output drives needs an antenna diode at the spare gate's input,
   because the partition's abstract shows no driver behind its pins, and a new diode would need the
   base layers. One of the cluster's two diodes is connected to that net beside the gate.
@@ -643,8 +642,8 @@ Left to the chip
   top's GDS outside sign-off. They found no marker on release 1.3's top (run ``clean_1_3``), on
   release 1.4's (run ``clean_1_4``), on release 1.5's first layout (run ``clean_1_5``), on
   release 1.5's (run ``clean_1_5c``), on release 1.6's (run ``clean_1_6``, 862 rules, 3,507 s),
-  on the layout of release 1.7's second release run (run ``clean_1_7b``, 2,767 s) or on release
-  1.7's (run ``clean_1_7``, 3,047 s).
+  on the layout of release 1.7's second release run (run ``clean_1_7b``, 2,767 s), on release
+  1.7's (run ``clean_1_7``, 3,047 s) or on release 1.7.1's (run ``clean_1_7_1``, 3,741 s).
 * Antenna rules across the block edge. Each of the 83 inputs has an ``sg13g2_antennanp`` diode
   beside its pin, and the block's antenna check covers only its own wires, so the chip's wires to
   the pins must be checked on the merged layout.
@@ -655,7 +654,7 @@ Left to the chip
 Power
 -----
 
-Power at the workload comes from the sign-off power checks of the top in run ``clean_1_7``, one at
+Power at the workload comes from the sign-off power checks of the top in run ``clean_1_7_1``, one at
 each grade, at the typical corner (1.20 V, 25 C) in func mode, and is an estimate. The activity is
 that of the bench run ``workload`` (66 back-to-back LSTM steps, 358,268 ns at 120 MHz and
 317,158 ns at 140 MHz) simulated without cell delays, so glitch power is left out. Each partition
@@ -665,10 +664,10 @@ bench's workload of blocks streamed back to back.
 ===================================================  =========  =========
 part                                                 120 MHz    140 MHz
 ===================================================  =========  =========
-whole block, both levels                             162.78 mW  189.04 mW
-one partition                                        34.99 mW   40.78 mW
-top's own cells and state memories (difference)      22.82 mW   25.92 mW
-clock network of the top's own cells                 6.26 mW    7.14 mW
+whole block, both levels                             162.84 mW  189.13 mW
+one partition                                        35.06 mW   40.87 mW
+top's own cells and state memories (difference)      22.59 mW   25.65 mW
+clock network of the top's own cells                 6.17 mW    7.03 mW
 leakage of the top's own cells                       0.011 mW   0.011 mW
 whole block, release 1.6 (run ``clean_1_6``)         168.44 mW  195.77 mW
 ===================================================  =========  =========
@@ -683,14 +682,14 @@ low keeps the encoder's queue entries clocked until it has left. The chip does n
 leave this state, and the first command after it is taken as any other.
 
 The figures come from the idle sign-off runs ``rcu_top_idle`` and ``rcu_top_140_idle`` of run
-``clean_1_7``, on the same layout, at the typical corner in func mode, and are estimates. Each run
+``clean_1_7_1``, on the same layout, at the typical corner in func mode, and are estimates. Each run
 holds the whole block to at most 10 mW. The activity is the bench case ``idle``, which configures
 the unit, loads state, runs a few steps, takes every result and then leaves both clocks running with
 no input and ``pkt_out_ready`` high. Power is taken from 90 to 190 us, which starts about 9 us after
 the last trailer at 120 MHz and 12 us after it at 140 MHz. Each partition counts with the leakage of
-its own sign-off run (0.0033 mW), which holds only while its clock is stopped, so
+its own sign-off run (0.0034 mW), which holds only while its clock is stopped, so
 ``scripts/idle_clocks.py`` reads the activity of both runs and fails unless no partition clock pin
-toggles in the window. In run ``clean_1_7`` all four partition clocks were still in both runs, and
+toggles in the window. In run ``clean_1_7_1`` all four partition clocks were still in both runs, and
 the check's bad case failed with the clock of partition 2 running.
 
 By class (``scripts/power_classes.py`` on the idle runs):
@@ -698,14 +697,14 @@ By class (``scripts/power_classes.py`` on the idle runs):
 =====================================  =========  =========
 class                                  120 MHz    140 MHz
 =====================================  =========  =========
-flip-flops on the free clock (657)     3.274 mW   3.717 mW
+flip-flops on the free clock (657)     3.277 mW   3.720 mW
 flip-flops behind gates (5,997)        0.004 mW   0.004 mW
-clock tree buffers (1,652)             3.364 mW   3.849 mW
+clock tree buffers (1,862)             3.177 mW   3.628 mW
 clock gates (230)                      0.181 mW   0.209 mW
 state memories                         0.001 mW   0.001 mW
 other logic                            0.003 mW   0.003 mW
 four partitions at their leakage       0.013 mW   0.013 mW
-whole block                            6.841 mW   7.797 mW
+whole block                            6.657 mW   7.579 mW
 =====================================  =========  =========
 
 Almost all of it is clock power: the top's clock tree and the registers that stay on the free clock,
@@ -777,24 +776,24 @@ On the partition's data pins the top's timing on these views reads within 10 ps 
 ``make handoff-check`` reads the top's abstract, timing views and standalone constraints around
 one instance and compares the slack of every budgeted port (155), setup at slow and hold at fast in
 both modes and at both grades, with the top's sign-off run of the same grade. A view may read at
-most 50 ps more slack than sign-off. In run ``clean_1_7`` the top's views read the same
+most 50 ps more slack than sign-off. In run ``clean_1_7_1`` the top's views read the same
 differences at both grades and in both modes:
 
 ======  =========  =========================================  =========================================
 corner  check      most slack over sign-off                   least slack under sign-off
 ======  =========  =========================================  =========================================
-slow    setup      +0.027 ns (``scan_in[10]``)                -0.684 ns (``pkt_in_data[53]``)
-fast    hold       +0.004 ns (``scan_in[1]``)                 -0.098 ns (``scan_out[2]``)
+slow    setup      +0.022 ns (``scan_in[8]``)                 -0.647 ns (``pkt_in_data[50]``)
+fast    hold       +0.005 ns (``scan_in[0]``)                 -0.099 ns (``scan_out[3]``)
 ======  =========  =========================================  =========================================
 
 Sign-off's timing table gives each endpoint's worst path only, so an input whose worst path ends
 at a register that another startpoint reaches later shows a looser figure there than in the views.
-In run ``clean_1_7`` the view gives +3.2230 ns for ``pkt_in_data[53]``, while sign-off's table
-lists that input only at the FIFO words, with +3.9065 ns. The timer on the routed top with the
+In run ``clean_1_7_1`` the view gives +3.3253 ns for ``pkt_in_data[50]``, while sign-off's table
+lists that input only at the FIFO words, with +3.9720 ns. The timer on the routed top with the
 top's constraints and the slow parasitics, which the check runs for every port
-(``scripts/port_figures.tcl``), gives +3.2145 ns for that input, 8 ps under the view. The check
+(``scripts/port_figures.tcl``), gives +3.3147 ns for that input, 11 ps under the view. The check
 takes that timer's figure for a port that sign-off's table names at no endpoint. In run
-``clean_1_7`` sign-off named every budgeted port.
+``clean_1_7_1`` sign-off named every budgeted port.
 
 Known limits
 ------------

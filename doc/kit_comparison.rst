@@ -10,16 +10,16 @@ Size
 ----
 
 ``make ref-synth area-report`` synthesizes both levels in both kits at the slow corner of each kit
-and writes the table below to ``build/reports/area.rst``. The figures are from run ``clean_signoff`` at commit ``8977162``, the release commit.
+and writes the table below to ``build/reports/area.rst``. The figures are from run ``clean_1_7_1`` at commit ``6fcdfb0``, the release commit.
 Cells exclude the memory macros, and the top is counted without its four partitions.
 
 ==================  ====================  ======  ==========  ===============  ======  ================
 kit                 level                 cells   flip-flops  cell area (um2)  macros  macro area (um2)
 ==================  ====================  ======  ==========  ===============  ======  ================
-IHP SG13G2          partition (one copy)  9,175   1,574       153,028          3       345,514
-IHP SG13G2          top, own logic        25,223  6,586       505,844          4       602,601
-sky130 (reference)  partition (one copy)  7,544   1,574       77,415           5       1,422,692
-sky130 (reference)  top, own logic        21,075  6,586       238,776          4       1,138,154
+IHP SG13G2          partition (one copy)  9,316   1,574       154,296          3       345,514
+IHP SG13G2          top, own logic        25,505  6,607       508,980          4       602,601
+sky130 (reference)  partition (one copy)  7,940   1,574       78,774           5       1,422,692
+sky130 (reference)  top, own logic        22,318  6,607       246,823          4       1,138,154
 ==================  ====================  ======  ==========  ===============  ======  ================
 
 The flip-flop counts agree, since synthesis keeps every register in both kits. A sky130 weight
@@ -32,8 +32,8 @@ Output traces
 ``tests/compare_traces.sh`` builds the testbench once with each wrapper set and its memory models,
 plays every bench run in both, and compares the beats taken on ``pkt_in`` and ``pkt_out`` (data, order
 and time) and, at every edge of ``fab_clk`` and ``core_clk``, the values of ``pkt_in_valid``,
-``pkt_in_ready``, ``pkt_out_valid``, ``pkt_out_ready`` and ``alarm``. In run ``clean_signoff`` all
-eleven runs were identical (571 to 9,112 beats and up to 42,994 core edges a run).
+``pkt_in_ready``, ``pkt_out_valid``, ``pkt_out_ready`` and ``alarm``. In run ``clean_1_7_1`` all
+twelve runs were identical (571 to 9,245 beats and up to 42,994 core edges a run).
 ``tests/compare_traces_bad.sh`` shows the comparison failing on a trace with one beat bit changed,
 with ``alarm`` changed in one core cycle, and with ``pkt_out_ready`` or ``pkt_in_ready`` changed in one
 fabric cycle.
