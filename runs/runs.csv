@@ -99,3 +99,10 @@ clean_1_7_release,rcu_top,release 120 MHz (pass),1.679,0.000,0.132,0,0,712254,cl
 clean_1_7_release,rcu_top,release 140 MHz (pass),0.489,0.000,0.132,0,0,712254,clean_1_7.rst
 clean_1_7_release,rcu_top,release idle 120 MHz (pass),1.679,0.000,0.132,0,0,712254,clean_1_7.rst
 clean_1_7_release,rcu_top,release idle 140 MHz (pass),0.489,0.000,0.132,0,0,712254,clean_1_7.rst
+clean_1_7_1a,rcu_gemv,signoff 120 MHz (fail: fanout 9 at the clock root; run stopped),1.485,0.000,,0,0,197030,clean_1_7_1.rst
+clean_1_7_1,rcu_gemv,signoff 120 MHz (pass; 50 of 50 own checks),1.484,0.000,0.065,0,0,196318,clean_1_7_1.rst
+clean_1_7_1,rcu_gemv,signoff 140 MHz (pass),0.294,0.000,0.065,0,0,196318,clean_1_7_1.rst
+clean_1_7_1,rcu_top,signoff 120 MHz (pass),1.751,0.000,0.130,0,0,713103,clean_1_7_1.rst
+clean_1_7_1,rcu_top,signoff 140 MHz (pass),0.561,0.000,0.130,0,0,713103,clean_1_7_1.rst
+clean_1_7_1,rcu_top,signoff idle 120 MHz (pass; 6.66 mW),1.751,0.000,0.130,0,0,713103,clean_1_7_1.rst
+clean_1_7_1,rcu_top,signoff idle 140 MHz (pass; 7.58 mW),0.561,0.000,0.130,0,0,713103,clean_1_7_1.rst
