@@ -2,7 +2,7 @@
 # Usage: tests/release_sums_bad.sh [--out DIR] [LEVEL...]
 #
 # Runs scripts/release_sums.sh for the partition and the top against the lists of the current release
-# (the partition's of release 1.6, the top's of release 1.7), where each
+# (both of release 1.7.1), where each
 # must pass, and against copies of the list in which one digest is changed, where each must fail. The top must also fail on a copy of its build in which one byte of
 # the DEF is changed. LEVEL is rcu_gemv or rcu_top, by default both.
 
@@ -53,8 +53,8 @@ PYTHON
     fi
     echo "PASS $level changed: $(tail -1 "$work/${level}_changed.txt")"
 done <<'LISTS'
-rcu_gemv runs/rcu_gemv_1_6.sha256 8_eco.v
-rcu_top runs/rcu_top_1_7.sha256 8_eco.def
+rcu_gemv runs/rcu_gemv_1_7_1.sha256 8_eco.v
+rcu_top runs/rcu_top_1_7_1.sha256 8_eco.def
 LISTS
 
 # CHANGED TOP
@@ -82,7 +82,7 @@ PYTHON
         if [ $? -ne 0 ] || cmp -s build/rcu_top/8_eco.def "$copy/rcu_top/8_eco.def"; then
             echo "FAIL rcu_top changed DEF: the copy could not be changed"
             failed=1
-        elif bash scripts/release_sums.sh rcu_top --check runs/rcu_top_1_7.sha256 "$copy" \
+        elif bash scripts/release_sums.sh rcu_top --check runs/rcu_top_1_7_1.sha256 "$copy" \
                 > "$work/rcu_top_changed_def.txt" 2>&1; then
             echo "FAIL rcu_top changed DEF: the check passed on a changed DEF"
             failed=1
