@@ -14,7 +14,8 @@ earlier release, 1.3 and 1.4 included, whose tree bench is release 1.2's. The si
 release stands on the recorded run that its table names: ``clean_signoff`` for 1.0, ``clean_1_0_1``,
 ``clean_1_1``, ``clean_1_2``, ``clean_1_3`` and ``clean_1_4``, each with its record in ``runs/``.
 Release 1.5 is signed off by run ``clean_1_5c``, release 1.6 at both of its grades by run
-``clean_1_6``, and release 1.7 at both grades, busy and with no command, by run ``clean_1_7``.
+``clean_1_6``, release 1.7 at both grades, busy and with no command, by run ``clean_1_7``, and
+release 1.7.1 in the same way by run ``clean_1_7_1``.
 
 1.0
 ---
@@ -477,3 +478,58 @@ Open at this release:
 * Metal fill and density at both levels, corner extraction and current density, as before.
 * The kit's extra DRC rules ran once on this release's GDS outside ``make signoff``
   (``runs/clean_1_7.rst``).
+* A core reset asserted during a weight or checksum load can write the load's word to another
+  address (mended in release 1.7.1).
+
+1.7.1
+-----
+
+========================  ==================================================================
+commit                    ``6fcdfb0``, with documents, run records, excerpts, the checksum
+                          lists (``runs/rcu_gemv_1_7_1.sha256``, ``runs/rcu_top_1_7_1.sha256``)
+                          and one bad case (``tests/scan_reset_bad.sh``, run in CI only)
+                          after it, none of which changes a layout, view or netlist
+sign-off runs             ``clean_1_7_1`` (``runs/clean_1_7_1.rst``), from a clean checkout of
+                          ``6fcdfb0``: SIGNOFF PASS for ``rcu_gemv``, ``rcu_gemv_140``,
+                          ``rcu_top``, ``rcu_top_140``, ``rcu_top_idle`` and
+                          ``rcu_top_140_idle`` with ``--record``, 50 of 50 own checks; the
+                          release bars passed on all six
+========================  ==================================================================
+
+Release 1.7.1 mends a defect of releases 1.0 to 1.7: a core reset asserted while a weight or
+checksum load was being written could clear a partition's memory enables and move its address
+select between two clock edges, inside the memory's hold window for the address, and put the load's
+word at the address of the last broadcast column. It is a new layout of both levels with the same
+function at every port, the same floorplan, pins, spare lattice, chain lengths and hub rule. The
+first release run, on ``6b7423d``, stopped at the partition's fanout check (``runs/clean_1_7_1.rst``).
+
+What changed:
+
+* The partition's ``valid_s1`` and ``load_valid_s1`` and the state memory's ``write_enable_q`` and
+  ``read_enable_q`` clear on the first clock edge of a core reset instead of at once, as the FIFO
+  write pointers do. A request in them when the reset begins still reaches its memory at the next
+  edge, at its own address. The scan-mode reset procedure clears them on its clock cycles.
+* Concurrent assertions at each memory check the enables and the partition's address select
+  against the ports of the edge before.
+* The memory clock taps keep to the fanout limit of 8; one weight memory of the partition is now
+  clocked from the clock port's net.
+* The interface note states the timing of resets across the clocks, the loaded flags, the decoder's
+  stop at a fabric reset, the alarm clear, ``pkt_in_ready`` and the GRU step latency, and how edges
+  are counted across the clocks. ``tests/fab_reset_stop.sh`` checks the decoder's stop.
+* The partition no longer equals release 1.6's. Both levels are recorded by checksum from the
+  release run.
+
+Figures: setup at slow +0.294 ns in the partition and +0.561 ns at the top at 140 MHz (+1.484 and
++1.751 ns at 120 MHz), flat +0.290 ns; hold at fast +0.065 ns (partition), +0.130 ns (top) and
++0.068 ns flat; power with no command 6.66 and 7.58 mW; busy power 162.84 and 189.13 mW; step
+latency 628 and 630 core cycles; summed IR drop 0.628% at 140 MHz; routed hub 69.2%.
+
+Open at this release:
+
+* The routed hub needs 69.2% of its tracks at its worst line, against the limit of 70%.
+* The reset's free assertion is sampled by the memory requests' synchronous clear, and the
+  partition's clock gate opens at once on it; see the README.
+* The partition's last hold repair still runs on the flow's wire estimate.
+* The kit's extra DRC rules ran once on this release's GDS outside ``make signoff``
+  (``runs/clean_1_7_1.rst``).
+* Metal fill and density, corner extraction, current density, as before.

@@ -462,17 +462,17 @@ partition ``rcu_gemv``      9,175  1,574        153,028           345,514
 top, own logic             25,149  6,518        500,619           602,601
 =========================  ======  ===========  ================  =================
 
-After layout the levels hold these placed instances (``scripts/cell_report.py`` on the final
-layouts of run ``clean_1_7``, release 1.7). Repair buffers are the buffers, inverters and delay cells that
-timing, slew, fanout, hold and port repair added. Spare cells are the top's clusters with their
+After layout the levels hold these placed instances (``scripts/cell_report.py`` on the final layouts
+of run ``clean_1_7_1``, release 1.7.1). Repair buffers are the buffers, inverters and delay cells
+that timing, slew, fanout, hold and port repair added. Spare cells are the top's clusters with their
 ties and diodes (section "Spare cells"). The kit has no tap cells.
 
 ==========  =======  =========  ======  =====  =====  ======  =====  ======  =======  =====  =============
 level       planned  synthesis  logic   spare  ties   repair  clock  diodes  fill     decap  without fill
                                                               tree
 ==========  =======  =========  ======  =====  =====  ======  =====  ======  =======  =====  =============
-partition   16,000   9,257      8,994   0      460    1,337   370    103     12,478   0      11,264
-top, own    14,000   25,460     23,377  799    1,026  8,767   1,652  718     59,965   0      36,339
+partition   16,000   9,316      9,037   0      462    1,460   415    103     12,475   0      11,477
+top, own    14,000   25,551     23,397  799    1,026  8,285   1,862  712     58,999   0      36,081
 ==========  =======  =========  ======  =====  =====  ======  =====  ======  =======  =====  =============
 
 The partition is smaller than estimated because its lanes are plain 8 x 8 multipliers with one
