@@ -487,8 +487,9 @@ Open at this release:
 ========================  ==================================================================
 commit                    ``6fcdfb0``, with documents, run records, excerpts, the checksum
                           lists (``runs/rcu_gemv_1_7_1.sha256``, ``runs/rcu_top_1_7_1.sha256``)
-                          and one bad case (``tests/scan_reset_bad.sh``, run in CI only)
-                          after it, none of which changes a layout, view or netlist
+                          and two bad cases (``tests/scan_reset_bad.sh``, run in CI, and
+                          ``tests/release_sums_bad.sh``, run by hand) after it, none of which
+                          changes a layout, view or netlist
 sign-off runs             ``clean_1_7_1`` (``runs/clean_1_7_1.rst``), from a clean checkout of
                           ``6fcdfb0``: SIGNOFF PASS for ``rcu_gemv``, ``rcu_gemv_140``,
                           ``rcu_top``, ``rcu_top_140``, ``rcu_top_idle`` and
